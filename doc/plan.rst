@@ -1,0 +1,473 @@
+Pauridia-SPC specification
+==========================
+
+Pauridia-SPC removes predicted synthesizer and reference-clock spurs from the
+two bands of a GNSS receiver, L1 and L5. Each band delivers one complex sample
+every four cycles of ``clk_dsp`` (140 MHz, 35 MS/s). A sample enters on the
+west edge, waits 256 samples in its band's look-ahead line, has the summed spur
+estimate of its band subtracted, and leaves on the east edge. The block is one
+flat level, ``pauridia_spc``, on IHP SG13G2. The parameter ``LANES`` sets the
+number of reconstruction lanes and is 2 in this design.
+
+This document is the specification that the RTL, the reference model in
+``model/`` and the testbench are written from. The ports and registers are
+given in the interface document (Pauridia-SPC interface).
+
+Units
+-----
+
+==========================  ====================  ==========================================================
+Unit                        Module                Contents
+==========================  ====================  ==========================================================
+Sample input                ``spc_frame``         West port registers, frame counter, sample counter
+Look-ahead line (per band)  ``spc_lookahead``     One 256x32 SRAM, one read and one write a frame, fill flag
+Harmonic predictor          ``spc_predictor``     Candidate table (256x64 SRAM), set queue, selection, slots
+Reconstruction lane         ``spc_lane``          Four NCOs, sine/cosine table (256x32 SRAM), correction,
+                                                  rotation, correlators, staged weights
+RLS engine                  ``spc_rls``           Three two-stage 18x18 multipliers, reciprocal unit,
+                                                  spur state, issue schedule
+Cancellation                ``spc_cancel``        Spur sum per band, subtractors, saturation, east registers
+Capture buffer              ``spc_capture``       256x32 SRAM of residual samples, trigger
+APB interface               ``spc_apb``           APB3 slave on ``pclk``, handshake into ``clk_dsp``,
+                                                  register file
+Wrappers                    ``spc_sram_256x32``,  Kit SRAMs, ``sg13g2_slgcp_1``, two-flop synchronizers
+                            ``spc_sram_256x64``,
+                            ``spc_clock_gate``,
+                            ``spc_sync``,
+                            ``spc_reset_sync``
+==========================  ====================  ==========================================================
+
+Spur slots
+----------
+
+Every spur slot belongs to one lane and one band. Lane ``k`` serves L1 slots
+``2k`` and ``2k+1`` and L5 slots ``2k`` and ``2k+1``. A band has ``2*LANES``
+slots (4) and the block has ``4*LANES`` (8). The global spur number used by the
+RLS engine and the registers is ``id = 4k + j``, with ``j`` = 0 for L1 ``2k``,
+1 for L1 ``2k+1``, 2 for L5 ``2k`` and 3 for L5 ``2k+1``. A lane evaluates one
+spur a cycle in the order of ``j``.
+
+Frames and blocks
+-----------------
+
+The frame counter counts ``clk_dsp`` cycles modulo 4. It is aligned by the first
+``l1_in_valid`` after reset: that cycle starts frame 0. The frame index ``m``
+then increments every four cycles until the next reset, whether or not samples
+arrive. ``l5_in_valid`` must be asserted in the same cycle as ``l1_in_valid``.
+A valid of either band in any other cycle of the frame sets
+``STATUS.slot_error`` and the sample is dropped. Before alignment the block
+accepts no sample, its NCOs do not advance and the ring is not written.
+
+A block is 16 frames (64 cycles). Block ``b`` holds frames ``16b`` to
+``16b+15``. The block boundary ``B(b)`` is the start of frame ``16b``.
+
+Sample path and latency
+-----------------------
+
+Each look-ahead line is a ring of 256 entries. In each frame the entry at the
+current address is read (it was written 256 frames earlier) and then rewritten
+with the frame's new sample. An entry holds:
+
+=========  ======  ====================================================
+Bits       Field   Meaning
+=========  ======  ====================================================
+[11:0]     i       Input I, two's complement
+[23:12]    q       Input Q, two's complement
+[24]       valid   A sample was received in this frame
+[25]       mark    A set is applied at this sample
+[26]       set     Index (0 or 1) of the pending set that is applied
+[31:27]    --      Written 0
+=========  ======  ====================================================
+
+The mark and set fields are written in both rings and read from the L1 ring.
+A fill flag for each band is cleared by reset and set when the write address
+first wraps after alignment. Until it is set, the read ``valid`` and ``mark``
+are forced to 0, because the ring still holds entries from before the reset
+(or random words after power-up).
+
+The sample of frame ``m`` at the subtractor is ``x[m]``, the ring entry written
+in frame ``m-256`` (zero and invalid for ``m < 256`` and for an invalid entry).
+The output of frame ``m`` is
+
+``y[m] = sat16((x[m] << 4) - S[m])``
+
+for I and Q separately, where ``S[m]`` is the band's spur sum for frame ``m``.
+The east valid follows the entry's valid. While the east valid is low the east
+data ports are 0. With every lane disabled ``S[m]`` is 0, and the output is the
+input shifted left by 4, bit for bit.
+
+The latency from a west valid (the cycle in which ``l1_in_valid`` is high at the
+port) to its east valid is
+
+``L = 1024 + P = 1036`` cycles, with ``P = 12``.
+
+``P`` counts the registers outside the ring: the west port register, the write
+and read staging around the macro, the transport stages across the die, the
+subtractor and saturation stages, and the east port register. ``L`` depends
+only on the pipeline. It is the same after any reset, retune or
+reconfiguration, and it is the same in both bands. The first east valid after a
+reset comes exactly ``L`` cycles after the first west valid.
+
+Reference generation
+--------------------
+
+Each slot has a 32-bit phase accumulator ``phi``, a 32-bit frequency word
+``f`` (set by the predictor) and a signed 16-bit frequency correction ``c``
+(set by the RLS engine). The estimate of frame ``m`` uses ``phi[m]``. After that
+frame the accumulator advances:
+
+``phi[m+1] = (phi[m] + f + sext(c)) mod 2^32``
+
+A restarted slot has ``phi = 0`` in the frame at which the restart applies.
+
+The sine/cosine table holds 256 words ``{sin[15:0], cos[15:0]}`` of
+``A*exp(j*2*pi*n/256)``. Firmware loads it after reset. The specified
+amplitude is ``A = 30000``, so that the correction below cannot overflow. With
+``n = phi[31:24]`` and ``u = phi[23:14]`` (unsigned, 10 bits), the reference is
+
+``ref_c = sat16(cos[n] - ((sin[n] * u * 201) >>> 23))``
+
+``ref_s = sat16(sin[n] + ((cos[n] * u * 201) >>> 23))``
+
+where ``>>>`` is an arithmetic shift (rounding toward minus infinity) and 201 is
+``2*pi/2^18`` scaled by ``2^23``. The correction adds at most 736 in magnitude,
+so a table of amplitude 30000 stays inside 16 bits. Saturation is still applied.
+
+Each slot has an active complex weight ``w = (wi, wq)``, two signed 18-bit
+numbers with 16 fraction bits. The spur estimate is
+
+``e_i = (ref_c*wi - ref_s*wq) >>> 16``
+
+``e_q = (ref_c*wq + ref_s*wi) >>> 16``
+
+and ``S[m]`` is the sum of ``e`` over the band's enabled slots. A disabled slot,
+and every slot of a disabled lane, contributes 0.
+
+Correlation
+-----------
+
+For frame ``m`` with a valid entry, a slot of the band accumulates the product
+of the residual ``y[m]`` and the conjugate of the reference it used:
+
+``acc_i += y_i*ref_c + y_q*ref_s``
+
+``acc_q += y_q*ref_c - y_i*ref_s``
+
+At each block boundary the lane hands off ``ci = sat18(acc_i >>> 17)`` and
+``cq = sat18(acc_q >>> 17)``, with the active weight ``w_used`` that it used in
+the block and the slot's generation, and clears the accumulators. The hand-off
+is valid only if the slot was enabled, its lane was enabled and its generation
+did not change in the whole block, and every one of the block's 16 entries of
+the band was valid.
+
+RLS update
+----------
+
+The engine keeps for every slot the weight ``w_e`` (18-bit complex), the
+covariance ``p`` (unsigned 17 bits, 14 fraction bits), the frequency correction
+``c_e`` and the generation. The registers ``RLS_ENERGY`` (``E``, unsigned 17
+bits, 16 fraction bits; reset value 109863, which is
+``16 * 30000^2 / 2^33``), ``RLS_P0`` (reset value 65536, 4.0),
+``RLS_CFG.lambda_shift`` (reset 5) and ``RLS_CFG.pll_shift`` (reset 20) set its
+arithmetic. For a valid hand-off ``(c, w_used)`` of block ``b`` the engine
+computes, in this order and bit for bit:
+
+======  ===============================================================  ===================================
+Step    Operation                                                        Note
+======  ===============================================================  ===================================
+1       ``t = p * E``                                                    36 bits, 30 fraction bits
+2       ``d = (2^30 + t) >> 12``                                         18 fraction bits
+3       ``r = min(floor(2^35 / d), 131071)``                             reciprocal, 17 fraction bits
+4       ``g = (p * r) >> 17``                                            gain, 14 fraction bits
+5       ``p' = min(g + (g >> lambda_shift), 131071)``                    forgetting factor
+6       ``v = sat18(w_e - w_used)``                                      each of I and Q
+7       ``k = c - ((E * v) >>> 16)``, then ``sat18``                     pending-weight correction
+8       ``dw = (g * k) >>> 14``                                          each of I and Q
+9       ``w_e' = sat18(w_e + dw)``                                       each of I and Q
+10      ``err = dw_q*w_e_i - dw_i*w_e_q``                                uses ``w_e`` before step 9
+11      ``c_e' = sat16(c_e + sat12(err >>> pll_shift))``                 only when ``CTRL.pll_enable``
+======  ===============================================================  ===================================
+
+``sat18`` and ``sat16`` and ``sat12`` saturate a two's-complement value to that
+many bits. Step 7 removes from the correlation the part that the weight change
+still pending at measurement would have cancelled (``c - E*(w_e - w_used)``):
+the correlation was measured against ``w_used``, while the engine already holds
+a newer ``w_e``.
+
+The new ``w_e'`` and ``c_e'`` become the lane's active weight and correction at
+``B(b+3)``, the second block boundary after the hand-off at ``B(b+1)``. Every
+slot therefore sees the same loop delay of two blocks. Until then the lane holds
+them as a staged update. An invalid hand-off changes nothing and stages
+nothing.
+
+The engine issues the ``4*LANES`` updates of a block at fixed cycles after the
+hand-off: spur ``id`` at cycle ``8*id`` (at ``LANES = 3``, twelve issues on a
+5, 5, 6 cycle pattern). A slot's state is read at its issue and written back
+before its next issue. Each of the three multipliers takes registered operands,
+selected one cycle earlier, and has two pipeline stages. The reciprocal unit
+accepts an operand at every issue.
+
+Generations
+-----------
+
+Every slot has a 3-bit generation that increments when the slot restarts. Every
+issue, hand-off and write-back carries it. A write-back whose generation differs
+from the slot's current generation is discarded, both in the engine's state and
+in the lane's staged update. A restart clears the slot's staged update, so that
+a weight computed for the old spur is never loaded into the new one.
+
+A restart sets, in the frame at which it applies: ``phi = 0``, ``w = 0``,
+``c = 0``, the staged update cleared, the engine's ``w_e = 0``, ``c_e = 0`` and
+``p = RLS_P0``, and the new frequency word. The hand-off at the end of that
+block is invalid. Disabling a lane holds its slots in this restart state, and
+enabling it restarts them at the next frame.
+
+Harmonic predictor
+------------------
+
+Firmware programs up to four sources (two synthesizers, two reference clocks),
+each with a 40-bit frequency ``F`` in NCO units (``35 MHz / 2^32`` a unit), an
+order range and an enable, and each band's 40-bit centre ``C`` and 32-bit half
+bandwidth ``H``. The predictor keeps a working copy of the source frequencies,
+which retunes change.
+
+A pass visits each enabled source ``s`` in order 0 to 3, each order ``o`` from
+``order_min`` to ``order_max`` and each band in the order L1, L5, and writes one
+candidate a cycle into the table at consecutive addresses from 0. It stops after
+256 candidates. For each candidate
+
+``h = o * F_s``, ``diff = h - C_band`` (signed), ``in_band = |diff| < H_band``
+
+and the candidate word is:
+
+=========  ==========  ======================================
+Bits       Field       Meaning
+=========  ==========  ======================================
+[31:0]     freq        ``diff[31:0]``, the slot's frequency word
+[51:32]    --          0
+[59:52]    order       ``o``
+[61:60]    source      ``s``
+[62]       band        0 for L1, 1 for L5
+[63]       in_band     Candidate lies in the band
+=========  ==========  ======================================
+
+The first harmonic of a source is computed with one sequential multiply and the
+rest by repeated addition. A pass of 256 candidates ends within 300 cycles.
+
+Selection takes, in table order, up to ``2*LANES`` in-band candidates of each
+band. Slots are sticky. The selection is matched against the slot assignment
+left by the newest earlier set, pending or applied (not against the slots now
+active in the lanes). A selected candidate with the same source, order, band and
+frequency word as an assigned slot of its band keeps that slot and all its state.
+The other selected candidates fill the band's remaining slots in ascending slot
+order, in table order, and restart them. A slot left without a candidate is
+disabled. The result is the set: for every slot its enable, restart flag and
+frequency word, and the slot's source and order for the ``SLOT`` registers.
+
+Sets and retunes
+----------------
+
+Two things start a pass: a retune event and a write of 1 to ``COMMIT``. Both are
+queued in one queue of two pending sets.
+
+The retune event (``retune_valid``, ``retune_data = {source[1:0],
+khz[21:0]}``) is accepted on ``clk_dsp``, one in any cycle. It replaces the
+working frequency of its source by
+
+``F = (khz * 31414618) >> 8``
+
+(``2^32 * 1000 / 35e6``, scaled by ``2^8``). The events and the commit of one
+frame are merged into one set. Within a set a commit is taken first, then the
+retunes in the order they arrived, so for one source the later retune wins. A
+commit copies the programmed source frequencies, order ranges, enables and band
+settings into the working configuration when its pass starts.
+
+A set is allocated at the end of its frame. After alignment its index is
+written with a mark into the entry of that frame's sample, and the set is
+applied where that sample meets the subtractor, about ``L`` cycles after the
+event. Its storage is released when it is applied. Passes run in the order the
+sets were allocated, one at a time.
+
+If two sets are pending when a frame's retunes are merged, the retunes are
+dropped, no mark is written and ``STATUS.retune_dropped`` is set. A ``COMMIT``
+write is instead held (its APB transfer stays in its access phase) until a set
+is free. Before alignment there is no sample to mark: such a set is applied as
+soon as its pass ends, and its storage is released then.
+
+A retune takes about 330 cycles (22 for the multiply and the pass), well inside
+the ``L``-cycle look-ahead, so a set is always ready before its mark is read.
+
+Capture
+-------
+
+``CAPT_CTRL.start`` arms the capture buffer, which then stores the next 256
+valid outputs of the band selected by ``CAPT_CTRL.band`` as
+``{q[15:0], i[15:0]}``, from address 0. With ``CAPT_CTRL.on_apply`` set, the
+capture starts at the first output at which a set is applied. ``STATUS.capt_busy``
+is high from the arm until the last word is written, then ``STATUS.capt_done`` is
+set.
+
+Clocks and modes
+----------------
+
+=============  ===========  ====================================  ===========
+Clock          Port         Functional                            Scan shift
+=============  ===========  ====================================  ===========
+``clk_dsp``    ``clk_dsp``  140 MHz (7.142 ns), receiver PLL      25 MHz
+``pclk``       ``pclk``     50 MHz, asynchronous to ``clk_dsp``   25 MHz
+=============  ===========  ====================================  ===========
+
+The modes are ``func`` and ``shift``. In ``shift``, ``scan_en`` and
+``test_mode`` are 1. There are 8 scan chains, chain 0 on ``pclk`` and chains 1
+to 7 on ``clk_dsp``, so no chain mixes clocks. Every flop is a scan flop
+(``sg13g2_sdfrbp_1``), and every clock gate is ``sg13g2_slgcp_1`` with its test
+enable on ``scan_en``. ``test_mode`` makes every reset synchronizer pass its
+port reset straight through.
+
+Resets
+------
+
+``rst_dsp_n`` and ``presetn`` are asserted asynchronously and released through
+a two-flop synchronizer in their own domain.
+
+=============  ===========================  ==============================================
+Reset          Minimum length               What a reset of this domain alone does
+=============  ===========================  ==============================================
+``rst_dsp_n``  4 cycles of ``clk_dsp``      Clears the ``clk_dsp`` logic and its registers.
+                                            West ports are ignored, east valids are low,
+                                            and every APB transfer completes at once with
+                                            ``apb_pslverr``. A transfer during which the
+                                            ``clk_dsp`` domain was in reset at any time ends
+                                            with ``apb_pslverr``.
+``presetn``    4 cycles of ``pclk``         Clears the APB handshake. The ``clk_dsp`` logic
+                                            keeps its configuration and runs on.
+=============  ===========================  ==============================================
+
+The minimum length of ``presetn`` covers the ``clk_dsp`` side seeing the request
+fall through its synchronizer (three ``clk_dsp`` cycles) and dropping its
+acknowledge, so that the handshake is idle when ``presetn`` ends. The
+``clk_dsp`` side, after its own reset, waits to see the request low before it
+takes a new one, so a request still held from before its reset is never
+executed. Both resets may overlap in any way.
+
+APB register writes and reads cross through a four-phase request and
+acknowledge handshake, with the address and write data held stable in ``pclk``
+registers until the acknowledge. The held address, write data and read data
+have no reset. Only the request, acknowledge and state flops are reset, so that
+a reset in the capture window cannot tear a value. A write interrupted by
+``presetn`` takes effect if and only if ``clk_dsp`` sampled its request, and then
+completely.
+
+Memories
+--------
+
+===================  =======  ==================  ==============================================
+Instance             Macro    Use                 Port use
+===================  =======  ==================  ==============================================
+``u_la_l1``          256x32   L1 look-ahead       One read and one write a frame
+``u_la_l5``          256x32   L5 look-ahead       One read and one write a frame
+``u_lane*.u_sincos`` 256x32   Sine/cosine table   Read every cycle, written by APB while every
+                                                  lane is disabled
+``u_pred.u_cand``    256x64   Candidate table     Written by a pass, read by APB between passes
+``u_capt.u_buf``     256x32   Residual capture    Written by a capture, read by APB after it
+===================  =======  ==================  ==============================================
+
+The macros are ``RM_IHPSG13_1P_256x32_c2_bm_bist`` and
+``RM_IHPSG13_1P_256x64_c2_bm_bist``, each behind its wrapper. The bit masks are
+tied high, ``A_DLY`` is tied to 1 and the BIST pins are tied inactive. Read data
+appears 5.19 ns after the clock at the slow corner and goes straight into a
+register beside the macro. The macros' clock pins are clocked earlier than the
+registers around them. This covers the macros' input hold (0.8 to 1.1 ns at the
+slow corner) without delay cells and gives the read path the same time.
+
+Budgets
+-------
+
+==============================  ======================================================
+Budget                          Value
+==============================  ======================================================
+``clk_dsp`` stage               7.142 ns less 0.2 ns uncertainty and 5% derate
+Sample inputs                   2.9 ns outside, each input bit registered at the west edge
+Sample outputs                  3.2 ns outside, each output bit from a register at the east edge
+Retune inputs                   3.6 ns outside, registered at the south edge
+APB                             9 ns outside each way on 20 ns, ``apb_prdata`` from a register
+Setup margin at base sign-off   5% of the period, kept for the kit update
+Latency                         ``L = 1036``, ``P = 12``
+Spur updates                    One every 8 cycles, 8 a block
+Retune turnaround               About 330 cycles, inside the ``L``-cycle look-ahead
+Banned cells in the base        5% of instances at most
+==============================  ======================================================
+
+Internal interfaces
+-------------------
+
+The top ``pauridia_spc`` holds the instances ``u_frame``, ``u_la_l1``,
+``u_la_l5``, ``u_lane0``, ``u_lane1``, ``u_rls``, ``u_cancel``, ``u_pred``,
+``u_capt`` and ``u_apb``. Each SRAM wrapper is named ``u_ram`` in a look-ahead
+line, ``u_sincos`` in a lane, ``u_cand`` in the predictor and ``u_buf`` in the
+capture unit, and holds the macro as ``u_macro``. ``NS = 4*LANES`` is the slot
+count. All signals below are on ``clk_dsp`` except the APB side of ``u_apb``.
+
+``frame_phase`` counts 0 to 3 from alignment. Phase 0 is the cycle in which the
+west input register holds the sample of a frame, one cycle after the valid was
+at the port. The retune input register has the same delay, so the registered
+retunes of frame ``f`` are seen in phases 0 to 3 of frame ``f``.
+
+=======================  ==========================  ==========================================================
+Signal                   From, to                    Meaning
+=======================  ==========================  ==========================================================
+``frame_aligned``        ``u_frame`` to all          The frame is aligned (``STATUS.aligned``)
+``frame_phase[1:0]``     ``u_frame`` to all          Cycle within the frame
+``slot_error_set``       ``u_frame`` to ``u_apb``    One-cycle pulse, sets ``STATUS.slot_error``
+``filled_l1/l5``         look-ahead to ``u_apb``     Fill flags
+``mark_valid``           ``u_pred`` to look-ahead    In phase 0: the previous frame's sample gets a mark
+``mark_set``             ``u_pred`` to look-ahead    Index of the set, with ``mark_valid``
+``mark_hit``             ``u_la_l1`` to ``u_pred``   One-cycle pulse: a marked entry was read with the fill
+                                                     flag set
+``mark_hit_set``         ``u_la_l1`` to ``u_pred``   Index read with the mark
+``set_apply``            ``u_pred`` to lanes, RLS    One-cycle pulse, exactly one cycle after ``mark_hit``,
+                                                     or when a set made before alignment ends its pass
+``set_enable[NS-1:0]``   ``u_pred`` to lanes         Slot enables of the applied set, with ``set_apply``
+``set_restart[NS-1:0]``  ``u_pred`` to lanes, RLS    Slots that restart, with ``set_apply``
+``set_freq[32*NS-1:0]``  ``u_pred`` to lanes         Frequency words, slot ``id`` in bits ``32*id+31:32*id``
+``commit_req``           ``u_apb`` to ``u_pred``     One-cycle pulse, only while ``commit_ready``
+``commit_ready``         ``u_pred`` to ``u_apb``     A set is free
+``sincos_we``            ``u_apb`` to lanes          One-cycle write of every lane's table
+``sincos_addr[7:0]``,    ``u_apb`` to lanes          Entry and word, with ``sincos_we``
+``sincos_wdata[31:0]``
+``cand_rd_req``,         ``u_apb`` to ``u_pred``     Candidate read, one-cycle request
+``cand_rd_addr[7:0]``
+``cand_rd_valid``,       ``u_pred`` to ``u_apb``     Read data, with a one-cycle valid
+``cand_rd_data[63:0]``
+``capt_rd_req``,         ``u_apb`` to ``u_capt``     Capture read, one-cycle request
+``capt_rd_addr[7:0]``
+``capt_rd_valid``,       ``u_capt`` to ``u_apb``     Read data, with a one-cycle valid
+``capt_rd_data[31:0]``
+``capt_start``,          ``u_apb`` to ``u_capt``     Arm pulse and its settings
+``capt_band``,
+``capt_on_apply``
+``capt_busy``,           ``u_capt`` to ``u_apb``     Status, and a pulse that sets ``STATUS.capt_done``
+``capt_done_set``
+``out_mark``             ``u_cancel`` to ``u_capt``  With the east valids: this output's entry carried a mark
+``update_pulse``         ``u_rls`` to ``u_apb``      One cycle per valid write-back (``UPDATE_COUNT``)
+``pass_busy``,           ``u_pred`` to ``u_apb``     Status
+``sets_pending[1:0]``,
+``cand_count[8:0]``
+``retune_dropped_set``   ``u_pred`` to ``u_apb``     One-cycle pulse
+``work_freq[159:0]``     ``u_pred`` to ``u_apb``     Working source frequencies, 40 bits each
+``slot_info[32*NS-1:0]`` ``u_pred`` to ``u_apb``     ``SLOT`` register words
+``slot_freq[32*NS-1:0]`` ``u_pred`` to ``u_apb``     ``SLOT_FREQ`` register words
+=======================  ==========================  ==========================================================
+
+The configuration from ``u_apb`` is one signal per field: ``lane_enable``,
+``pll_enable``, ``lambda_shift[4:0]``, ``pll_shift[4:0]``, ``rls_energy[16:0]``,
+``rls_p0[16:0]``, ``src_freq[159:0]``, ``src_order_min[31:0]``,
+``src_order_max[31:0]``, ``src_enable[3:0]``, ``l1_center[39:0]``,
+``l1_half_bw[31:0]``, ``l5_center[39:0]`` and ``l5_half_bw[31:0]``.
+
+An SRAM wrapper has the ports ``clk``, ``en``, ``we``, ``addr``, ``wdata`` and
+``rdata``. A read (``en`` high, ``we`` low) returns its word in ``rdata`` two
+cycles later, from a register beside the macro that holds it until the next
+read. ``spc_clock_gate`` has ``clk``, ``enable``, ``test_en`` and ``gclk``.
+``spc_sync`` has ``clk``, ``rst_n``, ``d`` and ``q`` (two flops, reset 0).
+``spc_reset_sync`` has ``clk``, ``rst_n``, ``test_mode`` and ``rst_out_n``.
