@@ -279,8 +279,10 @@ working frequency of its source by
 (``2^32 * 1000 / 35e6``, scaled by ``2^8``). The events and the commit of one
 frame are merged into one set. Within a set a commit is taken first, then the
 retunes in the order they arrived, so for one source the later retune wins. A
-commit copies the programmed source frequencies, order ranges, enables and band
-settings into the working configuration when its pass starts.
+commit copies the programmed order ranges, enables and band settings into the
+working configuration when its pass starts, and the programmed frequency of each
+source whose ``SRC_FREQ`` registers were written since the previous commit. A
+source that was only retuned keeps its retuned frequency.
 
 A set is allocated at the end of its frame. After alignment its index is
 written with a mark into the entry of that frame's sample, and the set is
@@ -432,6 +434,7 @@ Signal                   From, to                    Meaning
 ``set_freq[32*NS-1:0]``  ``u_pred`` to lanes         Frequency words, slot ``id`` in bits ``32*id+31:32*id``
 ``commit_req``           ``u_apb`` to ``u_pred``     One-cycle pulse, only while ``commit_ready``
 ``commit_ready``         ``u_pred`` to ``u_apb``     A set is free
+``src_freq_written[3:0]``  ``u_apb`` to ``u_pred``   One-cycle pulse when a source's ``SRC_FREQ`` is written
 ``sincos_we``            ``u_apb`` to lanes          One-cycle write of every lane's table
 ``sincos_addr[7:0]``,    ``u_apb`` to lanes          Entry and word, with ``sincos_we``
 ``sincos_wdata[31:0]``
