@@ -88,7 +88,7 @@ Address    Name               Type  Reset        Fields
 ``0x00C``  ``RLS_CFG``        RW    0x00001405   ``[4:0]`` lambda_shift, ``[12:8]`` pll_shift
 ``0x010``  ``RLS_ENERGY``     RW    109863       ``[16:0]`` E, 16 fraction bits
 ``0x014``  ``RLS_P0``         RW    65536        ``[16:0]`` initial covariance, 14 fraction bits
-``0x018``  ``UPDATE_COUNT``   RO    0            Valid RLS updates written back, wraps
+``0x018``  ``UPDATE_COUNT``   RO    0            Valid hand-offs issued to the RLS engine, wraps
 ``0x01C``  ``COMMIT``         WO    --           Write 1 to bit 0 to queue a pass; reads 0
 ``0x020``  ``CAPT_CTRL``      RW    0            ``[0]`` start (write 1, reads 0), ``[1]`` band,
                                                  ``[2]`` on_apply
@@ -125,7 +125,10 @@ Address    Name               Type  Reset        Fields
 
 The ``SLOT`` registers show the slot assignment of the newest set, pending or
 applied, which is the assignment that the next pass is matched against. The
-generation field is the slot's count of restarts, modulo 8.
+generation field is the slot's count of restarts, modulo 8. A disabled slot
+reads its generation only, and its ``SLOT_FREQ`` reads 0. ``UPDATE_COUNT``
+counts every valid hand-off when it is issued, including one whose write-back a
+restart later discards, so that the count does not depend on cycle timing.
 
 Requests that meet
 ------------------

@@ -80,6 +80,8 @@ Bits       Field   Meaning
 =========  ======  ====================================================
 
 The mark and set fields are written in both rings and read from the L1 ring.
+A mark is written into its frame's entry whether or not the frame has a
+sample.
 A fill flag for each band is cleared by reset and set when the write address
 first wraps after alignment. Until it is set, the read ``valid`` and ``mark``
 are forced to 0, because the ring still holds entries from before the reset
@@ -216,7 +218,9 @@ from the slot's current generation is discarded, both in the engine's state and
 in the lane's staged update. A restart clears the slot's staged update, so that
 a weight computed for the old spur is never loaded into the new one.
 
-A restart sets, in the frame at which it applies: ``phi = 0``, ``w = 0``,
+A restart anywhere in a block, its first frame included, makes that block's
+hand-off invalid. Enabling a lane does not change the generations. A restart
+sets, in the frame at which it applies: ``phi = 0``, ``w = 0``,
 ``c = 0``, the staged update cleared, the engine's ``w_e = 0``, ``c_e = 0`` and
 ``p = RLS_P0``, and the new frequency word. The hand-off at the end of that
 block is invalid. Disabling a lane holds its slots in this restart state, and
@@ -284,7 +288,8 @@ working configuration when its pass starts, and the programmed frequency of each
 source whose ``SRC_FREQ`` registers were written since the previous commit. A
 source that was only retuned keeps its retuned frequency.
 
-A set is allocated at the end of its frame. After alignment its index is
+A set is allocated at the end of its frame. A set applied in a frame is
+released before that frame's retunes are merged, so they can take it. After alignment its index is
 written with a mark into the entry of that frame's sample, and the set is
 applied where that sample meets the subtractor, about ``L`` cycles after the
 event. Its storage is released when it is applied. Passes run in the order the
@@ -452,7 +457,7 @@ Signal                   From, to                    Meaning
 ``capt_busy``,           ``u_capt`` to ``u_apb``     Status, and a pulse that sets ``STATUS.capt_done``
 ``capt_done_set``
 ``out_mark``             ``u_cancel`` to ``u_capt``  With the east valids: this output's entry carried a mark
-``update_pulse``         ``u_rls`` to ``u_apb``      One cycle per valid write-back (``UPDATE_COUNT``)
+``update_pulse``         ``u_rls`` to ``u_apb``      One cycle per valid hand-off issued (``UPDATE_COUNT``)
 ``pass_busy``,           ``u_pred`` to ``u_apb``     Status
 ``sets_pending[1:0]``,
 ``cand_count[8:0]``
