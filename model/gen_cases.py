@@ -245,8 +245,9 @@ def run_case(case, log):
     log("  setup: %d commands, %d sets applied before alignment"
         % (len(result.setup), model.sets_applied))
 
-    # Run the frames and the look-ahead flush
-    total = case.frames + spc.RING
+    # Run the frames, the look-ahead flush and one more block, so that the
+    # hand-off of the last full block is counted as the hardware counts it
+    total = case.frames + spc.RING + spc.BLOCK
     for frame in range(total):
         retunes = case.retunes.get(frame, []) if frame < case.frames else []
         for _, data in retunes:
@@ -264,7 +265,7 @@ def run_case(case, log):
         result.tone_values.append(values)
 
         output = model.step(l1, l5, [data for _, data in retunes])
-        if frame >= spc.RING:
+        if spc.RING <= frame < case.frames + spc.RING:
             result.outputs.append(output)
         result.weights.append([(slot.wi, slot.wq) for slot in model.slots])
         result.estimates.append([(slot.enable, slot.estimate, slot.ref,
