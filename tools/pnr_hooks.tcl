@@ -1,0 +1,7 @@
+# Layout tool settings
+
+# Give every port a buffer or tie of its own, so that each switching port has a cell at its pin
+set_opt_config -keep_port_buffers 1
+
+# Bound the skew of the clock trees, which the tree builder would otherwise spend on timing
+set ::cts_tool_options {-max_skew 0.15}
