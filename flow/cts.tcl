@@ -1,0 +1,105 @@
+# Pauridia-SPC clock trees
+
+source flow/common.tcl
+load_stage 4_place
+set block [ord::get_db_block]
+set reports $flow_dir/reports
+
+# Build the trees, leaves within the fanout limit of 8
+if {![info exists ::cts_tool_options]} { set ::cts_tool_options {} }
+clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
+    -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter \
+    {*}$::cts_tool_options
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Feed each SRAM clock pin by a buffer of its own from a higher tree net, so that the SRAM is clocked early
+proc tree_parent {net} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} { return "NULL" }
+    set input [[$driver getInst] findITerm A]
+    if {$input eq "NULL"} { return "NULL" }
+    return [$input getNet]
+}
+
+proc sink_count {net} {
+    set count 0
+    foreach iterm [$net getITerms] { if {[$iterm isInputSignal]} { incr count } }
+    return $count
+}
+
+set macros {}
+foreach inst [$block getInsts] { if {[[$inst getMaster] isBlock]} { lappend macros $inst } }
+foreach inst $macros {
+    set clock_pin [$inst findITerm A_CLK]
+    set leaf [$clock_pin getNet]
+    set name [$inst getName]/A_CLK
+    set at [clock_arrival [get_pins $name]]
+    set want [expr {$at - $macro_clock_early - $macro_clock_feed}]
+    set chosen "NULL"
+    set net [tree_parent $leaf]
+    while {$net ne "NULL"} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} break
+        set from [clock_arrival [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]]]
+        if {$from eq ""} break
+        if {[sink_count $net] < $clock_cluster_size} { set chosen $net }
+        if {$from <= $want} break
+        set net [tree_parent $net]
+    }
+    if {$chosen eq "NULL"} {
+        puts "cts: $name stays on its leaf net"
+        continue
+    }
+    $clock_pin disconnect
+    $clock_pin connect $chosen
+
+    # Place the buffer in front of the macro's pin edge, just outside its halo
+    set box [$inst getBBox]
+    set x [um [expr {([$box xMin] + [$box xMax]) / 2}]]
+    set gap [expr {$macro_halo + 2.0}]
+    set y [expr {[$inst getOrient] eq "MX" ? [um [$box yMax]] + $gap : [um [$box yMin]] - $gap}]
+    insert_buffer -buffer_cell $clock_macro_buffer -load_pins [list $name] -location [list $x $y] \
+        -buffer_name sram_clock -net_name sram_clock
+
+    # Remove a leaf buffer that now drives nothing
+    while {$leaf ne "NULL" && [sink_count $leaf] == 0 && ![llength [$leaf getBTerms]]} {
+        set driver [$leaf getFirstOutput]
+        if {$driver eq "NULL"} break
+        set buffer [$driver getInst]
+        set up [[$buffer findITerm A] getNet]
+        odb::dbInst_destroy $buffer
+        odb::dbNet_destroy $leaf
+        set leaf $up
+    }
+}
+detailed_placement
+estimate_parasitics -placement
+foreach inst $macros {
+    puts [format "cts: %s clock at %.3f ns" [$inst getName] [clock_arrival [get_pins [$inst getName]/A_CLK]]]
+}
+
+# Time the ports against the tree from now on
+set ::clock_tree_built 1
+read_constraints
+estimate_parasitics -placement
+report_clock_latency
+report_clock_skew
+
+# Repair setup and hold at both corners
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement -verbose
+
+# Report
+estimate_parasitics -placement
+report_clock_latency > $reports/cts_latency.rpt
+report_clock_skew > $reports/cts_skew.rpt
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+report_tns -max -digits 3
+report_checks -path_delay max -corner slow -group_path_count 20 -format full -digits 3 > $reports/cts_setup_paths.rpt
+report_checks -path_delay min -corner fast -group_path_count 20 -format full -digits 3 > $reports/cts_hold_paths.rpt
+
+save_stage 5_cts

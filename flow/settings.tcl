@@ -1,0 +1,65 @@
+# Pauridia-SPC layout settings
+
+# Floorplan
+set target_utilization 0.53
+set die_aspect 2.0
+set core_margin_x 10.08
+set core_margin_y 11.34
+set scan_flop sg13g2_sdfrbp_1
+set max_placed_utilization 0.70
+set place_density 0.62
+
+# Macros, by instance name, west to east in each row
+set macros_north {u_la_l1.* u_la_l5.* u_lane0.*u_sincos* u_lane1.*u_sincos*}
+set macros_south {u_pred.*u_cand* u_capt.*u_buf*}
+set orient_north R0
+set orient_south MX
+set macro_channel 60.0
+set macro_halo 10.0
+
+# Routing
+set signal_layers Metal1-TopMetal1
+set supply_layer TopMetal2
+set track_pitch_x 0.48
+set track_pitch_y 0.42
+
+# Scan
+set scan_chains 8
+set scan_clock_chain0 pclk
+set scan_clock_others clk_dsp
+
+# Pins, each edge listed from its first end (west and east from the north, south from the west)
+set pins_west_upper {l1_in_valid l1_in_i* l1_in_q*}
+set pins_west_lower {l5_in_valid l5_in_i* l5_in_q* clk_dsp rst_dsp_n scan_in* scan_en test_mode}
+set pins_east_upper {l1_out_valid l1_out_i* l1_out_q*}
+set pins_east_lower {l5_out_valid l5_out_i* l5_out_q* scan_out*}
+set pins_south_middle {retune_valid retune_data* pclk presetn apb_*}
+set pin_layer_vertical Metal2
+set pin_layer_horizontal Metal3
+
+# Power grid
+set rail_width 0.44
+set macro_strap_width 2.0
+set macro_strap_pitch 20.0
+set strap1_width 4.0
+set strap1_pitch 100.0
+set strap2_width 8.0
+set strap2_pitch 100.0
+
+# Clock trees
+set clock_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set clock_root_buffer sg13g2_buf_16
+set clock_macro_buffer sg13g2_buf_8
+set clock_cluster_size 8
+set clock_cluster_diameter 60
+set macro_clock_early 1.0
+set macro_clock_feed 0.3
+
+# Repair
+set setup_margin 0.05
+set hold_margin 0.1
+
+# Routing and fill
+set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
+set route_rounds 3
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
