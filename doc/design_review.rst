@@ -129,3 +129,15 @@ layout run that covers it. Bench runs are named by their ``+test`` argument.
      - A restart clears the slot's staged updates, and a write-back whose
        generation differs from the slot's is discarded.
      - ``restart_staged`` against the model.
+   * - R14
+     - The first synthesis put 16.5% of its instances on the two barred
+       complex gates (11,898 ``a22oi_1`` and 918 ``a221oi_1``, mostly in the
+       multipliers), three times the ECO budget of 5%, so the kit update could
+       not keep 90% of the base's instances.
+     - serious
+     - The two gates are kept out of synthesis and layout in the base, for 4.8%
+       more cell area. The delay cells stay free for hold repair. This reverses
+       the plan's choice not to bar cells in the base, because the budget
+       cannot be met otherwise.
+     - Barred-cell count of the first synthesis record and of every routed
+       layout in the sign-off scripts.

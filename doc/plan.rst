@@ -103,9 +103,11 @@ port) to its east valid is
 
 ``L = 1024 + P = 1036`` cycles, with ``P = 12``.
 
-``P`` counts the registers outside the ring: the west port register, the write
-and read staging around the macro, the transport stages across the die, the
-subtractor and saturation stages, and the east port register. ``L`` depends
+``P`` is the pipeline outside a whole ring of 256 frames: the west port
+register, the staging of the write (the entry waits one frame for its mark),
+the read two frames ahead of the estimate (so that a set is known before the
+estimate of its sample starts) with the entry carried in frame-rate stages, the
+spur sum, the subtractor and saturation, and the east port register. ``L`` depends
 only on the pipeline. It is the same after any reset, retune or
 reconfiguration, and it is the same in both bands. The first east valid after a
 reset comes exactly ``L`` cycles after the first west valid.
@@ -386,6 +388,51 @@ appears 5.19 ns after the clock at the slow corner and goes straight into a
 register beside the macro. The macros' clock pins are clocked earlier than the
 registers around them. This covers the macros' input hold (0.8 to 1.1 ns at the
 slow corner) without delay cells and gives the read path the same time.
+
+Floorplan
+---------
+
+The first synthesis fixed the outline (record in runs/, first synthesis). With
+every flop counted at the area of the scan flop ``sg13g2_sdfrbp_1``, the cells
+need 1.37 mm2, and the six macros 0.341 mm2. At 53% utilization this gives a
+core of 2467.20 by 1220.94 um in a die of 2487.36 by 1243.62 um, twice as wide
+as high. The core lies 10.08 um inside the die on the west and east and
+11.34 um on the north and south, so that sites and rows stay on the track grid.
+The north macro row needs 1846.56 um, so the width is set by utilization alone.
+
+==========================  ===========================================================
+Region                      Contents
+==========================  ===========================================================
+North row, west to east     ``u_la_l1``, ``u_la_l5``, ``u_lane0.u_sincos``,
+                            ``u_lane1.u_sincos``, flush with the core top, pins facing
+                            south (R0), 60 um channels with soft blockages
+South row                   ``u_pred.u_cand`` in the south-west corner and
+                            ``u_capt.u_buf`` in the south-east corner, pins facing
+                            north (MX), the south pin window between them
+Every macro                 10 um halo as a hard placement blockage
+West edge                   L1 inputs in the upper half, L5 inputs, clocks, resets and
+                            scan inputs in the lower half
+East edge                   L1 outputs in the upper half, L5 outputs and scan outputs
+                            in the lower half
+South edge                  Retune, ``pclk``, ``presetn`` and APB between the south macros
+==========================  ===========================================================
+
+Signals route on Metal1 to TopMetal1. The grid has Metal1 rails, Metal5 straps
+at a 20 um pitch over the macros crossing their Metal4 supply pins, TopMetal1
+straps north to south and TopMetal2 straps west to east at a 100 um pitch, which
+are the block's supply pins. The grid was sized for 0.5 W at 1.2 V, and each
+level stays well inside the technology's DC current density. The derivation is
+in the layout flow's README.
+
+Clock structure
+---------------
+
+Each clock has one tree within the kit's fanout limit of 8. The SRAM clock pins
+of ``clk_dsp`` hang on a buffer of their own from a higher net of the tree, so
+that they are clocked about 1 ns ahead of the registers around them. Clock
+gates (``spc_clock_gate``) switch register groups that change at most once a
+frame or block, and the capture and predictor logic while idle. After the tree
+the SDC is read again, so that port budgets count from the mean clock arrival.
 
 Budgets
 -------
