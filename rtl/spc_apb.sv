@@ -564,17 +564,19 @@ module spc_apb #(
       l5_center <= '0;
       l5_half_bw <= '0;
     end else begin
-      if (is_src_freq) begin
-        if (cmd_addr[0]) begin
-          src_freq[40*src_index+32 +: 8] <= cmd_wdata[7:0];
-        end else begin
-          src_freq[40*src_index +: 32] <= cmd_wdata;
+      for (int s = 0; s < 4; s++) begin
+        if (is_src_freq && src_index == 2'(s)) begin
+          if (cmd_addr[0]) begin
+            src_freq[40*s+32 +: 8] <= cmd_wdata[7:0];
+          end else begin
+            src_freq[40*s +: 32] <= cmd_wdata;
+          end
         end
-      end
-      if (is_src_order) begin
-        src_order_min[8*src_index +: 8] <= cmd_wdata[7:0];
-        src_order_max[8*src_index +: 8] <= cmd_wdata[15:8];
-        src_enable[src_index] <= cmd_wdata[31];
+        if (is_src_order && src_index == 2'(s)) begin
+          src_order_min[8*s +: 8] <= cmd_wdata[7:0];
+          src_order_max[8*s +: 8] <= cmd_wdata[15:8];
+          src_enable[s] <= cmd_wdata[31];
+        end
       end
       case (cmd_addr)
         A_CTRL: begin

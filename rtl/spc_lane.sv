@@ -646,9 +646,11 @@ module spc_lane #(
     end else begin
       if (slot[0])
         band_valid[corr_band] <= band_ok;
-      if (corr_last) begin
-        hand_valid[slot]      <= band_ok & hand_ok[slot];
-        hand_gen[3*slot +: 3] <= hand_block_gen[slot];
+      for (int j = 0; j < 4; j++) begin
+        if (corr_last && slot == 2'(j)) begin
+          hand_valid[j]      <= band_ok & hand_ok[j];
+          hand_gen[3*j +: 3] <= hand_block_gen[j];
+        end
       end
     end
   end
