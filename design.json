@@ -25,7 +25,7 @@
   "more_resets": [{"port": "presetn", "active": "low", "sync": false}],
   "bench": {
     "top": "spc_tb",
-    "files": ["tb/spc_tb.sv"],
+    "files": ["tb/spc_tb_pkg.sv", "tb/spc_tb.sv"],
     "inc": [],
     "data": ["tests/cases"],
     "seconds": 40,

@@ -1,5 +1,5 @@
 # Base database: the design as signed off on the kit as shipped
 [files]
-synth = "build/base/synth/pauridia_spc.v"
-def = "build/base/final/pauridia_spc.def"
-gds = "build/base/final/pauridia_spc.gds"
+synth = "build/synth/synth.v"
+def = "build/flow/7_finish.def"
+gds = "build/flow/7_finish.gds"
