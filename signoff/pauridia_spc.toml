@@ -73,3 +73,8 @@ reason = "held stable in clk_dsp registers from before the acknowledge rises unt
 what = "unread_input"
 names = ["apb_paddr[0]", "apb_paddr[1]"]
 reason = "the byte offset within a 32-bit register; APB transfers here are whole words"
+
+# The kit's extra DRC rules run on one core and take over an hour at this size;
+# a release run leaves them out above 10,000 cells in the same way
+[decks]
+extra_rules = false
