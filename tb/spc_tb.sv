@@ -45,6 +45,7 @@ module spc_tb;
   logic apb_penable = 1'b0;
   logic apb_pwrite = 1'b0;
   logic [31:0] apb_pwdata = '0;
+  logic test_mode = 1'b0;
   wire l1_out_valid;
   wire [15:0] l1_out_i;
   wire [15:0] l1_out_q;
@@ -84,7 +85,7 @@ module spc_tb;
     .apb_pready(apb_pready),
     .apb_pslverr(apb_pslverr),
     .scan_en(1'b0),
-    .test_mode(1'b0),
+    .test_mode(test_mode),
     .scan_in(8'h00),
     .scan_out(scan_out)
   );
@@ -167,7 +168,8 @@ module spc_tb;
   logic [23:0] retune_data_q [$];
   bit retune_model_q [$];
   bit model_on = 1'b0;
-  int tone_base [2] = '{-1, -1};
+  int tone_base [3] = '{-1, -1, -1};
+  int tone_band = 0;
   int tone_len = 0;
   logic [23:0] tone_mem [0:1023];
   int dsp_high_edges = 0;
@@ -228,11 +230,17 @@ module spc_tb;
       end else if (phase == 0) begin
         v1 = (rnd(1) % 100) < traffic_percent;
         v5 = (rnd(1) % 100) < traffic_percent;
-        for (int b = 0; b < 2; b++) begin
+        for (int b = 0; b < 3; b++) begin
           if (tone_base[b] >= 0 && frame >= tone_base[b] && frame < tone_base[b] + tone_len) begin
-            v1 = 1'b1;
-            i1 = tone_mem[frame - tone_base[b]][11:0];
-            q1 = tone_mem[frame - tone_base[b]][23:12];
+            if (tone_band == 0) begin
+              v1 = 1'b1;
+              i1 = tone_mem[frame - tone_base[b]][11:0];
+              q1 = tone_mem[frame - tone_base[b]][23:12];
+            end else begin
+              v5 = 1'b1;
+              i5 = tone_mem[frame - tone_base[b]][11:0];
+              q5 = tone_mem[frame - tone_base[b]][23:12];
+            end
           end
         end
       end
@@ -321,6 +329,8 @@ module spc_tb;
   int east_cyc_l5 [int];
   logic [31:0] east_data_l1 [int];
   logic [31:0] west_data_l1 [int];
+  logic [31:0] east_data_l5 [int];
+  logic [31:0] west_data_l5 [int];
   bit bench_aligned = 1'b0;
   int align_cyc = 0;
   bit slot_error_expected = 1'b0;
@@ -363,6 +373,7 @@ module spc_tb;
       west_data_l1[e.frame] = {e.xq, e.xi};
     end else begin
       expect_l5.push_back(e);
+      west_data_l5[e.frame] = {e.xq, e.xi};
     end
   endfunction
 
@@ -461,6 +472,7 @@ module spc_tb;
           seen_l5.push_back(s);
           if (seen_l5.size() > LOG_DEPTH) void'(seen_l5.pop_front());
           east_cyc_l5[e.frame] = c;
+          east_data_l5[e.frame] = {q, i};
         end
       end
     end else if (i !== 16'h0 || q !== 16'h0) begin
@@ -1392,16 +1404,116 @@ module spc_tb;
     join
     $display("BENCH %s: reset after %0d random transfers and retunes", test_name, ops);
     check_reset_values("after the reset from a busy state", 1'b1);
+
+    // Expect no hand-off while every slot is disabled
+    wait_status(ST_ALIGNED, ST_ALIGNED, 400, "alignment after the busy reset");
+    expect_reg(A_UPDATE_COUNT, 32'h0, 32'hFFFF_FFFF, "first block after the busy reset");
     wait_cycles(LATENCY + 64);
+    expect_reg(A_UPDATE_COUNT, 32'h0, 32'hFFFF_FFFF, "no slot enabled since the busy reset");
     expect_epoch_output("reset from a busy state");
+
+    reset_in_pass();
+    reset_in_capture();
     drain();
+  endtask
+
+  // Reset while a pass of 256 candidates runs, then a full pass
+  task automatic reset_in_pass();
+    phase("reset during a predictor pass");
+    write40(A_SRC_FREQ + 16, khz_to_freq(10000));
+    apb_write(A_SRC_ORDER + 8, 32'h8000_C801);
+    write40(A_L1_CENTER, khz_to_freq(1575420));
+    apb_write(A_L1_HALF_BW, khz_to_freq(10000));
+    write40(A_L5_CENTER, khz_to_freq(1176450));
+    apb_write(A_L5_HALF_BW, khz_to_freq(10000));
+    apb_write(A_COMMIT, 32'h1);
+    wait_status(ST_PASS_BUSY, ST_PASS_BUSY, 400, "pass before the reset");
+    dsp_reset_at($realtime + 2.0, 4);
+    check_reset_values("after a reset during a pass", 1'b1);
+
+    phase("pass after the reset");
+    model_reset();
+    model_on = 1'b1;
+    write40(A_SRC_FREQ, khz_to_freq(392700));
+    apb_write(A_SRC_ORDER, 32'h8000_0503);
+    write40(A_SRC_FREQ + 8, khz_to_freq(5000));
+    apb_write(A_SRC_ORDER + 4, 32'h8000_EDEA);
+    write40(A_SRC_FREQ + 16, khz_to_freq(10000));
+    apb_write(A_SRC_ORDER + 8, 32'h8000_9E9D);
+    write40(A_SRC_FREQ + 24, khz_to_freq(19200));
+    apb_write(A_SRC_ORDER + 12, 32'h8000_523D);
+    write40(A_L1_CENTER, khz_to_freq(1575420));
+    apb_write(A_L1_HALF_BW, khz_to_freq(10000));
+    write40(A_L5_CENTER, khz_to_freq(1176450));
+    apb_write(A_L5_HALF_BW, khz_to_freq(10000));
+    apb_write(A_COMMIT, 32'h1);
+    wait_sets_idle("pass after the reset");
+    expect_reg(A_CAND_COUNT, model_candidate_count, 32'hFFFF_FFFF, "pass after the reset");
+    for (int n = 0; n < model_candidate_count; n++) check_candidate(n);
+    check_slots("pass after the reset");
+    for (int id = 0; id < SLOTS; id++)
+      if (!model_enable[id]) fail($sformatf("stimulus: spur %0d has no candidate after the reset", id));
+    check_work_freq("pass after the reset");
+    model_on = 1'b0;
+  endtask
+
+  // Reset an L1 capture while every spur updates, then capture again
+  task automatic reset_in_capture();
+    logic [31:0] got;
+    int arm_start, arm_end, first;
+    seen_t captured [256];
+    phase("reset during a capture and spur updates");
+    apb_write(A_CTRL, 32'h0000_0003);
+    wait_cycles(LATENCY + 64);
+    apb_read(A_UPDATE_COUNT, got);
+    $display("BENCH %s: %0d hand-offs counted before the reset", test_name, got);
+    if (got == 0) fail("stimulus: no hand-off was counted before the reset");
+    apb_write(A_CAPT_CTRL, 32'h0000_0001);
+    wait_cycles(400);
+    expect_reg(A_STATUS, ST_CAPT_BUSY, ST_CAPT_BUSY | ST_CAPT_DONE, "capture before the reset");
+    dsp_reset_at($realtime + 2.0, 4);
+    check_config_reset("after a reset during a capture");
+    expect_reg(A_STATUS, 32'h0, ST_CAPT_BUSY | ST_CAPT_DONE, "capture state after the reset");
+    wait_status(ST_ALIGNED, ST_ALIGNED, 400, "alignment after the capture reset");
+    expect_reg(A_UPDATE_COUNT, 32'h0, 32'hFFFF_FFFF, "first block after the capture reset");
+
+    phase("capture after the reset");
+    wait_cycles(LATENCY + 64);
+    arm_start = cyc;
+    apb_write(A_CAPT_CTRL, 32'h0000_0001);
+    arm_end = cyc;
+    wait_status(ST_CAPT_BUSY, 32'h0, 4 * 256 + 600, "capture after the reset");
+    expect_reg(A_STATUS, ST_CAPT_DONE, ST_CAPT_BUSY | ST_CAPT_DONE, "capture after the reset finished");
+    first = -1;
+    apb_read(A_CAPTURE, got);
+    foreach (seen_l1[k]) begin
+      if (first < 0 && seen_l1[k].cyc >= arm_start - 8 && seen_l1[k].cyc <= arm_end + 24 && seen_l1[k].data === got)
+        first = k;
+    end
+    if (first < 0 || first + 255 >= seen_l1.size()) begin
+      fail($sformatf("capture word 0 %h matches no L1 output near the arm", got));
+    end else begin
+      // Copy the outputs first, because the log drops old entries during the reads
+      for (int n = 0; n < 256; n++) captured[n] = seen_l1[first + n];
+      for (int n = 1; n < 256; n++) begin
+        apb_read(A_CAPTURE + 4 * n, got);
+        if (got !== captured[n].data) begin
+          fail($sformatf("capture word %0d is %h, the L1 output of cycle %0d was %h",
+                         n, got, captured[n].cyc, captured[n].data));
+          break;
+        end
+      end
+    end
+    apb_write(A_STATUS, ST_CAPT_DONE);
+    expect_reg(A_UPDATE_COUNT, 32'h0, 32'hFFFF_FFFF, "no slot enabled since the capture reset");
+    expect_epoch_output("capture after the reset");
   endtask
 
   // Reset of the APB handshake
   task automatic test_reset_apb();
     apb_result_t r, r2;
     logic [31:0] old_value, new_value, other, got;
-    int write_len, read_len, took_new;
+    int write_len, read_len, took_new, m;
     watchdog_cycles = 60000;
     init_run();
 
@@ -1485,6 +1597,37 @@ module spc_tb;
     expect_reg(A_CTRL, 32'h0000_0100, 32'hFFFF_FFFF, "presetn kept the clk_dsp configuration");
     expect_reg(A_RLS_CFG, 32'h0000_0A03, 32'hFFFF_FFFF, "presetn kept the clk_dsp configuration");
     expect_reg(A_CAPT_CTRL, 32'h0000_0004, 32'hFFFF_FFFF, "presetn kept the clk_dsp configuration");
+
+    // Hold a COMMIT behind two pending sets. The clk_dsp side is still busy
+    // with it when presetn ends and the next transfer arrives.
+    phase("presetn while a COMMIT is held");
+    for (int s = 1; s < 4; s++) apb_write(A_SRC_ORDER + 4 * s, 32'h0);
+    apb_write(A_SRC_ORDER, 32'h8000_0301);
+    apb_write(A_L5_HALF_BW, 32'h2468_ACE1);
+    m = frame_now() + 4;
+    retune_at(frame_cycle(m, 1), {2'd1, 22'd400000});
+    retune_at(frame_cycle(m + 1, 1), {2'd1, 22'd400100});
+    wait_until_cycle(frame_cycle(m + 3, 0));
+    expect_reg(A_STATUS, 32'h80, ST_SETS_PENDING, "two retunes queued");
+    fork
+      apb_xfer(1'b1, A_COMMIT, 32'h1, r);
+      begin
+        @(negedge pclk);
+        wait (apb_psel === 1'b1);
+        repeat (24) @(posedge pclk);
+        apb_reset_at($realtime + 5.0, 4);
+        apb_xfer(1'b0, A_L5_HALF_BW, 32'h0, r2, 1'b1);
+        $display("BENCH %s: first read after presetn ended after %0d access cycles", test_name, r2.waits);
+        if (r2.err || r2.aborted || r2.rdata !== 32'h2468_ACE1)
+          fail($sformatf("first read after presetn behind a held COMMIT: %h, expected %h, apb_pslverr %0d",
+                         r2.rdata, 32'h2468_ACE1, r2.err));
+      end
+    join
+    if (!r.aborted) fail("stimulus: the COMMIT was not held until presetn");
+    apb_write(A_L1_HALF_BW, 32'h1357_9BDF);
+    expect_reg(A_L1_HALF_BW, 32'h1357_9BDF, 32'hFFFF_FFFF, "write after the held COMMIT");
+    wait_sets_idle("held COMMIT");
+    expect_reg(A_CAND_COUNT, 32'd6, 32'hFFFF_FFFF, "COMMIT interrupted by presetn took effect");
     if (epoch != 1) fail("stimulus: the clk_dsp domain was reset");
     drain();
   endtask
@@ -1559,8 +1702,64 @@ module spc_tb;
       wait_cycles(LATENCY + 64);
       expect_epoch_output(what);
     end
+    resets_in_test_mode();
     drain();
   endtask
+
+  // Repeat both resets with the synchronizers bypassed by test_mode
+  task automatic resets_in_test_mode();
+    apb_result_t r;
+    phase("resets in test mode");
+    test_mode = 1'b1;
+    wait_cycles(8);
+    write_config_set();
+
+    fork
+      dsp_reset_at($realtime + 10.0, 48);
+      begin
+        wait (rst_dsp_n === 1'b0);
+        #(3 * PCLK_PERIOD);
+        apb_xfer(1'b1, A_RLS_P0, 32'h0000_0005, r);
+        if (r.aborted || !r.err || r.waits > 3)
+          fail($sformatf("test mode, write during rst_dsp_n: apb_pslverr %0d after %0d access cycles", r.err, r.waits));
+        apb_xfer(1'b0, A_ID, 32'h0, r);
+        if (r.aborted || !r.err || r.waits > 3)
+          fail($sformatf("test mode, read during rst_dsp_n: apb_pslverr %0d after %0d access cycles", r.err, r.waits));
+        if (rst_dsp_n !== 1'b0) fail("stimulus: the test mode reset ended before its transfers");
+      end
+    join
+    apb_xfer(1'b0, A_RLS_CFG, 32'h0, r, 1'b1);
+    if (r.err || r.aborted || r.rdata !== RLS_CFG_RESET)
+      fail($sformatf("test mode, first access after rst_dsp_n: RLS_CFG %h, apb_pslverr %0d", r.rdata, r.err));
+    check_config_reset("test mode, after rst_dsp_n");
+    apb_write(A_RLS_ENERGY, 32'h0001_5A5A);
+    expect_reg(A_RLS_ENERGY, 32'h0001_5A5A, 32'hFFFF_FFFF, "test mode, write after rst_dsp_n");
+
+    apb_reset_at($realtime + (rnd(0) % 20000) / 1000.0, 4);
+    apb_xfer(1'b0, A_RLS_ENERGY, 32'h0, r, 1'b1);
+    if (r.err || r.aborted || r.rdata !== 32'h0001_5A5A)
+      fail($sformatf("test mode, first access after presetn: RLS_ENERGY %h, apb_pslverr %0d", r.rdata, r.err));
+    wait_cycles(LATENCY + 64);
+    expect_epoch_output("reset in test mode");
+    test_mode = 1'b0;
+    wait_cycles(8);
+    expect_reg(A_RLS_ENERGY, 32'h0001_5A5A, 32'hFFFF_FFFF, "back in function mode");
+  endtask
+
+  // Register pattern of a pass, without the capture start bit
+  function automatic logic [31:0] held_pattern(int pass, int addr);
+    logic [31:0] word;
+    case (pass)
+      0: word = 32'hFFFF_FFFF;
+      1: word = 32'h0000_0000;
+      2: word = 32'h5555_5555;
+      3: word = 32'hAAAA_AAAA;
+      4: word = 32'h9E37_79B9 * 32'(addr + 1);
+      default: word = ~(32'h9E37_79B9 * 32'(addr + 1));
+    endcase
+    if (addr == A_CAPT_CTRL) word &= ~32'h1;
+    return word;
+  endfunction
 
   // Registers, status, memories and reconfiguration
   task automatic test_regs();
@@ -1568,6 +1767,7 @@ module spc_tb;
     logic [39:0] freq_a;
     logic [23:0] retune_a, retune_b;
     int addr, m, m1, m2, m3, first, arm_start, arm_end, diffs, exact_before;
+    seen_t captured [256];
     int unmapped [12] = '{12'h02C, 12'h030, 12'h03C, 12'h07C, 12'h08C, 12'h0B0, 12'h0FC,
                           12'h120, 12'h13C, 12'h160, 12'h200, 12'h3FC};
     int picks [24] = '{0, 1, 2, 3, 4, 5, 6, 7, 8, 9, 10, 11, 12, 100, 117, 118, 127, 128,
@@ -1599,6 +1799,29 @@ module spc_tb;
       end
       apb_write(addr, reg_reset(addr));
     end
+
+    // Write every register before reading any, so that a write that disturbs
+    // another register is seen. The last two passes give each register its
+    // own word and run from the top of the map down.
+    phase("every register holding a pattern");
+    for (int p = 0; p < 6; p++) begin
+      for (int k = 0; k < NREGS; k++) begin
+        addr = reg_addr(p < 4 ? k : NREGS - 1 - k);
+        if (rw_mask(addr) == 0) continue;
+        apb_write(addr, held_pattern(p, addr));
+      end
+      for (int k = 0; k < NREGS; k++) begin
+        addr = reg_addr(k);
+        if (rw_mask(addr) == 0) continue;
+        expect_reg(addr, held_pattern(p, addr) & rw_mask(addr), 32'hFFFF_FFFF,
+                   $sformatf("pattern %0d held", p));
+      end
+    end
+    for (int n = 0; n < NREGS; n++) begin
+      addr = reg_addr(n);
+      if (rw_mask(addr) != 0) apb_write(addr, reg_reset(addr));
+    end
+    check_reset_values("after the pattern passes", 1'b0);
 
     phase("read-only registers and errors");
     for (int n = 0; n < NREGS; n++) begin
@@ -1700,6 +1923,35 @@ module spc_tb;
     check_work_freq("retune then commit");
     expect_reg(A_CAND_COUNT, model_candidate_count, 32'hFFFF_FFFF, "retune then commit");
 
+    phase("order range with its minimum above its maximum");
+    apb_write(A_SRC_ORDER + 4, 32'h8000_0203);
+    apb_write(A_COMMIT, 32'h1);
+    wait_sets_idle("empty order range");
+    expect_reg(A_CAND_COUNT, model_candidate_count, 32'hFFFF_FFFF, "empty order range");
+    for (int n = 0; n < model_candidate_count; n++) begin
+      check_candidate(n);
+      if (model_candidate[n][61:60] == 2'd1) fail("stimulus: source 1 gave a candidate");
+    end
+    check_slots("empty order range");
+
+    // Empty the range of every source, then restore the ranges
+    apb_write(A_SRC_ORDER, 32'h8000_0001);
+    apb_write(A_SRC_ORDER + 8, 32'h8000_7F80);
+    apb_write(A_SRC_ORDER + 12, 32'h8000_00FF);
+    apb_write(A_COMMIT, 32'h1);
+    wait_sets_idle("every order range empty");
+    if (model_candidate_count != 0) fail("stimulus: an empty order range gave a candidate");
+    expect_reg(A_CAND_COUNT, 32'h0, 32'hFFFF_FFFF, "every order range empty");
+    check_slots("every order range empty");
+    apb_write(A_SRC_ORDER, 32'h8000_0503);
+    apb_write(A_SRC_ORDER + 4, 32'h8000_0302);
+    apb_write(A_SRC_ORDER + 8, 32'h8000_7575);
+    apb_write(A_SRC_ORDER + 12, 32'h8000_523D);
+    apb_write(A_COMMIT, 32'h1);
+    wait_sets_idle("order ranges restored");
+    expect_reg(A_CAND_COUNT, model_candidate_count, 32'hFFFF_FFFF, "order ranges restored");
+    check_slots("order ranges restored");
+
     phase("capture of L5");
     arm_start = cyc;
     apb_write(A_CAPT_CTRL, 32'h0000_0003);
@@ -1717,11 +1969,13 @@ module spc_tb;
     if (first < 0 || first + 255 >= seen_l5.size()) begin
       fail($sformatf("capture word 0 %h matches no L5 output near the arm", got));
     end else begin
+      // Copy the outputs first, because the log drops old entries during the reads
+      for (int n = 0; n < 256; n++) captured[n] = seen_l5[first + n];
       for (int n = 1; n < 256; n++) begin
         apb_read(A_CAPTURE + 4 * n, got);
-        if (got !== seen_l5[first + n].data) begin
+        if (got !== captured[n].data) begin
           fail($sformatf("capture word %0d is %h, the L5 output of cycle %0d was %h",
-                         n, got, seen_l5[first + n].cyc, seen_l5[first + n].data));
+                         n, got, captured[n].cyc, captured[n].data));
           break;
         end
       end
@@ -1809,8 +2063,7 @@ module spc_tb;
              test_name, diffs, TONE_FRAMES, 10.0 * $log10(power_in / (power_out + 1.0)));
     if (diffs < TONE_FRAMES / 2) fail($sformatf("lane 0 changed only %0d of %0d tone outputs", diffs, TONE_FRAMES));
     if (power_out * 10.0 > power_in) fail("lane 0 removed less than 10 dB of the tone");
-    tone_base[0] = -1;
-    tone_base[1] = -1;
+    tone_base = '{-1, -1, -1};
     check_slots("after the tone");
 
     phase("reconfiguration while running");
@@ -1829,7 +2082,114 @@ module spc_tb;
     $display("BENCH %s: %0d outputs equal to the input shifted by 4 with every lane disabled",
              test_name, exact_count - exact_before);
     if (exact_count - exact_before < 300) fail("too few outputs checked with every lane disabled");
+
+    lane_one_replay();
     drain();
+  endtask
+
+  // Two L5 spurs on lane 1, replayed after three restarts. The second restart
+  // follows blocks of valid hand-offs on noise and the third follows a
+  // disable and enable of the lane. A stale update, or a lane that does not
+  // come back in its restart state, changes the replay.
+  task automatic lane_one_replay();
+    logic [31:0] word6, word7;
+    logic [23:0] retune_a, retune_b;
+    int m, m1, m2, m3, m4, diffs, exact_before;
+    int replay [3];
+    real angle6, angle7, power_in, power_out, x, y;
+
+    phase("two spurs on lane 1");
+    apb_write(A_SRC_ORDER + 8, 32'h0);
+    write40(A_SRC_FREQ, khz_to_freq(4990));
+    apb_write(A_SRC_ORDER, 32'h8000_EEE9);
+    apb_write(A_COMMIT, 32'h1);
+    wait_sets_idle("two spurs on lane 1");
+    check_slots("two spurs on lane 1");
+    if (!model_enable[6] || !model_enable[7] || model_order[6] != 236 || model_order[7] != 237 ||
+        model_enable[0] || model_enable[1] || model_enable[4] || model_enable[5])
+      fail("stimulus: L5 slots 2 and 3 do not hold orders 236 and 237 alone");
+    apb_write(A_CTRL, 32'h0000_0002);
+
+    // Build the tone pair on the words of spurs 6 and 7
+    retune_a = {2'd0, 22'd5000};
+    retune_b = {2'd0, 22'd4995};
+    word6 = 32'(candidate_word(0, 236, 1, khz_to_freq(5000), model_work_center[1], model_work_half_bw[1]));
+    word7 = 32'(candidate_word(0, 237, 1, khz_to_freq(5000), model_work_center[1], model_work_half_bw[1]));
+    for (int k = 0; k < TONE_FRAMES; k++) begin
+      angle6 = 2.0 * 3.14159265358979323846 * real'(64'(word6) * k % 64'h1_0000_0000) / 4294967296.0 + 0.3;
+      angle7 = 2.0 * 3.14159265358979323846 * real'(64'(word7) * k % 64'h1_0000_0000) / 4294967296.0 + 1.9;
+      tone_mem[k] = {12'($rtoi($floor(600.0 * ($sin(angle6) + $sin(angle7)) + 0.5))),
+                     12'($rtoi($floor(600.0 * ($cos(angle6) + $cos(angle7)) + 0.5)))};
+    end
+    tone_band = 1;
+    tone_len = TONE_FRAMES;
+
+    // Restart on the tone, move away on noise, restart on the tone again
+    m1 = frame_now() + 8;
+    m2 = m1 + TONE_FRAMES;
+    m3 = m2 + 128;
+    tone_base[0] = m1;
+    tone_base[1] = m3;
+    retune_at(frame_cycle(m1, 2), retune_a);
+    retune_at(frame_cycle(m2, 2), retune_b);
+    retune_at(frame_cycle(m3, 2), retune_a);
+    m = m3 + TONE_FRAMES + 8;
+    retune_at(frame_cycle(m, 2), retune_b);
+    wait_until_cycle(frame_cycle(m + 16, 0) + LATENCY);
+
+    phase("lane 1 disabled and enabled again");
+    apb_write(A_CTRL, 32'h0000_0000);
+    exact_before = exact_count;
+    wait_cycles(LATENCY + 400);
+    $display("BENCH %s: %0d outputs equal to the input shifted by 4 with lane 1 disabled",
+             test_name, exact_count - exact_before);
+    if (exact_count - exact_before < 300) fail("too few outputs checked with lane 1 disabled");
+    apb_write(A_CTRL, 32'h0000_0002);
+    m4 = frame_now() + 8;
+    m4 += (m1 - m4) & 15;
+    tone_base[2] = m4;
+    retune_at(frame_cycle(m4, 2), retune_a);
+    wait_until_cycle(frame_cycle(m4 + TONE_FRAMES, 0) + LATENCY + 4);
+
+    // Compare the replays, then measure the last
+    replay = '{m1, m3, m4};
+    for (int r = 1; r < 3; r++) begin
+      for (int k = 0; k < TONE_FRAMES; k++) begin
+        if (!east_data_l5.exists(replay[0] + k) || !east_data_l5.exists(replay[r] + k)) begin
+          fail($sformatf("lane 1 tone output of frame %0d or %0d missing", replay[0] + k, replay[r] + k));
+          break;
+        end
+        if (east_data_l5[replay[0] + k] !== east_data_l5[replay[r] + k]) begin
+          fail($sformatf("lane 1 replay %0d differs at step %0d: %h after the first restart, %h now",
+                         r + 1, k, east_data_l5[replay[0] + k], east_data_l5[replay[r] + k]));
+          break;
+        end
+      end
+    end
+    diffs = 0;
+    power_in = 0.0;
+    power_out = 0.0;
+    for (int k = 0; k < TONE_FRAMES; k++) begin
+      if (!east_data_l5.exists(m4 + k) || !west_data_l5.exists(m4 + k)) break;
+      if (east_data_l5[m4 + k] !== west_data_l5[m4 + k]) diffs++;
+      if (k >= TONE_FRAMES - 48) begin
+        x = $itor($signed(west_data_l5[m4 + k][15:0]));
+        y = $itor($signed(west_data_l5[m4 + k][31:16]));
+        power_in += x * x + y * y;
+        x = $itor($signed(east_data_l5[m4 + k][15:0]));
+        y = $itor($signed(east_data_l5[m4 + k][31:16]));
+        power_out += x * x + y * y;
+      end
+    end
+    $display("BENCH %s: lane 1 changed %0d of %0d tone outputs, residual %0.1f dB below the tones",
+             test_name, diffs, TONE_FRAMES, 10.0 * $log10(power_in / (power_out + 1.0)));
+    if (diffs < TONE_FRAMES / 2) fail($sformatf("lane 1 changed only %0d of %0d tone outputs", diffs, TONE_FRAMES));
+    if (power_out * 10.0 > power_in) fail("lane 1 removed less than 10 dB of the tones");
+
+    apb_write(A_CTRL, 32'h0000_0000);
+    tone_base = '{-1, -1, -1};
+    tone_band = 0;
+    check_slots("after the lane 1 tones");
   endtask
 
   // Run control
