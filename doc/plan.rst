@@ -452,6 +452,21 @@ Retune turnaround               About 330 cycles, inside the ``L``-cycle look-ah
 Banned cells in the base        5% of instances at most
 ==============================  ======================================================
 
+Kit update and ECO
+------------------
+
+After base sign-off a kit update is applied by script at build time to copies
+outside the repository. It bars ``sg13g2_dlygate4sd1_1``,
+``sg13g2_dlygate4sd2_1``, ``sg13g2_dlygate4sd3_1``, ``sg13g2_a22oi_1`` and
+``sg13g2_a221oi_1``, and raises the unit wire capacitance by 12% on Metal1 to
+Metal5 and TopMetal1, both in extraction and in the flow's layer RC. The ECO
+starts from the signed-off routed database, replaces every barred instance,
+repairs timing with the new capacitance and routes incrementally. Every target
+stays as it is. No barred instance may remain, and at least 90% of the base's
+standard-cell instances (fill, tap, decap and antenna cells aside) must keep
+their name, master and location. The base bars the two complex gates already,
+so the barred instances of the base are the delay cells of hold repair.
+
 Internal interfaces
 -------------------
 
