@@ -27,7 +27,7 @@ File                           Contents
 ``pauridia_spc.pins.txt``      Pin order: edge, layer and position of every pin
 =============================  ===================================================
 
-The block's outline is 2487.36 by 1243.62 um. The supply pins are the
+The outline is 2464.80 by 1232.28 um (run r2). The supply pins are the
 TopMetal2 straps (``VDD``, ``VSS``), 8 um wide at a 100 um pitch running west to
 east. Signals use Metal1 to TopMetal1, so the top level may route over the
 block on TopMetal2 only, between the supply straps.

@@ -1,6 +1,9 @@
 Pauridia-SPC specification
 ==========================
 
+RTL freeze: commit f37e6b6. After it, an RTL change needs a reason from a
+report, a review or a failing test, named in its commit.
+
 Pauridia-SPC removes predicted synthesizer and reference-clock spurs from the
 two bands of a GNSS receiver, L1 and L5. Each band delivers one complex sample
 every four cycles of ``clk_dsp`` (140 MHz, 35 MS/s). A sample enters on the
@@ -392,11 +395,13 @@ slow corner) without delay cells and gives the read path the same time.
 Floorplan
 ---------
 
-The first synthesis fixed the outline (record in runs/, first synthesis). With
-every flop counted at the area of the scan flop ``sg13g2_sdfrbp_1``, the cells
-need 1.37 mm2, and the six macros 0.341 mm2. At 53% utilization this gives a
-core of 2467.20 by 1220.94 um in a die of 2487.36 by 1243.62 um, twice as wide
-as high. The core lies 10.08 um inside the die on the west and east and
+The outline is derived from the synthesized netlist by the floorplan stage.
+Every flop is counted at the area of the scan flop ``sg13g2_sdfrbp_1``, the six
+macros (0.341 mm2) are added, and the core is sized for 53% utilization. At RTL
+freeze (commit f37e6b6) this gives a core of 2444.64 by 1209.60 um in a die of
+2464.80 by 1232.28 um, twice as wide as high (run r2). After scan, clock trees
+and repair the cells and macros fill 57.6% of the core. The first synthesis,
+at an earlier RTL, is recorded in runs/. The core lies 10.08 um inside the die on the west and east and
 11.34 um on the north and south, so that sites and rows stay on the track grid.
 The north macro row needs 1846.56 um, so the width is set by utilization alone.
 

@@ -8,7 +8,7 @@ foreach master {RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist}
 read_def $::env(LAYOUT_DEF)
 
 # Draw cells and macros over the signal routing, without the supply straps
-save_image -width 1600 \
+save_image -width 1200 \
     -display_option {Nets/Power false} \
     -display_option {Nets/Ground false} \
     $::env(LAYOUT_PNG)
