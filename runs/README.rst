@@ -15,6 +15,7 @@ s0      (RTL 1)     synthesis        --          --          --          --     
 p0      (RTL 1)     placement        -0.350      -20.96      --          --        --      --           before repair; ``first_synthesis.rst``
 r1      08b6d9a     sign-off         met         0           met         0         1 (+)   --           ``r1_first_signoff.rst``
 r2      09a1b02     sign-off         +0.444      0           +0.123      0         0       1,362,863    ``r2_signoff.rst``
+r3      8c6854e     sign-off PASS    +0.444      0           +0.123      0         0       1,362,863    ``r3_signoff.rst``, figures recorded
 ======  ==========  ===============  ==========  ==========  ==========  ========  ======  ===========  =====================================
 
 (+) One Metal1 spacing marker of the router's checker; the DRC deck did not
