@@ -16,6 +16,7 @@ p0      (RTL 1)     placement        -0.350      -20.96      --          --     
 r1      08b6d9a     sign-off         met         0           met         0         1 (+)   --           ``r1_first_signoff.rst``
 r2      09a1b02     sign-off         +0.444      0           +0.123      0         0       1,362,863    ``r2_signoff.rst``
 r3      8c6854e     sign-off PASS    +0.444      0           +0.123      0         0       1,362,863    ``r3_signoff.rst``, figures recorded
+e1      0b10f94     ECO sign-off     +0.179      0           +0.125      0         0       --           ``e1_eco_signoff.rst``, PASS
 ======  ==========  ===============  ==========  ==========  ==========  ========  ======  ===========  =====================================
 
 (+) One Metal1 spacing marker of the router's checker; the DRC deck did not

@@ -5,7 +5,7 @@ Run e1: kit-update ECO and its sign-off
 platform's technology LEF, extraction rules and layer RC (12% more capacitance
 on Metal1 to Metal5 and TopMetal1) and took the routed base database of run r3
 through the ECO stage, which runs in about 30 seconds. The whole sign-off of
-the ``eco`` variant then ran with ``--record`` at commit 0ab8f8b, with the
+the ``eco`` variant then ran with ``--record`` at commit 0b10f94, with the
 updated LEF and extraction rules as its platform and corners, and the base DEF
 as its ``[frozen]`` start.
 
