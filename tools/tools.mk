@@ -27,8 +27,25 @@ run_stage = $(PNR_TOOL) -threads $(PNR_THREADS) -no_splash -exit -log $(FLOW_DIR
 # Equivalence of the synthesized netlist with the RTL
 run_equiv_synth = tools/eqcheck/synth_check.sh $(SYNTH_DIR) $(RTL_FILE_LIST)
 
+# Equivalence of a placed netlist $(1) with the synthesized netlist, in folder $(2)
+run_equiv_place = tools/eqcheck/place_check.sh $(1) $(NETLIST) $(2)
+
+# A layout session for the scripts that read a database
+PNR_SESSION = $(PNR_TOOL) -threads $(PNR_THREADS) -no_splash -exit
+
+# Verilog netlist or outline $(2) of the layout database $(1)
+write_netlist = LAYOUT_DB=$(1) NETLIST_OUT=$(2) $(PNR_SESSION) scripts/write_netlist.tcl > $(2).log 2>&1 \
+	|| { tail -n 20 $(2).log; exit 1; }
+write_outline = LAYOUT_DB=$(1) OUTLINE_OUT=$(2) $(PNR_SESSION) scripts/layout_outline.tcl > $(2).log 2>&1 \
+	|| { tail -n 20 $(2).log; exit 1; }
+
+# Four-state reset check of the design files $(2), logged to $(1)
+SIM_THREADS ?= 4
+export SIM_THREADS
+run_reset_x = tools/poppy/reset_x.sh $(1) $(2)
+
 # Every tool that the build and the checks call must be on PATH
-REQUIRED_TOOLS := $(SYNTH_TOOL) $(PNR_TOOL) $(EQUIV_TOOL) $(SIM_TOOL) signoff verilator yosys openroad klayout
+REQUIRED_TOOLS := $(SYNTH_TOOL) $(PNR_TOOL) $(EQUIV_TOOL) $(SIM_TOOL) signoff verilator yosys openroad klayout iverilog vvp
 check-tools:
 	@for tool in $(REQUIRED_TOOLS); do command -v $$tool > /dev/null || { echo "missing tool: $$tool"; exit 1; }; done
 	@echo "tools: all found"
