@@ -127,3 +127,211 @@ ci-flow: check-floorplan check-floorplan-bad
 
 clean-flow:
 	rm -rf $(FLOW_DIR)
+
+# Sign-off runs
+SIGNOFF_CONFIG := signoff/pauridia_spc.toml
+SIGNOFF_JOBS ?= 8
+SIGNOFF_DIR := $(BUILD)/signoff
+OWN_DIR := $(BUILD)/own$(if $(LANES),_lanes$(LANES))
+comma := ,
+# Run a sign-off command with its log in $(2), and refuse an exit other than 0 or a verdict other than $(3)
+signoff_verdict = ( { signoff $(1) -j $(SIGNOFF_JOBS) 2>&1; echo "signoff exit $$?"; } | tee $(2); \
+	verdict=$$(grep '^SIGNOFF ' $(2) | tail -n 1); \
+	grep -q '^signoff exit 0$$' $(2) || { echo "$(4) FAIL: $${verdict:-no verdict}"; exit 1; }; \
+	case "$$verdict" in $(3)) echo "$(4): $$verdict";; *) echo "$(4) FAIL: $${verdict:-no verdict}"; exit 1;; esac )
+
+.PHONY: bench bench-quality early equiv-place ci signoff signoff-own signoff-own-bad scan-shift scan-shift-bad \
+	reset-x reset-x-bad barred-cells barred-cells-bad current-density current-density-bad clock-slew clock-slew-bad
+
+bench: | $(OWN_DIR)
+	@$(call signoff_verdict,run $(SIGNOFF_CONFIG) --only lock$(comma)design$(comma)bench --out $(SIGNOFF_DIR)/bench,$(OWN_DIR)/bench.log,"SIGNOFF PARTIAL "*,bench)
+
+# Coverage and mutants of the bench, held since RTL freeze
+bench-quality: | $(OWN_DIR)
+	@$(call signoff_verdict,run $(SIGNOFF_CONFIG) --only coverage$(comma)mutants --out $(SIGNOFF_DIR)/bench_quality,$(OWN_DIR)/bench_quality.log,"SIGNOFF PARTIAL "*,bench-quality)
+
+early: $(FLOW_DIR)/4_place.odb | $(OWN_DIR)
+	@$(call signoff_verdict,run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/4_place.def --out $(SIGNOFF_DIR)/early,$(OWN_DIR)/early.log,"SIGNOFF PARTIAL "*,early)
+
+# Placed netlist against the synthesized one, which equiv-synth holds to the RTL
+$(OWN_DIR)/place.v: $(FLOW_DIR)/4_place.odb scripts/write_netlist.tcl | $(OWN_DIR)
+	$(call write_netlist,$<,$@)
+
+equiv-place: equiv-synth $(OWN_DIR)/place.v scripts/drop_ports.py
+	$(call run_equiv_place,$(OWN_DIR)/place.v,$(OWN_DIR)/equiv_place)
+
+# Continuous integration, cheapest checks first
+ci:
+	@echo "ci: [1/7] tools"; $(MAKE) --no-print-directory check-tools
+	@echo "ci: [2/7] reference model"; python3 model/test_model.py
+	@echo "ci: [3/7] own checks that need no layout"; $(MAKE) --no-print-directory reset-x reset-x-bad barred-cells-bad current-density-bad eco-check-bad
+	@echo "ci: [4/7] testbench, coverage and mutants"; $(MAKE) --no-print-directory bench bench-quality
+	@echo "ci: [5/7] synthesis to placement, floorplan checks"; $(MAKE) --no-print-directory ci-flow
+	@echo "ci: [6/7] equivalence of the placed netlist"; $(MAKE) --no-print-directory equiv-place
+	@echo "ci: [7/7] early sign-off of the placed layout"; $(MAKE) --no-print-directory early
+	@echo "ci: PASS"
+
+# Full sign-off of the base layout, then the project's own checks
+signoff:
+	$(MAKE) --no-print-directory gds
+	@mkdir -p $(OWN_DIR)
+	@status=0; \
+	$(call signoff_verdict,run $(SIGNOFF_CONFIG) --out $(SIGNOFF_DIR)/pauridia_spc-base,$(OWN_DIR)/signoff.log,"SIGNOFF PASS "*|"SIGNOFF OPEN "*,signoff) || status=1; \
+	$(MAKE) --no-print-directory signoff-own || status=1; \
+	echo "signoff: $$(grep '^SIGNOFF ' $(OWN_DIR)/signoff.log | tail -n 1)"; \
+	exit $$status
+
+# The project's own checks, all run before any failure counts
+OWN_CHECKS := scan-shift reset-x barred-cells current-density clock-slew
+signoff-own:
+	@failed=""; for check in $(OWN_CHECKS); do \
+		echo "signoff-own: $$check"; $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; done; \
+	if [ -n "$$failed" ]; then echo "signoff-own FAIL:$$failed"; exit 1; fi; echo "signoff-own: PASS"
+
+signoff-own-bad: scan-shift-bad reset-x-bad barred-cells-bad current-density-bad clock-slew-bad
+	@echo "signoff-own-bad: every check refused its bad case"
+
+$(OWN_DIR):
+	mkdir -p $@
+
+KIT_LIB_TYP := $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+SRAM_MODELS := $(addprefix $(KIT_REF)/sg13g2_sram/verilog/,RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+	RM_IHPSG13_1P_256x32_c2_bm_bist.v RM_IHPSG13_1P_256x64_c2_bm_bist.v)
+KIT_LEFS := $(KIT_REF)/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
+	$(KIT_REF)/sg13g2_sram/lef/RM_IHPSG13_1P_256x32_c2_bm_bist.lef \
+	$(KIT_REF)/sg13g2_sram/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef
+TECH_LEF := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
+
+# Scan shift of the routed netlist: chain 0 on pclk, the others on clk_dsp
+SCAN_SHIFT = python3 scripts/scan_shift.py --liberty $(KIT_LIB_TYP) $(addprefix --model ,$(SRAM_MODELS)) \
+	--clock 0=pclk --clock '*=clk_dsp' --hold test_mode=1 --hold rst_dsp_n=1 --hold presetn=1
+
+$(OWN_DIR)/final.v: $(FLOW_DIR)/7_finish.odb scripts/write_netlist.tcl | $(OWN_DIR)
+	$(call write_netlist,$<,$@)
+
+scan-shift: $(OWN_DIR)/final.v scripts/scan_shift.py scripts/netlist.py
+	$(SCAN_SHIFT) $< --work $(OWN_DIR)/scan_shift
+
+# The broken copy takes one flop's scan data from a flop of another chain
+scan-shift-bad: $(OWN_DIR)/final.v scripts/scan_shift.py scripts/netlist.py scripts/plant_scan_fault.py
+	python3 scripts/plant_scan_fault.py $< $(OWN_DIR)/final_bad_scan.v
+	@{ $(SCAN_SHIFT) $(OWN_DIR)/final_bad_scan.v --work $(OWN_DIR)/scan_shift_bad; echo "scan-shift exit $$?"; } \
+		| tee $(OWN_DIR)/scan_shift_bad.log
+	@if grep -q "^scan-shift exit 0$$" $(OWN_DIR)/scan_shift_bad.log; then echo "scan-shift passed the broken chain"; exit 1; fi
+	@grep -q "^scan: FAIL chain [0-9]*: .* bits differ" $(OWN_DIR)/scan_shift_bad.log \
+		|| { echo "scan-shift did not see the broken chain at its scan output"; exit 1; }
+	@echo "scan-shift refused the broken chain"
+
+# Four-state reset check of the RTL
+reset-x: | $(OWN_DIR)
+	$(call run_reset_x,$(OWN_DIR)/reset_x.log,$(RTL_FILES))
+
+reset-x-bad: tests/cases/reset_x_bad.sv | $(OWN_DIR)
+	@if $(call run_reset_x,$(OWN_DIR)/reset_x_bad.log,$<); then echo "reset-x passed the bad design"; exit 1; fi
+	@grep -q "saw an X or Z on a control output" $(OWN_DIR)/reset_x_bad.log \
+		|| { echo "reset-x failed the bad design for another reason"; exit 1; }
+	@echo "reset-x refused the bad design"
+
+# Cells barred by the kit update, and the routed outline
+$(OWN_DIR)/outline.json: $(FLOW_DIR)/7_finish.odb scripts/layout_outline.tcl | $(OWN_DIR)
+	$(call write_outline,$<,$@)
+
+barred-cells: $(NETLIST) $(FLOW_DIR)/7_finish.odb $(OWN_DIR)/outline.json scripts/barred_cells.py
+	python3 scripts/barred_cells.py --netlist $(NETLIST) --def $(FLOW_DIR)/7_finish.def \
+		--outline $(OWN_DIR)/outline.json --json $(OWN_DIR)/barred_cells.json
+
+barred-cells-bad: scripts/barred_cells.py | $(OWN_DIR)
+	@if python3 scripts/barred_cells.py --netlist tests/cases/barred_bad/synth.v --def tests/cases/barred_bad/final.def \
+		--outline tests/cases/barred_bad/outline.json > $(OWN_DIR)/barred_cells_bad.log; then \
+		echo "barred-cells passed the bad case"; exit 1; fi
+	@grep -q "synthesized netlist: .*: FAIL" $(OWN_DIR)/barred_cells_bad.log && grep -q "routed DEF: .*: FAIL" $(OWN_DIR)/barred_cells_bad.log \
+		|| { echo "barred-cells missed a planted excess"; exit 1; }
+	@echo "barred-cells refused the bad case"
+
+# Current density of the supply grid, from the full sign-off run's drop analysis
+IR_DIR ?= $(SIGNOFF_DIR)/pauridia_spc-base/ir
+CURRENT_DENSITY = python3 scripts/current_density.py --tech-lef $(TECH_LEF) $(addprefix --lef ,$(KIT_LEFS))
+
+current-density: $(FLOW_DIR)/7_finish.odb scripts/current_density.py | $(OWN_DIR)
+	$(CURRENT_DENSITY) --ir $(IR_DIR) --report $(IR_DIR)/../report.json --def $(FLOW_DIR)/7_finish.def \
+		--net VDD --net VSS --json $(OWN_DIR)/current_density.json
+
+current-density-bad: scripts/current_density.py | $(OWN_DIR)
+	@if $(CURRENT_DENSITY) --ir tests/cases/current_bad --def tests/cases/current_bad/grid.def --net VDD \
+		> $(OWN_DIR)/current_density_bad.log; then echo "current-density passed the bad grid"; exit 1; fi
+	@grep -q "FAIL VDD Via1 at" $(OWN_DIR)/current_density_bad.log && grep -q "FAIL VDD TopMetal1 at" $(OWN_DIR)/current_density_bad.log \
+		|| { echo "current-density missed a planted excess"; exit 1; }
+	@if $(CURRENT_DENSITY) --ir tests/cases/current_bad --def tests/cases/current_bad/grid.def --net VSS \
+		> $(OWN_DIR)/current_density_missing.log; then echo "current-density passed a missing file"; exit 1; fi
+	@grep -q "VSS.current.csv is missing" $(OWN_DIR)/current_density_missing.log \
+		|| { echo "current-density failed the missing file for another reason"; exit 1; }
+	@echo "current-density refused the bad grid and the missing file"
+
+# Clock-tree slew at every corner and mode, where the constraints bound it
+CLOCK_SLEW = python3 scripts/clock_slew.py --db $(FLOW_DIR)/7_finish.odb --spef $(FLOW_DIR)/7_finish.spef --session "$(PNR_SESSION)"
+
+clock-slew: $(FLOW_DIR)/7_finish.odb scripts/clock_slew.py scripts/clock_slew.tcl | $(OWN_DIR)
+	$(CLOCK_SLEW) --mode func=constraints/func.sdc --mode shift=constraints/shift.sdc --work $(OWN_DIR)/clock_slew
+
+clock-slew-bad: $(FLOW_DIR)/7_finish.odb scripts/clock_slew.py scripts/clock_slew.tcl tests/cases/clock_slew_bad.sdc | $(OWN_DIR)
+	@if $(CLOCK_SLEW) --mode func=tests/cases/clock_slew_bad.sdc --work $(OWN_DIR)/clock_slew_bad \
+		> $(OWN_DIR)/clock_slew_bad.log; then echo "clock-slew passed the bad limit"; exit 1; fi
+	@grep -q "FAIL func at slow_1p08V_125C: .* over 0.02" $(OWN_DIR)/clock_slew_bad.log \
+		|| { echo "clock-slew failed the bad limit for another reason"; exit 1; }
+	@echo "clock-slew refused the bad limit"
+
+# Kit update, taken by ECO on the signed-off base database
+include tools/eco.mk
+
+KIT_ECO_DIR := $(BUILD)/kit_eco
+ECO_DIR := $(BUILD)/eco
+PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
+KIT_CELL_LEF := $(KIT_REF)/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+KIT_CELL_LIBERTY := $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+ECO_CHECK = python3 scripts/eco_check.py --banned $(KIT_ECO_DIR)/banned_cells.txt --lef $(KIT_CELL_LEF)
+
+.PHONY: kit-eco eco eco-check eco-check-bad
+
+# Updated copies of the technology LEF, extraction rules and layer RC, and the banned cells, which are written last
+kit-eco: $(KIT_ECO_DIR)/banned_cells.txt
+
+$(KIT_ECO_DIR)/banned_cells.txt: scripts/kit_update.py $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/IHP_rcx_patterns.rules \
+		$(PLATFORM_DIR)/setRC.tcl $(KIT_CELL_LIBERTY)
+	python3 scripts/kit_update.py --tech-lef $(PLATFORM_DIR)/lef/sg13g2_tech.lef --rules $(PLATFORM_DIR)/IHP_rcx_patterns.rules \
+		--layer-rc $(PLATFORM_DIR)/setRC.tcl --liberty $(KIT_CELL_LIBERTY) --out $(KIT_ECO_DIR)
+
+# ECO stage on the routed base, then its GDS. The base is taken as it stands and never rebuilt here,
+# so the ECO depends on its DEF, which no rule makes
+eco: $(ECO_DIR)/7_finish.gds
+
+$(ECO_DIR)/7_finish.odb: $(FLOW_DIR)/7_finish.def flow/eco.tcl $(FLOW_SCRIPTS) $(SDC_FILE) $(PNR_HOOKS) tools/eco.mk \
+		$(KIT_ECO_DIR)/banned_cells.txt | $(ECO_DIR)/logs
+	DONT_USE_CELLS='$(PNR_DONT_USE)' ECO_DIR=$(ECO_DIR) KIT_ECO_DIR=$(KIT_ECO_DIR) $(run_eco)
+	@grep "^eco: " $(ECO_DIR)/logs/eco.log
+
+# KLayout takes a relative LEF path from the DEF's folder and then drops every via with only a warning,
+# so the updated LEF goes by its full path and a via warning stops the build
+$(ECO_DIR)/7_finish.gds: $(ECO_DIR)/7_finish.odb scripts/merge_gds.py
+	klayout -zz -r scripts/merge_gds.py -rd def_file=$(ECO_DIR)/7_finish.def -rd out=$@ -rd top=$(TOP) \
+		-rd layer_map=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.map \
+		-rd lefs=$(abspath $(KIT_ECO_DIR))/sg13g2_tech.lef,$(KIT_CELL_LEF),$(KIT_REF)/sg13g2_sram/lef/RM_IHPSG13_1P_256x32_c2_bm_bist.lef,$(KIT_REF)/sg13g2_sram/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef \
+		-rd gds=$(KIT_REF)/sg13g2_stdcell/gds/sg13g2_stdcell.gds,$(KIT_REF)/sg13g2_sram/gds/RM_IHPSG13_1P_256x32_c2_bm_bist.gds,$(KIT_REF)/sg13g2_sram/gds/RM_IHPSG13_1P_256x64_c2_bm_bist.gds \
+		> $(ECO_DIR)/logs/gds.log 2>&1 || { tail -n 20 $(ECO_DIR)/logs/gds.log; exit 1; }
+	@if grep -m 5 "Invalid via" $(ECO_DIR)/logs/gds.log; then echo "eco: the GDS lost vias"; rm -f $@; exit 1; fi
+	@tail -n 1 $(ECO_DIR)/logs/gds.log
+
+$(ECO_DIR)/logs:
+	mkdir -p $@
+
+# Banned cells left and base cells kept
+eco-check: $(ECO_DIR)/7_finish.odb scripts/eco_check.py
+	$(ECO_CHECK) --base $(FLOW_DIR)/7_finish.def --eco $(ECO_DIR)/7_finish.def
+
+# Each bad case must fail, on its planted fault
+eco-check-bad: scripts/eco_check.py $(KIT_ECO_DIR)/banned_cells.txt | $(ECO_DIR)/logs
+	@for case in eco_bad_banned:"1 banned instances in the ECO" eco_bad_moved:"6 kept, 60.00%"; do \
+		name=$${case%%:*}; fault=$${case#*:}; log=$(ECO_DIR)/logs/$$name.log; \
+		if $(ECO_CHECK) --base tests/cases/$$name/base.def --eco tests/cases/$$name/eco.def > $$log; then \
+			echo "eco-check passed $$name"; exit 1; fi; \
+		grep -q "^eco-check: $$fault.*: FAIL" $$log || { echo "eco-check failed $$name for another reason"; cat $$log; exit 1; }; \
+		echo "eco-check refused $$name: $$fault"; done
