@@ -22,3 +22,26 @@ current density) are run by ``make signoff-own`` and recorded in the README.
 
 Not checked: the kit's extra DRC rules and density rules, and the SRAMs'
 insides (black boxes in DRC and LVS).
+
+Mutant survivors
+----------------
+
+The bench was extended for every survivor of the first draw that reaches an
+output (register patterns, empty order ranges, lane 1 alone, resets during a
+pass, a capture and a held commit, test mode). For the survivors that remain,
+a running hash of every output and APB result in all twelve runs was compared
+between the design and a hand-made copy with the mutant, and was the same.
+None was proved unobservable.
+
+=========  ==================================================  =====================================================
+Survivor   Mutant                                              Why no output shows it
+=========  ==================================================  =====================================================
+2          ``value > 32767`` becomes ``> 32766`` (L1 Q)        A value of exactly 32767 saturates to 0x7FFF either way
+9          capture write address not reset                     Every arm clears the address before the first write
+15         lane 1 ``drain`` bit 3 inverted                     Acts only while the lane is disabled, when its weights
+                                                               are 0 and its slots restart at the next enable
+16         lane 0 ``hand_valid`` not reset                     Each bit is rewritten in frame 2 of a block, before its
+                                                               slot's first issue
+100        RLS ``flight_gen`` condition inverted (spur 3)      The generation changes only in frame 2 of a block,
+                                                               never between this spur's issue and write-back
+=========  ==================================================  =====================================================
