@@ -1,6 +1,6 @@
 # Pauridia-SPC functional mode
 
-# Find the port budget helper
+# Find the sign-off procedures for port budgets
 if {[info exists ::env(SIGNOFF_HOME)] && $::env(SIGNOFF_HOME) ne ""} {
     set signoff_home $::env(SIGNOFF_HOME)
 } else {
