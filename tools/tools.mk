@@ -50,3 +50,7 @@ check-tools:
 	@for tool in $(REQUIRED_TOOLS); do command -v $$tool > /dev/null || { echo "missing tool: $$tool"; exit 1; }; done
 	@echo "tools: all found"
 .PHONY: check-tools
+
+# Hand-off views: one layout session a corner, so that each timing model holds that corner alone
+run_view = $(PNR_TOOL) -threads $(PNR_THREADS) -no_splash -exit -log $(VIEWS_DIR)/views_$(1).log flow/views.tcl > /dev/null \
+	|| { tail -n 30 $(VIEWS_DIR)/views_$(1).log; exit 1; }
