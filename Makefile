@@ -140,7 +140,7 @@ signoff_verdict = ( { signoff $(1) -j $(SIGNOFF_JOBS) 2>&1; echo "signoff exit $
 	grep -q '^signoff exit 0$$' $(2) || { echo "$(4) FAIL: $${verdict:-no verdict}"; exit 1; }; \
 	case "$$verdict" in $(3)) echo "$(4): $$verdict";; *) echo "$(4) FAIL: $${verdict:-no verdict}"; exit 1;; esac )
 
-.PHONY: bench bench-quality early equiv-place ci signoff signoff-own signoff-own-bad scan-shift scan-shift-bad \
+.PHONY: views bench bench-quality early equiv-place ci signoff signoff-own signoff-own-bad scan-shift scan-shift-bad \
 	reset-x reset-x-bad barred-cells barred-cells-bad current-density current-density-bad clock-slew clock-slew-bad
 
 bench: | $(OWN_DIR)
@@ -335,3 +335,19 @@ eco-check-bad: scripts/eco_check.py $(KIT_ECO_DIR)/banned_cells.txt | $(ECO_DIR)
 			echo "eco-check passed $$name"; exit 1; fi; \
 		grep -q "^eco-check: $$fault.*: FAIL" $$log || { echo "eco-check failed $$name for another reason"; cat $$log; exit 1; }; \
 		echo "eco-check refused $$name: $$fault"; done
+
+# Hand-off views: GDS, LEF, Liberty of each corner, netlist, SPEF and SDC
+VIEWS_DIR := $(BUILD)/views
+VIEW_CORNERS := slow typ fast
+export VIEWS_DIR
+
+views: $(VIEWS_DIR)/$(TOP).lef
+
+$(VIEWS_DIR)/$(TOP).lef: $(FLOW_DIR)/7_finish.gds flow/views.tcl $(SDC_FILE)
+	mkdir -p $(VIEWS_DIR)
+	grep -v set_driving_cell $(SDC_FILE) > $(VIEWS_DIR)/$(TOP).views.sdc
+	cp $(SDC_FILE) $(VIEWS_DIR)/$(TOP).sdc
+	cp $(FLOW_DIR)/7_finish.gds $(VIEWS_DIR)/$(TOP).gds
+	cp $(FLOW_DIR)/7_finish.spef $(VIEWS_DIR)/$(TOP).spef
+	for corner in $(VIEW_CORNERS); do VIEW_CORNER=$$corner $(call run_view,$$corner) || exit 1; done
+	python3 scripts/pin_order.py $(FLOW_DIR)/7_finish.def > $(VIEWS_DIR)/$(TOP).pins.txt
