@@ -93,3 +93,8 @@ max = 4.0
 [[goal]]
 figure = "bench_updates_per_block"
 min = 8
+
+# Outline fixed at RTL freeze: 53% starting utilization in a 2:1 die of 2464.80 x 1232.28 um
+[[goal]]
+figure = "die_area_um2"
+max = 3037324
