@@ -35,6 +35,12 @@ foreach line [split [read $list] \n] {
 }
 close $list
 
+# Keep every module apart when asked, still optimized across its borders, to count cells by unit
+set keep_hierarchy [expr {[info exists ::env(SYNTH_KEEP_HIERARCHY)] && $::env(SYNTH_KEEP_HIERARCHY) eq "1"}]
+if {$keep_hierarchy} {
+    set_keep_hierarchy -all -across
+}
+
 # Read the RTL
 set options [list -top $top]
 foreach dir $includes { lappend options -include $dir }
@@ -55,8 +61,12 @@ read_sdc -read_dir $::env(SIGNOFF_HOME) $::env(SDC_FILE)
 # Map
 synthesize -stages $out_dir/stages
 
-# Write the netlist and reports
-write_netlist $out_dir/synth.v
+# Write the netlist and reports, the netlist flat in either case, each cell of a kept module named with its path
+if {$keep_hierarchy} {
+    write_netlist -flat -paths $out_dir/synth.v
+} else {
+    write_netlist $out_dir/synth.v
+}
 report_results > $out_dir/results.rpt
 report_cell_usage > $out_dir/cells.rpt
 report_checks -path_count 20 > $out_dir/paths.rpt

@@ -19,6 +19,12 @@ run_synth = $(SYNTH_TOOL) --run-record $(SYNTH_DIR)/run.json $(SYNTH_SCRIPT) > $
 	|| { tail -n 30 $(SYNTH_DIR)/synth.log; exit 1; }; \
 	if grep "SDC-002" $(SYNTH_DIR)/synth.log; then echo "synthesis: the SDC does not read cleanly"; exit 1; fi
 
+# Synthesis into folder $(1) with every module kept apart, for the size report by unit; the flat netlist is untouched
+run_synth_units = SYNTH_KEEP_HIERARCHY=1 SYNTH_DIR=$(1) RTL_FILE_LIST=$(1)/files.f \
+	$(SYNTH_TOOL) --run-record $(1)/run.json $(SYNTH_SCRIPT) > $(1)/synth.log 2>&1 \
+	|| { tail -n 30 $(1)/synth.log; exit 1; }; \
+	if grep "SDC-002" $(1)/synth.log; then echo "synthesis: the SDC does not read cleanly"; exit 1; fi
+
 # Layout: one session a stage, logged beside its database
 PNR_HOOKS := tools/pnr_hooks.tcl
 run_stage = $(PNR_TOOL) -threads $(PNR_THREADS) -no_splash -exit -log $(FLOW_DIR)/logs/$(1).log flow/$(1).tcl > /dev/null \
@@ -51,6 +57,11 @@ check-tools:
 	@echo "tools: all found"
 .PHONY: check-tools
 
-# Hand-off views: one layout session a corner, so that each timing model holds that corner alone
-run_view = $(PNR_TOOL) -threads $(PNR_THREADS) -no_splash -exit -log $(VIEWS_DIR)/views_$(1).log flow/views.tcl > /dev/null \
-	|| { tail -n 30 $(VIEWS_DIR)/views_$(1).log; exit 1; }
+# Hand-off views: one layout session a corner, so that each timing model holds that corner alone.
+# Each session takes one thread, so that corners and databases can run side by side under make -j
+VIEW_THREADS ?= 1
+VIEW_SESSION = $(PNR_TOOL) -threads $(VIEW_THREADS) -no_splash -exit
+# Views of one database into $(1), logged to $(2)
+run_view = VIEW_OUT=$(1) $(VIEW_SESSION) -log $(2) flow/views.tcl > /dev/null || { tail -n 30 $(2); exit 1; }
+# The load-back's timing sessions link from Liberty alone, of which the layout tool warns
+VIEW_TIMING_WARNINGS := LPN-0068
