@@ -20,6 +20,9 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 }
 set_clock_uncertainty -setup 0.2 [all_clocks]
 set_clock_uncertainty -hold 0.05 [all_clocks]
+# Clock-tree transition: half the SRAM clock pin's characterized limit (0.5952 ns), about 4% of the
+# clk_dsp period (Pauridia-SPC specification, Clock structure)
+set_max_transition 0.30 -clock_path [all_clocks]
 
 # Hold the scan shift enable high, so that every flop loads from its chain and every clock gate is open
 set_case_analysis 1 [get_ports scan_en]

@@ -53,19 +53,18 @@ def main():
 
     modes = [item.split("=", 1) for item in args.mode]
     limits = {name: clock_path_limits(sdc) for name, sdc in modes}
-    if not any(limits.values()):
-        print("clock slew: the SDC of no mode (" + ", ".join(sdc for _, sdc in modes) +
-              ") sets a clock-path limit (set_max_transition -clock_path), so no clock-tree slew is measured")
-        print("CLOCK SLEW PASS: nothing to measure")
-        return 0
+    if not all(limits.values()):
+        for name, sdc in modes:
+            if not limits[name]:
+                print(f"clock slew: FAIL {name}: {sdc} sets no clock-path limit (set_max_transition -clock_path), "
+                      "so its clock-tree slew cannot be judged")
+        print("CLOCK SLEW FAIL")
+        return 1
 
     os.makedirs(args.work, exist_ok=True)
     kit = os.path.expandvars(KIT)
     faults = []
     for mode, sdc in modes:
-        if not limits[mode]:
-            print(f"clock slew: {mode}: {sdc} sets no clock-path limit, so this mode is not measured")
-            continue
         for corner, (cell_corner, macro_corner) in CORNERS.items():
             libs = [f"{kit}/sg13g2_stdcell/lib/sg13g2_stdcell_{cell_corner}.lib"]
             libs += [f"{kit}/sg13g2_sram/lib/{macro}_{macro_corner}.lib" for macro in MACROS]
