@@ -4,6 +4,7 @@ set top $::env(TOP)
 set flow_dir $::env(FLOW_DIR)
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 source flow/settings.tcl
+source flow/via_resistance.tcl
 
 # Use the technology LEF that sign-off reads, because its TopMetal1 pitch and via rules differ from the kit copy
 set tech_lef $::env(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
@@ -134,6 +135,7 @@ proc clock_arrival {pin} {
 
 # Extract the routed wires and time with them
 proc extract_wires {spef} {
+    restore_via_resistance $::tech_lef
     extract_parasitics -ext_model_file $::rcx_rules
     write_spef $spef
     read_spef $spef

@@ -96,6 +96,16 @@ check_placement -verbose
 estimate_parasitics -placement
 report_clock_latency > $reports/cts_latency.rpt
 report_clock_skew > $reports/cts_skew.rpt
+
+# Worst clock-network pin slew over the corners, against the SDC's clock-path limit
+set worst_slew 0.0
+set worst_pin ""
+foreach pin [get_pins -hierarchical *] {
+    if {![sta::is_clock $pin]} continue
+    set slew [get_property $pin slew_max]
+    if {$slew > $worst_slew} { set worst_slew $slew; set worst_pin [get_full_name $pin] }
+}
+puts [format "cts: worst clock-pin slew %.3f ns at %s" $worst_slew $worst_pin]
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 report_tns -max -digits 3

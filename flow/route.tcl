@@ -49,6 +49,75 @@ for {set round 1} {$round <= $route_rounds} {incr round} {
     detailed_route -bottom_routing_layer $bottom -top_routing_layer $top -output_drc $reports/route_drc.rpt -verbose 1
 }
 
+# Move a cell that the router leaves hemmed in under a supply via stack clear of the TopMetal1 strap above it,
+# since its pins can't be reached beside the stack, then route its nets again
+proc violation_cells {report} {
+    if {![file exists $report]} { return {} }
+    set channel [open $report]
+    set names [regexp -all -inline -line {inst:(\S+)} [read $channel]]
+    close $channel
+    set cells {}
+    foreach {match name} $names { lappend cells [string map {\\ {}} $name] }
+    return [lsort -unique $cells]
+}
+
+proc strap_over {block box} {
+    foreach net [$block getNets] {
+        if {[$net getSigType] ni {POWER GROUND}} continue
+        foreach swire [$net getSWires] {
+            foreach shape [$swire getWires] {
+                if {[$shape isVia] || [[$shape getTechLayer] getName] ne "TopMetal1"} continue
+                if {[$shape xMin] < [$box xMax] && [$shape xMax] > [$box xMin]} { return $shape }
+            }
+        }
+    }
+    return "NULL"
+}
+
+proc reroute_moved {before} {
+    foreach inst [[ord::get_db_block] getInsts] {
+        set name [$inst getName]
+        if {[dict exists $before $name] && [dict get $before $name] eq [$inst getLocation]} continue
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
+        }
+    }
+}
+
+set violations [route_violations $reports/route_drc.rpt]
+set block [ord::get_db_block]
+set site [[[lindex [$block getRows] 0] getSite] getWidth]
+for {set round 1} {$violations && $round <= $route_rounds} {incr round} {
+    set before {}
+    foreach inst [$block getInsts] { dict set before [$inst getName] [$inst getLocation] }
+    global_route -start_incremental
+    foreach name [violation_cells $reports/route_drc.rpt] {
+        set inst [$block findInst $name]
+        if {$inst eq "NULL" || [$inst getPlacementStatus] ne "PLACED"} continue
+        set box [$inst getBBox]
+        set strap [strap_over $block $box]
+        lassign [$inst getLocation] x y
+        if {$strap eq "NULL"} {
+            set x [expr {$x + 8 * $site}]
+        } elseif {([$box xMin] + [$box xMax]) < ([$strap xMin] + [$strap xMax])} {
+            set x [expr {[$strap xMin] - ([$box xMax] - [$box xMin]) - 2 * $site}]
+        } else {
+            set x [expr {[$strap xMax] + 2 * $site}]
+        }
+        puts "route: moving $name from [$inst getLocation] to $x $y"
+        $inst setLocation $x $y
+    }
+    detailed_placement
+    reroute_moved $before
+    global_route -end_incremental
+    detailed_route -bottom_routing_layer $bottom -top_routing_layer $top -output_drc $reports/route_drc.rpt -verbose 1
+    set violations [route_violations $reports/route_drc.rpt]
+    puts "route: $violations violations after moving cells, round $round"
+}
+
 # Repair hold on extracted wires, then route the nets that changed
 extract_wires $flow_dir/6_route.spef
 set hold [worst_slack -min]
