@@ -1,0 +1,243 @@
+#!/usr/bin/env python3
+"""Load-back of one layout's hand-off views"""
+
+import argparse
+import concurrent.futures
+import json
+import os
+import re
+import shlex
+import subprocess
+import sys
+
+KIT = "$PDK_ROOT/ihp-sg13g2/libs.ref"
+MACROS = ["RM_IHPSG13_1P_256x32_c2_bm_bist", "RM_IHPSG13_1P_256x64_c2_bm_bist"]
+MACRO_CORNER = {"fast_1p32V_m40C": "fast_1p32V_m55C"}
+
+
+def kit_libs(corner):
+    kit = os.path.expandvars(KIT)
+    libs = [f"{kit}/sg13g2_stdcell/lib/sg13g2_stdcell_{corner}.lib"]
+    return libs + [f"{kit}/sg13g2_sram/lib/{macro}_{MACRO_CORNER.get(corner, corner)}.lib" for macro in MACROS]
+
+
+def kit_lefs():
+    kit = os.path.expandvars(KIT)
+    return [f"{kit}/sg13g2_stdcell/lef/sg13g2_stdcell.lef"] + [f"{kit}/sg13g2_sram/lef/{macro}.lef" for macro in MACROS]
+
+
+class Check:
+    def __init__(self, name):
+        self.name = name
+        self.notes = []
+        self.faults = []
+
+    def line(self):
+        verdict = "FAIL" if self.faults else "PASS"
+        return "\n".join([f"{verdict} {self.name}"] + [f"    {note}" for note in self.notes]
+                         + [f"    FAIL {fault}" for fault in self.faults])
+
+
+def run_session(check, session, script, environment, log, expected):
+    """Run a layout or timing session and judge its log, where only the expected warnings may stand"""
+    with open(log, "w") as handle:
+        status = subprocess.run(shlex.split(session) + [script], env=dict(os.environ, **environment),
+                                stdout=handle, stderr=subprocess.STDOUT).returncode
+    text = open(log).read()
+    if status:
+        check.faults.append(f"the session ended with exit {status}, see {log}")
+    for line in text.splitlines():
+        if line.startswith("loadback: FAIL "):
+            check.faults.append(line[len("loadback: FAIL "):])
+        elif line.startswith("loadback: ") and not line.endswith("session done"):
+            check.notes.append(line[len("loadback: "):])
+        elif "[ERROR" in line or line.startswith("Error"):
+            check.faults.append(f"error: {line.strip()}")
+        elif "[WARNING" in line:
+            code = re.search(r"\[WARNING (\S+)\]", line).group(1)
+            if code not in expected:
+                check.faults.append(f"warning: {line.strip()}")
+    if not status and "session done" not in text:
+        check.faults.append(f"the session stopped before its end, see {log}")
+    return text
+
+
+def lef_size_and_pins(path):
+    text = open(path).read()
+    size = re.search(r"^\s*SIZE\s+(\S+)\s+BY\s+(\S+)\s*;", text, re.M)
+    pins = set()
+    for name, body in re.findall(r"^\s*PIN\s+(\S+)\n(.*?)^\s*END\s+\1\s*$", text, re.M | re.S):
+        if not re.search(r"USE\s+(POWER|GROUND)", body):
+            pins.add(name)
+    return (float(size.group(1)), float(size.group(2))) if size else None, pins
+
+
+def spef_summary(path):
+    """Extraction rules named in the head, and the total capacitance of all nets"""
+    rules = None
+    total = 0.0
+    nets = 0
+    with open(path) as handle:
+        for line in handle:
+            if line.startswith("// Extraction rules: "):
+                rules = line[len("// Extraction rules: "):].strip()
+            elif line.startswith("*D_NET "):
+                total += float(line.split()[2])
+                nets += 1
+    return rules, nets, total
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--views", required=True, help="folder of one layout's views")
+    parser.add_argument("--top", required=True)
+    parser.add_argument("--tech-lef", required=True)
+    parser.add_argument("--corners", required=True, help="corner names, space-separated")
+    parser.add_argument("--session", required=True, help="command that runs a layout tool Tcl script")
+    parser.add_argument("--klayout-python", required=True)
+    parser.add_argument("--timing-warnings", default="", help="warning codes that a timing session may give")
+    parser.add_argument("--jobs", type=int, default=3)
+    parser.add_argument("--against", help="views of another layout, whose SPEF the wire capacitance is compared with")
+    parser.add_argument("--wire-scale", type=float, help="expected ratio of total capacitance against --against")
+    parser.add_argument("--out", help="report, by default loadback.txt in the views folder")
+    args = parser.parse_args()
+
+    views, top = args.views, args.top
+    corners = args.corners.split()
+    work = os.path.join(views, "work", "loadback")
+    os.makedirs(work, exist_ok=True)
+    out = args.out or os.path.join(views, "loadback.txt")
+    path = {kind: os.path.join(views, f"{top}{kind}") for kind in
+            (".gds", ".lef", ".v", ".pg.v", ".func.sdc", ".shift.sdc", ".pins.txt")}
+    for corner in corners:
+        path[f"{corner}.lib"] = os.path.join(views, f"{top}_{corner}.lib")
+        path[f"{corner}.spef"] = os.path.join(views, f"{top}_{corner}.spef")
+
+    print(f"loadback: {views}", flush=True)
+    files = Check("files")
+    missing = [name for name in path.values() if not os.path.isfile(name) or not os.path.getsize(name)]
+    files.notes.append(f"{len(path) - len(missing)} of {len(path)} views present")
+    files.faults += [f"{name} is missing or empty" for name in missing]
+    checks = [files]
+    jobs = []
+
+    def present(check, *names):
+        lost = [path[name] for name in names if path[name] in missing]
+        check.faults += [f"cannot load {name}, which is missing" for name in lost]
+        return not lost
+
+    # Abstract with each timing model, in the layout tool
+    for corner in corners:
+        check = Check(f"LEF and Liberty at {corner}, layout tool")
+        checks.append(check)
+        if present(check, ".lef", f"{corner}.lib"):
+            environment = {"TOP": top, "VIEW_TECH_LEF": args.tech_lef, "VIEW_LEF": path[".lef"],
+                           "VIEW_LIB": path[f"{corner}.lib"]}
+            jobs.append((check, "scripts/view_abstract.tcl", environment, f"{work}/abstract_{corner}.log", set()))
+
+    # Netlist with each corner's SPEF, and with the shift constraints at the first corner
+    for mode, corner in [("func", corner) for corner in corners] + [("shift", corners[0])]:
+        check = Check(f"netlist, {mode} SDC and SPEF at {corner}, timing session")
+        checks.append(check)
+        if present(check, ".v", f".{mode}.sdc", f"{corner}.spef"):
+            environment = {"TOP": top, "VIEW_LIBS": " ".join(kit_libs(corner)), "VIEW_NETLIST": path[".v"],
+                           "VIEW_SDC": path[f".{mode}.sdc"], "VIEW_SPEF": path[f"{corner}.spef"]}
+            jobs.append((check, "scripts/view_timing.tcl", environment, f"{work}/timing_{mode}_{corner}.log",
+                         set(args.timing_warnings.split())))
+
+    # Netlist with supply pins, in the layout tool
+    netlist = Check("netlist with supply pins, layout tool")
+    checks.append(netlist)
+    if present(netlist, ".pg.v"):
+        environment = {"TOP": top, "VIEW_LEFS": " ".join([args.tech_lef] + kit_lefs()),
+                       "VIEW_LIBS": " ".join(kit_libs(corners[0])), "VIEW_NETLIST": path[".pg.v"]}
+        jobs.append((netlist, "scripts/view_netlist.tcl", environment, f"{work}/netlist_pg.log", set()))
+
+    with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
+        running = {pool.submit(run_session, check, args.session, *job): check for check, *job in jobs}
+        for done in concurrent.futures.as_completed(running):
+            done.result()
+            check = running[done]
+            print(f"loadback: {'FAIL' if check.faults else 'PASS'} {check.name}", flush=True)
+
+    size, lef_pins = lef_size_and_pins(path[".lef"]) if path[".lef"] not in missing else (None, set())
+
+    # GDS in KLayout: one top cell of the right name, outlined as the LEF
+    gds = Check("GDS, KLayout")
+    checks.append(gds)
+    if present(gds, ".gds", ".lef"):
+        result = subprocess.run([args.klayout_python, "scripts/view_gds.py", path[".gds"]] + kit_lefs(),
+                                capture_output=True, text=True)
+        try:
+            found = json.loads(result.stdout.strip().splitlines()[-1])
+        except (IndexError, ValueError):
+            found = None
+            gds.faults.append(f"KLayout did not read the GDS: {result.stderr.strip()[-400:]}")
+        if found:
+            gds.notes.append(f"top cells {', '.join(found['tops'])}, database unit {found['dbu']} um")
+            if found["tops"] != [top]:
+                gds.faults.append(f"the top cell must be {top} alone, not {', '.join(found['tops']) or 'none'}")
+            if "bbox" in found:
+                box = found["bbox"]
+                gds.notes.append("bounding box (%.3f, %.3f) to (%.3f, %.3f) um" % tuple(box))
+                if size is None:
+                    gds.faults.append("the LEF gives no SIZE to compare with")
+                elif max(abs(box[0]), abs(box[1]), abs(box[2] - size[0]), abs(box[3] - size[1])) > found["dbu"] / 2:
+                    gds.faults.append("the bounding box differs from the LEF's SIZE %.3f by %.3f" % size)
+                else:
+                    gds.notes.append("equal to the LEF's SIZE %.3f by %.3f" % size)
+            if found["empty_masters"]:
+                gds.faults.append(f"cells without layout: {', '.join(found['empty_masters'][:10])}")
+            if found["empty_others"]:
+                gds.notes.append(f"{len(found['empty_others'])} empty cells that are no LEF master "
+                                 f"(the SRAM layout's own), such as {found['empty_others'][0]}")
+    print(f"loadback: {'FAIL' if gds.faults else 'PASS'} {gds.name}", flush=True)
+
+    # Pin order against the LEF
+    pins = Check("pin order")
+    checks.append(pins)
+    if present(pins, ".pins.txt", ".lef"):
+        listed = [line.split()[0] for line in open(path[".pins.txt"]) if line.strip() and not line.startswith("#")]
+        pins.notes.append(f"{len(listed)} pins listed, {len(lef_pins)} signal pins in the LEF")
+        if set(listed) != lef_pins or len(listed) != len(set(listed)):
+            pins.faults.append("the list differs from the LEF's signal pins: "
+                               + ", ".join(sorted(set(listed) ^ lef_pins)[:10]))
+
+    # Extraction rules and total capacitance of each SPEF
+    spef = Check("SPEF extraction rules and capacitance")
+    checks.append(spef)
+    totals = {}
+    for corner in corners:
+        if not present(spef, f"{corner}.spef"):
+            continue
+        rules, nets, totals[corner] = spef_summary(path[f"{corner}.spef"])
+        spef.notes.append(f"{corner}: {nets} nets, {totals[corner]:.2f} pF, rules: {rules or 'not named'}")
+        if not rules:
+            spef.faults.append(f"the SPEF of {corner} does not name its extraction rules")
+    if totals and (max(totals.values()) - min(totals.values())) > 0.01 * max(totals.values()):
+        spef.faults.append("the corners' totals differ by more than 1%, though the rules hold one process model")
+    if args.against and totals:
+        corner = corners[0]
+        other = os.path.join(args.against, f"{top}_{corner}.spef")
+        if not os.path.isfile(other):
+            spef.faults.append(f"cannot compare with {other}, which is missing")
+        else:
+            ratio = totals[corner] / spef_summary(other)[2]
+            spef.notes.append(f"total against {other}: {ratio:.4f}")
+            if args.wire_scale and abs(ratio / args.wire_scale - 1) > 0.03:
+                spef.faults.append(f"the ratio {ratio:.4f} is not within 3% of {args.wire_scale}")
+    print(f"loadback: {'FAIL' if spef.faults else 'PASS'} {spef.name}", flush=True)
+
+    failed = [check for check in checks if check.faults]
+    with open(out, "w") as handle:
+        handle.write(f"# Load-back of the hand-off views in {views}\n\n")
+        handle.write("\n".join(check.line() for check in checks) + "\n\n")
+        handle.write(f"LOADBACK {'FAIL' if failed else 'PASS'}: {len(checks) - len(failed)} of {len(checks)} checks pass\n")
+    for check in failed:
+        print(check.line())
+    print(f"LOADBACK {'FAIL' if failed else 'PASS'} {views}: {len(checks) - len(failed)} of {len(checks)} checks pass, see {out}")
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
