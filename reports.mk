@@ -1,0 +1,81 @@
+# Pauridia-SPC reports: worst paths, cells by unit and the placement picture by unit
+
+REPORTS_DIR := $(BUILD)/reports
+REPORTS_PYTHON ?= $(or $(PYTHON_EXE),python3)
+VARIANT ?= base
+REPORT_MACROS := RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist
+REPORT_LIBERTY = $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+	$(foreach macro,$(REPORT_MACROS),$(KIT_REF)/sg13g2_sram/lib/$(macro)_typ_1p20V_25C.lib)
+REPORT_LEFS = $(KIT_REF)/sg13g2_stdcell/lef/sg13g2_stdcell.lef $(foreach macro,$(REPORT_MACROS),$(KIT_REF)/sg13g2_sram/lef/$(macro).lef)
+
+.PHONY: reports worst-paths worst-paths-bad unit-cells unit-cells-bad unit-picture unit-picture-bad
+
+reports: unit-cells unit-picture
+	$(MAKE) --no-print-directory worst-paths VARIANT=base
+	$(MAKE) --no-print-directory worst-paths VARIANT=eco
+
+$(REPORTS_DIR)/bad:
+	mkdir -p $@
+
+# Worst setup paths at the slow corner and hold paths at the fast one, of one database (VARIANT), from the
+# sign-off run's parasitics. The databases are read as they stand and never rebuilt here
+WORST_PATHS_DB ?= $(if $(filter eco,$(VARIANT)),$(ECO_DIR),$(FLOW_DIR))/7_finish.odb
+WORST_PATHS_LAYER_RC = $(if $(filter eco,$(VARIANT)),$(KIT_ECO_DIR),$(PLATFORM_DIR))/setRC.tcl
+# Read only where WORST_PATHS_DB names a DEF
+WORST_PATHS_LEFS = $(if $(filter eco,$(VARIANT)),$(KIT_ECO_DIR),$(PLATFORM_DIR)/lef)/sg13g2_tech.lef $(REPORT_LEFS)
+SIGNOFF_PARASITICS ?= $(SIGNOFF_DIR)/pauridia_spc-$(VARIANT)/parasitics
+SPEF_SLOW ?= $(SIGNOFF_PARASITICS)/slow_1p08V_125C.spef
+SPEF_FAST ?= $(SIGNOFF_PARASITICS)/fast_1p32V_m40C.spef
+# Left empty, the worst slack is not compared with a sign-off report
+SIGNOFF_REPORT ?= $(SIGNOFF_DIR)/pauridia_spc-$(VARIANT)/report.json
+# Read the Liberty that sign-off reads: the platform's cells, and the kit's SRAMs where the platform has none
+WORST_PATHS_CELL_LIBS ?= $(PLATFORM_DIR)/lib
+WORST_PATHS = python3 scripts/worst_paths.py --session "$(PNR_SESSION)" --sdc constraints/func.sdc \
+	--cell-libs $(WORST_PATHS_CELL_LIBS) --macro-libs $(KIT_REF)/sg13g2_sram/lib --variant $(VARIANT) --db $(WORST_PATHS_DB) \
+	$(addprefix --lef ,$(WORST_PATHS_LEFS))
+
+worst-paths: scripts/worst_paths.py scripts/worst_paths.tcl
+	$(WORST_PATHS) --layer-rc $(WORST_PATHS_LAYER_RC) --spef-slow $(SPEF_SLOW) --spef-fast $(SPEF_FAST) \
+		--signoff-report "$(SIGNOFF_REPORT)" --out $(REPORTS_DIR)/$(VARIANT)
+
+worst-paths-bad: scripts/worst_paths.py scripts/worst_paths.tcl | $(REPORTS_DIR)/bad
+	@if $(WORST_PATHS) --spef-slow $(REPORTS_DIR)/bad/missing.spef --spef-fast $(SPEF_FAST) --out $(REPORTS_DIR)/bad/worst_paths \
+		> $(REPORTS_DIR)/bad/worst_paths.log; then echo "worst-paths passed a missing SPEF"; exit 1; fi
+	@grep -q "^worst paths: FAIL .*/missing.spef does not exist" $(REPORTS_DIR)/bad/worst_paths.log \
+		|| { cat $(REPORTS_DIR)/bad/worst_paths.log; echo "worst-paths failed the missing SPEF for another reason"; exit 1; }
+	@echo "worst-paths refused the missing SPEF"
+
+# Cells by unit, from a second synthesis that keeps the hierarchy, against the flat netlist
+UNIT_SYNTH_DIR := $(REPORTS_DIR)/synth_units
+UNIT_CELLS = python3 scripts/unit_cells.py $(addprefix --liberty ,$(REPORT_LIBERTY)) $(addprefix --macro ,$(REPORT_MACROS))
+
+$(UNIT_SYNTH_DIR)/synth.v: $(RTL_FILES) $(DESIGN_JSON) $(SDC_FILE) $(SYNTH_SCRIPT) tools/tools.mk scripts/design_files.py
+	mkdir -p $(UNIT_SYNTH_DIR)
+	python3 scripts/design_files.py $(DESIGN_JSON) > $(UNIT_SYNTH_DIR)/files.f
+	DONT_USE_CELLS='$(SYNTH_DONT_USE)' $(call run_synth_units,$(UNIT_SYNTH_DIR))
+
+unit-cells: $(UNIT_SYNTH_DIR)/synth.v scripts/unit_cells.py
+	$(UNIT_CELLS) --hierarchical $< --flat $(NETLIST) --out $(REPORTS_DIR)
+
+# The flat netlist in place of the hierarchical one must be refused
+unit-cells-bad: scripts/unit_cells.py | $(REPORTS_DIR)/bad
+	@if $(UNIT_CELLS) --hierarchical $(NETLIST) --flat $(NETLIST) --out $(REPORTS_DIR)/bad > $(REPORTS_DIR)/bad/unit_cells.log; then \
+		echo "unit-cells passed a flat netlist as the hierarchical one"; exit 1; fi
+	@grep -q "^unit cells: FAIL .* so the netlist keeps no hierarchy" $(REPORTS_DIR)/bad/unit_cells.log \
+		|| { cat $(REPORTS_DIR)/bad/unit_cells.log; echo "unit-cells failed the flat netlist for another reason"; exit 1; }
+	@echo "unit-cells refused the flat netlist"
+
+# Placement picture of the base database by unit, committed in doc/
+UNIT_PICTURE = $(REPORTS_PYTHON) scripts/unit_picture.py --def $(FLOW_DIR)/7_finish.def $(addprefix --liberty ,$(REPORT_LIBERTY)) \
+	--title "Pauridia-SPC base layout, cells by unit"
+
+unit-picture: scripts/unit_picture.py scripts/unit_cells.py
+	$(UNIT_PICTURE) $(addprefix --lef ,$(REPORT_LEFS)) --out doc/floorplan_units.png
+
+# Without the SRAM LEFs the macros have no size, which must stop the picture
+unit-picture-bad: scripts/unit_picture.py scripts/unit_cells.py | $(REPORTS_DIR)/bad
+	@if $(UNIT_PICTURE) --lef $(firstword $(REPORT_LEFS)) --out $(REPORTS_DIR)/bad/floorplan_units.png \
+		> $(REPORTS_DIR)/bad/unit_picture.log; then echo "unit-picture passed a layout whose macros have no LEF"; exit 1; fi
+	@grep -q "^unit picture: FAIL no LEF size for RM_IHPSG13_1P_256x32_c2_bm_bist" $(REPORTS_DIR)/bad/unit_picture.log \
+		|| { cat $(REPORTS_DIR)/bad/unit_picture.log; echo "unit-picture failed the missing LEF for another reason"; exit 1; }
+	@echo "unit-picture refused the layout without macro LEFs"
