@@ -27,7 +27,7 @@ export TOP SYNTH_DIR FLOW_DIR RTL_FILE_LIST SDC_FILE NETLIST LANES SYNTH_THREADS
 export FLOW_HOOKS := $(PNR_HOOKS)
 
 RTL_FILES := $(shell python3 scripts/design_files.py $(DESIGN_JSON) 2>/dev/null | grep -v '^+incdir')
-FLOW_SCRIPTS := flow/common.tcl flow/settings.tcl
+FLOW_SCRIPTS := flow/common.tcl flow/settings.tcl flow/via_resistance.tcl
 STAGES := floorplan pins pdn place cts route finish
 
 .PHONY: FORCE all synth equiv-synth count-cells $(STAGES) gds ci-flow check-floorplan check-floorplan-bad clean-flow
@@ -133,6 +133,12 @@ SIGNOFF_CONFIG := signoff/pauridia_spc.toml
 SIGNOFF_JOBS ?= 8
 SIGNOFF_DIR := $(BUILD)/signoff
 OWN_DIR := $(BUILD)/own$(if $(LANES),_lanes$(LANES))
+KIT_ECO_DIR := $(BUILD)/kit_eco
+ECO_DIR := $(BUILD)/eco
+# Database that the per-layout checks read: base (kit as shipped) or eco (kit update)
+VARIANT ?= base
+LAYOUT_DIR := $(if $(filter eco,$(VARIANT)),$(ECO_DIR),$(FLOW_DIR))
+CHECK_DIR := $(OWN_DIR)/$(VARIANT)
 comma := ,
 # Run a sign-off command with its log in $(2), and refuse an exit other than 0 or a verdict other than $(3)
 signoff_verdict = ( { signoff $(1) -j $(SIGNOFF_JOBS) 2>&1; echo "signoff exit $$?"; } | tee $(2); \
@@ -140,7 +146,7 @@ signoff_verdict = ( { signoff $(1) -j $(SIGNOFF_JOBS) 2>&1; echo "signoff exit $
 	grep -q '^signoff exit 0$$' $(2) || { echo "$(4) FAIL: $${verdict:-no verdict}"; exit 1; }; \
 	case "$$verdict" in $(3)) echo "$(4): $$verdict";; *) echo "$(4) FAIL: $${verdict:-no verdict}"; exit 1;; esac )
 
-.PHONY: views bench bench-quality early equiv-place ci signoff signoff-own signoff-own-bad scan-shift scan-shift-bad \
+.PHONY: views bench bench-quality early equiv-place ci signoff signoff-release drc-extra signoff-own signoff-own-bad scan-shift scan-shift-bad \
 	reset-x reset-x-bad barred-cells barred-cells-bad current-density current-density-bad clock-slew clock-slew-bad
 
 bench: | $(OWN_DIR)
@@ -171,27 +177,64 @@ ci:
 	@echo "ci: [7/7] early sign-off of the placed layout"; $(MAKE) --no-print-directory early
 	@echo "ci: PASS"
 
-# Full sign-off of the base layout, then the project's own checks
+# Whole sign-off: build the base to GDS, take the kit update by ECO, sign off both databases,
+# run every project check on each, and write the views. Every step runs before any failure counts
+SIGNOFF_VARIANTS := base eco
+SIGNOFF_SUMMARY := $(OWN_DIR)/signoff_summary.txt
+BAD_CASES := signoff-own-bad eco-check-bad views-check-bad worst-paths-bad unit-cells-bad unit-picture-bad
 signoff:
 	$(MAKE) --no-print-directory gds
-	@mkdir -p $(OWN_DIR)
-	@status=0; \
-	$(call signoff_verdict,run $(SIGNOFF_CONFIG) --out $(SIGNOFF_DIR)/pauridia_spc-base,$(OWN_DIR)/signoff.log,"SIGNOFF PASS "*|"SIGNOFF OPEN "*,signoff) || status=1; \
-	$(MAKE) --no-print-directory signoff-own || status=1; \
-	echo "signoff: $$(grep '^SIGNOFF ' $(OWN_DIR)/signoff.log | tail -n 1)"; \
+	$(MAKE) --no-print-directory eco
+	@mkdir -p $(OWN_DIR); rm -f $(SIGNOFF_SUMMARY); status=0; \
+	for variant in $(SIGNOFF_VARIANTS); do \
+		$(call signoff_verdict,run $(SIGNOFF_CONFIG) -D variant=$$variant --out $(SIGNOFF_DIR)/pauridia_spc-$$variant,$(OWN_DIR)/signoff_$$variant.log,"SIGNOFF PASS "*,signoff $$variant) \
+			|| status=1; \
+		echo "signoff $$variant: $$(grep '^SIGNOFF ' $(OWN_DIR)/signoff_$$variant.log | tail -n 1)" >> $(SIGNOFF_SUMMARY); \
+	done; \
+	for variant in $(SIGNOFF_VARIANTS); do checks="$(LAYOUT_CHECKS)"; [ $$variant = eco ] && checks="$$checks eco-check"; \
+		for check in $$checks; do \
+		mkdir -p $(OWN_DIR)/$$variant; echo "signoff: $$check of $$variant"; \
+		if $(MAKE) --no-print-directory VARIANT=$$variant $$check > $(OWN_DIR)/$$variant/$$check.log 2>&1; then result=PASS; \
+		else result=FAIL; status=1; tail -n 15 $(OWN_DIR)/$$variant/$$check.log; fi; \
+		echo "check $$check $$variant: $$result" >> $(SIGNOFF_SUMMARY); done; done; \
+	if $(MAKE) --no-print-directory reset-x > $(OWN_DIR)/reset-x.log 2>&1; then result=PASS; else result=FAIL; status=1; fi; \
+	echo "check reset-x rtl: $$result" >> $(SIGNOFF_SUMMARY); \
+	if $(MAKE) --no-print-directory views views-check > $(OWN_DIR)/views.log 2>&1; then result=PASS; \
+	else result=FAIL; status=1; tail -n 15 $(OWN_DIR)/views.log; fi; \
+	echo "views base eco: $$result" >> $(SIGNOFF_SUMMARY); \
+	for report in "worst-paths VARIANT=base" "worst-paths VARIANT=eco" views-compare clock-insertion unit-cells; do \
+		log=$(OWN_DIR)/$$(echo $$report | tr ' =' '__').log; \
+		if $(MAKE) --no-print-directory $$report > $$log 2>&1; then result=PASS; else result=FAIL; status=1; tail -n 15 $$log; fi; \
+		echo "report $$report: $$result" >> $(SIGNOFF_SUMMARY); done; \
+	if $(MAKE) --no-print-directory $(BAD_CASES) > $(OWN_DIR)/bad_cases.log 2>&1; then result=PASS; \
+	else result=FAIL; status=1; tail -n 15 $(OWN_DIR)/bad_cases.log; fi; \
+	echo "bad cases refused by every check: $$result" >> $(SIGNOFF_SUMMARY); \
+	echo "signoff: $$([ $$status = 0 ] && echo PASS || echo FAIL)" >> $(SIGNOFF_SUMMARY); \
+	echo; cat $(SIGNOFF_SUMMARY); exit $$status
+
+# Release bars of both variants, on databases that make signoff has built
+signoff-release:
+	@mkdir -p $(OWN_DIR); status=0; for variant in $(SIGNOFF_VARIANTS); do \
+		$(call signoff_verdict,run $(SIGNOFF_CONFIG) -D variant=$$variant --release --out $(SIGNOFF_DIR)/release-$$variant,$(OWN_DIR)/release_$$variant.log,"SIGNOFF PASS "*,release $$variant) \
+			|| status=1; done; \
+	for variant in $(SIGNOFF_VARIANTS); do echo "release $$variant: $$(grep '^SIGNOFF ' $(OWN_DIR)/release_$$variant.log | tail -n 1)"; done; \
 	exit $$status
 
-# The project's own checks, all run before any failure counts
-OWN_CHECKS := scan-shift reset-x barred-cells current-density clock-slew
+# The kit's extra DRC rules on one database's GDS, single-threaded and long
+drc-extra: | $(OWN_DIR)
+	@$(call signoff_verdict,run $(SIGNOFF_CONFIG) -D variant=$(VARIANT) -D decks=extra --only drc --out $(SIGNOFF_DIR)/drc-extra-$(VARIANT),$(OWN_DIR)/drc_extra_$(VARIANT).log,"SIGNOFF PARTIAL "*,drc-extra $(VARIANT))
+
+# The project's own checks of one database (VARIANT), all run before any failure counts
+LAYOUT_CHECKS := scan-shift barred-cells current-density clock-slew
 signoff-own:
-	@failed=""; for check in $(OWN_CHECKS); do \
-		echo "signoff-own: $$check"; $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; done; \
+	@failed=""; for check in $(LAYOUT_CHECKS) reset-x; do \
+		echo "signoff-own: $$check of $(VARIANT)"; $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; done; \
 	if [ -n "$$failed" ]; then echo "signoff-own FAIL:$$failed"; exit 1; fi; echo "signoff-own: PASS"
 
 signoff-own-bad: scan-shift-bad reset-x-bad barred-cells-bad current-density-bad clock-slew-bad
 	@echo "signoff-own-bad: every check refused its bad case"
 
-$(OWN_DIR):
+$(OWN_DIR) $(CHECK_DIR):
 	mkdir -p $@
 
 KIT_LIB_TYP := $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
@@ -206,14 +249,14 @@ TECH_LEF := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
 SCAN_SHIFT = python3 scripts/scan_shift.py --liberty $(KIT_LIB_TYP) $(addprefix --model ,$(SRAM_MODELS)) \
 	--clock 0=pclk --clock '*=clk_dsp' --hold test_mode=1 --hold rst_dsp_n=1 --hold presetn=1
 
-$(OWN_DIR)/final.v: $(FLOW_DIR)/7_finish.odb scripts/write_netlist.tcl | $(OWN_DIR)
+$(CHECK_DIR)/final.v: $(LAYOUT_DIR)/7_finish.odb scripts/write_netlist.tcl | $(CHECK_DIR)
 	$(call write_netlist,$<,$@)
 
-scan-shift: $(OWN_DIR)/final.v scripts/scan_shift.py scripts/netlist.py
-	$(SCAN_SHIFT) $< --work $(OWN_DIR)/scan_shift
+scan-shift: $(CHECK_DIR)/final.v scripts/scan_shift.py scripts/netlist.py
+	$(SCAN_SHIFT) $< --work $(CHECK_DIR)/scan_shift
 
 # The broken copy takes one flop's scan data from a flop of another chain
-scan-shift-bad: $(OWN_DIR)/final.v scripts/scan_shift.py scripts/netlist.py scripts/plant_scan_fault.py
+scan-shift-bad: $(CHECK_DIR)/final.v scripts/scan_shift.py scripts/netlist.py scripts/plant_scan_fault.py
 	python3 scripts/plant_scan_fault.py $< $(OWN_DIR)/final_bad_scan.v
 	@{ $(SCAN_SHIFT) $(OWN_DIR)/final_bad_scan.v --work $(OWN_DIR)/scan_shift_bad; echo "scan-shift exit $$?"; } \
 		| tee $(OWN_DIR)/scan_shift_bad.log
@@ -233,12 +276,12 @@ reset-x-bad: tests/cases/reset_x_bad.sv | $(OWN_DIR)
 	@echo "reset-x refused the bad design"
 
 # Cells barred by the kit update, and the routed outline
-$(OWN_DIR)/outline.json: $(FLOW_DIR)/7_finish.odb scripts/layout_outline.tcl | $(OWN_DIR)
+$(CHECK_DIR)/outline.json: $(LAYOUT_DIR)/7_finish.odb scripts/layout_outline.tcl | $(CHECK_DIR)
 	$(call write_outline,$<,$@)
 
-barred-cells: $(NETLIST) $(FLOW_DIR)/7_finish.odb $(OWN_DIR)/outline.json scripts/barred_cells.py
-	python3 scripts/barred_cells.py --netlist $(NETLIST) --def $(FLOW_DIR)/7_finish.def \
-		--outline $(OWN_DIR)/outline.json --json $(OWN_DIR)/barred_cells.json
+barred-cells: $(NETLIST) $(LAYOUT_DIR)/7_finish.odb $(CHECK_DIR)/outline.json scripts/barred_cells.py
+	python3 scripts/barred_cells.py --netlist $(NETLIST) --def $(LAYOUT_DIR)/7_finish.def \
+		--outline $(CHECK_DIR)/outline.json --json $(CHECK_DIR)/barred_cells.json
 
 barred-cells-bad: scripts/barred_cells.py | $(OWN_DIR)
 	@if python3 scripts/barred_cells.py --netlist tests/cases/barred_bad/synth.v --def tests/cases/barred_bad/final.def \
@@ -249,12 +292,13 @@ barred-cells-bad: scripts/barred_cells.py | $(OWN_DIR)
 	@echo "barred-cells refused the bad case"
 
 # Current density of the supply grid, from the full sign-off run's drop analysis
-IR_DIR ?= $(SIGNOFF_DIR)/pauridia_spc-base/ir
-CURRENT_DENSITY = python3 scripts/current_density.py --tech-lef $(TECH_LEF) $(addprefix --lef ,$(KIT_LEFS))
+IR_DIR ?= $(SIGNOFF_DIR)/pauridia_spc-$(VARIANT)/ir
+LAYOUT_TECH_LEF := $(if $(filter eco,$(VARIANT)),$(KIT_ECO_DIR)/sg13g2_tech.lef,$(TECH_LEF))
+CURRENT_DENSITY = python3 scripts/current_density.py --tech-lef $(LAYOUT_TECH_LEF) $(addprefix --lef ,$(KIT_LEFS))
 
-current-density: $(FLOW_DIR)/7_finish.odb scripts/current_density.py | $(OWN_DIR)
-	$(CURRENT_DENSITY) --ir $(IR_DIR) --report $(IR_DIR)/../report.json --def $(FLOW_DIR)/7_finish.def \
-		--net VDD --net VSS --json $(OWN_DIR)/current_density.json
+current-density: $(LAYOUT_DIR)/7_finish.odb scripts/current_density.py | $(CHECK_DIR)
+	$(CURRENT_DENSITY) --ir $(IR_DIR) --report $(IR_DIR)/../report.json --def $(LAYOUT_DIR)/7_finish.def \
+		--net VDD --net VSS --json $(CHECK_DIR)/current_density.json
 
 current-density-bad: scripts/current_density.py | $(OWN_DIR)
 	@if $(CURRENT_DENSITY) --ir tests/cases/current_bad --def tests/cases/current_bad/grid.def --net VDD \
@@ -268,23 +312,25 @@ current-density-bad: scripts/current_density.py | $(OWN_DIR)
 	@echo "current-density refused the bad grid and the missing file"
 
 # Clock-tree slew at every corner and mode, where the constraints bound it
-CLOCK_SLEW = python3 scripts/clock_slew.py --db $(FLOW_DIR)/7_finish.odb --spef $(FLOW_DIR)/7_finish.spef --session "$(PNR_SESSION)"
+CLOCK_SLEW = python3 scripts/clock_slew.py --db $(LAYOUT_DIR)/7_finish.odb --spef $(LAYOUT_DIR)/7_finish.spef --session "$(PNR_SESSION)"
 
-clock-slew: $(FLOW_DIR)/7_finish.odb scripts/clock_slew.py scripts/clock_slew.tcl | $(OWN_DIR)
-	$(CLOCK_SLEW) --mode func=constraints/func.sdc --mode shift=constraints/shift.sdc --work $(OWN_DIR)/clock_slew
+clock-slew: $(LAYOUT_DIR)/7_finish.odb scripts/clock_slew.py scripts/clock_slew.tcl | $(CHECK_DIR)
+	$(CLOCK_SLEW) --mode func=constraints/func.sdc --mode shift=constraints/shift.sdc --work $(CHECK_DIR)/clock_slew
 
-clock-slew-bad: $(FLOW_DIR)/7_finish.odb scripts/clock_slew.py scripts/clock_slew.tcl tests/cases/clock_slew_bad.sdc | $(OWN_DIR)
+clock-slew-bad: $(LAYOUT_DIR)/7_finish.odb scripts/clock_slew.py scripts/clock_slew.tcl tests/cases/clock_slew_bad.sdc tests/cases/clock_slew_none.sdc | $(OWN_DIR)
 	@if $(CLOCK_SLEW) --mode func=tests/cases/clock_slew_bad.sdc --work $(OWN_DIR)/clock_slew_bad \
 		> $(OWN_DIR)/clock_slew_bad.log; then echo "clock-slew passed the bad limit"; exit 1; fi
 	@grep -q "FAIL func at slow_1p08V_125C: .* over 0.02" $(OWN_DIR)/clock_slew_bad.log \
 		|| { echo "clock-slew failed the bad limit for another reason"; exit 1; }
-	@echo "clock-slew refused the bad limit"
+	@if $(CLOCK_SLEW) --mode func=tests/cases/clock_slew_none.sdc --work $(OWN_DIR)/clock_slew_none \
+		> $(OWN_DIR)/clock_slew_none.log; then echo "clock-slew passed a mode without a limit"; exit 1; fi
+	@grep -q "FAIL func: .* sets no clock-path limit" $(OWN_DIR)/clock_slew_none.log \
+		|| { echo "clock-slew failed the missing limit for another reason"; exit 1; }
+	@echo "clock-slew refused the bad limit and the missing one"
 
 # Kit update, taken by ECO on the signed-off base database
 include tools/eco.mk
 
-KIT_ECO_DIR := $(BUILD)/kit_eco
-ECO_DIR := $(BUILD)/eco
 PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
 KIT_CELL_LEF := $(KIT_REF)/sg13g2_stdcell/lef/sg13g2_stdcell.lef
 KIT_CELL_LIBERTY := $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
@@ -336,18 +382,6 @@ eco-check-bad: scripts/eco_check.py $(KIT_ECO_DIR)/banned_cells.txt | $(ECO_DIR)
 		grep -q "^eco-check: $$fault.*: FAIL" $$log || { echo "eco-check failed $$name for another reason"; cat $$log; exit 1; }; \
 		echo "eco-check refused $$name: $$fault"; done
 
-# Hand-off views: GDS, LEF, Liberty of each corner, netlist, SPEF and SDC
-VIEWS_DIR := $(BUILD)/views
-VIEW_CORNERS := slow typ fast
-export VIEWS_DIR
-
-views: $(VIEWS_DIR)/$(TOP).lef
-
-$(VIEWS_DIR)/$(TOP).lef: $(FLOW_DIR)/7_finish.gds flow/views.tcl $(SDC_FILE)
-	mkdir -p $(VIEWS_DIR)
-	grep -v set_driving_cell $(SDC_FILE) > $(VIEWS_DIR)/$(TOP).views.sdc
-	cp $(SDC_FILE) $(VIEWS_DIR)/$(TOP).sdc
-	cp $(FLOW_DIR)/7_finish.gds $(VIEWS_DIR)/$(TOP).gds
-	cp $(FLOW_DIR)/7_finish.spef $(VIEWS_DIR)/$(TOP).spef
-	for corner in $(VIEW_CORNERS); do VIEW_CORNER=$$corner $(call run_view,$$corner) || exit 1; done
-	python3 scripts/pin_order.py $(FLOW_DIR)/7_finish.def > $(VIEWS_DIR)/$(TOP).pins.txt
+# Hand-off views of both databases, and reports of paths, size and placement by unit
+include views.mk
+include reports.mk

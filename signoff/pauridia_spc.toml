@@ -1,11 +1,13 @@
 # Pauridia-SPC sign-off configuration, one file for both variants
-include = ["signoff/pauridia_spc.limits.toml", "signoff/$variant.toml"]
+include = ["signoff/pauridia_spc.limits.toml", "signoff/$variant.toml", "signoff/decks-$decks.toml"]
 name = "pauridia_spc-$variant"
 design = "design.json"
 patience = 3
 
 [vars]
 variant = "base"
+# The kit's main DRC rules, or its extra rules too (-D decks=extra)
+decks = "main"
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
@@ -73,8 +75,3 @@ reason = "held stable in clk_dsp registers from before the acknowledge rises unt
 what = "unread_input"
 names = ["apb_paddr[0]", "apb_paddr[1]"]
 reason = "the byte offset within a 32-bit register; APB transfers here are whole words"
-
-# The kit's extra DRC rules run on one core and take over an hour at this size;
-# a release run leaves them out above 10,000 cells in the same way
-[decks]
-extra_rules = false
