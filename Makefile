@@ -27,7 +27,7 @@ export TOP SYNTH_DIR FLOW_DIR RTL_FILE_LIST SDC_FILE NETLIST LANES SYNTH_THREADS
 export FLOW_HOOKS := $(PNR_HOOKS)
 
 RTL_FILES := $(shell python3 scripts/design_files.py $(DESIGN_JSON) 2>/dev/null | grep -v '^+incdir')
-FLOW_SCRIPTS := flow/common.tcl flow/settings.tcl flow/via_resistance.tcl
+FLOW_SCRIPTS := flow/common.tcl flow/settings.tcl flow/via_resistance.tcl scripts/scale_spef.py
 STAGES := floorplan pins pdn place cts route finish
 
 .PHONY: FORCE all synth equiv-synth count-cells $(STAGES) gds ci-flow check-floorplan check-floorplan-bad clean-flow

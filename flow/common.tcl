@@ -138,7 +138,17 @@ proc extract_wires {spef} {
     restore_via_resistance $::tech_lef
     extract_parasitics -ext_model_file $::rcx_rules
     write_spef $spef
-    read_spef $spef
+    set root [file rootname $spef]
+    exec python3 scripts/scale_spef.py $spef ${root}_max.spef --cap $::rc_max_cap >@ stdout
+    exec python3 scripts/scale_spef.py $spef ${root}_min.spef --cap $::rc_min_cap >@ stdout
+    read_wires $spef
+}
+
+# Time the slow corner at maximum RC and the fast one at minimum, since the extraction rules are nominal
+proc read_wires {spef} {
+    set root [file rootname $spef]
+    read_spef -corner slow ${root}_max.spef
+    read_spef -corner fast ${root}_min.spef
 }
 
 proc um {dbu} { expr {$dbu / double([[ord::get_db_block] getDbUnitsPerMicron])} }

@@ -73,6 +73,26 @@ foreach inst $macros {
         set leaf $up
     }
 }
+# Split each long SRAM feed with a buffer halfway, since one tree buffer driving millimetres of wire to
+# several feeds breaks the clock-path transition limit
+foreach inst [$block getInsts] {
+    if {![string match sram_clock* [$inst getName]]} continue
+    set input [$inst findITerm A]
+    set driver [[$input getNet] getFirstOutput]
+    if {$driver eq "NULL"} continue
+    set box [$inst getBBox]
+    set x1 [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y1 [expr {([$box yMin] + [$box yMax]) / 2}]
+    set box [[$driver getInst] getBBox]
+    set x0 [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y0 [expr {([$box yMin] + [$box yMax]) / 2}]
+    set length [um [expr {abs($x1 - $x0) + abs($y1 - $y0)}]]
+    if {$length <= $macro_feed_split} continue
+    set location [list [um [expr {($x0 + $x1) / 2}]] [um [expr {($y0 + $y1) / 2}]]]
+    puts [format "cts: %s fed over %.0f um, split at %s" [$inst getName] $length $location]
+    insert_buffer -buffer_cell $clock_root_buffer -load_pins [list [$inst getName]/A] -location $location \
+        -buffer_name sram_feed -net_name sram_feed
+}
 detailed_placement
 estimate_parasitics -placement
 foreach inst $macros {

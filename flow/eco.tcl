@@ -144,7 +144,7 @@ proc open_edits {spef} {
     foreach net [signal_nets] { dict set nets_before [$net getName] [net_signature $net] }
     global_route -start_incremental
     estimate_parasitics -global_routing
-    read_spef $spef
+    read_wires $spef
 }
 
 proc route_violations {report} {

@@ -54,6 +54,11 @@ set clock_cluster_size 8
 set clock_cluster_diameter 60
 set macro_clock_early 1.0
 set macro_clock_feed 0.3
+set macro_feed_split 400
+
+# Extraction corners: the kit's rules are nominal, and sign-off takes 1.12 and 0.88 times their capacitance
+set rc_max_cap 1.12
+set rc_min_cap 0.88
 
 # Repair
 set setup_margin 0.05

@@ -9,10 +9,11 @@ import subprocess
 import sys
 
 KIT = "$PDK_ROOT/ihp-sg13g2/libs.ref"
+# Cell and macro Liberty corners, and the extraction of each: maximum RC at slow, nominal at typical, minimum at fast
 CORNERS = {
-    "slow_1p08V_125C": ("slow_1p08V_125C", "slow_1p08V_125C"),
-    "typ_1p20V_25C": ("typ_1p20V_25C", "typ_1p20V_25C"),
-    "fast_1p32V_m40C": ("fast_1p32V_m40C", "fast_1p32V_m55C"),
+    "slow_1p08V_125C": ("slow_1p08V_125C", "slow_1p08V_125C", "_max"),
+    "typ_1p20V_25C": ("typ_1p20V_25C", "typ_1p20V_25C", ""),
+    "fast_1p32V_m40C": ("fast_1p32V_m40C", "fast_1p32V_m55C", "_min"),
 }
 MACROS = ["RM_IHPSG13_1P_256x32_c2_bm_bist", "RM_IHPSG13_1P_256x64_c2_bm_bist"]
 
@@ -46,7 +47,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--mode", action="append", required=True, help="name=SDC")
     parser.add_argument("--db", required=True, help="final layout database")
-    parser.add_argument("--spef", required=True)
+    parser.add_argument("--spef", required=True, help="nominal SPEF, beside its _max and _min copies")
     parser.add_argument("--work", required=True)
     parser.add_argument("--session", required=True, help="command that runs an OpenROAD Tcl script")
     args = parser.parse_args()
@@ -65,16 +66,20 @@ def main():
     kit = os.path.expandvars(KIT)
     faults = []
     for mode, sdc in modes:
-        for corner, (cell_corner, macro_corner) in CORNERS.items():
+        for corner, (cell_corner, macro_corner, rc) in CORNERS.items():
+            spef = os.path.splitext(args.spef)[0] + rc + ".spef"
+            if not os.path.exists(spef):
+                faults.append(f"{mode} at {corner}: {spef} is missing")
+                continue
             libs = [f"{kit}/sg13g2_stdcell/lib/sg13g2_stdcell_{cell_corner}.lib"]
             libs += [f"{kit}/sg13g2_sram/lib/{macro}_{macro_corner}.lib" for macro in MACROS]
             out = os.path.join(args.work, f"{mode}.{corner}.tsv")
             log = os.path.join(args.work, f"{mode}.{corner}.log")
-            environment = dict(os.environ, LAYOUT_DB=args.db, LAYOUT_SPEF=args.spef, MODE_SDC=sdc,
+            environment = dict(os.environ, LAYOUT_DB=args.db, LAYOUT_SPEF=spef, MODE_SDC=sdc,
                                CORNER_LIBS=" ".join(libs), SLEW_OUT=out)
             if os.path.exists(out):
                 os.remove(out)
-            print(f"clock slew: {mode} at {corner}: measuring", flush=True)
+            print(f"clock slew: {mode} at {corner}: measuring with {os.path.basename(spef)}", flush=True)
             with open(log, "w") as handle:
                 status = subprocess.run(shlex.split(args.session) + ["scripts/clock_slew.tcl"], env=environment,
                                         stdout=handle, stderr=subprocess.STDOUT).returncode
