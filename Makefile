@@ -177,7 +177,7 @@ ci:
 	@echo "ci: [7/7] early sign-off of the placed layout"; $(MAKE) --no-print-directory early
 	@echo "ci: PASS"
 
-# Whole sign-off: build the base to GDS, take the kit update by ECO, sign off both databases,
+# Whole sign-off: build the base to GDS, take the kit update by ECO, sign off both databases side by side,
 # run every project check on each, and write the views. Every step runs before any failure counts
 SIGNOFF_VARIANTS := base eco
 SIGNOFF_SUMMARY := $(OWN_DIR)/signoff_summary.txt
@@ -187,8 +187,11 @@ signoff:
 	$(MAKE) --no-print-directory eco
 	@mkdir -p $(OWN_DIR); rm -f $(SIGNOFF_SUMMARY); status=0; \
 	for variant in $(SIGNOFF_VARIANTS); do \
-		$(call signoff_verdict,run $(SIGNOFF_CONFIG) -D variant=$$variant --out $(SIGNOFF_DIR)/pauridia_spc-$$variant,$(OWN_DIR)/signoff_$$variant.log,"SIGNOFF PASS "*,signoff $$variant) \
-			|| status=1; \
+		{ $(call signoff_verdict,run $(SIGNOFF_CONFIG) -D variant=$$variant --out $(SIGNOFF_DIR)/pauridia_spc-$$variant,$(OWN_DIR)/signoff_$$variant.log,"SIGNOFF PASS "*,signoff $$variant) \
+			> $(OWN_DIR)/signoff_$$variant.out 2>&1; echo $$? > $(OWN_DIR)/signoff_$$variant.status; } & \
+	done; wait; \
+	for variant in $(SIGNOFF_VARIANTS); do \
+		tail -n 1 $(OWN_DIR)/signoff_$$variant.out; grep -qx 0 $(OWN_DIR)/signoff_$$variant.status || status=1; \
 		echo "signoff $$variant: $$(grep '^SIGNOFF ' $(OWN_DIR)/signoff_$$variant.log | tail -n 1)" >> $(SIGNOFF_SUMMARY); \
 	done; \
 	for variant in $(SIGNOFF_VARIANTS); do checks="$(LAYOUT_CHECKS)"; [ $$variant = eco ] && checks="$$checks eco-check"; \
@@ -215,10 +218,16 @@ signoff:
 # Release bars of both variants, on databases that make signoff has built
 signoff-release:
 	@mkdir -p $(OWN_DIR); status=0; for variant in $(SIGNOFF_VARIANTS); do \
-		$(call signoff_verdict,run $(SIGNOFF_CONFIG) -D variant=$$variant --release --out $(SIGNOFF_DIR)/release-$$variant,$(OWN_DIR)/release_$$variant.log,"SIGNOFF PASS "*,release $$variant) \
-			|| status=1; done; \
-	for variant in $(SIGNOFF_VARIANTS); do echo "release $$variant: $$(grep '^SIGNOFF ' $(OWN_DIR)/release_$$variant.log | tail -n 1)"; done; \
+		{ $(call signoff_verdict,run $(SIGNOFF_CONFIG) -D variant=$$variant --release --out $(SIGNOFF_DIR)/release-$$variant,$(OWN_DIR)/release_$$variant.log,"SIGNOFF PASS "*,release $$variant) \
+			> $(OWN_DIR)/release_$$variant.out 2>&1; echo $$? > $(OWN_DIR)/release_$$variant.status; } & \
+	done; wait; \
+	for variant in $(SIGNOFF_VARIANTS); do grep -qx 0 $(OWN_DIR)/release_$$variant.status || status=1; \
+		echo "release $$variant: $$(grep '^SIGNOFF ' $(OWN_DIR)/release_$$variant.log | tail -n 1)"; done; \
 	exit $$status
+
+# Both variants' runs side by side, each on part of the cores
+SIGNOFF_VARIANT_JOBS ?= 7
+signoff signoff-release: SIGNOFF_JOBS = $(SIGNOFF_VARIANT_JOBS)
 
 # The kit's extra DRC rules on one database's GDS, single-threaded and long
 drc-extra: | $(OWN_DIR)
