@@ -4,6 +4,9 @@ VIEWS_DIR := $(BUILD)/views
 VIEW_DBS := base eco
 VIEW_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 VIEW_JOBS ?= 3
+# Capacitance factors of the slow and fast corners' extraction, as in the layout flow's settings
+VIEW_RC_MAX := $(shell sed -n 's/^set rc_max_cap //p' flow/settings.tcl)
+VIEW_RC_MIN := $(shell sed -n 's/^set rc_min_cap //p' flow/settings.tcl)
 
 # Layout, technology LEF and extraction rules of each database: the base on the kit as shipped, the ECO on the kit update
 VIEW_LAYOUT_base := $(FLOW_DIR)
@@ -60,8 +63,9 @@ endef
 # A timing model and SPEF of one database at one corner, from one session that loads that corner alone
 define view_corner_rules
 $(VIEWS_DIR)/$(1)/$(TOP)_$(2).lib $(VIEWS_DIR)/$(1)/$(TOP)_$(2).spef &: $$(VIEW_LAYOUT_$(1))/7_finish.def $$(VIEW_RULES_$(1)) \
-		$(VIEWS_DIR)/$(1)/work/model.sdc flow/views.tcl flow/via_resistance.tcl | $(VIEWS_DIR)/$(1)/work
+		$(VIEWS_DIR)/$(1)/work/model.sdc flow/views.tcl flow/via_resistance.tcl scripts/scale_spef.py | $(VIEWS_DIR)/$(1)/work
 	VIEW_STEP=$(2) VIEW_LAYOUT=$$(VIEW_LAYOUT_$(1))/7_finish.odb VIEW_RULES=$$(VIEW_RULES_$(1)) VIEW_TECH_LEF=$$(VIEW_TECH_LEF_$(1)) \
+		VIEW_RC_MAX=$(VIEW_RC_MAX) VIEW_RC_MIN=$(VIEW_RC_MIN) \
 		VIEW_RULES_NAME='$$(VIEW_RULES_NAME_$(1))' VIEW_SDC=$(VIEWS_DIR)/$(1)/work/model.sdc \
 		$$(call run_view,$(VIEWS_DIR)/$(1),$(VIEWS_DIR)/$(1)/work/$(2).log)
 endef

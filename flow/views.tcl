@@ -61,14 +61,19 @@ set spef $out/${top}_$corner.spef
 source flow/via_resistance.tcl
 restore_via_resistance $::env(VIEW_TECH_LEF)
 extract_parasitics -ext_model_file $::env(VIEW_RULES)
-write_spef $out/work/${top}_$corner.spef
+write_spef $out/work/${top}_$corner.nominal.spef
+
+# Scale the capacitance to the corner's RC, as sign-off does: maximum at slow, minimum at fast
+set factor [dict get [list slow_1p08V_125C $::env(VIEW_RC_MAX) typ_1p20V_25C 1.0 fast_1p32V_m40C $::env(VIEW_RC_MIN)] $corner]
+exec python3 scripts/scale_spef.py $out/work/${top}_$corner.nominal.spef $out/work/${top}_$corner.spef --cap $factor >@ stdout
+file delete $out/work/${top}_$corner.nominal.spef
 
 # Name the extraction rules and the corner in the SPEF head
 set source [open $out/work/${top}_$corner.spef]
 set target [open $spef w]
 puts $target [gets $source]
 puts $target "// Extraction rules: $::env(VIEW_RULES_NAME)"
-puts $target "// Corner: $corner, its Liberty loaded during extraction"
+puts $target "// Corner: $corner, its Liberty loaded during extraction, capacitance times $factor"
 fcopy $source $target
 close $source
 close $target

@@ -73,18 +73,22 @@ def lef_size_and_pins(path):
 
 
 def spef_summary(path):
-    """Extraction rules named in the head, and the total capacitance of all nets"""
+    """Extraction rules and capacitance factor named in the head, and the total capacitance of all nets"""
     rules = None
+    factor = None
     total = 0.0
     nets = 0
     with open(path) as handle:
         for line in handle:
             if line.startswith("// Extraction rules: "):
                 rules = line[len("// Extraction rules: "):].strip()
+            elif line.startswith("// Corner: "):
+                found = re.search(r"capacitance times ([0-9.]+)\s*$", line)
+                factor = float(found.group(1)) if found else None
             elif line.startswith("*D_NET "):
                 total += float(line.split()[2])
                 nets += 1
-    return rules, nets, total
+    return rules, nets, total, factor
 
 
 def main():
@@ -210,19 +214,25 @@ def main():
     for corner in corners:
         if not present(spef, f"{corner}.spef"):
             continue
-        rules, nets, totals[corner] = spef_summary(path[f"{corner}.spef"])
-        spef.notes.append(f"{corner}: {nets} nets, {totals[corner]:.2f} pF, rules: {rules or 'not named'}")
+        rules, nets, total, factor = spef_summary(path[f"{corner}.spef"])
+        spef.notes.append(f"{corner}: {nets} nets, {total:.2f} pF, capacitance times {factor}, rules: {rules or 'not named'}")
         if not rules:
             spef.faults.append(f"the SPEF of {corner} does not name its extraction rules")
+        if not factor:
+            spef.faults.append(f"the SPEF of {corner} does not name its capacitance factor")
+            continue
+        totals[corner] = total / factor
     if totals and (max(totals.values()) - min(totals.values())) > 0.01 * max(totals.values()):
-        spef.faults.append("the corners' totals differ by more than 1%, though the rules hold one process model")
+        spef.faults.append("the corners' totals, each divided by its factor, differ by more than 1%, "
+                           "though the rules hold one process model")
     if args.against and totals:
         corner = corners[0]
         other = os.path.join(args.against, f"{top}_{corner}.spef")
         if not os.path.isfile(other):
             spef.faults.append(f"cannot compare with {other}, which is missing")
         else:
-            ratio = totals[corner] / spef_summary(other)[2]
+            _, _, other_total, other_factor = spef_summary(other)
+            ratio = totals[corner] / (other_total / (other_factor or 1.0))
             spef.notes.append(f"total against {other}: {ratio:.4f}")
             if args.wire_scale and abs(ratio / args.wire_scale - 1) > 0.03:
                 spef.faults.append(f"the ratio {ratio:.4f} is not within 3% of {args.wire_scale}")
