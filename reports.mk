@@ -8,7 +8,7 @@ REPORT_LIBERTY = $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib 
 	$(foreach macro,$(REPORT_MACROS),$(KIT_REF)/sg13g2_sram/lib/$(macro)_typ_1p20V_25C.lib)
 REPORT_LEFS = $(KIT_REF)/sg13g2_stdcell/lef/sg13g2_stdcell.lef $(foreach macro,$(REPORT_MACROS),$(KIT_REF)/sg13g2_sram/lef/$(macro).lef)
 
-.PHONY: reports worst-paths worst-paths-bad unit-cells unit-cells-bad unit-picture unit-picture-bad
+.PHONY: reports worst-paths worst-paths-bad unit-cells unit-cells-bad unit-picture unit-picture-bad layout-picture
 
 reports: unit-cells unit-picture
 	$(MAKE) --no-print-directory worst-paths VARIANT=base
@@ -79,3 +79,17 @@ unit-picture-bad: scripts/unit_picture.py scripts/unit_cells.py | $(REPORTS_DIR)
 	@grep -q "^unit picture: FAIL no LEF size for RM_IHPSG13_1P_256x32_c2_bm_bist" $(REPORTS_DIR)/bad/unit_picture.log \
 		|| { cat $(REPORTS_DIR)/bad/unit_picture.log; echo "unit-picture failed the missing LEF for another reason"; exit 1; }
 	@echo "unit-picture refused the layout without macro LEFs"
+
+# Layout picture of the routed base database, committed in runs/. OpenROAD draws it, since the layout tool's
+# own save_image draws nothing (see the tools' notes)
+LAYOUT_PICTURE_DEF ?= $(FLOW_DIR)/7_finish.def
+LAYOUT_PICTURE ?= runs/layout.png
+
+layout-picture: scripts/layout_image.tcl
+	@test -f $(LAYOUT_PICTURE_DEF) || { echo "layout-picture: FAIL $(LAYOUT_PICTURE_DEF) does not exist"; exit 1; }
+	rm -f $(LAYOUT_PICTURE)
+	LAYOUT_DEF=$(LAYOUT_PICTURE_DEF) LAYOUT_PNG=$(LAYOUT_PICTURE) QT_QPA_PLATFORM=offscreen \
+		openroad -threads 4 -no_splash -exit scripts/layout_image.tcl > $(REPORTS_DIR)/layout_picture.log 2>&1 \
+		|| { tail -n 20 $(REPORTS_DIR)/layout_picture.log; exit 1; }
+	@test -s $(LAYOUT_PICTURE) || { echo "layout-picture: FAIL no picture was written"; exit 1; }
+	@echo "layout-picture: $(LAYOUT_PICTURE) from $(LAYOUT_PICTURE_DEF)"

@@ -1,4 +1,4 @@
-# Layout picture of a finished database
+# Layout picture of a finished database (make layout-picture): cells, macros and signal routing
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 read_lef $::env(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
 read_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
