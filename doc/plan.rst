@@ -398,11 +398,12 @@ Size
 The first estimate of about 32,000 cells was made before the arithmetic was
 fixed. Each lane forms ten 16 by 18 products a cycle and the kit has no
 full-adder cell, so the multipliers are built from simple gates. With ``LANES``
-at 2, its lowest accepted value, synthesis gives 67,399 cells
-(58,019 logic cells and 9,380 registers) and six SRAMs, and this measurement
-replaces the estimate. The limits' size bar (1.5 times their 64,000 cells) is
+at 2, its lowest accepted value, synthesis gives 67,393 standard cells
+(58,013 logic cells and 9,380 registers) and six SRAMs, 67,399 instances in
+all, and this measurement replaces the estimate. The limits' size bar (1.5 times their 64,000 cells) is
 met. The breakdown below comes from a second synthesis that keeps every module
-apart, which counts 0.24% more cells than the flat one (run r4).
+apart, which counts 0.24% more instances than the flat one (67,562 against
+67,399, SRAMs included; run r4).
 
 =============  ==========  =========  =====  =======
 Unit           Logic       Registers  SRAMs  Share
