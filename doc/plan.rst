@@ -373,16 +373,16 @@ completely.
 Memories
 --------
 
-===================  =======  ==================  ==============================================
-Instance             Macro    Use                 Port use
-===================  =======  ==================  ==============================================
-``u_la_l1``          256x32   L1 look-ahead       One read and one write a frame
-``u_la_l5``          256x32   L5 look-ahead       One read and one write a frame
-``u_lane*.u_sincos`` 256x32   Sine/cosine table   Read every cycle, written by APB while every
-                                                  lane is disabled
-``u_pred.u_cand``    256x64   Candidate table     Written by a pass, read by APB between passes
-``u_capt.u_buf``     256x32   Residual capture    Written by a capture, read by APB after it
-===================  =======  ==================  ==============================================
+=====================  =======  ==================  ==============================================
+Instance               Macro    Use                 Port use
+=====================  =======  ==================  ==============================================
+``u_la_l1``            256x32   L1 look-ahead       One read and one write a frame
+``u_la_l5``            256x32   L5 look-ahead       One read and one write a frame
+``u_lane*.u_sincos``   256x32   Sine/cosine table   Read every cycle, written by APB while every
+                                                    lane is disabled
+``u_pred.u_cand``      256x64   Candidate table     Written by a pass, read by APB between passes
+``u_capt.u_buf``       256x32   Residual capture    Written by a capture, read by APB after it
+=====================  =======  ==================  ==============================================
 
 The macros are ``RM_IHPSG13_1P_256x32_c2_bm_bist`` and
 ``RM_IHPSG13_1P_256x64_c2_bm_bist``, each behind its wrapper. The bit masks are
@@ -539,52 +539,53 @@ west input register holds the sample of a frame, one cycle after the valid was
 at the port. The retune input register has the same delay, so the registered
 retunes of frame ``f`` are seen in phases 0 to 3 of frame ``f``.
 
-=======================  ==========================  ==========================================================
-Signal                   From, to                    Meaning
-=======================  ==========================  ==========================================================
-``frame_aligned``        ``u_frame`` to all          The frame is aligned (``STATUS.aligned``)
-``frame_phase[1:0]``     ``u_frame`` to all          Cycle within the frame
-``slot_error_set``       ``u_frame`` to ``u_apb``    One-cycle pulse, sets ``STATUS.slot_error``
-``filled_l1/l5``         look-ahead to ``u_apb``     Fill flags
-``mark_valid``           ``u_pred`` to look-ahead    In phase 0: the previous frame's sample gets a mark
-``mark_set``             ``u_pred`` to look-ahead    Index of the set, with ``mark_valid``
-``mark_hit``             ``u_la_l1`` to ``u_pred``   One-cycle pulse: a marked entry was read with the fill
-                                                     flag set
-``mark_hit_set``         ``u_la_l1`` to ``u_pred``   Index read with the mark
-``set_apply``            ``u_pred`` to lanes, RLS    One-cycle pulse, exactly one cycle after ``mark_hit``,
-                                                     or when a set made before alignment ends its pass
-``set_enable[NS-1:0]``   ``u_pred`` to lanes         Slot enables of the applied set, with ``set_apply``
-``set_restart[NS-1:0]``  ``u_pred`` to lanes, RLS    Slots that restart, with ``set_apply``
-``set_freq[32*NS-1:0]``  ``u_pred`` to lanes         Frequency words, slot ``id`` in bits ``32*id+31:32*id``
-``commit_req``           ``u_apb`` to ``u_pred``     One-cycle pulse, only while ``commit_ready``
-``commit_ready``         ``u_pred`` to ``u_apb``     A set is free
-``src_freq_written[3:0]``  ``u_apb`` to ``u_pred``   One-cycle pulse when a source's ``SRC_FREQ`` is written
-``sincos_we``            ``u_apb`` to lanes          One-cycle write of every lane's table
-``sincos_addr[7:0]``,    ``u_apb`` to lanes          Entry and word, with ``sincos_we``
+=========================  ==========================  ==========================================================
+Signal                     From, to                    Meaning
+=========================  ==========================  ==========================================================
+``frame_aligned``          ``u_frame`` to all          The frame is aligned (``STATUS.aligned``)
+``frame_phase[1:0]``       ``u_frame`` to all          Cycle within the frame
+``slot_error_set``         ``u_frame`` to ``u_apb``    One-cycle pulse, sets ``STATUS.slot_error``
+``filled_l1/l5``           look-ahead to ``u_apb``     Fill flags
+``mark_valid``             ``u_pred`` to look-ahead    In phase 0: the previous frame's sample gets a mark
+``mark_set``               ``u_pred`` to look-ahead    Index of the set, with ``mark_valid``
+``mark_hit``               ``u_la_l1`` to ``u_pred``   One-cycle pulse: a marked entry was read with the fill
+                                                       flag set
+``mark_hit_set``           ``u_la_l1`` to ``u_pred``   Index read with the mark
+``set_apply``              ``u_pred`` to lanes, RLS    One-cycle pulse, exactly one cycle after ``mark_hit``,
+                                                       or when a set made before alignment ends its pass
+``set_enable[NS-1:0]``     ``u_pred`` to lanes         Slot enables of the applied set, with ``set_apply``
+``set_restart[NS-1:0]``    ``u_pred`` to lanes, RLS    Slots that restart, with ``set_apply``
+``set_freq[32*NS-1:0]``    ``u_pred`` to lanes         Frequency words, slot ``id`` in bits ``32*id+31:32*id``
+``commit_req``             ``u_apb`` to ``u_pred``     One-cycle pulse, only while ``commit_ready``
+``commit_ready``           ``u_pred`` to ``u_apb``     A set is free
+``src_freq_written``       ``u_apb`` to ``u_pred``     One-cycle pulse when a source's ``SRC_FREQ`` is written;
+                                                       four bits, one a source
+``sincos_we``              ``u_apb`` to lanes          One-cycle write of every lane's table
+``sincos_addr[7:0]``,      ``u_apb`` to lanes          Entry and word, with ``sincos_we``
 ``sincos_wdata[31:0]``
-``cand_rd_req``,         ``u_apb`` to ``u_pred``     Candidate read, one-cycle request
+``cand_rd_req``,           ``u_apb`` to ``u_pred``     Candidate read, one-cycle request
 ``cand_rd_addr[7:0]``
-``cand_rd_valid``,       ``u_pred`` to ``u_apb``     Read data, with a one-cycle valid
+``cand_rd_valid``,         ``u_pred`` to ``u_apb``     Read data, with a one-cycle valid
 ``cand_rd_data[63:0]``
-``capt_rd_req``,         ``u_apb`` to ``u_capt``     Capture read, one-cycle request
+``capt_rd_req``,           ``u_apb`` to ``u_capt``     Capture read, one-cycle request
 ``capt_rd_addr[7:0]``
-``capt_rd_valid``,       ``u_capt`` to ``u_apb``     Read data, with a one-cycle valid
+``capt_rd_valid``,         ``u_capt`` to ``u_apb``     Read data, with a one-cycle valid
 ``capt_rd_data[31:0]``
-``capt_start``,          ``u_apb`` to ``u_capt``     Arm pulse and its settings
+``capt_start``,            ``u_apb`` to ``u_capt``     Arm pulse and its settings
 ``capt_band``,
 ``capt_on_apply``
-``capt_busy``,           ``u_capt`` to ``u_apb``     Status, and a pulse that sets ``STATUS.capt_done``
+``capt_busy``,             ``u_capt`` to ``u_apb``     Status, and a pulse that sets ``STATUS.capt_done``
 ``capt_done_set``
-``out_mark``             ``u_cancel`` to ``u_capt``  With the east valids: this output's entry carried a mark
-``update_pulse``         ``u_rls`` to ``u_apb``      One cycle per valid hand-off issued (``UPDATE_COUNT``)
-``pass_busy``,           ``u_pred`` to ``u_apb``     Status
+``out_mark``               ``u_cancel`` to ``u_capt``  With the east valids: this output's entry carried a mark
+``update_pulse``           ``u_rls`` to ``u_apb``      One cycle per valid hand-off issued (``UPDATE_COUNT``)
+``pass_busy``,             ``u_pred`` to ``u_apb``     Status
 ``sets_pending[1:0]``,
 ``cand_count[8:0]``
-``retune_dropped_set``   ``u_pred`` to ``u_apb``     One-cycle pulse
-``work_freq[159:0]``     ``u_pred`` to ``u_apb``     Working source frequencies, 40 bits each
-``slot_info[32*NS-1:0]`` ``u_pred`` to ``u_apb``     ``SLOT`` register words
-``slot_freq[32*NS-1:0]`` ``u_pred`` to ``u_apb``     ``SLOT_FREQ`` register words
-=======================  ==========================  ==========================================================
+``retune_dropped_set``     ``u_pred`` to ``u_apb``     One-cycle pulse
+``work_freq[159:0]``       ``u_pred`` to ``u_apb``     Working source frequencies, 40 bits each
+``slot_info[32*NS-1:0]``    ``u_pred`` to ``u_apb``     ``SLOT`` register words
+``slot_freq[32*NS-1:0]``    ``u_pred`` to ``u_apb``     ``SLOT_FREQ`` register words
+=========================  ==========================  ==========================================================
 
 The configuration from ``u_apb`` is one signal per field: ``lane_enable``,
 ``pll_enable``, ``lambda_shift[4:0]``, ``pll_shift[4:0]``, ``rls_energy[16:0]``,
