@@ -17,10 +17,24 @@ r1      08b6d9a     sign-off         met         0           met         0      
 r2      09a1b02     sign-off         +0.444      0           +0.123      0         0       1,362,863    ``r2_signoff.rst``
 r3      8c6854e     sign-off PASS    +0.444      0           +0.123      0         0       1,362,863    ``r3_signoff.rst``, figures recorded
 e1      0b10f94     ECO sign-off     +0.179      0           +0.125      0         0       --           ``e1_eco_signoff.rst``, PASS
+g1      002230b     sign-off PASS    +0.530      0           +0.119      0         0       1,358,242    ``--record``; ``signoff.csv`` of 461cd16
+g1-eco  002230b     sign-off PASS    +0.393      0           +0.123      0         0       1,378,175    ``--record``; ``signoff.csv`` of 461cd16
+r4      2a66880     make signoff     +0.530      0           +0.119      0         0       1,358,242    ``r4_signoff.rst``, fresh clone, PASS
+r4-eco  2a66880     make signoff     +0.393      0           +0.123      0         0       1,378,175    ``r4_signoff.rst``, PASS
+rel1    2a66880     release PASS     +0.530      0           +0.119      0         0       1,358,242    ``release_1.0.rst``, ``--release``
+rel1-e  2a66880     release PASS     +0.393      0           +0.123      0         0       1,378,175    ``release_1.0.rst``, ``--release``
+dn1     2a66880     density (eco)    --          --          --          --        (*)     --           integration notes, Metal fill and density
+d1      2a66880     extra DRC        --          --          --          --        0       --           base, 862 rules, 42 min; ``release_1.0.rst``
+d1-eco  2a66880     extra DRC        --          --          --          --        0       --           eco, 862 rules, 43 min; ``release_1.0.rst``
 ======  ==========  ===============  ==========  ==========  ==========  ========  ======  ===========  =====================================
 
 (+) One Metal1 spacing marker of the router's checker; the DRC deck did not
 finish in r1.
+
+(*) The kit's density rules on the eco GDS, which holds no fill: the
+minimum-density rules of Activ and of the metals fail (12 rules, 80 markers),
+as they must in a block without fill; no maximum-density rule fails, and
+GatPoly's passes. Density is the chip's check after its fill.
 
 ``signoff.csv`` holds the main figures of the last whole sign-off run made
 with ``--record``, against which the sign-off's ``record`` check holds later

@@ -7,8 +7,11 @@ layout to GDS, the kit update and the ECO, ran the whole sign-off of the
 ``base`` and ``eco`` variants side by side (seven jobs each), every project
 check on both databases, the views and their load-back, the reports and every
 check's bad case. Wall time: 2,199 s (36.7 minutes), of which about 4 minutes
-built both layouts. Memory in use, sampled every 5 s from the sign-off runs on,
-peaked at 17.0 GB.
+built both layouts. Memory in use, sampled every 5 s from the 17th minute to the
+end, peaked at 17.0 GB at the first sample; the first minutes of the two
+sign-offs were not sampled. An earlier attempt of this run, beside two runs of
+the extra DRC rules (about 6 GB each), ran out of the machine's 47 GB: the
+eco sign-off was killed, and that attempt was stopped and not counted.
 
 The routed DEFs equal those of the working tree's build of commit 002230b
 (SHA-256 ``c790afc5…`` base, ``b6504a82…`` eco), and so does the synthesized
