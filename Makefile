@@ -180,6 +180,7 @@ ci:
 # Whole sign-off: build the base to GDS, take the kit update by ECO, sign off both databases side by side,
 # run every project check on each, and write the views. Every step runs before any failure counts
 SIGNOFF_VARIANTS := base eco
+VIEW_BUILD_JOBS := 6
 SIGNOFF_SUMMARY := $(OWN_DIR)/signoff_summary.txt
 BAD_CASES := signoff-own-bad eco-check-bad views-check-bad worst-paths-bad unit-cells-bad unit-picture-bad
 signoff:
@@ -202,7 +203,8 @@ signoff:
 		echo "check $$check $$variant: $$result" >> $(SIGNOFF_SUMMARY); done; done; \
 	if $(MAKE) --no-print-directory reset-x > $(OWN_DIR)/reset-x.log 2>&1; then result=PASS; else result=FAIL; status=1; fi; \
 	echo "check reset-x rtl: $$result" >> $(SIGNOFF_SUMMARY); \
-	if $(MAKE) --no-print-directory views views-check > $(OWN_DIR)/views.log 2>&1; then result=PASS; \
+	if $(MAKE) --no-print-directory -j $(VIEW_BUILD_JOBS) views > $(OWN_DIR)/views.log 2>&1 \
+		&& $(MAKE) --no-print-directory views-check >> $(OWN_DIR)/views.log 2>&1; then result=PASS; \
 	else result=FAIL; status=1; tail -n 15 $(OWN_DIR)/views.log; fi; \
 	echo "views base eco: $$result" >> $(SIGNOFF_SUMMARY); \
 	for report in "worst-paths VARIANT=base" "worst-paths VARIANT=eco" views-compare clock-insertion unit-cells; do \

@@ -3,8 +3,6 @@
 set top $::env(TOP)
 set out $::env(VIEW_OUT)
 set step $::env(VIEW_STEP)
-set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
-set macro_masters {RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist}
 set fill_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
 
 proc fail {message} {
@@ -12,17 +10,31 @@ proc fail {message} {
     exit 1
 }
 
+if {$step eq "extract"} {
+    # Extract once at nominal capacitance, from the DEF and the LEFs that sign-off reads, with the tech LEF's
+    # via resistance and no Liberty, as sign-off does
+    foreach lef $::env(VIEW_LEFS) { read_lef $lef }
+    read_def $::env(VIEW_DEF)
+    source flow/via_resistance.tcl
+    restore_via_resistance $::env(VIEW_TECH_LEF)
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $::env(VIEW_RULES)
+    write_spef $::env(VIEW_SPEF)
+    puts "views: nominal parasitics written"
+    exit
+}
+
 read_db $::env(VIEW_LAYOUT)
 set block [ord::get_db_block]
 
 if {$step eq "abstract"} {
     # Write the abstract and both netlists, which no corner changes
-    write_abstract_lef -bloat_occupied_layers $out/$top.lef
+    write_abstract_lef -bloat_occupied_layers $out/work/$top.whole.lef
     write_verilog -remove_cells $fill_cells $out/$top.v
     write_verilog -include_pwr_gnd $out/$top.pg.v
 
     # Check that each supply pin of the abstract holds every TopMetal2 strap of its net
-    set channel [open $out/$top.lef]
+    set channel [open $out/work/$top.whole.lef]
     set lef [read $channel]
     close $channel
     foreach net {VDD VSS} {
@@ -46,44 +58,14 @@ if {$step eq "abstract"} {
     exit
 }
 
-# Load this corner alone, so that no view takes another corner's delays
-set corner $step
-set macro_corner [dict get {
-    slow_1p08V_125C slow_1p08V_125C
-    typ_1p20V_25C typ_1p20V_25C
-    fast_1p32V_m40C fast_1p32V_m55C
-} $corner]
-read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$corner.lib
-foreach master $macro_masters { read_liberty $kit/sg13g2_sram/lib/${master}_$macro_corner.lib }
-
-# Extract after the Liberty is read: the extraction depends on the Liberty loaded, so each corner's SPEF differs slightly
-set spef $out/${top}_$corner.spef
-source flow/via_resistance.tcl
-restore_via_resistance $::env(VIEW_TECH_LEF)
-extract_parasitics -ext_model_file $::env(VIEW_RULES)
-write_spef $out/work/${top}_$corner.nominal.spef
-
-# Scale the capacitance to the corner's RC, as sign-off does: maximum at slow, minimum at fast
-set factor [dict get [list slow_1p08V_125C $::env(VIEW_RC_MAX) typ_1p20V_25C 1.0 fast_1p32V_m40C $::env(VIEW_RC_MIN)] $corner]
-exec python3 scripts/scale_spef.py $out/work/${top}_$corner.nominal.spef $out/work/${top}_$corner.spef --cap $factor >@ stdout
-file delete $out/work/${top}_$corner.nominal.spef
-
-# Name the extraction rules and the corner in the SPEF head
-set source [open $out/work/${top}_$corner.spef]
-set target [open $spef w]
-puts $target [gets $source]
-puts $target "// Extraction rules: $::env(VIEW_RULES_NAME)"
-puts $target "// Corner: $corner, its Liberty loaded during extraction, capacitance times $factor"
-fcopy $source $target
-close $source
-close $target
-file delete $out/work/${top}_$corner.spef
-read_spef $spef
+# Load one corner and mode alone, so that no model takes another corner's delays
+set corner $::env(VIEW_CORNER)
+foreach lib $::env(VIEW_LIBS) { read_liberty $lib }
+read_spef $::env(VIEW_SPEF)
 report_parasitic_annotation
 
-# Read the constraints without the port drivers, which would count into every arc
-set clock_tree_built 1
+# Read the plain constraints without port drivers, which would count into every arc
 read_sdc $::env(VIEW_SDC)
 
-write_timing_model -library_name ${top}_$corner $out/${top}_$corner.lib
-puts "views: corner $corner written"
+write_timing_model -library_name $::env(VIEW_LIBRARY) $::env(VIEW_MODEL)
+puts "views: model $::env(VIEW_LIBRARY) written"

@@ -8,16 +8,8 @@ import shlex
 import subprocess
 import sys
 
-KIT = "$PDK_ROOT/ihp-sg13g2/libs.ref"
-MACROS = ["RM_IHPSG13_1P_256x32_c2_bm_bist", "RM_IHPSG13_1P_256x64_c2_bm_bist"]
 MACRO_CORNER = {"fast_1p32V_m40C": "fast_1p32V_m55C"}
 SINKS = {"register": "registers", "sram": "SRAMs"}
-
-
-def kit_libs(corner):
-    kit = os.path.expandvars(KIT)
-    libs = [f"{kit}/sg13g2_stdcell/lib/sg13g2_stdcell_{corner}.lib"]
-    return libs + [f"{kit}/sg13g2_sram/lib/{macro}_{MACRO_CORNER.get(corner, corner)}.lib" for macro in MACROS]
 
 
 def run_session(session, environment, log):
@@ -41,7 +33,8 @@ def main():
     parser.add_argument("--views", required=True, help="folder with one folder of views per layout, for the SPEF")
     parser.add_argument("--corners", required=True)
     parser.add_argument("--clocks", required=True)
-    parser.add_argument("--sdc", required=True)
+    parser.add_argument("--sdc", required=True, help="constraints, {layout} and {corner} in the name")
+    parser.add_argument("--libs", required=True, help="Liberty files, {corner} and {macro_corner} in each name")
     parser.add_argument("--top", required=True)
     parser.add_argument("--session", required=True, help="command that runs a layout tool Tcl script")
     parser.add_argument("--jobs", type=int, default=3)
@@ -58,10 +51,12 @@ def main():
         for name, database in layouts:
             for corner in corners:
                 spef = os.path.join(args.views, name, f"{args.top}_{corner}.spef")
-                for needed in (database, spef, args.sdc):
+                sdc = args.sdc.replace("{layout}", name).replace("{corner}", corner)
+                for needed in (database, spef, sdc):
                     if not os.path.isfile(needed):
                         raise SystemExit(f"clock insertion: {needed} is missing")
-                environment = {"VIEW_LAYOUT": database, "VIEW_LIBS": " ".join(kit_libs(corner)), "VIEW_SDC": args.sdc,
+                libs = args.libs.replace("{corner}", corner).replace("{macro_corner}", MACRO_CORNER.get(corner, corner))
+                environment = {"VIEW_LAYOUT": database, "VIEW_LIBS": libs, "VIEW_SDC": sdc,
                                "VIEW_SPEF": spef, "VIEW_OUT": f"{work}/{name}_{corner}.tsv"}
                 running[pool.submit(run_session, args.session, environment, f"{work}/{name}_{corner}.log")] = (name, corner)
         for done in concurrent.futures.as_completed(running):

@@ -2,7 +2,6 @@
 
 read_db $::env(VIEW_LAYOUT)
 foreach lib $::env(VIEW_LIBS) { read_liberty $lib }
-set ::clock_tree_built 1
 read_sdc $::env(VIEW_SDC)
 read_spef $::env(VIEW_SPEF)
 

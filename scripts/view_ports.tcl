@@ -10,7 +10,6 @@ if {$::env(VIEW_FROM) eq "model"} {
     read_verilog $::env(VIEW_NETLIST)
     link_design $top
 }
-set ::clock_tree_built 1
 read_sdc $::env(VIEW_SDC)
 if {$::env(VIEW_FROM) ne "model"} { read_spef $::env(VIEW_SPEF) }
 
@@ -19,9 +18,9 @@ set_clock_uncertainty 0 [all_clocks]
 
 set out [open $::env(VIEW_OUT) w]
 
-# Take the worst late path on which one clock launches and captures, leaving out bounded crossings
-proc worst_path {args} {
-    foreach path [find_timing_paths {*}$args -path_delay max -group_path_count 1000 -endpoint_path_count 1 -sort_by_slack] {
+# Take the worst path on which one clock launches and captures, leaving out bounded crossings
+proc worst_path {side args} {
+    foreach path [find_timing_paths {*}$args -path_delay $side -group_path_count 1000 -endpoint_path_count 1 -sort_by_slack] {
         set launch [get_property $path startpoint_clock]
         set capture [get_property $path endpoint_clock]
         if {$launch ne "" && $launch ne "NULL" && [get_full_name $launch] eq [get_full_name $capture]} { return $path }
@@ -33,9 +32,10 @@ proc measure {out condition} {
     # Setup at each input, counted from a clock edge at the clock port: data delay from the port less the capture margin
     foreach port [get_ports -quiet $::env(VIEW_INPUTS)] {
         set name [get_full_name $port]
-        set path [worst_path -from $port]
+        set path [worst_path max -from $port]
         if {$path eq ""} {
             puts $out "none\t$condition\t$name"
+            puts $out "nohold\t$condition\t$name"
             continue
         }
         set clock [get_property $path endpoint_clock]
@@ -43,19 +43,40 @@ proc measure {out condition} {
         set setup [expr {[get_property $clock period] - [get_property $path slack] - $port_arrival}]
         puts $out [format "setup\t%s\t%s\t%s\t%.4f\t%s" $condition $name [get_full_name $clock] $setup \
             [get_full_name [get_property $path endpoint]]]
+
+        # Hold is the earliest data change after the clock edge that the first register still holds against
+        set path [worst_path min -from $port]
+        if {$path eq ""} {
+            puts $out "nohold\t$condition\t$name"
+            continue
+        }
+        set port_arrival [get_property [lindex [get_property $path points] 0] arrival]
+        set hold [expr {$port_arrival - [get_property $path slack]}]
+        puts $out [format "hold\t%s\t%s\t%s\t%.4f\t%s" $condition $name [get_full_name [get_property $path endpoint_clock]] \
+            $hold [get_full_name [get_property $path endpoint]]]
     }
 
     # Clock to output, counted from the launching edge at the clock port
     foreach port [get_ports -quiet $::env(VIEW_OUTPUTS)] {
         set name [get_full_name $port]
-        set path [worst_path -to $port]
+        set path [worst_path max -to $port]
         if {$path eq ""} {
             puts $out "none\t$condition\t$name"
+            puts $out "nohold\t$condition\t$name"
             continue
         }
         set clock [get_property $path startpoint_clock]
         puts $out [format "output\t%s\t%s\t%s\t%.4f\t%s" $condition $name [get_full_name $clock] [get_property $path arrival] \
             [get_full_name [get_property $path startpoint]]]
+
+        # Take the earliest clock to output as well
+        set path [worst_path min -to $port]
+        if {$path eq ""} {
+            puts $out "nohold\t$condition\t$name"
+            continue
+        }
+        puts $out [format "output_min\t%s\t%s\t%s\t%.4f\t%s" $condition $name [get_full_name [get_property $path startpoint_clock]] \
+            [get_property $path arrival] [get_full_name [get_property $path startpoint]]]
     }
 }
 

@@ -4,12 +4,13 @@ set top $::env(TOP)
 foreach lib $::env(VIEW_LIBS) { read_liberty $lib }
 read_verilog $::env(VIEW_NETLIST)
 link_design $top
-set ::clock_tree_built 1
 read_sdc $::env(VIEW_SDC)
 read_spef $::env(VIEW_SPEF)
 
 # Sort the drivers without parasitics into open outputs, drivers of a net without loads, and the rest
-with_output_to_variable text { report_parasitic_annotation -report_unannotated }
+sta::redirect_string_begin
+report_parasitic_annotation -report_unannotated
+set text [sta::redirect_string_end]
 if {![regexp {Found (\d+) unannotated drivers} $text -> unannotated] || ![regexp {Found (\d+) partially unannotated} $text -> partial]} {
     puts "loadback: FAIL the annotation report did not read: $text"
     exit 1
@@ -21,16 +22,18 @@ foreach line [split $text \n] {
     set name [string trim $line]
     if {$name eq "" || [string match "Found *" $name]} continue
     set pin [get_pins -quiet $name]
-    if {![llength $pin]} { set pin [get_ports -quiet $name] }
-    if {![llength $pin]} {
+    if {[llength $pin]} {
+        # An open pin gives the net NULL
+        set net [get_nets -quiet -of_objects $pin]
+    } elseif {[llength [get_ports -quiet $name]]} {
+        set net [get_nets -quiet $name]
+    } else {
         puts "loadback: FAIL the annotation report names $name, which is no pin or port"
         continue
     }
-    # An open pin gives the net NULL
-    set net [get_nets -quiet -of_objects $pin]
     if {$net in {"" NULL}} {
         incr open
-    } elseif {![llength [get_pins -quiet -of_objects $net -filter "direction == input"]] && ![llength [get_ports -quiet -of_objects $net]]} {
+    } elseif {![llength [get_pins -quiet -of_objects $net -filter "direction == input"]] && ![llength [get_ports -quiet -of_objects $net -filter "direction == output"]]} {
         incr unloaded
     } else {
         lappend missing $name
@@ -42,7 +45,7 @@ if {[llength $missing] || $partial} {
 }
 
 # Time the design
-puts "loadback: setup worst slack [format %.3f [worst_slack -max]] ns, hold worst slack [format %.3f [worst_slack -min]] ns"
+puts "loadback: setup worst slack [format %.6f [worst_slack -max]] ns, hold worst slack [format %.6f [worst_slack -min]] ns"
 report_checks -path_delay max -digits 3
 report_checks -path_delay min -digits 3
 puts "loadback: timing session done"
