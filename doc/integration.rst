@@ -6,6 +6,8 @@ The ports, registers and their timing are in the interface document
 (Pauridia-SPC interface), and the arithmetic, floorplan and budgets in the
 specification (Pauridia-SPC specification). Every figure below names the run
 that gave it; the runs are listed in the runs table (``runs/README.rst``).
+Release 1.0.1 (run r5) has the layout and databases of release 1.0 (run r4),
+whose figures its sign-off reproduced, and new hand-off views.
 
 Which database to integrate
 ---------------------------
@@ -64,112 +66,163 @@ Hand-off views
 
 ``make views`` (also run by ``make signoff``) writes one set for each database,
 under ``build/views/base`` and ``build/views/eco``, with a ``manifest.txt`` of
-SHA-256 sums that also names the extraction rules. Each timing model and SPEF is
-written in a session that loads only its own corner, so that the fast model
-never carries slow delays, and the models are written from the functional SDC
-without its port drivers, so that no arc counts a driving cell.
+SHA-256 sums that also names the extraction rules and the Liberty files. Each
+timing model is written in a session that loads only its own corner and mode,
+so that the fast model never carries slow delays, and from a plain SDC without
+port drivers, so that no arc counts a driving cell.
 
-===============================================  ===========================================================
-File                                             Contents
-===============================================  ===========================================================
-``pauridia_spc.gds``                             Layout, the kit's cells and SRAMs merged in
-``pauridia_spc.lef``                             Abstract: outline, pins, obstructions, the ``VDD`` and
-                                                 ``VSS`` supply pins on TopMetal2
-``pauridia_spc_slow_1p08V_125C.lib``             Timing model at 1.08 V, 125 C
-``pauridia_spc_typ_1p20V_25C.lib``               Timing model at 1.20 V, 25 C
-``pauridia_spc_fast_1p32V_m40C.lib``             Timing model at 1.32 V, -40 C (SRAMs at their -55 C view,
-                                                 the only fast view the kit has)
-``pauridia_spc.v``                               Routed netlist without supply pins, fill cells left out
-``pauridia_spc.pg.v``                            Routed netlist with supply pins
-``pauridia_spc_<corner>.spef``                   Parasitics at each corner: capacitance 1.12 times nominal
-                                                 at slow, nominal at typical, 0.88 times at fast, the
-                                                 corner and rules named in the head
-``pauridia_spc.func.sdc``                        Functional constraints
-``pauridia_spc.shift.sdc``                       Scan-shift constraints
-``pauridia_spc.pins.txt``                        Pin order: edge, layer and position of every pin
-===============================================  ===========================================================
+=================================================  ===========================================================
+File                                               Contents
+=================================================  ===========================================================
+``pauridia_spc.gds``                               Layout, the kit's cells and SRAMs merged in
+``pauridia_spc.lef``                               Abstract: outline, pins, obstructions, the ``VDD`` and
+                                                   ``VSS`` supply pins on TopMetal2
+``pauridia_spc_slow_1p08V_125C.lib``               Functional timing model at 1.08 V, 125 C
+``pauridia_spc_typ_1p20V_25C.lib``                 Functional timing model at 1.20 V, 25 C
+``pauridia_spc_fast_1p32V_m40C.lib``               Functional timing model at 1.32 V, -40 C (SRAMs at their
+                                                   -55 C view, the only fast view the kit has)
+``pauridia_spc_shift_slow_1p08V_125C.lib``         Scan-shift timing model at 1.08 V, 125 C
+``pauridia_spc_shift_fast_1p32V_m40C.lib``         Scan-shift timing model at 1.32 V, -40 C
+``pauridia_spc.v``                                 Routed netlist without supply pins, fill cells left out
+``pauridia_spc.pg.v``                              Routed netlist with supply pins
+``pauridia_spc_<corner>.spef``                     Parasitics at each corner: capacitance 1.12 times nominal
+                                                   at slow, nominal at typical, 0.88 times at fast, the
+                                                   corner and rules named in the head
+``pauridia_spc.<mode>.<corner>.sdc``               Plain constraints of ``func`` and ``shift`` at each
+                                                   corner, six files
+``pauridia_spc.pins.txt``                          Pin order: edge, layer and position of every pin
+=================================================  ===========================================================
+
+The shift models hold ``scan_en`` and ``test_mode`` at 1 and both clocks at
+40 ns. Their file and library names carry ``shift``, while the cell inside is
+``pauridia_spc`` as in the functional models, so that either binds to the
+block's instance. Use them only in a shift-mode analysis of the chip.
+
+Every view is timed with the Liberty that the sign-off reads: the layout
+platform's copy of the kit's cells (revision 0.1.3), the platform's view of
+the 256x64 SRAM and the kit's view of the 256x32 SRAM. The SPEFs come from the
+same extraction as the sign-off's, so the routed netlist with a view's SPEF
+and SDC gives the sign-off's slacks.
+
+The SDCs are plain. The project's constraints place each port budget against
+the mean clock arrival at the block's registers, through procedures that come
+with the sign-off command. In the views those arrivals are written out as
+numbers, one file per mode and corner, because the arrivals differ by corner.
+An input budget carries the late arrival in ``-max`` and the early one in
+``-min``, and an output budget has them taken off. The head of each file names
+the script that wrote it (``scripts/plain_sdc.py``), the constraints it came
+from, and each clock's reference register with its arrivals. No file sources or
+calls anything outside itself.
 
 The eco set is extracted with the kit update's rules (12% more wire
 capacitance on Metal1 to TopMetal1), and its GDS and LEF come from the eco
 database. ``make views-check`` loads each view back in a fresh session of the
-tool that reads it (run r4, both databases, 12 of 12 checks passed on each):
+tool that reads it (run r5, both databases, 18 of 18 checks passed on each):
 
-- LEF and each corner's Liberty model in the layout tool: a ``BLOCK`` of
+- LEF and each of the five Liberty models in the layout tool: a ``BLOCK`` of
   2464.800 by 1232.280 um, the ``VDD`` and ``VSS`` pins with 12 TopMetal2 shapes
   each, 244 signal pins in both the LEF and the model, clock pins ``clk_dsp``
   and ``pclk``.
-- The routed netlist with each corner's SPEF and the functional SDC in a timing
-  session, and with the slow SPEF and the shift SDC: every loaded net is
-  annotated (the 9,392 drivers without parasitics are 9,380 unused flop
-  outputs and 12 drivers of nets without loads), and the design is timed.
+- The routed netlist with each corner's SPEF and each plain SDC, in an OpenSTA
+  session from which the sign-off command and its procedures cannot be reached
+  (no ``SIGNOFF_HOME``, the command off ``PATH``). Every loaded net is
+  annotated, and the setup and hold worst slack of every mode and corner must
+  equal the sign-off's within 1 ps. An SDC that calls anything other than SDC
+  commands is refused.
 - The netlist with supply pins in the layout tool: no supply pin open.
 - The GDS in KLayout: the one top cell ``pauridia_spc``, with the LEF's size;
   the 8 empty cells in it are the SRAM layout's own.
+- Every GDS shape on Metal1 to TopMetal2, flattened, lies under a pin or an
+  obstruction of the LEF.
 - The pin order against the LEF's signal pins, and each SPEF's head (rules
-  and capacitance factor). The eco SPEFs carry 1.13 times the base's total
+  and capacitance factor). The eco SPEFs carry 1.12 times the base's total
   capacitance.
 
-The shift SDC was loaded at the slow corner only.
+Setup and hold worst slack of the plain SDCs, in ns, against the sign-off's
+(run r5):
 
-The SDCs source the sign-off command's port-budget procedures (``sdc.tcl``, beside
-the ``signoff`` command, or under ``SIGNOFF_HOME``), which places each port
-budget against the mean clock arrival at the registers. A timing session
-without those procedures cannot read them. At the top level the Liberty models are
-used instead, and they need no SDC of the block.
+=========  ======  =================  =================  =================  ==========
+Database   Mode    slow_1p08V_125C    typ_1p20V_25C      fast_1p32V_m40C    Largest
+                                                                            difference
+=========  ======  =================  =================  =================  ==========
+``base``   func    +0.530 / +0.310    +2.330 / +0.204    +2.711 / +0.119    0.45 ps
+``base``   shift   +27.057 / +0.310   +28.113 / +0.204   +28.715 / +0.119   0.003 ps
+``eco``    func    +0.393 / +0.357    +2.273 / +0.211    +2.672 / +0.123    0.47 ps
+``eco``    shift   +26.968 / +0.357   +28.066 / +0.211   +28.687 / +0.123   0.001 ps
+=========  ======  =================  =================  =================  ==========
+
+The largest differences come from the typical corner's input paths, on which
+a written-out arrival and the sign-off's reference register meet in a slightly
+different clock path. ``make views-check-bad`` shows that the load-back refuses
+a model without a pin, a GDS whose top cell is renamed and which holds one
+TopMetal2 shape between two straps, a missing SDC, and the project's own
+functional constraints in place of a plain SDC.
 
 Liberty of the models
 ---------------------
 
-The views are timed with the kit's own cell Liberty (revision 0.1.4), while the
-sign-off reads the layout platform's copy (revision 0.1.3), which is faster at
-the slow corner. With the kit's Liberty the routed databases have less setup
-slack than sign-off reports: +0.161 ns on the base and +0.065 ns on the eco at
-the slow corner (load-back timing sessions, run r4), against +0.530 and +0.393
-ns at sign-off. Hold is +0.103 and +0.119 ns at the fast corner. Both are met;
-a chip team that times with the kit's Liberty should expect these figures.
+The kit also ships its own copy of the cell Liberty (revision 0.1.4), which is
+slower at the slow corner than the platform's 0.1.3 that the sign-off reads.
+With it the routed databases have less setup slack: +0.225 ns on the base and
++0.156 ns on the eco at the slow corner (load-back with the plain functional
+SDC, run r5), against +0.530 and +0.393 ns at sign-off. Both are met. A chip
+team that times the block with the kit's Liberty should expect these figures.
 
 Timing model against the routed database
 ----------------------------------------
 
 ``make views-compare`` times each model in a session that holds only the model,
 and the routed netlist with its SPEF in another, at the same corner and with the
-same port constraints, for a sample input, a retune input and an APB input
-(setup) and for a sample output and an APB output (clock to output).
+same plain SDC without port drivers. The functional models are compared for a
+sample input, a retune input and two APB inputs (setup at every corner, hold at
+the fast corner) and for a sample output and an APB output (clock to output at
+every corner, the earliest at the fast corner). The shift models are compared
+on the scan ports at the slow and fast corners. At the slow corner, and for hold
+at the fast corner (run r5):
 
-=================================  ===============================  ===============================
-Arc (worst bit), slow corner       ``base`` model / routed (ns)     ``eco`` model / routed (ns)
-=================================  ===============================  ===============================
-Sample input setup                 -0.371 / -0.371                  -0.590 / -0.590
-Retune input setup                 -0.393 / -0.393                  -0.367 / -0.367
-APB write data setup               1.092 / 1.092                    1.180 / 1.180
-APB address setup                  0.554 / 0.554                    0.580 / 0.580
-Sample output, clock to output     3.176 / 3.173                    3.521 / 3.517
-APB read data, clock to output     2.044 / 2.043                    2.160 / 2.159
-=================================  ===============================  ===============================
+=============================================  ======  ====================  ====================
+Arc (worst bit)                                Corner  ``base`` model /      ``eco`` model /
+                                                       routed (ns)           routed (ns)
+=============================================  ======  ====================  ====================
+Sample input setup                             slow    -0.333 / -0.333       -0.544 / -0.544
+Retune input setup                             slow    -0.354 / -0.354       -0.333 / -0.333
+APB write data setup                           slow    1.070 / 1.070         1.156 / 1.156
+APB address setup                              slow    0.542 / 0.542         0.568 / 0.568
+Sample output, clock to output                 slow    3.118 / 3.115         3.442 / 3.438
+APB read data, clock to output                 slow    2.024 / 2.024         2.139 / 2.139
+Sample input hold                              fast    0.572 / 0.572         0.606 / 0.606
+Retune input hold                              fast    0.599 / 0.599         0.578 / 0.578
+APB write data hold                            fast    -0.046 / -0.046       -0.047 / -0.047
+APB address hold                               fast    -0.038 / -0.038       -0.039 / -0.039
+Sample output, earliest clock to output        fast    1.067 / 1.067         1.137 / 1.137
+APB read data, earliest clock to output        fast    0.437 / 0.437         0.449 / 0.449
+Scan input setup (shift)                       slow    0.525 / 0.525         0.582 / 0.582
+Scan output, clock to output (shift)           slow    3.792 / 3.788         3.967 / 3.964
+Scan input hold (shift)                        fast    0.584 / 0.584         0.605 / 0.605
+Scan output, earliest clock to output (shift)  fast    0.593 / 0.593         0.618 / 0.618
+=============================================  ======  ====================  ====================
 
 Setup here is the latest data arrival after the clock edge at the port that the
 first register still captures (negative where the clock tree delays the
-capturing register more than the path from the pin), with the SDC's output load
-of 0.020 pF and no clock uncertainty. At every corner of both databases, and
-again with 0.2 ns input transitions and 0.1 pF output loads, the model is
-within 4 ps of the routed database; the full table is
+capturing register more than the path from the pin), and hold the earliest
+data change after that edge that the register still holds against (negative
+where the data may change before the edge), with the SDC's output load of
+0.020 pF and no clock uncertainty. At every corner of both databases and both
+modes, and again with 0.2 ns input transitions and 0.1 pF output loads, the
+model is within 4 ps of the routed database (120 rows); the full table is
 ``build/views/compare.txt``.
 
 The model holds setup, hold and clock-to-output arcs of every port, with the
 clock insertion in them. What it leaves out, or what was not compared:
 
 - the ports ``apb_paddr[0]`` and ``apb_paddr[1]`` (unused), ``scan_en`` and
-  ``test_mode`` (held at 0 by the functional SDC) have no arc;
-- hold arcs and the early clock-to-output arcs are in the model, but
-  ``views-compare`` does not compare them;
+  ``test_mode`` (held by each mode's SDC) have no arc;
 - no clock uncertainty is in the model: the top's SDC must add it. Setup and
   hold arcs carry the block SDC's derates, clock-to-output arcs none;
 - the model writer leaves out path exceptions with ``-through`` or ``-to``
   (its warning), so the model may be tighter than the block;
-- the scan-shift mode: the models are written from the functional SDC, so
-  ``scan_en`` and ``test_mode`` are held at 0 and the scan ports' arcs are
-  those of function (chains on ``pclk`` and ``clk_dsp``); close shift timing
-  at the top with the netlist, the SPEF and ``pauridia_spc.shift.sdc``;
+- the shift models hold the same arcs as the functional ones, with the shift
+  mode's case values and clocks. Only their scan-port arcs were compared;
 - the reset inputs become setup arcs against the clocks of their synchronizers,
   with no hold arc; their ``set_max_delay`` bound of one ``clk_dsp`` period is
   not carried as such;
@@ -183,33 +236,33 @@ inside the block, built to a clock-path transition of 0.30 ns (specification,
 Clock structure). The port budgets count from the mean clock arrival at the
 registers, so balance the top's clock to the block's registers, not to its
 clock port. Insertion delay from the clock port, rising edge, with the SPEF of
-the corner (``make clock-insertion``, run r4):
+the corner (``make clock-insertion``, run r5):
 
 ================  ===============  =======================  =======================
 Clock, sinks      Corner           ``base`` mean (min to    ``eco`` mean (min to
                                    max), ns                 max), ns
 ================  ===============  =======================  =======================
-``clk_dsp``,      slow_1p08V_125C  2.211 (1.992 to 2.300)   2.315 (2.101 to 2.406)
-9,288 registers   typ_1p20V_25C    1.417 (1.277 to 1.476)   1.481 (1.346 to 1.542)
-                  fast_1p32V_m40C  0.961 (0.869 to 1.004)   1.001 (0.912 to 1.045)
-``clk_dsp``,      slow_1p08V_125C  1.057 (0.870 to 1.223)   1.121 (0.923 to 1.299)
-6 SRAMs           typ_1p20V_25C    0.687 (0.577 to 0.793)   0.729 (0.613 to 0.841)
-                  fast_1p32V_m40C  0.477 (0.408 to 0.549)   0.504 (0.431 to 0.580)
-``pclk``,         slow_1p08V_125C  0.495 (0.486 to 0.504)   0.508 (0.499 to 0.516)
-92 registers      typ_1p20V_25C    0.312 (0.309 to 0.316)   0.319 (0.316 to 0.323)
-                  fast_1p32V_m40C  0.212 (0.208 to 0.217)   0.216 (0.212 to 0.222)
+``clk_dsp``,      slow_1p08V_125C  2.134 (1.918 to 2.217)   2.233 (2.022 to 2.317)
+9,288 registers   typ_1p20V_25C    1.365 (1.227 to 1.421)   1.426 (1.292 to 1.483)
+                  fast_1p32V_m40C  0.923 (0.833 to 0.963)   0.962 (0.874 to 1.002)
+``clk_dsp``,      slow_1p08V_125C  1.017 (0.843 to 1.172)   1.078 (0.894 to 1.244)
+6 SRAMs           typ_1p20V_25C    0.660 (0.557 to 0.759)   0.700 (0.591 to 0.805)
+                  fast_1p32V_m40C  0.456 (0.391 to 0.524)   0.482 (0.414 to 0.553)
+``pclk``,         slow_1p08V_125C  0.480 (0.472 to 0.488)   0.492 (0.484 to 0.501)
+92 registers      typ_1p20V_25C    0.303 (0.300 to 0.306)   0.310 (0.307 to 0.314)
+                  fast_1p32V_m40C  0.205 (0.202 to 0.211)   0.209 (0.206 to 0.215)
 ================  ===============  =======================  =======================
 
-These are late arrivals with the functional SDC (its ``sg13g2_buf_4`` port
-driver and its 5% late derate) and the kit's Liberty; the mean early arrivals
-are in ``build/views/clock_insertion.txt``.
+These are late arrivals with each corner's plain functional SDC (its
+``sg13g2_buf_4`` port driver and its 5% late derate) and the Liberty that the
+sign-off reads; the mean early arrivals are in
+``build/views/clock_insertion.txt``.
 
 The SRAM clock pins of ``clk_dsp`` are clocked about 1 ns ahead of the
-registers, on purpose (specification, Memories). Sign-off's own mean register
-arrival, midway between early and late, with no port driver and the platform's
-Liberty, is lower (``clk_dsp`` 2.033, 1.300 and 0.879 ns at slow, typical and
-fast on the base, 2.125, 1.358 and 0.916 ns on the eco; ``pclk`` 0.457, 0.288
-and 0.195 ns on the base).
+registers, on purpose (specification, Memories). The port budgets of the plain
+SDCs count from one reference register per clock, the one nearest the mean
+arrival, whose early and late arrivals each file names in its head (``clk_dsp``
+on the base: 1.930 and 2.133 ns at the slow corner).
 
 The worst clock-path transition is 0.264 ns on the base and 0.288 ns on the eco database,
 both at the slow corner at the input of the first leaf buffer of ``clk_dsp``
@@ -242,20 +295,49 @@ Supply pins and routing over the block
 
 The outline is 2464.80 by 1232.28 um. ``VDD`` and ``VSS`` are the block's
 TopMetal2 straps, 8 um wide at a 100 um pitch, running west to east, 12 shapes
-each, and the LEF abstract carries every one of them as a pin shape. Connect
-them from the chip grid with TopMetal2 straps or vias from above; the block was
+each, and the LEF abstract carries every one of them as a pin shape. The block was
 sized for 0.5 W, and the worst grid segment carries under 20% of the
 technology's DC
 current limit, Metal1 (current-density check from each database's own drop
 analysis: 18.5% on the base, 19.7% on the eco, run r4).
 
-Signals route on Metal1 to TopMetal1 inside the block. The abstract
-(``write_abstract_lef -bloat_occupied_layers``) obstructs every layer up to
-TopMetal2 over the whole outline, so a chip router will not route over the
-block at all. The layout leaves TopMetal2 free between the supply straps (no
-signal wire above TopMetal1, sign-off's routing check); to route chip signals
-there, the obstruction on TopMetal2 must be cut to the straps, which this
-abstract does not do.
+Signals route on Metal1 to TopMetal1 inside the block, and nothing but the
+supply straps is drawn on TopMetal2. The abstract obstructs each layer as
+follows (run r5, both databases alike):
+
+==============  ===================================================================
+Layer           Obstruction in the LEF
+==============  ===================================================================
+Metal1 to       The whole outline. The block routes signals on all five at 57%
+Metal5          utilization, so no chip wire may pass there.
+TopMetal1       Every drawn shape (the block's TopMetal1 grid straps, 4 um wide
+                at a 100 um pitch north to south, and its signal wires), merged
+                and grown by the layer's 1.64 um spacing: 176 rectangles on the
+                base, 178 on the eco, 16.2% of the outline.
+TopMetal2       None beyond the 24 supply straps, which are pins.
+==============  ===================================================================
+
+The obstructions are cut by ``scripts/view_obstruction.py`` from the merged GDS,
+and the load-back checks that every GDS shape on Metal1 to TopMetal2 lies under
+a pin or an obstruction. Route no chip signal over the block on TopMetal1:
+the block's timing was signed off without coupling to chip wires above its own.
+
+Connect the chip grid to the block as follows:
+
+- The block's straps end 10.08 um inside its west and east edges. ``VDD``
+  lies at y = 82.34 + 100k um and ``VSS`` at y = 32.34 + 100k um (k = 0 to 11,
+  lower edges, 8 um wide).
+- Join each strap with a chip TopMetal2 strap of the same net, width and y that
+  overlaps its end, from the west, the east or both, and tie those to the chip's
+  TopMetal1 straps with TopVia2 outside the block's outline.
+- Chip TopMetal2 straps of either net may also cross the block west to east in
+  the gaps between the block's straps. The gap between a ``VDD`` and a ``VSS``
+  strap is 42 um, so such a strap may be up to 38 um wide, at least 2 um (the
+  TopMetal2 spacing) from the block's straps on both sides. They are not joined
+  to the block inside its outline.
+- Chip straps cannot run north to south across the block on TopMetal2 without
+  shorting the block's straps of the other net, and TopMetal1 is the block's
+  where the LEF obstructs it.
 
 Resets
 ------
@@ -289,7 +371,8 @@ All 9,380 flops are on a chain. A full load takes 1,327 shift cycles, 53 us at
 
 The scan-shift check traces each chain from the routed netlist of each
 database and shifts a pattern through it (run r4). No lockup latches are
-needed, since no chain changes clock.
+needed, since no chain changes clock. Time the scan ports at the top with the
+shift models and, for the block's inside, the plain shift SDCs.
 
 Metal fill and density
 ----------------------

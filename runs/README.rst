@@ -26,6 +26,8 @@ rel1-e  2a66880     release PASS     +0.393      0           +0.123      0      
 dn1     2a66880     density (eco)    --          --          --          --        (*)     --           integration notes, Metal fill and density
 d1      2a66880     extra DRC        --          --          --          --        0       --           base, 862 rules, 42 min; ``release_1.0.rst``
 d1-eco  2a66880     extra DRC        --          --          --          --        0       --           eco, 862 rules, 43 min; ``release_1.0.rst``
+r5      3a3e4bf     make signoff     +0.530      0           +0.119      0         0       1,358,242    ``release_1.0.1.rst``, fresh clone, PASS
+r5-eco  3a3e4bf     make signoff     +0.393      0           +0.123      0         0       1,378,175    ``release_1.0.1.rst``, PASS
 ======  ==========  ===============  ==========  ==========  ==========  ========  ======  ===========  =====================================
 
 (+) One Metal1 spacing marker of the router's checker; the DRC deck did not
