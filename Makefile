@@ -396,3 +396,6 @@ eco-check-bad: scripts/eco_check.py $(KIT_ECO_DIR)/banned_cells.txt | $(ECO_DIR)
 # Hand-off views of both databases, and reports of paths, size and placement by unit
 include views.mk
 include reports.mk
+
+# Area and power measurements of the base layout
+include measure.mk
