@@ -17,7 +17,7 @@ SYNTH_DONT_USE := sg13g2_sighold sg13g2_lgcp_1 sg13g2_sdf* sg13g2_dfrbp_2 sg13g2
 	sg13g2_dlhq_1 sg13g2_dlhr_1 sg13g2_dlhrq_1 sg13g2_dllr_1 sg13g2_dllrq_1 sg13g2_ebufn_* sg13g2_einvn_* \
 	$(KIT_UPDATE_BARRED)
 # Cells kept out of layout repair: every flop stays the scan flop
-PNR_DONT_USE := sg13g2_sighold sg13g2_lgcp_1 sg13g2_dfrbp_* sg13g2_dfrbpq_* sg13g2_sdfrbp_2 sg13g2_sdfrbpq_* \
+PNR_DONT_USE := sg13g2_sighold sg13g2_lgcp_1 sg13g2_dfrbp_* sg13g2_dfrbpq_* sg13g2_sdfrbp_* sg13g2_sdfrbpq_2 \
 	sg13g2_sdfbbp_1 sg13g2_dlhq_1 sg13g2_dlhr_1 sg13g2_dlhrq_1 sg13g2_dllr_1 sg13g2_dllrq_1 sg13g2_ebufn_* sg13g2_einvn_* \
 	$(KIT_UPDATE_BARRED)
 

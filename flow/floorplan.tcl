@@ -31,37 +31,22 @@ foreach inst [$block getInsts] {
 }
 puts [format "cell area %.0f um2 (%d flops as %s), macro area %.0f um2" $cell_area $flops $scan_flop $macro_area]
 
-# Size the core at the target utilization, die twice as wide as high
+# Take the fixed outline, and report the utilization it gives
 set site [[$scan_master getLib] findSite CoreSite]
 set site_width [um [$site getWidth]]
 set row_height [um [$site getHeight]]
-set core_needed [expr {($cell_area + $macro_area) / $target_utilization}]
 set mx $core_margin_x
 set my $core_margin_y
-# Solve (a*h - 2*mx) * (h - 2*my) = core_needed for the die height h
-set qa $die_aspect
-set qb [expr {-(2.0 * $my * $die_aspect + 2.0 * $mx)}]
-set qc [expr {4.0 * $mx * $my - $core_needed}]
-set die_height [expr {(-$qb + sqrt($qb * $qb - 4.0 * $qa * $qc)) / (2.0 * $qa)}]
-
-# Widen the core if the north macro row does not fit
-set row_width [expr {-$macro_channel}]
-foreach pattern $macros_north {
-    foreach inst [find_macros $pattern] {
-        set row_width [expr {$row_width + [um [[$inst getMaster] getWidth]] + $macro_channel}]
-    }
-}
-set row_need [expr {$row_width + 2.0 * $macro_halo + 2.0 * $mx}]
-if {$die_aspect * $die_height < $row_need} {
-    puts [format "north macro row needs a die %.1f um wide, more than the target utilization gives" $row_need]
-    set die_height [expr {$row_need / $die_aspect}]
-}
-set rows [expr {int(ceil(($die_height - 2.0 * $my) / $row_height))}]
+set rows $core_rows
+set sites $core_sites
 set core_height [expr {$rows * $row_height}]
-set die_height [expr {$core_height + 2.0 * $my}]
-set sites [expr {int(ceil(($die_aspect * $die_height - 2.0 * $mx) / $site_width))}]
 set core_width [expr {$sites * $site_width}]
+set die_height [expr {$core_height + 2.0 * $my}]
 set die_width [expr {$core_width + 2.0 * $mx}]
+if {($cell_area + $macro_area) / ($core_width * $core_height) > $target_utilization} {
+    fail [format "the cells fill %.1f%% of the fixed core, more than the target utilization" \
+        [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
+}
 set core_lx $mx
 set core_ly $my
 set core_ux [expr {$mx + $core_width}]
@@ -86,6 +71,12 @@ make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
 set_routing_layers -signal $signal_layers -clock $signal_layers
 
 # Place the north row flush with the core top, centred, pins facing south
+set row_width [expr {-$macro_channel}]
+foreach pattern $macros_north {
+    foreach inst [find_macros $pattern] {
+        set row_width [expr {$row_width + [um [[$inst getMaster] getWidth]] + $macro_channel}]
+    }
+}
 set snap [expr {$track_pitch_x}]
 set x [expr {$core_lx + floor((($core_width - $row_width) / 2.0) / $snap) * $snap}]
 set placed {}

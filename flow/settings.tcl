@@ -1,11 +1,15 @@
 # Pauridia-SPC layout settings
 
 # Floorplan
+# The outline of release 1.0, which the chip's floorplan holds: 320 rows of 5,093 sites. The target
+# utilization that sized it stays as a check
+set core_rows 320
+set core_sites 5093
 set target_utilization 0.53
 set die_aspect 2.0
 set core_margin_x 10.08
 set core_margin_y 11.34
-set scan_flop sg13g2_sdfrbp_1
+set scan_flop sg13g2_sdfrbpq_1
 set max_placed_utilization 0.70
 set place_density 0.62
 
@@ -62,7 +66,7 @@ set rc_min_cap 0.88
 
 # Repair
 set setup_margin 0.05
-set hold_margin 0.1
+set hold_margin 0.05
 
 # Routing and fill
 set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
