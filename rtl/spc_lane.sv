@@ -565,10 +565,47 @@ module spc_lane #(
   end
 
   // Delay the reference to the returned residual
-  logic [5:0][31:0] ref_delay;
+  // Each edge of the gated clock reads the entry under the pointer, written six
+  // edges earlier, and overwrites it. Only that entry is clocked, which saves
+  // the power of shifting all six.
+  logic [2:0]       ref_pointer;
+  logic [5:0][31:0] ref_entry;
+  logic [31:0]      ref_delayed;
 
-  always_ff @(posedge gclk) begin
-    ref_delay <= {ref_delay[4:0], ref_c, ref_s};
+  // Step the pointer modulo 6
+  always_ff @(posedge gclk or negedge rst_n) begin
+    if (!rst_n)
+      ref_pointer <= '0;
+    else
+      ref_pointer <= (ref_pointer == 3'd5) ? 3'd0 : ref_pointer + 3'd1;
+  end
+
+  // Write the entry under the pointer
+  for (genvar k = 0; k < 6; k++) begin : g_ref
+    logic        entry_clk;
+    logic [31:0] entry_value;
+
+    spc_clock_gate u_gate_entry (
+      .clk     (gclk),
+      .enable  (ref_pointer == 3'(k)),
+      .test_en (scan_en),
+      .gclk    (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      entry_value <= {ref_c, ref_s};
+    end
+
+    assign ref_entry[k] = entry_value;
+  end
+
+  // Select the entry under the pointer
+  always_comb begin
+    ref_delayed = ref_entry[0];
+    for (int k = 1; k < 6; k++) begin
+      if (ref_pointer == 3'(k))
+        ref_delayed = ref_entry[k];
+    end
   end
 
   // Correlate, first stage
@@ -589,8 +626,8 @@ module spc_lane #(
   assign corr_l5 = (frame_phase == 2'd1) || (frame_phase == 2'd2);
   assign y_i     = corr_l5 ? y_l5_i : y_l1_i;
   assign y_q     = corr_l5 ? y_l5_q : y_l1_q;
-  assign corr_c  = ref_delay[5][31:16];
-  assign corr_s  = ref_delay[5][15:0];
+  assign corr_c  = ref_delayed[31:16];
+  assign corr_s  = ref_delayed[15:0];
 
   always_ff @(posedge gclk) begin
     corr_i_low  <= y_i * $signed({1'b0, corr_c[7:0]}) + y_q * $signed({1'b0, corr_s[7:0]});
@@ -609,16 +646,18 @@ module spc_lane #(
   end
 
   // Correlate, second stage
-  // The accumulators rotate by one slot a cycle, so the current slot's sum is
-  // always at the head. After a pause of the gated clock the order is off,
-  // but only within a block that is already invalid, and the next block
-  // starts every sum from 0.
+  // The pointer steps through the four accumulator entries on every edge of
+  // the gated clock, so the entry under it holds the current slot's sum. After
+  // a pause of the gated clock the pointer no longer matches the slot, but
+  // only within a block that is already invalid, and the next block starts
+  // every sum from 0.
+  logic [1:0]         acc_pointer;
   logic [3:0][36:0]   acc_i;
   logic [3:0][36:0]   acc_q;
   logic signed [36:0] acc_base_i;
   logic signed [36:0] acc_base_q;
-  assign acc_base_i = corr_first ? 37'sd0 : $signed(acc_i[0]);
-  assign acc_base_q = corr_first ? 37'sd0 : $signed(acc_q[0]);
+  assign acc_base_i = corr_first ? 37'sd0 : $signed(acc_i[acc_pointer]);
+  assign acc_base_q = corr_first ? 37'sd0 : $signed(acc_q[acc_pointer]);
   assign acc_next_i = acc_base_i
                       + (((37'($signed(y_i_hold)) * 37'($signed(corr_c_high))) + (37'($signed(y_q_hold)) * 37'($signed(corr_s_high)))) <<< 8)
                       + 37'($signed(corr_i_low));
@@ -626,9 +665,34 @@ module spc_lane #(
                       + (((37'($signed(y_q_hold)) * 37'($signed(corr_c_high))) - (37'($signed(y_i_hold)) * 37'($signed(corr_s_high)))) <<< 8)
                       + 37'($signed(corr_q_low));
 
-  always_ff @(posedge gclk) begin
-    acc_i <= {acc_next_i, acc_i[3:1]};
-    acc_q <= {acc_next_q, acc_q[3:1]};
+  // Step the pointer modulo 4
+  always_ff @(posedge gclk or negedge rst_n) begin
+    if (!rst_n)
+      acc_pointer <= '0;
+    else
+      acc_pointer <= acc_pointer + 2'd1;
+  end
+
+  // Write the sum back under the pointer
+  for (genvar k = 0; k < 4; k++) begin : g_acc
+    logic        entry_clk;
+    logic [36:0] entry_i;
+    logic [36:0] entry_q;
+
+    spc_clock_gate u_gate_entry (
+      .clk     (gclk),
+      .enable  (acc_pointer == 2'(k)),
+      .test_en (scan_en),
+      .gclk    (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      entry_i <= acc_next_i;
+      entry_q <= acc_next_q;
+    end
+
+    assign acc_i[k] = entry_i;
+    assign acc_q[k] = entry_q;
   end
 
   // Track valid entries and hand off
