@@ -167,6 +167,40 @@ is valid only if the slot was enabled, its lane was enabled and its generation
 did not change in the whole block, and every one of the block's 16 entries of
 the band was valid.
 
+Reference delay and accumulator storage
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A lane holds each reference until its residual returns, six cycles later, and
+keeps the four slots' running sums from one frame to the next. Both are stored
+in place and addressed by a pointer. A shift register would clock every entry
+in every cycle of the lane's datapath clock, which runs whenever the lane is
+enabled. Stored in place, a cycle clocks only the entry that it writes, which
+saves power.
+
+=====================  ==============  =========  ====================================================
+Storage                Entries         Pointer    At each edge of the lane's gated clock
+=====================  ==============  =========  ====================================================
+Reference delay        6 of 32 bits    Modulo 6   Reads ``{ref_c, ref_s}`` written six edges earlier
+                                                  and writes the new pair into the same entry
+Slot accumulators      4 of 2x37 bits  Modulo 4   Reads the current slot's ``acc_i`` and ``acc_q`` and
+                                                  writes the new sums back into the same entry
+=====================  ==============  =========  ====================================================
+
+You find the entries as ``g_ref[k]`` and ``g_acc[k]`` in each lane. Each entry
+has its own clock gate ``u_gate_entry``, clocked by the lane's gated clock,
+enabled while the pointer selects the entry, and with its test enable on
+``scan_en``. The pointers advance on every edge of the gated clock, exactly when
+a shift register would shift, so the values read are those a shift register
+would deliver.
+
+When the lane's clock pauses, the pointers stop with it and the accumulator
+pointer no longer follows the slot. This matters only in a block that is
+already invalid, and the next block starts every sum from 0. The pointers are
+reset to 0, so that a four-state simulation knows which entry is read. The
+entries have no reset. In the first edges after a reset of ``clk_dsp`` the
+reads return words written before the reset ended, and these reach only
+hand-offs that are invalid.
+
 RLS update
 ----------
 
