@@ -59,13 +59,15 @@ module spc_predictor #(
   logic [3:0]  rt_hit;
   logic        acc_commit;
   logic [3:0]  acc_retuned;
+  // Each source's kHz value is written behind its own clock gate.
+  /* verilator lint_off MULTIDRIVEN */
   logic [21:0] acc_khz [4];
+  /* verilator lint_on MULTIDRIVEN */
   logic        cur_commit;
   logic [3:0]  cur_retuned;
   logic [21:0] cur_khz [4];
   logic        cur_any;
   logic        frame_end;
-  logic        acc_gclk;
 
   // Register the retune port
   always_ff @(posedge clk or negedge rst_n) begin
@@ -93,23 +95,24 @@ module spc_predictor #(
     end
   end
 
+  // Keep the newest retune of each source
   // Every gate is held open during reset, so that the registers behind it
   // take their reset values even in a simulator that sees no reset edge.
-  spc_clock_gate u_cg_acc (
-    .clk     (clk),
-    .enable  (rt_valid | ~rst_n),
-    .test_en (scan_en),
-    .gclk    (acc_gclk)
-  );
+  for (genvar s = 0; s < 4; s++) begin : g_acc
+    logic khz_gclk;
 
-  always_ff @(posedge acc_gclk or negedge rst_n) begin
-    if (!rst_n) begin
-      for (int s = 0; s < 4; s++) begin
+    spc_clock_gate u_cg_acc (
+      .clk     (clk),
+      .enable  (rt_hit[s] | ~rst_n),
+      .test_en (scan_en),
+      .gclk    (khz_gclk)
+    );
+
+    always_ff @(posedge khz_gclk or negedge rst_n) begin
+      if (!rst_n) begin
         acc_khz[s] <= '0;
-      end
-    end else begin
-      for (int s = 0; s < 4; s++) begin
-        acc_khz[s] <= cur_khz[s];
+      end else begin
+        acc_khz[s] <= rt_data[21:0];
       end
     end
   end
@@ -214,7 +217,6 @@ module spc_predictor #(
   logic        set_en [2][2][BS];
   logic        set_rs [2][2][BS];
   logic [31:0] set_fq [2][2][BS];
-  logic [1:0]  set_gclk;
 
   // Results of the current pass
   logic        res_en [2][BS];
@@ -227,6 +229,8 @@ module spc_predictor #(
   for (genvar i = 0; i < 2; i++) begin : g_set
     logic        load;
     logic        store;
+    logic        load_gclk;
+    logic        store_gclk;
     logic        commit_q;
     logic [3:0]  retuned_q;
     logic [21:0] khz_q [4];
@@ -237,20 +241,40 @@ module spc_predictor #(
     assign load = do_alloc & (alloc_index == 1'(i));
     assign store = fill_now & (pass_set == 1'(i));
 
-    spc_clock_gate u_cg_set (
+    // Take the events of the frame
+    spc_clock_gate u_cg_load (
       .clk     (clk),
-      .enable  (load | store | ~rst_n),
+      .enable  ((load & ~store) | ~rst_n),
       .test_en (scan_en),
-      .gclk    (set_gclk[i])
+      .gclk    (load_gclk)
     );
 
-    always_ff @(posedge set_gclk[i] or negedge rst_n) begin
+    always_ff @(posedge load_gclk or negedge rst_n) begin
       if (!rst_n) begin
         commit_q <= 1'b0;
         retuned_q <= '0;
         for (int s = 0; s < 4; s++) begin
           khz_q[s] <= '0;
         end
+      end else begin
+        commit_q <= cur_commit;
+        retuned_q <= cur_retuned;
+        for (int s = 0; s < 4; s++) begin
+          khz_q[s] <= cur_khz[s];
+        end
+      end
+    end
+
+    // Take the results of the pass
+    spc_clock_gate u_cg_store (
+      .clk     (clk),
+      .enable  (store | ~rst_n),
+      .test_en (scan_en),
+      .gclk    (store_gclk)
+    );
+
+    always_ff @(posedge store_gclk or negedge rst_n) begin
+      if (!rst_n) begin
         for (int b = 0; b < 2; b++) begin
           for (int s = 0; s < BS; s++) begin
             en_q[b][s] <= 1'b0;
@@ -258,19 +282,13 @@ module spc_predictor #(
             fq_q[b][s] <= '0;
           end
         end
-      end else if (store) begin
+      end else begin
         for (int b = 0; b < 2; b++) begin
           for (int s = 0; s < BS; s++) begin
             en_q[b][s] <= res_en[b][s];
             rs_q[b][s] <= res_rs[b][s];
             fq_q[b][s] <= res_fq[b][s];
           end
-        end
-      end else begin
-        commit_q <= cur_commit;
-        retuned_q <= cur_retuned;
-        for (int s = 0; s < 4; s++) begin
-          khz_q[s] <= cur_khz[s];
         end
       end
     end
@@ -299,9 +317,15 @@ module spc_predictor #(
   logic        pass_gclk;
   logic        work_gclk;
   logic        take_commit;
+  logic        at_config;
+  logic        at_source;
+  logic        at_mul;
 
   // Working configuration
+  // Each source frequency is written behind its own clock gate.
+  /* verilator lint_off MULTIDRIVEN */
   logic [39:0] work_f [4];
+  /* verilator lint_on MULTIDRIVEN */
   logic [7:0]  work_omin [4];
   logic [7:0]  work_omax [4];
   logic [3:0]  work_en;
@@ -319,6 +343,11 @@ module spc_predictor #(
   logic [28:0] conv_part;
   logic [1:0]  conv_src;
   logic        conv_write;
+  logic        conv_busy;
+  logic        conv_mask_gclk;
+  logic        conv_step_gclk;
+  logic        conv_khz_gclk;
+  logic        conv_acc_gclk;
 
   // Candidate generator
   logic [2:0]  src_ptr;
@@ -337,12 +366,22 @@ module spc_predictor #(
   logic        emit_valid;
   logic        s1_valid;
   logic        w_valid;
+  logic        order_step;
+  logic        source_done;
+  logic        src_ptr_gclk;
+  logic        emit_gclk;
+  logic        source_gclk;
+  logic        order_gclk;
+  logic        harm_gclk;
 
   assign pass_busy = (pstate != PS_IDLE);
   assign pass_start = (pstate == PS_IDLE) & (queued[0] | queued[1]);
   assign fill_now = (pstate == PS_FILL);
   assign emit_valid = (pstate == PS_EMIT);
-  assign take_commit = (pstate == PS_CONFIG) & set_commit[pass_set];
+  assign at_config = (pstate == PS_CONFIG);
+  assign at_source = (pstate == PS_SOURCE);
+  assign at_mul = (pstate == PS_MUL);
+  assign take_commit = at_config & set_commit[pass_set];
 
   // Pick the next source with candidates
   always_comb begin
@@ -362,7 +401,6 @@ module spc_predictor #(
     if (!rst_n) begin
       pstate <= PS_IDLE;
       pass_set <= 1'b0;
-      cand_count <= '0;
     end else begin
       case (pstate)
         PS_IDLE: begin
@@ -399,7 +437,6 @@ module spc_predictor #(
           end
         end
         PS_FILL: begin
-          cand_count <= emit_count;
           pstate <= PS_IDLE;
         end
         default: begin
@@ -437,32 +474,78 @@ module spc_predictor #(
 
   assign conv_next = ((conv_step == 3'd0) ? 47'd0 : (conv_acc << 4)) + 47'(conv_part);
   assign conv_write = conv_loaded & (conv_step == 3'd5);
+  assign conv_busy = pass_busy & ~at_config & (conv_mask != 4'd0);
 
-  always_ff @(posedge pass_gclk or negedge rst_n) begin
+  // Take the retuned sources, then drop each when converted
+  spc_clock_gate u_cg_conv_mask (
+    .clk     (clk),
+    .enable  (at_config | (conv_busy & conv_write) | ~rst_n),
+    .test_en (scan_en),
+    .gclk    (conv_mask_gclk)
+  );
+
+  always_ff @(posedge conv_mask_gclk or negedge rst_n) begin
     if (!rst_n) begin
       conv_mask <= '0;
-      conv_loaded <= 1'b0;
-      conv_step <= '0;
-      conv_khz <= '0;
-      conv_acc <= '0;
-    end else if (pstate == PS_CONFIG) begin
+    end else if (at_config) begin
       conv_mask <= set_retuned[pass_set];
+    end else begin
+      conv_mask[conv_src] <= 1'b0;
+    end
+  end
+
+  // Count the steps of a conversion
+  spc_clock_gate u_cg_conv_step (
+    .clk     (clk),
+    .enable  (at_config | conv_busy | ~rst_n),
+    .test_en (scan_en),
+    .gclk    (conv_step_gclk)
+  );
+
+  always_ff @(posedge conv_step_gclk or negedge rst_n) begin
+    if (!rst_n) begin
       conv_loaded <= 1'b0;
       conv_step <= '0;
-    end else if (conv_mask != 4'd0) begin
-      if (!conv_loaded) begin
-        conv_khz <= {2'b00, set_khz[pass_set][conv_src]};
-        conv_loaded <= 1'b1;
-        conv_step <= '0;
-      end else begin
-        conv_acc <= conv_next;
-        conv_khz <= conv_khz << 4;
-        conv_step <= conv_step + 3'd1;
-        if (conv_step == 3'd5) begin
-          conv_loaded <= 1'b0;
-          conv_mask[conv_src] <= 1'b0;
-        end
-      end
+    end else if (at_config | !conv_loaded) begin
+      conv_loaded <= ~at_config;
+      conv_step <= '0;
+    end else begin
+      conv_loaded <= (conv_step != 3'd5);
+      conv_step <= conv_step + 3'd1;
+    end
+  end
+
+  // Load the kHz value, then shift out one digit a step
+  spc_clock_gate u_cg_conv_khz (
+    .clk     (clk),
+    .enable  (conv_busy | ~rst_n),
+    .test_en (scan_en),
+    .gclk    (conv_khz_gclk)
+  );
+
+  always_ff @(posedge conv_khz_gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      conv_khz <= '0;
+    end else if (!conv_loaded) begin
+      conv_khz <= {2'b00, set_khz[pass_set][conv_src]};
+    end else begin
+      conv_khz <= conv_khz << 4;
+    end
+  end
+
+  // Accumulate the partial products
+  spc_clock_gate u_cg_conv_acc (
+    .clk     (clk),
+    .enable  ((conv_busy & conv_loaded) | ~rst_n),
+    .test_en (scan_en),
+    .gclk    (conv_acc_gclk)
+  );
+
+  always_ff @(posedge conv_acc_gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      conv_acc <= '0;
+    end else begin
+      conv_acc <= conv_next;
     end
   end
 
@@ -476,53 +559,116 @@ module spc_predictor #(
     endcase
   end
 
-  always_ff @(posedge pass_gclk or negedge rst_n) begin
+  assign order_step = emit_valid & emit_band & (cur_order != cur_omax);
+  assign source_done = emit_valid & emit_band & (cur_order == cur_omax);
+
+  // Point past the finished source
+  spc_clock_gate u_cg_src_ptr (
+    .clk     (clk),
+    .enable  (at_config | source_done | ~rst_n),
+    .test_en (scan_en),
+    .gclk    (src_ptr_gclk)
+  );
+
+  always_ff @(posedge src_ptr_gclk or negedge rst_n) begin
     if (!rst_n) begin
       src_ptr <= '0;
+    end else if (at_config) begin
+      src_ptr <= '0;
+    end else begin
+      src_ptr <= 3'(cur_src) + 3'd1;
+    end
+  end
+
+  // Count the candidates, two bands an order
+  spc_clock_gate u_cg_emit (
+    .clk     (clk),
+    .enable  (at_config | emit_valid | ~rst_n),
+    .test_en (scan_en),
+    .gclk    (emit_gclk)
+  );
+
+  always_ff @(posedge emit_gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      emit_count <= '0;
+      emit_band <= 1'b0;
+    end else if (at_config) begin
+      emit_count <= '0;
+      emit_band <= 1'b0;
+    end else begin
+      emit_count <= emit_count + 9'd1;
+      emit_band <= ~emit_band;
+    end
+  end
+
+  // Take the source
+  spc_clock_gate u_cg_source (
+    .clk     (clk),
+    .enable  (at_source | ~rst_n),
+    .test_en (scan_en),
+    .gclk    (source_gclk)
+  );
+
+  always_ff @(posedge source_gclk or negedge rst_n) begin
+    if (!rst_n) begin
       cur_src <= '0;
-      cur_order <= '0;
       cur_omax <= '0;
       cur_f <= '0;
-      harm <= '0;
-      mul_step <= '0;
-      emit_band <= 1'b0;
-      emit_count <= '0;
     end else begin
-      case (pstate)
-        PS_CONFIG: begin
-          src_ptr <= '0;
-          emit_count <= '0;
-          emit_band <= 1'b0;
-        end
-        PS_SOURCE: begin
-          cur_src <= src_next;
-          cur_order <= work_omin[src_next];
-          cur_omax <= work_omax[src_next];
-          cur_f <= work_f[src_next];
-          harm <= '0;
-          mul_step <= '0;
-        end
-        PS_MUL: begin
-          harm <= (harm << 2)
-                + (mul_bits[1] ? {7'd0, cur_f, 1'b0} : 48'd0)
-                + (mul_bits[0] ? {8'd0, cur_f} : 48'd0);
-          mul_step <= mul_step + 2'd1;
-        end
-        PS_EMIT: begin
-          emit_count <= emit_count + 9'd1;
-          emit_band <= ~emit_band;
-          if (emit_band) begin
-            if (cur_order == cur_omax) begin
-              src_ptr <= 3'(cur_src) + 3'd1;
-            end else begin
-              cur_order <= cur_order + 8'd1;
-              harm <= harm + {8'd0, cur_f};
-            end
-          end
-        end
-        default: begin
-        end
-      endcase
+      cur_src <= src_next;
+      cur_omax <= work_omax[src_next];
+      cur_f <= work_f[src_next];
+    end
+  end
+
+  // Start at the lowest order, then step it
+  spc_clock_gate u_cg_order (
+    .clk     (clk),
+    .enable  (at_source | order_step | ~rst_n),
+    .test_en (scan_en),
+    .gclk    (order_gclk)
+  );
+
+  always_ff @(posedge order_gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      cur_order <= '0;
+    end else if (at_source) begin
+      cur_order <= work_omin[src_next];
+    end else begin
+      cur_order <= cur_order + 8'd1;
+    end
+  end
+
+  // Multiply out the first harmonic, then add the source frequency for each order
+  spc_clock_gate u_cg_harm (
+    .clk     (clk),
+    .enable  (at_source | at_mul | order_step | ~rst_n),
+    .test_en (scan_en),
+    .gclk    (harm_gclk)
+  );
+
+  always_ff @(posedge harm_gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      harm <= '0;
+    end else if (at_source) begin
+      harm <= '0;
+    end else if (at_mul) begin
+      harm <= (harm << 2)
+            + (mul_bits[1] ? {7'd0, cur_f, 1'b0} : 48'd0)
+            + (mul_bits[0] ? {8'd0, cur_f} : 48'd0);
+    end else begin
+      harm <= harm + {8'd0, cur_f};
+    end
+  end
+
+  // Step the multiply
+  always_ff @(posedge pass_gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      mul_step <= '0;
+    end else if (at_source) begin
+      mul_step <= '0;
+    end else if (at_mul) begin
+      mul_step <= mul_step + 2'd1;
     end
   end
 
@@ -620,13 +766,17 @@ module spc_predictor #(
   logic [2:0]    asg_gen [2][BS];
   logic          asg_gclk;
 
+  // Each band's count and each entry are written behind their own clock gate.
+  /* verilator lint_off MULTIDRIVEN */
   logic [SW:0]   sel_count [2];
   logic [1:0]    sel_src [2][BS];
   logic [7:0]    sel_order [2][BS];
   logic [31:0]   sel_fq [2][BS];
   logic [BS-1:0] sel_match [2][BS];
+  /* verilator lint_on MULTIDRIVEN */
   logic [BS-1:0] w_match;
   logic          w_band;
+  logic          sel_take;
 
   // Compare each in-band candidate with its band's assignment
   assign w_band = w_word[62];
@@ -640,27 +790,52 @@ module spc_predictor #(
     end
   end
 
-  always_ff @(posedge pass_gclk or negedge rst_n) begin
-    if (!rst_n) begin
-      for (int b = 0; b < 2; b++) begin
+  // Take up to BS in-band candidates of each band
+  assign sel_take = pass_busy & ~at_config & w_valid & w_word[63] & (32'(sel_count[w_band]) < BS);
+
+  for (genvar b = 0; b < 2; b++) begin : g_sel
+    logic count_gclk;
+
+    spc_clock_gate u_cg_count (
+      .clk     (clk),
+      .enable  (at_config | (sel_take & (w_band == 1'(b))) | ~rst_n),
+      .test_en (scan_en),
+      .gclk    (count_gclk)
+    );
+
+    always_ff @(posedge count_gclk or negedge rst_n) begin
+      if (!rst_n) begin
         sel_count[b] <= '0;
-        for (int i = 0; i < BS; i++) begin
+      end else if (at_config) begin
+        sel_count[b] <= '0;
+      end else begin
+        sel_count[b] <= sel_count[b] + 1'b1;
+      end
+    end
+
+    for (genvar i = 0; i < BS; i++) begin : g_entry
+      logic entry_gclk;
+
+      spc_clock_gate u_cg_entry (
+        .clk     (clk),
+        .enable  ((sel_take & (w_band == 1'(b)) & (32'(sel_count[b]) == i)) | ~rst_n),
+        .test_en (scan_en),
+        .gclk    (entry_gclk)
+      );
+
+      always_ff @(posedge entry_gclk or negedge rst_n) begin
+        if (!rst_n) begin
           sel_src[b][i] <= '0;
           sel_order[b][i] <= '0;
           sel_fq[b][i] <= '0;
           sel_match[b][i] <= '0;
+        end else begin
+          sel_src[b][i] <= w_word[61:60];
+          sel_order[b][i] <= w_word[59:52];
+          sel_fq[b][i] <= w_word[31:0];
+          sel_match[b][i] <= w_match;
         end
       end
-    end else if (pstate == PS_CONFIG) begin
-      for (int b = 0; b < 2; b++) begin
-        sel_count[b] <= '0;
-      end
-    end else if (w_valid & w_word[63] & (32'(sel_count[w_band]) < BS)) begin
-      sel_src[w_band][SW'(sel_count[w_band])] <= w_word[61:60];
-      sel_order[w_band][SW'(sel_count[w_band])] <= w_word[59:52];
-      sel_fq[w_band][SW'(sel_count[w_band])] <= w_word[31:0];
-      sel_match[w_band][SW'(sel_count[w_band])] <= w_match;
-      sel_count[w_band] <= sel_count[w_band] + 1'b1;
     end
   end
 
@@ -752,6 +927,15 @@ module spc_predictor #(
     end
   end
 
+  // Count the candidates of the pass
+  always_ff @(posedge asg_gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      cand_count <= '0;
+    end else begin
+      cand_count <= emit_count;
+    end
+  end
+
   always_comb begin
     for (int b = 0; b < 2; b++) begin
       for (int s = 0; s < BS; s++) begin
@@ -762,18 +946,17 @@ module spc_predictor #(
     end
   end
 
+  // Copy the commit
   spc_clock_gate u_cg_work (
     .clk     (clk),
-    .enable  (take_commit | conv_write | ~rst_n),
+    .enable  (take_commit | ~rst_n),
     .test_en (scan_en),
     .gclk    (work_gclk)
   );
 
-  // Copy the commit, then the retunes
   always_ff @(posedge work_gclk or negedge rst_n) begin
     if (!rst_n) begin
       for (int s = 0; s < 4; s++) begin
-        work_f[s] <= '0;
         work_omin[s] <= '0;
         work_omax[s] <= '0;
       end
@@ -782,11 +965,8 @@ module spc_predictor #(
         work_center[b] <= '0;
         work_half[b] <= '0;
       end
-    end else if (take_commit) begin
+    end else begin
       for (int s = 0; s < 4; s++) begin
-        if (freq_dirty[s] | src_freq_written[s]) begin
-          work_f[s] <= src_freq[40*s +: 40];
-        end
         work_omin[s] <= src_order_min[8*s +: 8];
         work_omax[s] <= src_order_max[8*s +: 8];
       end
@@ -795,8 +975,33 @@ module spc_predictor #(
       work_center[1] <= l5_center;
       work_half[0] <= l1_half_bw;
       work_half[1] <= l5_half_bw;
-    end else begin
-      work_f[conv_src] <= {1'b0, conv_next[46:8]};
+    end
+  end
+
+  // Copy each source frequency from the commit or from its retune
+  // A commit takes only the frequencies written since the last one.
+  for (genvar s = 0; s < 4; s++) begin : g_work
+    logic freq_load;
+    logic freq_gclk;
+
+    assign freq_load = (take_commit & (freq_dirty[s] | src_freq_written[s]))
+                     | (~take_commit & conv_write & (conv_src == 2'(s)));
+
+    spc_clock_gate u_cg_freq (
+      .clk     (clk),
+      .enable  (freq_load | ~rst_n),
+      .test_en (scan_en),
+      .gclk    (freq_gclk)
+    );
+
+    always_ff @(posedge freq_gclk or negedge rst_n) begin
+      if (!rst_n) begin
+        work_f[s] <= '0;
+      end else if (take_commit) begin
+        work_f[s] <= src_freq[40*s +: 40];
+      end else begin
+        work_f[s] <= {1'b0, conv_next[46:8]};
+      end
     end
   end
 
