@@ -27,14 +27,21 @@ module spc_apb #(
   output logic [4:0]            pll_shift,
   output logic [16:0]           rls_energy,
   output logic [16:0]           rls_p0,
+  // These are written a part at a time, each part behind its own clock gate.
+  /* verilator lint_off MULTIDRIVEN */
   output logic [159:0]          src_freq,
   output logic [31:0]           src_order_min,
   output logic [31:0]           src_order_max,
   output logic [3:0]            src_enable,
+  /* verilator lint_on MULTIDRIVEN */
   output logic [3:0]            src_freq_written,
+  /* verilator lint_off MULTIDRIVEN */
   output logic [39:0]           l1_center,
+  /* verilator lint_on MULTIDRIVEN */
   output logic [31:0]           l1_half_bw,
+  /* verilator lint_off MULTIDRIVEN */
   output logic [39:0]           l5_center,
+  /* verilator lint_on MULTIDRIVEN */
   output logic [31:0]           l5_half_bw,
   output logic                  commit_req,
   input  logic                  commit_ready,
@@ -282,8 +289,18 @@ module spc_apb #(
   logic [31:0] cmd_wdata;
   logic        cmd_write;
   logic        cmd_gclk;
-  logic        cfg_gclk;
   logic        cfg_write;
+  logic        ctrl_gclk;
+  logic        rls_cfg_gclk;
+  logic        rls_energy_gclk;
+  logic        rls_p0_gclk;
+  logic        capt_ctrl_gclk;
+  logic        l1_center_low_gclk;
+  logic        l1_center_high_gclk;
+  logic        l1_half_bw_gclk;
+  logic        l5_center_low_gclk;
+  logic        l5_center_high_gclk;
+  logic        l5_half_bw_gclk;
 
   spc_sync u_req_sync (
     .clk   (clk_dsp),
@@ -534,74 +551,250 @@ module spc_apb #(
   assign cand_rd_addr = cmd_addr[7:0];
 
   // Write the configuration
+  // Each register word has a clock gate of its own, open on its write alone.
+  // Every gate is held open during reset, so that the registers behind it
+  // take their reset values even in a simulator that sees no reset edge.
   assign cfg_write = (dstate == D_EXEC) & cmd_write & in_regs;
 
-  // Hold the gate open during reset, so that these registers take their
-  // reset values even in a simulator that sees no reset edge.
-  spc_clock_gate u_cg_cfg (
+  for (genvar s = 0; s < 4; s++) begin : g_src
+    logic source_write;
+    logic freq_low_gclk;
+    logic freq_high_gclk;
+    logic order_gclk;
+
+    assign source_write = cfg_write & (src_index == 2'(s));
+
+    // Write SRCn_FREQ_LO and SRCn_FREQ_HI
+    spc_clock_gate u_cg_freq_low (
+      .clk     (clk_dsp),
+      .enable  ((source_write & is_src_freq & ~cmd_addr[0]) | ~rst_n),
+      .test_en (scan_en),
+      .gclk    (freq_low_gclk)
+    );
+
+    always_ff @(posedge freq_low_gclk or negedge rst_n) begin
+      if (!rst_n) begin
+        src_freq[40*s +: 32] <= '0;
+      end else begin
+        src_freq[40*s +: 32] <= cmd_wdata;
+      end
+    end
+
+    spc_clock_gate u_cg_freq_high (
+      .clk     (clk_dsp),
+      .enable  ((source_write & is_src_freq & cmd_addr[0]) | ~rst_n),
+      .test_en (scan_en),
+      .gclk    (freq_high_gclk)
+    );
+
+    always_ff @(posedge freq_high_gclk or negedge rst_n) begin
+      if (!rst_n) begin
+        src_freq[40*s+32 +: 8] <= '0;
+      end else begin
+        src_freq[40*s+32 +: 8] <= cmd_wdata[7:0];
+      end
+    end
+
+    // Write SRCn_ORDER
+    spc_clock_gate u_cg_order (
+      .clk     (clk_dsp),
+      .enable  ((source_write & is_src_order) | ~rst_n),
+      .test_en (scan_en),
+      .gclk    (order_gclk)
+    );
+
+    always_ff @(posedge order_gclk or negedge rst_n) begin
+      if (!rst_n) begin
+        src_order_min[8*s +: 8] <= '0;
+        src_order_max[8*s +: 8] <= '0;
+        src_enable[s] <= 1'b0;
+      end else begin
+        src_order_min[8*s +: 8] <= cmd_wdata[7:0];
+        src_order_max[8*s +: 8] <= cmd_wdata[15:8];
+        src_enable[s] <= cmd_wdata[31];
+      end
+    end
+  end
+
+  // Write CTRL
+  spc_clock_gate u_cg_ctrl (
     .clk     (clk_dsp),
-    .enable  (cfg_write | ~rst_n),
+    .enable  ((cfg_write & (cmd_addr == A_CTRL)) | ~rst_n),
     .test_en (scan_en),
-    .gclk    (cfg_gclk)
+    .gclk    (ctrl_gclk)
   );
 
-  always_ff @(posedge cfg_gclk or negedge rst_n) begin
+  always_ff @(posedge ctrl_gclk or negedge rst_n) begin
     if (!rst_n) begin
       lane_enable <= '0;
       pll_enable <= 1'b0;
+    end else begin
+      lane_enable <= cmd_wdata[LANES-1:0];
+      pll_enable <= cmd_wdata[8];
+    end
+  end
+
+  // Write RLS_CFG
+  spc_clock_gate u_cg_rls_cfg (
+    .clk     (clk_dsp),
+    .enable  ((cfg_write & (cmd_addr == A_RLS_CFG)) | ~rst_n),
+    .test_en (scan_en),
+    .gclk    (rls_cfg_gclk)
+  );
+
+  always_ff @(posedge rls_cfg_gclk or negedge rst_n) begin
+    if (!rst_n) begin
       lambda_shift <= 5'd5;
       pll_shift <= 5'd20;
+    end else begin
+      lambda_shift <= cmd_wdata[4:0];
+      pll_shift <= cmd_wdata[12:8];
+    end
+  end
+
+  // Write RLS_ENERGY
+  spc_clock_gate u_cg_rls_energy (
+    .clk     (clk_dsp),
+    .enable  ((cfg_write & (cmd_addr == A_RLS_ENERGY)) | ~rst_n),
+    .test_en (scan_en),
+    .gclk    (rls_energy_gclk)
+  );
+
+  always_ff @(posedge rls_energy_gclk or negedge rst_n) begin
+    if (!rst_n) begin
       rls_energy <= 17'd109863;
+    end else begin
+      rls_energy <= cmd_wdata[16:0];
+    end
+  end
+
+  // Write RLS_P0
+  spc_clock_gate u_cg_rls_p0 (
+    .clk     (clk_dsp),
+    .enable  ((cfg_write & (cmd_addr == A_RLS_P0)) | ~rst_n),
+    .test_en (scan_en),
+    .gclk    (rls_p0_gclk)
+  );
+
+  always_ff @(posedge rls_p0_gclk or negedge rst_n) begin
+    if (!rst_n) begin
       rls_p0 <= 17'd65536;
+    end else begin
+      rls_p0 <= cmd_wdata[16:0];
+    end
+  end
+
+  // Write the CAPT_CTRL settings
+  spc_clock_gate u_cg_capt_ctrl (
+    .clk     (clk_dsp),
+    .enable  ((cfg_write & (cmd_addr == A_CAPT_CTRL)) | ~rst_n),
+    .test_en (scan_en),
+    .gclk    (capt_ctrl_gclk)
+  );
+
+  always_ff @(posedge capt_ctrl_gclk or negedge rst_n) begin
+    if (!rst_n) begin
       capt_band <= 1'b0;
       capt_on_apply <= 1'b0;
-      src_freq <= '0;
-      src_order_min <= '0;
-      src_order_max <= '0;
-      src_enable <= '0;
-      l1_center <= '0;
+    end else begin
+      capt_band <= cmd_wdata[1];
+      capt_on_apply <= cmd_wdata[2];
+    end
+  end
+
+  // Write L1_CENTER_LO
+  spc_clock_gate u_cg_l1_center_low (
+    .clk     (clk_dsp),
+    .enable  ((cfg_write & (cmd_addr == A_L1_CENTER_LO)) | ~rst_n),
+    .test_en (scan_en),
+    .gclk    (l1_center_low_gclk)
+  );
+
+  always_ff @(posedge l1_center_low_gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      l1_center[31:0] <= '0;
+    end else begin
+      l1_center[31:0] <= cmd_wdata;
+    end
+  end
+
+  // Write L1_CENTER_HI
+  spc_clock_gate u_cg_l1_center_high (
+    .clk     (clk_dsp),
+    .enable  ((cfg_write & (cmd_addr == A_L1_CENTER_HI)) | ~rst_n),
+    .test_en (scan_en),
+    .gclk    (l1_center_high_gclk)
+  );
+
+  always_ff @(posedge l1_center_high_gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      l1_center[39:32] <= '0;
+    end else begin
+      l1_center[39:32] <= cmd_wdata[7:0];
+    end
+  end
+
+  // Write L1_HALF_BW
+  spc_clock_gate u_cg_l1_half_bw (
+    .clk     (clk_dsp),
+    .enable  ((cfg_write & (cmd_addr == A_L1_HALF_BW)) | ~rst_n),
+    .test_en (scan_en),
+    .gclk    (l1_half_bw_gclk)
+  );
+
+  always_ff @(posedge l1_half_bw_gclk or negedge rst_n) begin
+    if (!rst_n) begin
       l1_half_bw <= '0;
-      l5_center <= '0;
+    end else begin
+      l1_half_bw <= cmd_wdata;
+    end
+  end
+
+  // Write L5_CENTER_LO
+  spc_clock_gate u_cg_l5_center_low (
+    .clk     (clk_dsp),
+    .enable  ((cfg_write & (cmd_addr == A_L5_CENTER_LO)) | ~rst_n),
+    .test_en (scan_en),
+    .gclk    (l5_center_low_gclk)
+  );
+
+  always_ff @(posedge l5_center_low_gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      l5_center[31:0] <= '0;
+    end else begin
+      l5_center[31:0] <= cmd_wdata;
+    end
+  end
+
+  // Write L5_CENTER_HI
+  spc_clock_gate u_cg_l5_center_high (
+    .clk     (clk_dsp),
+    .enable  ((cfg_write & (cmd_addr == A_L5_CENTER_HI)) | ~rst_n),
+    .test_en (scan_en),
+    .gclk    (l5_center_high_gclk)
+  );
+
+  always_ff @(posedge l5_center_high_gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      l5_center[39:32] <= '0;
+    end else begin
+      l5_center[39:32] <= cmd_wdata[7:0];
+    end
+  end
+
+  // Write L5_HALF_BW
+  spc_clock_gate u_cg_l5_half_bw (
+    .clk     (clk_dsp),
+    .enable  ((cfg_write & (cmd_addr == A_L5_HALF_BW)) | ~rst_n),
+    .test_en (scan_en),
+    .gclk    (l5_half_bw_gclk)
+  );
+
+  always_ff @(posedge l5_half_bw_gclk or negedge rst_n) begin
+    if (!rst_n) begin
       l5_half_bw <= '0;
     end else begin
-      for (int s = 0; s < 4; s++) begin
-        if (is_src_freq && src_index == 2'(s)) begin
-          if (cmd_addr[0]) begin
-            src_freq[40*s+32 +: 8] <= cmd_wdata[7:0];
-          end else begin
-            src_freq[40*s +: 32] <= cmd_wdata;
-          end
-        end
-        if (is_src_order && src_index == 2'(s)) begin
-          src_order_min[8*s +: 8] <= cmd_wdata[7:0];
-          src_order_max[8*s +: 8] <= cmd_wdata[15:8];
-          src_enable[s] <= cmd_wdata[31];
-        end
-      end
-      case (cmd_addr)
-        A_CTRL: begin
-          lane_enable <= cmd_wdata[LANES-1:0];
-          pll_enable <= cmd_wdata[8];
-        end
-        A_RLS_CFG: begin
-          lambda_shift <= cmd_wdata[4:0];
-          pll_shift <= cmd_wdata[12:8];
-        end
-        A_RLS_ENERGY: rls_energy <= cmd_wdata[16:0];
-        A_RLS_P0:     rls_p0 <= cmd_wdata[16:0];
-        A_CAPT_CTRL: begin
-          capt_band <= cmd_wdata[1];
-          capt_on_apply <= cmd_wdata[2];
-        end
-        A_L1_CENTER_LO: l1_center[31:0] <= cmd_wdata;
-        A_L1_CENTER_HI: l1_center[39:32] <= cmd_wdata[7:0];
-        A_L1_HALF_BW:   l1_half_bw <= cmd_wdata;
-        A_L5_CENTER_LO: l5_center[31:0] <= cmd_wdata;
-        A_L5_CENTER_HI: l5_center[39:32] <= cmd_wdata[7:0];
-        A_L5_HALF_BW:   l5_half_bw <= cmd_wdata;
-        default: begin
-        end
-      endcase
+      l5_half_bw <= cmd_wdata;
     end
   end
 
@@ -637,18 +830,39 @@ module spc_apb #(
     end
   end
 
-  // Count updates and latch the candidate high word
-  always_ff @(posedge clk_dsp or negedge rst_n) begin
+  // Count updates
+  logic count_gclk;
+
+  spc_clock_gate u_cg_count (
+    .clk     (clk_dsp),
+    .enable  (update_pulse | ~rst_n),
+    .test_en (scan_en),
+    .gclk    (count_gclk)
+  );
+
+  always_ff @(posedge count_gclk or negedge rst_n) begin
     if (!rst_n) begin
       update_count <= '0;
+    end else begin
+      update_count <= update_count + 32'd1;
+    end
+  end
+
+  // Latch the candidate high word
+  logic cand_high_gclk;
+
+  spc_clock_gate u_cg_cand_high (
+    .clk     (clk_dsp),
+    .enable  (((dstate == D_MEM) & in_cand & cand_rd_valid) | ~rst_n),
+    .test_en (scan_en),
+    .gclk    (cand_high_gclk)
+  );
+
+  always_ff @(posedge cand_high_gclk or negedge rst_n) begin
+    if (!rst_n) begin
       cand_high <= '0;
     end else begin
-      if (update_pulse) begin
-        update_count <= update_count + 32'd1;
-      end
-      if ((dstate == D_MEM) & in_cand & cand_rd_valid) begin
-        cand_high <= cand_rd_data[63:32];
-      end
+      cand_high <= cand_rd_data[63:32];
     end
   end
 
