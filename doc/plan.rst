@@ -480,6 +480,19 @@ gates (``spc_clock_gate``) switch register groups that change at most once a
 frame or block, and the capture and predictor logic while idle. After the tree
 the SDC is read again, so that port budgets count from the mean clock arrival.
 
+In ``u_pred`` and ``u_apb`` you will find every register group wider than two
+bits that loads on a condition of its own behind a clock gate of its own, in
+place of a hold multiplexer. The gate's enable is exactly that condition, and
+where the group also sat behind a wider gate it is the AND of both. A gate
+costs about as much as two ``sg13g2_mux2_1``, so from three bits on it takes
+less area than the multiplexers it replaces. In synthesis this took about
+39,000 um2 of standard cells off the two units. The gates add clock-tree and
+hold buffers, so the routed layout keeps about 24,000 um2 of that saving, and
+the added tree costs about 1 mW of clock power on the workload. The held
+address, data and result registers of the APB crossing keep their hold
+multiplexers, because the crossing check judges them as they stand. If you add
+a register group to these units, give it a gate in the same way.
+
 Clock-tree transition is bounded at 0.30 ns on every clock-network pin (tree
 buffers, clock gates, register and SRAM clock pins) in both modes, by
 ``set_max_transition -clock_path``. The value is half the SRAM clock pin's
