@@ -366,7 +366,8 @@ Clock          Port         Functional                            Scan shift
 The modes are ``func`` and ``shift``. In ``shift``, ``scan_en`` and
 ``test_mode`` are 1. There are 8 scan chains, chain 0 on ``pclk`` and chains 1
 to 7 on ``clk_dsp``, so no chain mixes clocks. Every flop is a scan flop
-(``sg13g2_sdfrbp_1``), and every clock gate is ``sg13g2_slgcp_1`` with its test
+(``sg13g2_sdfrbpq_1``, without ``QN``, which no register uses), and every
+clock gate is ``sg13g2_slgcp_1`` with its test
 enable on ``scan_en``. ``test_mode`` makes every reset synchronizer pass its
 port reset straight through.
 
@@ -461,11 +462,13 @@ The two lanes and the RLS engine hold three quarters of the logic.
 Floorplan
 ---------
 
-The outline is derived from the synthesized netlist by the floorplan stage.
-Every flop is counted at the area of the scan flop ``sg13g2_sdfrbp_1``, the six
-macros (0.341 mm2) are added, and the core is sized for 53% utilization. At RTL
-freeze (commit f37e6b6) this gives a core of 2444.64 by 1209.60 um in a die of
-2464.80 by 1232.28 um, twice as wide as high (run r2). After scan, clock trees
+The outline is that of release 1.0 and stays fixed, so that the chip's
+floorplan does not change: a core of 320 rows of 5,093 sites, 2444.64 by
+1209.60 um, in a die of 2464.80 by 1232.28 um. Release 1.0 derived it from the
+synthesized netlist at RTL freeze (commit f37e6b6, run r2), with every flop
+counted at the area of its scan flop, the six macros (0.341 mm2) added, and the
+core sized for 53% utilization. The floorplan stage now takes the fixed outline
+and stops if the cells, counted the same way, would need more than 53% of it. After scan, clock trees
 and repair the cells and macros fill 57.6% of the core. The first synthesis,
 at an earlier RTL, is recorded in runs/. The core lies 10.08 um inside the die on the west and east and
 11.34 um on the north and south, so that sites and rows stay on the track grid.
@@ -550,6 +553,9 @@ Sample outputs                  3.2 ns outside, each output bit from a register 
 Retune inputs                   3.6 ns outside, registered at the south edge
 APB                             9 ns outside each way on 20 ns, ``apb_prdata`` from a register
 Setup margin at base sign-off   5% of the period, kept for the kit update
+Hold repair margin              0.05 ns over the 0.05 ns hold uncertainty, for the gap
+                                between the layout flow's extraction and the sign-off's
+                                (0.1 ns up to release 1.0.1)
 Latency                         ``L = 1036``, ``P = 12``
 Spur updates                    One every 8 cycles, 8 a block
 Retune turnaround               About 330 cycles, inside the ``L``-cycle look-ahead
