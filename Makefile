@@ -178,7 +178,8 @@ ci:
 	@echo "ci: PASS"
 
 # Whole sign-off: build the base to GDS, take the kit update by ECO, sign off both databases side by side,
-# run every project check on each, and write the views. Every step runs before any failure counts
+# run every project check on each, and write the views. Every step runs before any failure counts. A variant
+# whose only failures stand on the pending lists ends SIGNOFF OPEN, which is reported as such and not as signed off
 SIGNOFF_VARIANTS := base eco
 VIEW_BUILD_JOBS := 6
 SIGNOFF_SUMMARY := $(OWN_DIR)/signoff_summary.txt
@@ -188,7 +189,7 @@ signoff:
 	$(MAKE) --no-print-directory eco
 	@mkdir -p $(OWN_DIR); rm -f $(SIGNOFF_SUMMARY); status=0; \
 	for variant in $(SIGNOFF_VARIANTS); do \
-		{ $(call signoff_verdict,run $(SIGNOFF_CONFIG) -D variant=$$variant --out $(SIGNOFF_DIR)/pauridia_spc-$$variant,$(OWN_DIR)/signoff_$$variant.log,"SIGNOFF PASS "*,signoff $$variant) \
+		{ $(call signoff_verdict,run $(SIGNOFF_CONFIG) -D variant=$$variant --out $(SIGNOFF_DIR)/pauridia_spc-$$variant,$(OWN_DIR)/signoff_$$variant.log,"SIGNOFF PASS "*|"SIGNOFF OPEN "*,signoff $$variant) \
 			> $(OWN_DIR)/signoff_$$variant.out 2>&1; echo $$? > $(OWN_DIR)/signoff_$$variant.status; } & \
 	done; wait; \
 	for variant in $(SIGNOFF_VARIANTS); do \
@@ -214,7 +215,8 @@ signoff:
 	if $(MAKE) --no-print-directory $(BAD_CASES) > $(OWN_DIR)/bad_cases.log 2>&1; then result=PASS; \
 	else result=FAIL; status=1; tail -n 15 $(OWN_DIR)/bad_cases.log; fi; \
 	echo "bad cases refused by every check: $$result" >> $(SIGNOFF_SUMMARY); \
-	echo "signoff: $$([ $$status = 0 ] && echo PASS || echo FAIL)" >> $(SIGNOFF_SUMMARY); \
+	verdict=PASS; grep -q "SIGNOFF OPEN" $(SIGNOFF_SUMMARY) && verdict="OPEN, items on the pending lists"; \
+	echo "signoff: $$([ $$status = 0 ] && echo $$verdict || echo FAIL)" >> $(SIGNOFF_SUMMARY); \
 	echo; cat $(SIGNOFF_SUMMARY); exit $$status
 
 # Release bars of both variants, on databases that make signoff has built

@@ -1,7 +1,8 @@
 Pauridia-SPC specification
 ==========================
 
-RTL freeze: commit f37e6b6. After it, an RTL change needs a reason from a
+RTL freeze: commit 665b861 for release 1.1, after the area and power changes
+(commit f37e6b6 for release 1.0). After it, an RTL change needs a reason from a
 report, a review or a failing test, named in its commit.
 
 Pauridia-SPC removes predicted synthesizer and reference-clock spurs from the
@@ -193,13 +194,22 @@ enabled while the pointer selects the entry, and with its test enable on
 a shift register would shift, so the values read are those a shift register
 would deliver.
 
-When the lane's clock pauses, the pointers stop with it and the accumulator
-pointer no longer follows the slot. This matters only in a block that is
-already invalid, and the next block starts every sum from 0. The pointers are
+Nothing uses the pointers' absolute values. The slot whose sum a cycle
+updates is the one at the pointer, and the next edge moves on to the next
+slot's sum, so the sum read four edges later is the one written four edges
+earlier. In the first frame of a block (``corr_first``) every slot's write is
+its product alone, which clears the sums one slot a cycle. In the block's last
+frame (``corr_last``) the hand-off registers ``ci`` and ``cq`` of the slot take
+the sum that is being written, so the hand-off never reads an entry later.
+
+When the lane's clock pauses, the pointers stop with it and the sums move to
+other entries. That block's hand-offs are already invalid, since its lane was
+off, and from the next block on each slot's sum again starts from its product
+and is read back four edges later, whatever entry holds it. The pointers are
 reset to 0, so that a four-state simulation knows which entry is read. The
-entries have no reset. In the first edges after a reset of ``clk_dsp`` the
-reads return words written before the reset ended, and these reach only
-hand-offs that are invalid.
+entries have no reset, as the shift registers they replace had none. In the
+first edges after a reset of ``clk_dsp`` the reads return words written before
+the reset ended, and these reach only hand-offs that are invalid.
 
 RLS update
 ----------
@@ -380,7 +390,10 @@ a two-flop synchronizer in their own domain.
 =============  ===========================  ==============================================
 Reset          Minimum length               What a reset of this domain alone does
 =============  ===========================  ==============================================
-``rst_dsp_n``  4 cycles of ``clk_dsp``      Clears the ``clk_dsp`` logic and its registers.
+``rst_dsp_n``  4 cycles of ``clk_dsp``      Clears the ``clk_dsp`` control registers.
+                                            Datapath words whose value no output uses
+                                            until they are written again (the lanes'
+                                            reference delay and sums) keep theirs.
                                             West ports are ignored, east valids are low,
                                             and every APB transfer completes at once with
                                             ``apb_pslverr``. A transfer during which the
@@ -519,8 +532,11 @@ the SDC is read again, so that port budgets count from the mean clock arrival.
 
 In ``u_pred`` and ``u_apb`` you will find every register group wider than two
 bits that loads on a condition of its own behind a clock gate of its own, in
-place of a hold multiplexer. The gate's enable is exactly that condition, and
-where the group also sat behind a wider gate it is the AND of both. A gate
+place of a hold multiplexer. The gate's enable is exactly that condition (the
+OR of its conditions where it has several), and where the group also sat
+behind a wider gate it is the AND of both. The gate latches its enable while
+its clock is low, so an enable that settles late in the cycle cannot glitch
+the gated clock, and the sign-off times each enable to its gate's clock pin. A gate
 costs about as much as two ``sg13g2_mux2_1``, so from three bits on it takes
 less area than the multiplexers it replaces. In synthesis this took about
 39,000 um2 of standard cells off the two units. The gates add clock-tree and

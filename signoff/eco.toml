@@ -28,3 +28,12 @@ rcx = "build/kit_eco/IHP_rcx_patterns.rules"
 start = "build/flow/7_finish.def"
 keep = ["pins", "pin_order", "outline", "logic"]
 reason = "the kit update swaps delay cells for buffers and adds hold buffers, and keeps the logic, pins and outline of the signed-off base"
+
+# Goals of release 1.1, the same figures as the base's
+[[goal]]
+figure = "cell_area_um2"
+max = 1222000
+
+[[goal]]
+figure = "power_mw"
+max = 57.8
