@@ -3,7 +3,10 @@ Pauridia-SPC design review
 
 The plan was reviewed before design work by readers who had no part in it,
 with only the requirements and the plan. A second reading of the plan added
-cases R10 to R13. Each row gives the failing case, its severity, the fix that
+cases R10 to R13. The plan as changed for release 1.1 (in-place storage in the
+lanes, clock gates for register groups in the predictor and the APB interface,
+the scan flop, the fixed outline and the hold margin) was read the same way
+and gave cases R15 to R22. Each row gives the failing case, its severity, the fix that
 the specification adopted (or the reason for none) and the testbench run or
 layout run that covers it. Bench runs are named by their ``+test`` argument.
 
@@ -141,3 +144,73 @@ layout run that covers it. Bench runs are named by their ``+test`` argument.
        cannot be met otherwise.
      - Barred-cell count of the first synthesis record and of every routed
        layout in the sign-off scripts.
+   * - R15
+     - The plan did not say how a slot's sum is handed off once the sums are
+       stored in place and only one entry is clocked a cycle, nor how the
+       sums are cleared at a block boundary.
+     - gap
+     - The plan now says that the first frame's write of each slot is its
+       product alone, and that the hand-off registers take the sum that is
+       being written in the block's last frame.
+     - Every vector run of the release bench against the model (``workload``,
+       ``converge``, ``restart_staged``, ``overlap``): hand-offs and weights
+       equal the model's.
+   * - R16
+     - After a pause of a lane's clock the sums move to other entries; if
+       the hand-off read an entry by slot number, every later valid block
+       would hand off another slot's sum.
+     - gap
+     - The hand-off takes the value being written at the pointer, never an
+       entry by number (plan, Reference delay and accumulator storage).
+     - ``converge`` and ``workload`` enable and disable lanes against the
+       model. A pause in mid-block followed by valid blocks is not a bench run.
+       A side-by-side simulation of the old and the new lane with random
+       pauses, 10 million cycles, matched at every lane port while the change
+       was made; it is not kept in the project.
+   * - R17
+     - The reset table said that ``rst_dsp_n`` clears every ``clk_dsp``
+       register, while the lanes' new entries have no reset.
+     - error
+     - The table now names control registers; datapath words that no output
+       uses before they are written again keep their value. The replaced
+       shift registers had no reset either.
+     - ``reset_dsp``, ``reset_both`` and the four-state reset check
+       (``make reset-x``): no unknown value on any control output.
+   * - R18
+     - The configuration registers load from held write data on the crossing
+       into ``clk_dsp``; gating them differently might change what the
+       crossing check judges.
+     - gap
+     - The held address, data and result registers keep their structure; the
+       configuration registers are behind new gates on the ``clk_dsp`` side.
+     - The sign-off's ``crossings`` check of release 1.1.
+   * - R19
+     - Gate enables that settle late could glitch the gated clock, and a
+       register group with several load conditions needs the OR of them.
+     - wording
+     - The plan says that the gate latches its enable while its clock is low,
+       that the enable is the OR of the conditions, and that the sign-off
+       times every enable to its gate.
+     - The sign-off's ``slack`` check (clock-gating setup and hold) and
+       ``make bench`` (registers load as before).
+   * - R20
+     - The plan gave no area, power or timing figure for the changes, and the
+       size table predates them.
+     - gap
+     - The figures stand in the release 1.1 record with the run that gave
+       them; the size section names that run.
+     - Run r6 (``make signoff`` of release 1.1) and ``runs/release_1.1.rst``.
+   * - R21
+     - Halving the hold repair margin gave no measured reason, and added gate
+       skew and the kit update's capacitance raise the risk.
+     - gap
+     - The margin's reason is the flow-to-sign-off gap; the sign-off judges
+       hold at every corner and mode on both databases with the 0.05 ns
+       uncertainty of the limits.
+     - Run r6, ``slack`` of base and eco.
+   * - R22
+     - The new hold buffers and gates change the count of barred delay cells
+       in the base, on which the ECO's 90% retention depends.
+     - gap
+     - None in the plan; the ECO check measures it.
+     - ``eco-check`` and ``barred-cells`` in run r6.
