@@ -155,6 +155,31 @@ proc route_violations {report} {
     return $count
 }
 
+# Drop the wires of the signal nets that the router's report or the antenna report names
+proc drop_stuck_nets {} {
+    global reports
+    set names {}
+    foreach {file pattern} [list $reports/route_drc.rpt {net:(\S+)} $reports/antenna.rpt {^Net: (\S+)}] {
+        if {![file exists $file]} continue
+        set channel [open $file]
+        foreach line [split [read $channel] \n] {
+            foreach {match name} [regexp -all -inline $pattern $line] {
+                if {$name ni {VDD VSS}} { dict set names $name 1 }
+            }
+        }
+        close $channel
+    }
+    set dropped 0
+    foreach name [dict keys $names] {
+        set net [[ord::get_db_block] findNet $name]
+        if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+            incr dropped
+        }
+    }
+    puts "eco: wires of $dropped nets with violations dropped: [join [dict keys $names] {, }]"
+}
+
 # Legalize new and changed cells with the others locked, drop the wires of nets whose pins changed or moved, and route
 proc route_changes {} {
     global cells_before nets_before signal_layers reports route_rounds
@@ -192,7 +217,16 @@ proc route_changes {} {
         set violations [route_violations $reports/route_drc.rpt]
         puts "eco: route round $round starts with $violations violations and $antennas antenna nets"
         if {!$antennas && !$violations} break
-        if {$antennas} { repair_antennas sg13g2_antennanp -ratio_margin 10 }
+        # Take diodes alone after a first round, since bridges did not always hold
+        if {$antennas && $round == 1} { repair_antennas sg13g2_antennanp -ratio_margin 10 }
+        if {$antennas && $round > 1} { repair_antennas sg13g2_antennanp -ratio_margin 10 -diode_only }
+
+        # Route the nets that a plain round left stuck again from their guides
+        if {$round > 1} {
+            global_route -start_incremental
+            drop_stuck_nets
+            global_route -end_incremental
+        }
         detailed_route -bottom_routing_layer $bottom -top_routing_layer $top -output_drc $reports/route_drc.rpt -verbose 1
     }
 }

@@ -54,10 +54,28 @@ for {set round 1} {$round <= $route_rounds} {incr round} {
 proc violation_cells {report} {
     if {![file exists $report]} { return {} }
     set channel [open $report]
-    set names [regexp -all -inline -line {inst:(\S+)} [read $channel]]
+    set text [read $channel]
     close $channel
     set cells {}
-    foreach {match name} $names { lappend cells [string map {\\ {}} $name] }
+    foreach {match name} [regexp -all -inline -line {inst:(\S+)} $text] { lappend cells [string map {\\ {}} $name] }
+
+    # Take the cells of a signal net at a violation that names nets alone, within 1 um of it
+    set block [ord::get_db_block]
+    set units [[ord::get_db_tech] getDbUnitsPerMicron]
+    foreach {match sources x1 y1 x2 y2} [regexp -all -inline {srcs:([^\n]*)\n\s*bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $text] {
+        if {[string match *inst:* $sources]} continue
+        foreach {net_match name} [regexp -all -inline {net:(\S+)} $sources] {
+            set net [$block findNet [string map {\\ {}} $name]]
+            if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+            foreach iterm [$net getITerms] {
+                set box [[$iterm getInst] getBBox]
+                if {[$box xMin] <= ($x2 + 1) * $units && [$box xMax] >= ($x1 - 1) * $units
+                        && [$box yMin] <= ($y2 + 1) * $units && [$box yMax] >= ($y1 - 1) * $units} {
+                    lappend cells [[$iterm getInst] getName]
+                }
+            }
+        }
+    }
     return [lsort -unique $cells]
 }
 
@@ -90,6 +108,7 @@ proc reroute_moved {before} {
 set violations [route_violations $reports/route_drc.rpt]
 set block [ord::get_db_block]
 set site [[[lindex [$block getRows] 0] getSite] getWidth]
+set moved {}
 for {set round 1} {$violations && $round <= $route_rounds} {incr round} {
     set before {}
     foreach inst [$block getInsts] { dict set before [$inst getName] [$inst getLocation] }
@@ -107,6 +126,12 @@ for {set round 1} {$violations && $round <= $route_rounds} {incr round} {
         } else {
             set x [expr {[$strap xMax] + 2 * $site}]
         }
+        # Move a cell that a round already moved one row down as well, since beside the strap it stayed stuck
+        if {[dict exists $moved $name]} {
+            set y [expr {$y - [[[lindex [$block getRows] 0] getSite] getHeight]}]
+            set x [expr {$x - 16 * $site}]
+        }
+        dict set moved $name 1
         puts "route: moving $name from [$inst getLocation] to $x $y"
         $inst setLocation $x $y
     }
@@ -141,6 +166,15 @@ if {$hold < $hold_margin} {
     detailed_route -bottom_routing_layer $bottom -top_routing_layer $top -output_drc $reports/route_drc.rpt -verbose 1
     extract_wires $flow_dir/6_route.spef
     puts [format "route: extracted hold slack %.3f ns after repair" [worst_slack -min]]
+}
+
+# Repair antennas that the moves and the hold repair left, with diodes, since bridges did not hold there
+for {set round 1} {$round <= $route_rounds} {incr round} {
+    set antennas [check_antennas -report_file $reports/antenna.rpt]
+    if {!$antennas} break
+    puts "route: final round $round starts with $antennas antenna nets"
+    repair_antennas sg13g2_antennanp -ratio_margin 10 -diode_only
+    detailed_route -bottom_routing_layer $bottom -top_routing_layer $top -output_drc $reports/route_drc.rpt -verbose 1
 }
 
 set antennas [check_antennas -report_file $reports/antenna.rpt]
