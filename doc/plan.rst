@@ -1,7 +1,8 @@
 Pauridia-SPC specification
 ==========================
 
-RTL freeze: commit f37e6b6. After it, an RTL change needs a reason from a
+RTL freeze: commit 665b861 for release 1.1, after the area and power changes
+(commit f37e6b6 for release 1.0). After it, an RTL change needs a reason from a
 report, a review or a failing test, named in its commit.
 
 Pauridia-SPC removes predicted synthesizer and reference-clock spurs from the
@@ -166,6 +167,49 @@ the block and the slot's generation, and clears the accumulators. The hand-off
 is valid only if the slot was enabled, its lane was enabled and its generation
 did not change in the whole block, and every one of the block's 16 entries of
 the band was valid.
+
+Reference delay and accumulator storage
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A lane holds each reference until its residual returns, six cycles later, and
+keeps the four slots' running sums from one frame to the next. Both are stored
+in place and addressed by a pointer. A shift register would clock every entry
+in every cycle of the lane's datapath clock, which runs whenever the lane is
+enabled. Stored in place, a cycle clocks only the entry that it writes, which
+saves power.
+
+=====================  ==============  =========  ====================================================
+Storage                Entries         Pointer    At each edge of the lane's gated clock
+=====================  ==============  =========  ====================================================
+Reference delay        6 of 32 bits    Modulo 6   Reads ``{ref_c, ref_s}`` written six edges earlier
+                                                  and writes the new pair into the same entry
+Slot accumulators      4 of 2x37 bits  Modulo 4   Reads the current slot's ``acc_i`` and ``acc_q`` and
+                                                  writes the new sums back into the same entry
+=====================  ==============  =========  ====================================================
+
+You find the entries as ``g_ref[k]`` and ``g_acc[k]`` in each lane. Each entry
+has its own clock gate ``u_gate_entry``, clocked by the lane's gated clock,
+enabled while the pointer selects the entry, and with its test enable on
+``scan_en``. The pointers advance on every edge of the gated clock, exactly when
+a shift register would shift, so the values read are those a shift register
+would deliver.
+
+Nothing uses the pointers' absolute values. The slot whose sum a cycle
+updates is the one at the pointer, and the next edge moves on to the next
+slot's sum, so the sum read four edges later is the one written four edges
+earlier. In the first frame of a block (``corr_first``) every slot's write is
+its product alone, which clears the sums one slot a cycle. In the block's last
+frame (``corr_last``) the hand-off registers ``ci`` and ``cq`` of the slot take
+the sum that is being written, so the hand-off never reads an entry later.
+
+When the lane's clock pauses, the pointers stop with it and the sums move to
+other entries. That block's hand-offs are already invalid, since its lane was
+off, and from the next block on each slot's sum again starts from its product
+and is read back four edges later, whatever entry holds it. The pointers are
+reset to 0, so that a four-state simulation knows which entry is read. The
+entries have no reset, as the shift registers they replace had none. In the
+first edges after a reset of ``clk_dsp`` the reads return words written before
+the reset ended, and these reach only hand-offs that are invalid.
 
 RLS update
 ----------
@@ -332,7 +376,8 @@ Clock          Port         Functional                            Scan shift
 The modes are ``func`` and ``shift``. In ``shift``, ``scan_en`` and
 ``test_mode`` are 1. There are 8 scan chains, chain 0 on ``pclk`` and chains 1
 to 7 on ``clk_dsp``, so no chain mixes clocks. Every flop is a scan flop
-(``sg13g2_sdfrbp_1``), and every clock gate is ``sg13g2_slgcp_1`` with its test
+(``sg13g2_sdfrbpq_1``, without ``QN``, which no register uses), and every
+clock gate is ``sg13g2_slgcp_1`` with its test
 enable on ``scan_en``. ``test_mode`` makes every reset synchronizer pass its
 port reset straight through.
 
@@ -345,7 +390,10 @@ a two-flop synchronizer in their own domain.
 =============  ===========================  ==============================================
 Reset          Minimum length               What a reset of this domain alone does
 =============  ===========================  ==============================================
-``rst_dsp_n``  4 cycles of ``clk_dsp``      Clears the ``clk_dsp`` logic and its registers.
+``rst_dsp_n``  4 cycles of ``clk_dsp``      Clears the ``clk_dsp`` control registers.
+                                            Datapath words whose value no output uses
+                                            until they are written again (the lanes'
+                                            reference delay and sums) keep theirs.
                                             West ports are ignored, east valids are low,
                                             and every APB transfer completes at once with
                                             ``apb_pslverr``. A transfer during which the
@@ -427,11 +475,13 @@ The two lanes and the RLS engine hold three quarters of the logic.
 Floorplan
 ---------
 
-The outline is derived from the synthesized netlist by the floorplan stage.
-Every flop is counted at the area of the scan flop ``sg13g2_sdfrbp_1``, the six
-macros (0.341 mm2) are added, and the core is sized for 53% utilization. At RTL
-freeze (commit f37e6b6) this gives a core of 2444.64 by 1209.60 um in a die of
-2464.80 by 1232.28 um, twice as wide as high (run r2). After scan, clock trees
+The outline is that of release 1.0 and stays fixed, so that the chip's
+floorplan does not change: a core of 320 rows of 5,093 sites, 2444.64 by
+1209.60 um, in a die of 2464.80 by 1232.28 um. Release 1.0 derived it from the
+synthesized netlist at RTL freeze (commit f37e6b6, run r2), with every flop
+counted at the area of its scan flop, the six macros (0.341 mm2) added, and the
+core sized for 53% utilization. The floorplan stage now takes the fixed outline
+and stops if the cells, counted the same way, would need more than 53% of it. After scan, clock trees
 and repair the cells and macros fill 57.6% of the core. The first synthesis,
 at an earlier RTL, is recorded in runs/. The core lies 10.08 um inside the die on the west and east and
 11.34 um on the north and south, so that sites and rows stay on the track grid.
@@ -480,6 +530,22 @@ gates (``spc_clock_gate``) switch register groups that change at most once a
 frame or block, and the capture and predictor logic while idle. After the tree
 the SDC is read again, so that port budgets count from the mean clock arrival.
 
+In ``u_pred`` and ``u_apb`` you will find every register group wider than two
+bits that loads on a condition of its own behind a clock gate of its own, in
+place of a hold multiplexer. The gate's enable is exactly that condition (the
+OR of its conditions where it has several), and where the group also sat
+behind a wider gate it is the AND of both. The gate latches its enable while
+its clock is low, so an enable that settles late in the cycle cannot glitch
+the gated clock, and the sign-off times each enable to its gate's clock pin. A gate
+costs about as much as two ``sg13g2_mux2_1``, so from three bits on it takes
+less area than the multiplexers it replaces. In synthesis this took about
+39,000 um2 of standard cells off the two units. The gates add clock-tree and
+hold buffers, so the routed layout keeps about 24,000 um2 of that saving, and
+the added tree costs about 1 mW of clock power on the workload. The held
+address, data and result registers of the APB crossing keep their hold
+multiplexers, because the crossing check judges them as they stand. If you add
+a register group to these units, give it a gate in the same way.
+
 Clock-tree transition is bounded at 0.30 ns on every clock-network pin (tree
 buffers, clock gates, register and SRAM clock pins) in both modes, by
 ``set_max_transition -clock_path``. The value is half the SRAM clock pin's
@@ -503,6 +569,9 @@ Sample outputs                  3.2 ns outside, each output bit from a register 
 Retune inputs                   3.6 ns outside, registered at the south edge
 APB                             9 ns outside each way on 20 ns, ``apb_prdata`` from a register
 Setup margin at base sign-off   5% of the period, kept for the kit update
+Hold repair margin              0.05 ns over the 0.05 ns hold uncertainty, for the gap
+                                between the layout flow's extraction and the sign-off's
+                                (0.1 ns up to release 1.0.1)
 Latency                         ``L = 1036``, ``P = 12``
 Spur updates                    One every 8 cycles, 8 a block
 Retune turnaround               About 330 cycles, inside the ``L``-cycle look-ahead
