@@ -451,7 +451,10 @@ at 2, its lowest accepted value, synthesis gives 67,393 standard cells
 all, and this measurement replaces the estimate. The limits' size bar (1.5 times their 64,000 cells) is
 met. The breakdown below comes from a second synthesis that keeps every module
 apart, which counts 0.24% more instances than the flat one (67,562 against
-67,399, SRAMs included; run r4).
+67,399, SRAMs included; run r4). The table is of release 1.0. The RTL of
+release 1.1 synthesizes to 66,149 standard cells, 9,390 of them registers (the
+lanes' ten pointer flops are new), and six SRAMs, 66,155 instances in all
+(``make count-cells`` at commit 665b861).
 
 =============  ==========  =========  =====  =======
 Unit           Logic       Registers  SRAMs  Share
