@@ -88,6 +88,7 @@ LAYOUT_PICTURE ?= runs/layout.png
 layout-picture: scripts/layout_image.tcl
 	@test -f $(LAYOUT_PICTURE_DEF) || { echo "layout-picture: FAIL $(LAYOUT_PICTURE_DEF) does not exist"; exit 1; }
 	rm -f $(LAYOUT_PICTURE)
+	mkdir -p $(REPORTS_DIR)
 	LAYOUT_DEF=$(LAYOUT_PICTURE_DEF) LAYOUT_PNG=$(LAYOUT_PICTURE) QT_QPA_PLATFORM=offscreen \
 		openroad -threads 4 -no_splash -exit scripts/layout_image.tcl > $(REPORTS_DIR)/layout_picture.log 2>&1 \
 		|| { tail -n 20 $(REPORTS_DIR)/layout_picture.log; exit 1; }
