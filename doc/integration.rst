@@ -9,6 +9,68 @@ that gave it; the runs are listed in the runs table (``runs/README.rst``).
 Release 1.0.1 (run r5) has the layout and databases of release 1.0 (run r4),
 whose figures its sign-off reproduced, and new hand-off views.
 
+Release 1.1
+-----------
+
+Release 1.1 (run r6) changes the inside of the block and keeps its outline,
+pins, pin order, macro placement, function and latency. For the chip:
+
+=============================  ==========================  ==========================
+Figure                         ``base``, 1.0 / 1.1         ``eco``, 1.0 / 1.1
+=============================  ==========================  ==========================
+Setup at the slow corner       +0.530 / +0.446 ns          +0.393 / +0.371 ns
+Hold at the fast corner        +0.119 / +0.109 ns          +0.123 / +0.114 ns
+Power at the workload          68.0 / 59.8 mW              69.3 / 60.9 mW
+Clock network power            11.2 / 11.2 mW              11.5 / 11.5 mW
+Standard-cell area             1,358,242 / 1,273,533 um2   1,378,175 / 1,274,395 um2
+=============================  ==========================  ==========================
+
+The supply straps, pins and outline are as before. Every flop is now ``sg13g2_sdfrbpq_1``, which has no ``QN``, and the
+block holds 173 clock gates in place of 101, so the clock trees under them
+changed: the insertion delays below are release 1.1's. The ECO took 94 barred
+delay cells (53 ``sd1``, 25 ``sd2`` and 16 ``sd3``) to ``sg13g2_buf_1`` and
+kept 79,040 of the base's 79,165 logic cells (99.84%). The views are rebuilt
+from the new databases.
+
+Release 1.1's views and checks (run r6, both databases):
+
+- Every view loaded back (18 of 18 checks each). The plain SDCs gave the
+  sign-off's setup and hold worst slack within 0.41 ps at every mode and corner,
+  and the models were within 2 ps of the routed databases in all 120 rows of
+  the comparison. With the kit's own cell Liberty (revision 0.1.4) the setup
+  slack at the slow corner is +0.201 ns on the base and +0.126 ns on the eco.
+- The abstract obstructs TopMetal1 with 183 rectangles on the base and 184 on
+  the eco (16.3% of the outline), and TopMetal2 as before.
+- The scan chains hold 92 flops on ``pclk`` and 1,328 or 1,329 on ``clk_dsp``
+  (9,390 in all), so a full load takes 1,329 shift cycles.
+- The worst clock-path transition is 0.228 ns on the base and 0.246 ns on the
+  eco (limit 0.30 ns), the worst grid segment carries 19.8% and 20.7% of the
+  Metal1 current limit, and the static drop is 0.066% and 0.068%.
+
+Insertion delay of release 1.1 from the clock port, rising edge, late arrival
+with each corner's plain functional SDC (``make clock-insertion``, run r6):
+
+================  ===============  =======================  =======================
+Clock, sinks      Corner           ``base`` mean (min to    ``eco`` mean (min to
+                                   max), ns                 max), ns
+================  ===============  =======================  =======================
+``clk_dsp``,      slow_1p08V_125C  2.151 (2.046 to 2.251)   2.237 (2.137 to 2.345)
+9,298 registers   typ_1p20V_25C    1.376 (1.306 to 1.434)   1.424 (1.361 to 1.488)
+                  fast_1p32V_m40C  0.930 (0.870 to 0.968)   0.964 (0.907 to 1.006)
+``clk_dsp``,      slow_1p08V_125C  1.188 (1.069 to 1.363)   1.249 (1.122 to 1.434)
+6 SRAMs           typ_1p20V_25C    0.767 (0.683 to 0.876)   0.802 (0.713 to 0.917)
+                  fast_1p32V_m40C  0.528 (0.466 to 0.602)   0.554 (0.488 to 0.631)
+``pclk``,         slow_1p08V_125C  0.553 (0.544 to 0.565)   0.571 (0.561 to 0.584)
+92 registers      typ_1p20V_25C    0.352 (0.346 to 0.360)   0.362 (0.355 to 0.371)
+                  fast_1p32V_m40C  0.240 (0.235 to 0.246)   0.246 (0.241 to 0.253)
+================  ===============  =======================  =======================
+
+The spread of the ``clk_dsp`` registers' arrivals is smaller than in release
+1.0 (0.205 against 0.299 ns at the slow corner on the base), and the SRAMs are
+clocked about 0.96 ns ahead of the registers. The sections below give release
+1.0.1's figures (runs r4 and r5) where they name those runs; the tables of
+release 1.1 are the ones above and in ``runs/release_1.1.rst``.
+
 Which database to integrate
 ---------------------------
 

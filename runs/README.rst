@@ -28,6 +28,15 @@ d1      2a66880     extra DRC        --          --          --          --     
 d1-eco  2a66880     extra DRC        --          --          --          --        0       --           eco, 862 rules, 43 min; ``release_1.0.rst``
 r5      3a3e4bf     make signoff     +0.530      0           +0.119      0         0       1,358,242    ``release_1.0.1.rst``, fresh clone, PASS
 r5-eco  3a3e4bf     make signoff     +0.393      0           +0.123      0         0       1,378,175    ``release_1.0.1.rst``, PASS
+m1      9d927e9     measurement      --          --          --          --        --      1,358,242    ``m1_area_power.rst``, release 1.0 by unit
+x1      41576f2     layout           --          --          --          --        --      1,290,026    ``release_1.1.rst``, flop, outline, hold margin
+x2      56895de     layout           --          --          --          --        --      1,307,899    ``release_1.1.rst``, in-place lane storage
+x3      351826d     layout           --          --          --          --        --      1,266,275    ``release_1.1.rst``, gates for register groups
+x4      --          layout           --          --          --          --        --      1,282,458    ``release_1.1.rst``, synthesis at high effort
+g2      34a35c9     sign-off OPEN    +0.446      0           +0.109      0         0       1,273,533    ``--record``; ``signoff.csv`` of fbfe246
+g2-eco  34a35c9     sign-off OPEN    +0.371      0           +0.114      0         0       1,274,395    ``--record``; ``signoff.csv`` of fbfe246
+r6      fbfe246     make signoff     +0.446      0           +0.109      0         0       1,273,533    ``release_1.1.rst``, fresh clone, OPEN
+r6-eco  fbfe246     make signoff     +0.371      0           +0.114      0         0       1,274,395    ``release_1.1.rst``, OPEN
 ======  ==========  ===============  ==========  ==========  ==========  ========  ======  ===========  =====================================
 
 (+) One Metal1 spacing marker of the router's checker; the DRC deck did not
