@@ -1,0 +1,543 @@
+// Retune merge flag test
+
+`timescale 1ns / 1ps
+
+module retune_merged_tb;
+  import spc_tb_pkg::*;
+
+  localparam real PCLK_PERIOD = 20.0;
+  localparam longint PCLK_PERIOD_PS = 20000;
+  localparam longint PCLK_RISE_PS = 5000;
+  localparam int APB_TIMEOUT = 400;
+  localparam int IDLE_TIMEOUT = 4000;
+  localparam int WATCHDOG_CYCLES = 60000;
+  localparam int FILLED_FRAME = RING + 14;
+
+  localparam logic [31:0] ST_RETUNE_MERGED = 32'h400;
+  localparam logic [31:0] ST_FILLED = ST_FILLED_L1 | ST_FILLED_L5;
+  localparam logic [31:0] ST_LIVE = ST_PASS_BUSY | ST_SETS_PENDING;
+
+  // Run settings
+  real period_ns = 7.142;
+  real half_ns = 3.571;
+  longint half_ps = 3571;
+  longint period_ps = 7142;
+  int cyc = 0;
+  int errors = 0;
+  bit finishing = 1'b0;
+  int align_edge = -1;
+
+  // Ports
+  logic clk_dsp = 1'b0;
+  logic rst_dsp_n = 1'b1;
+  logic pclk = 1'b0;
+  logic presetn = 1'b1;
+  logic l1_in_valid = 1'b0;
+  logic l5_in_valid = 1'b0;
+  logic retune_valid = 1'b0;
+  logic [23:0] retune_data = '0;
+  logic [11:0] apb_paddr = '0;
+  logic apb_psel = 1'b0;
+  logic apb_penable = 1'b0;
+  logic apb_pwrite = 1'b0;
+  logic [31:0] apb_pwdata = '0;
+  wire l1_out_valid;
+  wire [15:0] l1_out_i;
+  wire [15:0] l1_out_q;
+  wire l5_out_valid;
+  wire [15:0] l5_out_i;
+  wire [15:0] l5_out_q;
+  wire [31:0] apb_prdata;
+  wire apb_pready;
+  wire apb_pslverr;
+  wire [7:0] scan_out;
+
+  pauridia_spc dut (
+    .clk_dsp(clk_dsp),
+    .rst_dsp_n(rst_dsp_n),
+    .l1_in_valid(l1_in_valid),
+    .l1_in_i(12'h000),
+    .l1_in_q(12'h000),
+    .l5_in_valid(l5_in_valid),
+    .l5_in_i(12'h000),
+    .l5_in_q(12'h000),
+    .l1_out_valid(l1_out_valid),
+    .l1_out_i(l1_out_i),
+    .l1_out_q(l1_out_q),
+    .l5_out_valid(l5_out_valid),
+    .l5_out_i(l5_out_i),
+    .l5_out_q(l5_out_q),
+    .retune_valid(retune_valid),
+    .retune_data(retune_data),
+    .pclk(pclk),
+    .presetn(presetn),
+    .apb_paddr(apb_paddr),
+    .apb_psel(apb_psel),
+    .apb_penable(apb_penable),
+    .apb_pwrite(apb_pwrite),
+    .apb_pwdata(apb_pwdata),
+    .apb_prdata(apb_prdata),
+    .apb_pready(apb_pready),
+    .apb_pslverr(apb_pslverr),
+    .scan_en(1'b0),
+    .test_mode(1'b0),
+    .scan_in(8'h00),
+    .scan_out(scan_out)
+  );
+
+  always @(posedge clk_dsp) cyc <= cyc + 1;
+
+  function automatic void fail(string message);
+    errors++;
+    $display("BENCH FAIL retune_merged cycle %0d: %s", cyc, message);
+  endfunction
+
+  function automatic void progress(string message);
+    $display("BENCH retune_merged: %s at cycle %0d", message, cyc);
+  endfunction
+
+  // Clock edge arithmetic
+  // Edge c of clk_dsp is the rising edge after which cyc reads c. A port
+  // value driven in the cycle before it is sampled there.
+  function automatic longint now_ps();
+    return longint'($realtime * 1000.0);
+  endfunction
+
+  function automatic longint dsp_edge_ps(int c);
+    return half_ps + longint'(c - 1) * period_ps;
+  endfunction
+
+  function automatic int first_dsp_edge_after(longint t);
+    return int'((t - half_ps) / period_ps) + 2;
+  endfunction
+
+  function automatic bit near_edge(longint t);
+    longint a, b;
+    a = (t - half_ps) % period_ps;
+    b = (t - PCLK_RISE_PS) % PCLK_PERIOD_PS;
+    return a < 300 || a > period_ps - 300 || b < 300 || b > PCLK_PERIOD_PS - 300;
+  endfunction
+
+  // Move an asynchronous event and its end away from both clocks' rising edges
+  function automatic longint pick_time(longint t, longint length);
+    while (near_edge(t) || near_edge(t + length)) t += 250;
+    return t;
+  endfunction
+
+  task automatic wait_until_ps(longint t);
+    if (t > now_ps()) #((t - now_ps()) / 1000.0);
+  endtask
+
+  task automatic wait_until_edge(int c);
+    while (cyc < c) @(negedge clk_dsp);
+  endtask
+
+  function automatic int frame_phase_of(int c);
+    return (c - align_edge) % 4;
+  endfunction
+
+  function automatic int frame_edge(int frame, int phase);
+    return align_edge + 4 * frame + phase;
+  endfunction
+
+  // Port drivers
+  // Retunes and valids are queued by the edge that samples them, in order.
+  int retune_edges [$];
+  logic [23:0] retune_words [$];
+  int valid_edges [$];
+  bit valid_both [$];
+
+  task automatic retune_at(int c, int source, int khz);
+    if (c <= cyc + 1) fail($sformatf("stimulus: retune for edge %0d is already past", c));
+    retune_edges.push_back(c);
+    retune_words.push_back({2'(source), 22'(khz)});
+  endtask
+
+  task automatic valid_at(int c, bit both);
+    if (c <= cyc + 1) fail($sformatf("stimulus: valid for edge %0d is already past", c));
+    valid_edges.push_back(c);
+    valid_both.push_back(both);
+  endtask
+
+  always @(negedge clk_dsp) begin : port_driver
+    int c;
+    c = cyc + 1;
+    retune_valid = 1'b0;
+    retune_data = '0;
+    l1_in_valid = 1'b0;
+    l5_in_valid = 1'b0;
+    if (retune_edges.size() > 0 && retune_edges[0] < c) begin
+      fail($sformatf("stimulus: retune for edge %0d was queued out of order", retune_edges[0]));
+      retune_edges.delete();
+      retune_words.delete();
+    end
+    if (retune_edges.size() > 0 && retune_edges[0] == c) begin
+      void'(retune_edges.pop_front());
+      retune_valid = 1'b1;
+      retune_data = retune_words.pop_front();
+    end
+    if (valid_edges.size() > 0 && valid_edges[0] == c) begin
+      void'(valid_edges.pop_front());
+      l1_in_valid = 1'b1;
+      l5_in_valid = valid_both.pop_front();
+    end
+  end
+
+  // Probes of the set pulse, the applied clear and the flag
+  // Each is logged by the clk_dsp cycle in which it is high, named by the
+  // edge that starts that cycle.
+  int pulse_log [$];
+  int clear_log [$];
+  int rise_log [$];
+  int fall_log [$];
+  logic flag_before = 1'b0;
+
+  always @(negedge clk_dsp) begin : probes
+    if (dut.u_pred.retune_merged_set === 1'b1) pulse_log.push_back(cyc);
+    if (dut.u_apb.status_write === 1'b1 && dut.u_apb.cmd_wdata[10] === 1'b1) clear_log.push_back(cyc);
+    if (dut.u_apb.retune_merged === 1'b1 && flag_before !== 1'b1) rise_log.push_back(cyc);
+    if (dut.u_apb.retune_merged === 1'b0 && flag_before === 1'b1) fall_log.push_back(cyc);
+    if ($isunknown(dut.u_apb.retune_merged) && rst_dsp_n === 1'b1)
+      fail("the flag register is unknown out of reset");
+    flag_before = dut.u_apb.retune_merged;
+  end
+
+  function automatic string cycle_list(int log [$]);
+    string text;
+    text = "";
+    foreach (log[k]) text = {text, $sformatf(" %0d", log[k])};
+    return (log.size() == 0) ? " none" : text;
+  endfunction
+
+  // Check each probe log against its one expected cycle, or NONE, then empty it
+  localparam int NONE = -1;
+
+  function automatic void expect_cycle(string what, string probe, int log [$], int want);
+    if ((want == NONE && log.size() != 0) || (want != NONE && (log.size() != 1 || log[0] != want)))
+      fail($sformatf("%s: %s in cycles%s, expected %s", what, probe, cycle_list(log),
+                     (want == NONE) ? "none" : $sformatf("%0d", want)));
+  endfunction
+
+  task automatic expect_probes(string what, int pulse, int rise, int fall);
+    expect_cycle(what, "set pulse", pulse_log, pulse);
+    expect_cycle(what, "flag rise", rise_log, rise);
+    expect_cycle(what, "flag fall", fall_log, fall);
+    pulse_log.delete();
+    rise_log.delete();
+    fall_log.delete();
+    clear_log.delete();
+  endtask
+
+  // APB transfers
+  // Inputs change and apb_pready is sampled at pclk falling edges. With now
+  // set, the caller stands at a safe time and apb_psel rises at once.
+  task automatic apb_transfer(bit write, int addr, logic [31:0] wdata, output logic [31:0] rdata,
+                              output bit err, input bit now = 1'b0);
+    int waits;
+    if (!now) @(negedge pclk);
+    apb_paddr = 12'(addr);
+    apb_pwrite = write;
+    apb_pwdata = wdata;
+    apb_psel = 1'b1;
+    apb_penable = 1'b0;
+    @(posedge pclk);
+    @(negedge pclk);
+    apb_penable = 1'b1;
+    waits = 0;
+    while (apb_pready !== 1'b1 && waits < APB_TIMEOUT) begin
+      @(negedge pclk);
+      waits++;
+    end
+    rdata = apb_prdata;
+    err = (apb_pslverr !== 1'b0);
+    if (apb_pready !== 1'b1) begin
+      fail($sformatf("APB transfer to 0x%03h got no apb_pready in %0d cycles", addr, waits));
+      err = 1'b1;
+    end
+    @(negedge pclk);
+    apb_psel = 1'b0;
+    apb_penable = 1'b0;
+  endtask
+
+  task automatic write_status(logic [31:0] data, string what, input bit now = 1'b0);
+    logic [31:0] ignored;
+    bit err;
+    apb_transfer(1'b1, A_STATUS, data, ignored, err, now);
+    if (err) fail($sformatf("%s: STATUS write of %h ended with apb_pslverr", what, data));
+  endtask
+
+  task automatic expect_status(logic [31:0] want, logic [31:0] mask, string what, input bit now = 1'b0);
+    logic [31:0] data;
+    bit err;
+    apb_transfer(1'b0, A_STATUS, 32'h0, data, err, now);
+    if (err) fail($sformatf("%s: STATUS read ended with apb_pslverr", what));
+    else if ((data & mask) !== (want & mask))
+      fail($sformatf("%s: STATUS reads %h, expected %h (mask %h)", what, data, want, mask));
+  endtask
+
+  // Wait for every pass to end and every set to be applied
+  task automatic wait_idle(string what);
+    logic [31:0] data;
+    bit err;
+    int limit;
+    limit = cyc + IDLE_TIMEOUT;
+    apb_transfer(1'b0, A_STATUS, 32'h0, data, err);
+    while ((data & ST_LIVE) != 0 && cyc < limit) apb_transfer(1'b0, A_STATUS, 32'h0, data, err);
+    if ((data & ST_LIVE) != 0 || err)
+      fail($sformatf("%s: STATUS %h, sets still pending after %0d cycles", what, data, IDLE_TIMEOUT));
+  endtask
+
+  // Resets
+  task automatic dsp_reset(int cycles);
+    longint t, length;
+    length = cycles * period_ps;
+    t = pick_time(now_ps() + 1000, length);
+    wait_until_ps(t);
+    rst_dsp_n = 1'b0;
+    #(length / 1000.0);
+    rst_dsp_n = 1'b1;
+    align_edge = -1;
+  endtask
+
+  task automatic apb_reset(int cycles);
+    longint t, length;
+    length = cycles * PCLK_PERIOD_PS;
+    t = pick_time(now_ps() + 1000, length);
+    wait_until_ps(t);
+    presetn = 1'b0;
+    #(length / 1000.0);
+    presetn = 1'b1;
+  endtask
+
+  // Align the frame at edge c
+  task automatic align_at(int c);
+    valid_at(c, 1'b1);
+    align_edge = c;
+  endtask
+
+  // Aim a write of 1 to STATUS bit 10 at a merge
+  // The pclk side raises req at the first pclk rising edge of the transfer.
+  // The clk_dsp synchronizer takes it at the next clk_dsp edge e and shows it
+  // one edge later, the command is taken in the cycle from e + 1 and executes,
+  // and so clears, in the cycle from e + 2. The merge is put offset cycles
+  // after that one, and its frame's first retune into phase 0.
+  task automatic aimed_clear(int offset, int source, string what, output int exec_cycle, output int merge_cycle);
+    longint start;
+    int phase;
+    repeat (8) @(negedge pclk);
+    start = now_ps() + 2 * PCLK_PERIOD_PS;
+    forever begin
+      exec_cycle = first_dsp_edge_after(start + PCLK_PERIOD_PS / 2) + 2;
+      merge_cycle = exec_cycle + offset;
+      phase = frame_phase_of(merge_cycle);
+      if (phase != 0) break;
+      start += PCLK_PERIOD_PS;
+    end
+    retune_at(merge_cycle - phase, source, 20000);
+    retune_at(merge_cycle, source, 20100);
+    progress($sformatf("%s: write executes in cycle %0d, merge in cycle %0d (phase %0d)",
+                       what, exec_cycle, merge_cycle, phase));
+    wait_until_ps(start);
+    write_status(ST_RETUNE_MERGED, what, 1'b1);
+    wait_until_edge(exec_cycle + 4);
+    if (clear_log.size() != 1 || clear_log[0] != exec_cycle)
+      fail($sformatf("%s: the crossing applied the clear in cycles%s, expected %0d", what,
+                     cycle_list(clear_log), exec_cycle));
+    if (pulse_log.size() != 1 || pulse_log[0] != merge_cycle)
+      fail($sformatf("%s: set pulse in cycles%s, expected %0d", what, cycle_list(pulse_log), merge_cycle));
+  endtask
+
+  task automatic finish_run();
+    if (finishing) return;
+    finishing = 1'b1;
+    $display("BENCH retune_merged: %0d cycles", cyc);
+    if (errors == 0) begin
+      $display("BENCH PASS");
+      $finish;
+    end else begin
+      $display("BENCH FAIL retune_merged: %0d errors", errors);
+      $fatal(1, "%0d mismatches", errors);
+    end
+  endtask
+
+  task automatic run_test();
+    int c, m, exec_cycle, merge_cycle;
+    logic [31:0] base;
+
+    // Reset both domains and read at once
+    #1.0;
+    rst_dsp_n = 1'b0;
+    presetn = 1'b0;
+    repeat (8) @(posedge pclk);
+    wait_until_ps(pick_time(now_ps() + 1000, 0));
+    rst_dsp_n = 1'b1;
+    presetn = 1'b1;
+    expect_status(32'h0, 32'hFFFF_FFFF, "first read after both resets", 1'b1);
+    progress("both resets released");
+
+    // Retune one source in two cycles before alignment
+    c = cyc + 20;
+    retune_at(c, 0, 392800);
+    retune_at(c + 1, 0, 392900);
+    wait_until_edge(c + 4);
+    wait_idle("retunes before alignment");
+    expect_status(32'h0, 32'hFFFF_FFFF, "retunes before alignment");
+    expect_probes("retunes before alignment", NONE, NONE, NONE);
+    progress("retunes before alignment leave the flag clear");
+
+    // Merge in the first aligned frame
+    // The retune in the cycle before alignment makes a set of its own.
+    c = cyc + 20;
+    retune_at(c - 1, 1, 10000);
+    align_at(c);
+    retune_at(c, 1, 10010);
+    retune_at(c + 2, 1, 10020);
+    wait_until_edge(c + 8);
+    expect_probes("merge in frame 0", c + 2, c + 3, NONE);
+    expect_status(ST_ALIGNED | ST_RETUNE_MERGED, ~ST_LIVE, "merge in frame 0");
+    wait_until_edge(frame_edge(FILLED_FRAME, 0));
+    wait_idle("merge in frame 0");
+    base = ST_ALIGNED | ST_FILLED;
+    expect_status(base | ST_RETUNE_MERGED, 32'hFFFF_FFFF, "merge in frame 0, ring filled");
+    progress("merge in the first aligned frame sets the flag");
+
+    // Write 0, then 1 to every other W1C bit
+    write_status(32'h0, "write of 0");
+    expect_status(base | ST_RETUNE_MERGED, 32'hFFFF_FFFF, "after a write of 0");
+    m = (cyc - align_edge) / 4 + 3;
+    valid_at(frame_edge(m, 2), 1'b0);
+    wait_until_edge(frame_edge(m + 2, 0));
+    expect_status(base | ST_RETUNE_MERGED | ST_SLOT_ERROR, 32'hFFFF_FFFF, "slot_error beside the flag");
+    write_status(ST_SLOT_ERROR | ST_RETUNE_DROPPED | ST_CAPT_DONE, "write of the other W1C bits");
+    expect_status(base | ST_RETUNE_MERGED, 32'hFFFF_FFFF, "after a write of the other W1C bits");
+    progress("writes of 0 and of the other W1C bits leave the flag set");
+
+    // Set slot_error and retune_dropped beside the flag
+    m = (cyc - align_edge) / 4 + 4;
+    valid_at(frame_edge(m, 1), 1'b1);
+    retune_at(frame_edge(m, 3), 0, 392700);
+    retune_at(frame_edge(m + 1, 3), 1, 10030);
+    retune_at(frame_edge(m + 2, 3), 2, 20000);
+    wait_until_edge(frame_edge(m + 4, 0));
+    expect_status(base | ST_RETUNE_MERGED | ST_SLOT_ERROR | ST_RETUNE_DROPPED, ~ST_LIVE,
+                  "third frame of retunes dropped");
+    wait_idle("third frame of retunes dropped");
+    expect_status(base | ST_RETUNE_MERGED | ST_SLOT_ERROR | ST_RETUNE_DROPPED, 32'hFFFF_FFFF,
+                  "third frame of retunes dropped, sets applied");
+    expect_probes("single retunes in three frames", NONE, NONE, NONE);
+
+    // Clear the flag alone
+    write_status(ST_RETUNE_MERGED, "clear");
+    expect_status(base | ST_SLOT_ERROR | ST_RETUNE_DROPPED, 32'hFFFF_FFFF, "after the clear");
+    if (clear_log.size() == 1) expect_probes("clear", NONE, NONE, clear_log[0] + 1);
+    else fail($sformatf("clear: applied in cycles%s, expected one", cycle_list(clear_log)));
+    progress("a write of 1 to bit 10 clears the flag alone");
+
+    // One retune of each source in a frame, one source across a frame boundary
+    m = (cyc - align_edge) / 4 + 4;
+    for (int s = 0; s < 4; s++) retune_at(frame_edge(m, s), s, 30000 + s);
+    retune_at(frame_edge(m + 1, 0), 3, 30010);
+    wait_until_edge(frame_edge(m + 3, 0));
+    wait_idle("single retunes");
+    expect_status(base | ST_SLOT_ERROR | ST_RETUNE_DROPPED, 32'hFFFF_FFFF, "single retunes");
+    expect_probes("single retunes", NONE, NONE, NONE);
+    write_status(ST_SLOT_ERROR | ST_RETUNE_DROPPED, "clear of the other flags");
+    expect_status(base, 32'hFFFF_FFFF, "other flags cleared");
+    progress("one retune a source in a frame leaves the flag clear");
+
+    // Set and clear in one cycle: the set wins
+    aimed_clear(0, 2, "set and clear together", exec_cycle, merge_cycle);
+    expect_status(base | ST_RETUNE_MERGED, ~ST_LIVE, "set and clear together");
+    wait_idle("set and clear together");
+    expect_status(base | ST_RETUNE_MERGED, 32'hFFFF_FFFF, "set and clear together, set applied");
+    expect_probes("set and clear together", merge_cycle, merge_cycle + 1, NONE);
+    progress("the set wins over a clear in the same cycle");
+
+    // Set one cycle before the clear: the clear wins
+    write_status(ST_RETUNE_MERGED, "clear before the next aim");
+    expect_status(base, 32'hFFFF_FFFF, "clear before the next aim");
+    if (clear_log.size() == 1) expect_probes("clear before the next aim", NONE, NONE, clear_log[0] + 1);
+    else fail($sformatf("clear before the next aim: applied in cycles%s, expected one", cycle_list(clear_log)));
+    aimed_clear(-1, 3, "clear after a set", exec_cycle, merge_cycle);
+    expect_status(base, ~ST_LIVE, "clear one cycle after a set");
+    wait_idle("clear one cycle after a set");
+    expect_status(base, 32'hFFFF_FFFF, "clear one cycle after a set, set applied");
+    expect_probes("clear one cycle after a set", merge_cycle, merge_cycle + 1, exec_cycle + 1);
+    progress("a clear one cycle after the set clears it");
+
+    // Merge in a dropped frame
+    m = (cyc - align_edge) / 4 + 4;
+    retune_at(frame_edge(m, 0), 0, 392600);
+    retune_at(frame_edge(m + 1, 0), 1, 10040);
+    retune_at(frame_edge(m + 2, 0), 3, 19190);
+    retune_at(frame_edge(m + 2, 1), 3, 19210);
+    wait_until_edge(frame_edge(m + 4, 0));
+    wait_idle("merge in a dropped frame");
+    expect_status(base | ST_RETUNE_MERGED | ST_RETUNE_DROPPED, 32'hFFFF_FFFF, "merge in a dropped frame");
+    expect_probes("merge in a dropped frame", frame_edge(m + 2, 1), frame_edge(m + 2, 2), NONE);
+    write_status(ST_RETUNE_DROPPED, "clear of retune_dropped");
+    expect_status(base | ST_RETUNE_MERGED, 32'hFFFF_FFFF, "after the clear of retune_dropped");
+    progress("a merge in a dropped frame sets the flag beside retune_dropped");
+
+    // presetn alone keeps the flag
+    repeat (4) @(negedge pclk);
+    apb_reset(4);
+    expect_status(base | ST_RETUNE_MERGED, 32'hFFFF_FFFF, "first read after presetn", 1'b1);
+    progress("presetn keeps the flag");
+
+    // rst_dsp_n alone clears it
+    dsp_reset(6);
+    expect_status(32'h0, 32'hFFFF_FFFF, "first read after rst_dsp_n", 1'b1);
+    if (fall_log.size() != 1) fail($sformatf("rst_dsp_n: flag fell in cycles%s, expected once", cycle_list(fall_log)));
+    fall_log.delete();
+    expect_probes("rst_dsp_n", NONE, NONE, NONE);
+    repeat (4) @(negedge pclk);
+    apb_reset(4);
+    expect_status(32'h0, 32'hFFFF_FFFF, "first read after presetn with the flag clear", 1'b1);
+    progress("rst_dsp_n clears the flag");
+
+    // Merge in the first aligned frame after rst_dsp_n
+    c = cyc + 20;
+    align_at(c);
+    retune_at(c + 1, 2, 20200);
+    retune_at(c + 3, 2, 20300);
+    wait_until_edge(c + 8);
+    expect_probes("merge in frame 0 after rst_dsp_n", c + 3, c + 4, NONE);
+    expect_status(ST_ALIGNED | ST_RETUNE_MERGED, ~ST_LIVE, "merge in frame 0 after rst_dsp_n");
+    wait_until_edge(frame_edge(FILLED_FRAME, 0));
+    wait_idle("merge in frame 0 after rst_dsp_n");
+    expect_status(base | ST_RETUNE_MERGED, 32'hFFFF_FFFF, "merge in frame 0 after rst_dsp_n, ring filled");
+    progress("merge in the first aligned frame after rst_dsp_n sets the flag");
+  endtask
+
+  initial begin : main
+    void'($value$plusargs("period_ns=%f", period_ns));
+    half_ps = longint'($floor(period_ns * 500.0 + 0.5));
+    period_ps = 2 * half_ps;
+    half_ns = half_ps / 1000.0;
+    $display("BENCH retune_merged: clk_dsp %0.3f ns, pclk %0.1f ns", 2.0 * half_ns, PCLK_PERIOD);
+    fork
+      forever begin
+        #(half_ns);
+        clk_dsp = ~clk_dsp;
+      end
+      begin
+        #(PCLK_RISE_PS / 1000.0);
+        forever begin
+          pclk = 1'b1;
+          #(PCLK_PERIOD / 2.0);
+          pclk = 1'b0;
+          #(PCLK_PERIOD / 2.0);
+        end
+      end
+      begin
+        while (cyc < WATCHDOG_CYCLES) @(negedge clk_dsp);
+        fail($sformatf("watchdog: the run did not end within %0d cycles", WATCHDOG_CYCLES));
+        finish_run();
+      end
+    join_none
+    run_test();
+    finish_run();
+  end
+
+endmodule
