@@ -84,7 +84,8 @@ Address    Name               Type  Reset        Fields
 ``0x008``  ``STATUS``         mix   0            ``[0]`` slot_error (W1C), ``[1]`` retune_dropped (W1C),
                                                  ``[2]`` aligned, ``[3]`` filled_l1, ``[4]`` filled_l5,
                                                  ``[5]`` pass_busy, ``[7:6]`` sets_pending,
-                                                 ``[8]`` capt_busy, ``[9]`` capt_done (W1C)
+                                                 ``[8]`` capt_busy, ``[9]`` capt_done (W1C),
+                                                 ``[10]`` retune_merged (W1C, from release 1.3)
 ``0x00C``  ``RLS_CFG``        RW    0x00001405   ``[4:0]`` lambda_shift, ``[12:8]`` pll_shift
 ``0x010``  ``RLS_ENERGY``     RW    109863       ``[16:0]`` E, 16 fraction bits
 ``0x014``  ``RLS_P0``         RW    65536        ``[16:0]`` initial covariance, 14 fraction bits
@@ -123,6 +124,13 @@ Address    Name               Type  Reset        Fields
                                                  latches bits [63:32] into ``CAND_HIGH``
 =========  =================  ====  ===========  ==========================================================
 
+``STATUS.retune_merged`` tells you that a retuned frequency never took effect.
+It is set when a retune arrives in a frame that already holds a retune of the
+same source, whose frequency the later one replaces, and it stays set until
+you write 1 to bit 10. The bit is added in release 1.3 by a metal-only ECO, and
+releases up to 1.2 read 0 there. The specification gives its exact cycle
+(Pauridia-SPC specification, section Sets and retunes).
+
 The ``SLOT`` registers show the slot assignment of the newest set, pending or
 applied, which is the assignment that the next pass is matched against. The
 generation field is the slot's count of restarts, modulo 8. A disabled slot
@@ -145,7 +153,10 @@ Capture read while ``capt_busy``       ``apb_pslverr``; the capture is not distu
 Write to a memory window that is RO    ``apb_pslverr``
 Retune while a pass runs               Queued as the second pending set
 Retune while two sets are pending      Dropped, no mark, ``STATUS.retune_dropped`` set
-Two retunes of one source in a frame   One set; the later frequency wins
+Two retunes of one source in a frame   One set; the later frequency wins and, from release 1.3,
+                                       ``STATUS.retune_merged`` is set
+Retune merge and a write of 1 to       The set wins and ``STATUS.retune_merged`` stays 1 (from
+``STATUS[10]`` in one cycle            release 1.3)
 Retune and ``COMMIT`` in one frame     One set; the commit is applied first, then the retunes
 ``COMMIT`` while two sets are pending  The transfer is held until a set is free
 Configuration write after ``COMMIT``   The pass takes the programmed values at its start, so a write

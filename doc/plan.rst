@@ -344,6 +344,26 @@ applied where that sample meets the subtractor, about ``L`` cycles after the
 event. Its storage is released when it is applied. Passes run in the order the
 sets were allocated, one at a time.
 
+From release 1.3, ``STATUS.retune_merged`` (bit 10, W1C) tells firmware that
+an earlier frequency never took effect. It is set in the ``clk_dsp`` cycle in
+which a registered retune is merged into a frame that already holds a retune of
+the same source, so its register reads 1 from the next cycle. You clear it by
+writing 1 to bit 10, and the write takes effect in the cycle in which the
+``clk_dsp`` side executes it. That cycle starts two ``clk_dsp`` edges after the
+edge at which the first flop of the request synchronizer takes the raised
+request. A merge in that same cycle wins, as for the other W1C flags. The flag is also set when the frame's retunes are then dropped.
+Before alignment every retune makes a set of its own, so no merge happens
+there. ``rst_dsp_n`` clears the flag and ``presetn`` leaves it as it is.
+Releases up to 1.2 read 0 in bit 10.
+
+The flag is built by a metal-only ECO on spare cells of the kit-update
+database, so its logic is kept small: one register in ``u_apb``, clocked by
+``clk_dsp`` like the other ``STATUS`` flags, and the pulse
+``retune_merged_set`` from ``u_pred``, which is the OR over the sources of the
+registered retune's source decode and that source's held-in-this-frame flag.
+The RTL of release 1.1 is frozen, so the change is kept as a patch and applied
+to a copy, whose testbench runs with ``make meco-bench``.
+
 If two sets are pending when a frame's retunes are merged, the retunes are
 dropped, no mark is written and ``STATUS.retune_dropped`` is set. A ``COMMIT``
 write is instead held (its APB transfer stays in its access phase) until a set
@@ -654,6 +674,11 @@ Signal                     From, to                    Meaning
 ``sets_pending[1:0]``,
 ``cand_count[8:0]``
 ``retune_dropped_set``     ``u_pred`` to ``u_apb``     One-cycle pulse
+``retune_merged_set``      ``u_pred`` to ``u_apb``     High in the cycle of a merge into a frame that holds a
+                                                       retune of the same source, sets
+                                                       ``STATUS.retune_merged`` (from release 1.3). It is
+                                                       decoded from ``u_pred`` registers and has no
+                                                       register of its own.
 ``work_freq[159:0]``       ``u_pred`` to ``u_apb``     Working source frequencies, 40 bits each
 ``slot_info[32*NS-1:0]``    ``u_pred`` to ``u_apb``     ``SLOT`` register words
 ``slot_freq[32*NS-1:0]``    ``u_pred`` to ``u_apb``     ``SLOT_FREQ`` register words
