@@ -27,7 +27,7 @@ export TOP SYNTH_DIR FLOW_DIR RTL_FILE_LIST SDC_FILE NETLIST LANES SYNTH_THREADS
 export FLOW_HOOKS := $(PNR_HOOKS)
 
 RTL_FILES := $(shell python3 scripts/design_files.py $(DESIGN_JSON) 2>/dev/null | grep -v '^+incdir')
-FLOW_SCRIPTS := flow/common.tcl flow/settings.tcl flow/via_resistance.tcl scripts/scale_spef.py
+FLOW_SCRIPTS := flow/common.tcl flow/settings.tcl flow/via_resistance.tcl flow/spares.tcl scripts/scale_spef.py
 STAGES := floorplan pins pdn place cts route finish
 
 .PHONY: FORCE all synth equiv-synth count-cells $(STAGES) gds ci-flow check-floorplan check-floorplan-bad clean-flow
@@ -147,7 +147,8 @@ signoff_verdict = ( { signoff $(1) -j $(SIGNOFF_JOBS) 2>&1; echo "signoff exit $
 	case "$$verdict" in $(3)) echo "$(4): $$verdict";; *) echo "$(4) FAIL: $${verdict:-no verdict}"; exit 1;; esac )
 
 .PHONY: views bench bench-quality early equiv-place ci signoff signoff-release drc-extra signoff-own signoff-own-bad scan-shift scan-shift-bad \
-	reset-x reset-x-bad barred-cells barred-cells-bad current-density current-density-bad clock-slew clock-slew-bad
+	reset-x reset-x-bad barred-cells barred-cells-bad current-density current-density-bad clock-slew clock-slew-bad \
+	spare-check spare-check-bad
 
 bench: | $(OWN_DIR)
 	@$(call signoff_verdict,run $(SIGNOFF_CONFIG) --only lock$(comma)design$(comma)bench --out $(SIGNOFF_DIR)/bench,$(OWN_DIR)/bench.log,"SIGNOFF PARTIAL "*,bench)
@@ -238,13 +239,13 @@ drc-extra: | $(OWN_DIR)
 	@$(call signoff_verdict,run $(SIGNOFF_CONFIG) -D variant=$(VARIANT) -D decks=extra --only drc --out $(SIGNOFF_DIR)/drc-extra-$(VARIANT),$(OWN_DIR)/drc_extra_$(VARIANT).log,"SIGNOFF PARTIAL "*,drc-extra $(VARIANT))
 
 # The project's own checks of one database (VARIANT), all run before any failure counts
-LAYOUT_CHECKS := scan-shift barred-cells current-density clock-slew
+LAYOUT_CHECKS := scan-shift barred-cells current-density clock-slew spare-check
 signoff-own:
 	@failed=""; for check in $(LAYOUT_CHECKS) reset-x; do \
 		echo "signoff-own: $$check of $(VARIANT)"; $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; done; \
 	if [ -n "$$failed" ]; then echo "signoff-own FAIL:$$failed"; exit 1; fi; echo "signoff-own: PASS"
 
-signoff-own-bad: scan-shift-bad reset-x-bad barred-cells-bad current-density-bad clock-slew-bad
+signoff-own-bad: scan-shift-bad reset-x-bad barred-cells-bad current-density-bad clock-slew-bad spare-check-bad
 	@echo "signoff-own-bad: every check refused its bad case"
 
 $(OWN_DIR) $(CHECK_DIR):
@@ -340,6 +341,27 @@ clock-slew-bad: $(LAYOUT_DIR)/7_finish.odb scripts/clock_slew.py scripts/clock_s
 	@grep -q "FAIL func: .* sets no clock-path limit" $(OWN_DIR)/clock_slew_none.log \
 		|| { echo "clock-slew failed the missing limit for another reason"; exit 1; }
 	@echo "clock-slew refused the bad limit and the missing one"
+
+# Spare groups of the routed layout: mix, ties, open outputs, clock, reset and scan of the flops, and reach
+SPARE_CHECK = python3 scripts/spare_check.py $(addprefix --lef ,$(KIT_LEFS)) --settings flow/settings.tcl \
+	--barred 'sg13g2_dlygate*' $(KIT_UPDATE_BARRED)
+
+spare-check: $(LAYOUT_DIR)/7_finish.odb scripts/spare_check.py | $(CHECK_DIR)
+	$(SPARE_CHECK) --def $(LAYOUT_DIR)/7_finish.def --json $(CHECK_DIR)/spares.json
+
+# The broken copy has a gate input off its tie, a gate output with a load, a barred spare, a flop without its
+# scan enable and a region without groups
+SPARE_FAULTS := "spare_001_nand2_0/A is on .*, not on the group's tie" "spare_002_inv_0/Y drives" \
+	"spare_003_nor2_0 is a sg13g2_a22oi_1, which the kit update bars" "spare_004_flop_0 does not take scan_en" \
+	"register .* from the nearest spare group, over"
+
+spare-check-bad: $(LAYOUT_DIR)/7_finish.odb scripts/spare_check.py scripts/plant_spare_fault.py | $(OWN_DIR)
+	python3 scripts/plant_spare_fault.py $(LAYOUT_DIR)/7_finish.def $(OWN_DIR)/final_bad_spares.def
+	@if $(SPARE_CHECK) --def $(OWN_DIR)/final_bad_spares.def > $(OWN_DIR)/spare_check_bad.log; then \
+		echo "spare-check passed the broken copy"; exit 1; fi
+	@for fault in $(SPARE_FAULTS); do grep -q "^spares: FAIL $$fault" $(OWN_DIR)/spare_check_bad.log \
+		|| { echo "spare-check missed: $$fault"; exit 1; }; done
+	@echo "spare-check refused the broken copy on each planted fault"
 
 # Kit update, taken by ECO on the signed-off base database
 include tools/eco.mk

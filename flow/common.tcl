@@ -5,6 +5,7 @@ set flow_dir $::env(FLOW_DIR)
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 source flow/settings.tcl
 source flow/via_resistance.tcl
+source flow/spares.tcl
 
 # Use the technology LEF that sign-off reads, because its TopMetal1 pitch and via rules differ from the kit copy
 set tech_lef $::env(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef

@@ -12,6 +12,7 @@ clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
     {*}$::cts_tool_options
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+spare_hold_flops
 
 # Feed each SRAM clock pin by a buffer of its own from a higher tree net, so that the SRAM is clocked early
 proc tree_parent {net} {
@@ -132,4 +133,5 @@ report_tns -max -digits 3
 report_checks -path_delay max -corner slow -group_path_count 20 -format full -digits 3 > $reports/cts_setup_paths.rpt
 report_checks -path_delay min -corner fast -group_path_count 20 -format full -digits 3 > $reports/cts_hold_paths.rpt
 
+spare_verify cts
 save_stage 5_cts

@@ -298,6 +298,8 @@ foreach inst [$block getInsts] {
 puts [format "eco: %d banned instances left, %d of %d base cells kept (%.2f%%)" \
     $banned_left $kept [dict size $base] [expr {100.0 * $kept / [dict size $base]}]]
 
+spare_verify eco
+
 # Report the final timing, and stop on a miss at either corner
 report_tns -max -digits 3
 report_checks -path_delay max -corner slow -group_path_count 20 -format full -digits 3 > $reports/eco_setup_paths.rpt

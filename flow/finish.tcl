@@ -9,6 +9,8 @@ filler_placement $fill_cells
 global_connect
 check_placement -verbose
 
+spare_verify finish
+
 # Write the layout for sign-off before extraction, which drops the router's patches
 save_stage 7_finish
 

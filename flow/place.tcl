@@ -9,6 +9,11 @@ file mkdir $reports
 # Place globally, driven by timing
 global_placement -timing_driven -density $place_density -pad_left 1 -pad_right 1
 
+# Legalize, then insert the spare groups on free sites, ahead of the chains and the reset tree that take their flops
+detailed_placement
+spare_insert
+spare_record
+
 # Stitch the scan chains by place
 scan_stitch_chains
 check_constraints $reports/place_setup.rpt
@@ -40,4 +45,5 @@ report_tns -max -digits 3 > $reports/place_tns.rpt
 report_checks -path_delay max -corner slow -group_path_count 20 -format full -digits 3 -fields {fanout capacitance slew} > $reports/place_setup_paths.rpt
 report_checks -path_delay max -corner slow -group_path_count 3000 -endpoint_path_count 1 -format end -digits 3 > $reports/place_setup_ends.rpt
 
+spare_verify place
 save_stage 4_place

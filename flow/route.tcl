@@ -181,4 +181,5 @@ set antennas [check_antennas -report_file $reports/antenna.rpt]
 set violations [route_violations $reports/route_drc.rpt]
 puts "route: $violations violations and $antennas antenna nets left"
 
+spare_verify route
 save_stage 6_route

@@ -21,6 +21,19 @@ set orient_south MX
 set macro_channel 60.0
 set macro_halo 10.0
 
+# Spare cells: a group in each tile of the core that holds registers, a second flop and multiplexer where a
+# tile holds about one and a half times the mean, and a pclk flop where a tile holds pclk registers. The
+# margin is kept for the spread of a group's cells
+set spare_reach 200.0
+set spare_margin 20.0
+set spare_tile 175.0
+set spare_cells {sg13g2_sdfrbpq_1 sg13g2_mux2_1 sg13g2_a21o_1 sg13g2_o21ai_1 sg13g2_nand2_1 sg13g2_nand2_1
+    sg13g2_nor2_1 sg13g2_nor2_1 sg13g2_nand3_1 sg13g2_inv_1 sg13g2_inv_1 sg13g2_buf_2}
+set spare_dense_cells {sg13g2_sdfrbpq_1 sg13g2_mux2_1}
+set spare_dense_registers 160
+set spare_pclk_registers 8
+set spare_tie sg13g2_tielo
+
 # Routing
 set signal_layers Metal1-TopMetal1
 set supply_layer TopMetal2

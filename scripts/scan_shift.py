@@ -128,7 +128,8 @@ def trace_chains(netlist, directions, chains, enable_port, clocks):
             wrong_enable.append(name)
     if wrong_enable:
         faults.append(f"{len(wrong_enable)} scan flops do not take {enable_port} as their enable, such as {wrong_enable[0]}")
-    log(f"{len(scan_flops)} scan flops, {len(on_chain)} on chains")
+    log(f"{len(scan_flops)} scan flops, {len(on_chain)} on chains, "
+        f"{sum(name.startswith('spare_') for name in on_chain)} of them spare flops")
     return found, faults
 
 
