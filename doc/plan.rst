@@ -596,6 +596,93 @@ standard-cell instances (fill, tap, decap and antenna cells aside) must keep
 their name, master and location. The base bars the two complex gates already,
 so the barred instances of the base are the delay cells of hold repair.
 
+Spare cells
+-----------
+
+From release 1.2 on, the base layers of both databases are held: every cell
+keeps its master and place, and a later change of function is made in the
+metal and via masks alone. The layout therefore holds groups of spare cells
+that such a change can wire up. They are inserted after a first legalization of
+the global placement and before the clock tree, so that the tree, the reset
+tree and the scan chains take their flops like any other.
+
+A small change in this block is a register bit with its set, clear and read-back,
+a decode of a few address bits, an extra multiplexer input or an inverted
+polarity. Each group holds the cells for one such change:
+
+=====================  ======  ==================================================
+Cell                   Count   Serves
+=====================  ======  ==================================================
+``sg13g2_sdfrbpq_1``   1       A register bit, with reset and scan
+``sg13g2_a21o_1``      1       A set and hold (``q & ~clear | set``), or an
+                               AND-OR into a read multiplexer
+``sg13g2_o21ai_1``     1       An OR-AND, such as a clear with priority
+``sg13g2_nand2_1``     2       Two-input logic, a write strobe, a decode
+``sg13g2_nor2_1``      2       Two-input logic, a decode
+``sg13g2_nand3_1``     1       A decode of three address bits
+``sg13g2_mux2_1``      1       An extra multiplexer input
+``sg13g2_inv_1``       2       An inverted polarity
+``sg13g2_buf_2``       1       A longer wire, or a hold fix
+``sg13g2_tielo``       1       Ties every input of the group
+=====================  ======  ==================================================
+
+No spare is a cell that the kit update bars (the delay cells and
+``sg13g2_a22oi_1`` and ``sg13g2_a221oi_1``), so the kit-update ECO leaves every
+spare where it is. The buffer stands in for a delay cell where a hold fix needs
+one.
+
+The spacing follows from the wire that a change can afford. A change through
+spares lengthens the path that it joins by the spare gate and by two wires, from
+the logic that it taps to the group and back. At the slow corner an
+``sg13g2_nand2_1`` drives 4.3 ps per fF, and Metal2 or Metal3 at 1.12 times the
+nominal capacitance has 0.194 fF per um, so each um of wire costs 0.84 ps, and
+about 15% more for the slower edge at the next input. A change may take 0.5 ns
+on the path that it joins, 7% of the period. That is more than the worst setup
+slack of the kit-update database, but the paths that a register-level change
+joins (status, configuration, decode and read data) are far from the lanes'
+multipliers that set the worst slack. Less 0.1 ns for the gate, each wire may
+take 0.2 ns, which is about 200 um. Every register must therefore have a spare
+group within 200 um, measured in x plus y from its centre to the centre of the
+group's cells.
+
+The core is divided into 14 by 7 tiles of 174.6 by 172.8 um. Half the width
+plus half the height of a tile is 173.7 um, which leaves 26 um of the reach for
+the spread of a group's cells around its point. Each tile that holds registers
+gets one group, at the point that minimizes the largest distance to those
+registers, so the groups follow the units' regions. A tile with more than 160
+registers, about one and a half times the mean of 96, gets a second flop and
+multiplexer, because a change in a dense datapath region more often needs a
+register. A tile with 8 or more ``pclk`` registers gets a ``pclk`` flop as well,
+because a change on the APB side of the crossing needs a register on that clock.
+A register that is still farther than 180 um from every group gets a group of its
+own. The cells of a group go on the free sites nearest to its point, found row
+by row.
+
+This gives 98 groups of 1,310 cells and 18,097 um2, 1.4% of the standard-cell
+area, of which 118 are flops (114 on ``clk_dsp``, 4 on ``pclk``). That is more
+than the usual 1%, because the block is large and its registers are spread over
+the whole core: a reach of 200 um over 2.96 mm2 needs a group in about every
+0.03 mm2. The figures of each database are in its release record.
+
+Every input of a spare gate and the flop's data input are tied to the group's
+own ``sg13g2_tielo``, and every output is left open. Each spare flop is
+connected to its clock port and to the reset that most registers of its domain
+take (the synchronized ``rst_dsp_n`` or ``presetn``) before the tree is built,
+so it gets a tree leaf within the skew of the others. Its scan enable is
+``scan_en`` and the chains are stitched through it by place, so a spare flop
+that a change puts to use stays in scan. Its data input is tied low, so in
+function it holds 0 and draws only the power of its clock pin, which the
+release record gives. A metal-only change could not build a clock tree, which
+is why the flops are clocked from the start.
+
+The gates, the ties and the tie nets are held from sizing, buffering and
+removal from their insertion on, and the flops once the tree is built (the tree
+builder refuses a held flop). Every layout stage and the kit-update ECO stop if
+a spare cell is missing or sized, if its output gained a load or if an input
+left its tie. The names are ``spare_NNN_<cell>_<k>`` for the gates,
+``spare_NNN_flop_<k>`` for the flops, ``spare_NNN_tie`` and ``spare_NNN_low``
+for the tie and its net, where ``NNN`` numbers the group.
+
 Internal interfaces
 -------------------
 
