@@ -6,70 +6,54 @@ The ports, registers and their timing are in the interface document
 (Pauridia-SPC interface), and the arithmetic, floorplan and budgets in the
 specification (Pauridia-SPC specification). Every figure below names the run
 that gave it; the runs are listed in the runs table (``runs/README.rst``).
-Release 1.0.1 (run r5) has the layout and databases of release 1.0 (run r4),
-whose figures its sign-off reproduced, and new hand-off views.
+The figures are release 1.2's (runs g3 and r7) where no other run is named.
 
-Release 1.1
+Release 1.2
 -----------
 
-Release 1.1 (run r6) changes the inside of the block and keeps its outline,
-pins, pin order, macro placement, function and latency. For the chip:
+Release 1.2 (run r7) adds spare cells to both databases and keeps the outline,
+pins, pin order, macro placement, function, latency and synthesized netlist of
+release 1.1. **From release 1.2 on, the base layers of both databases are
+held**: every cell keeps its master and place, and a later change of function
+is made in the metal and via masks alone, on the spares. For the chip:
 
 =============================  ==========================  ==========================
-Figure                         ``base``, 1.0 / 1.1         ``eco``, 1.0 / 1.1
+Figure                         ``base``, 1.1 / 1.2         ``eco``, 1.1 / 1.2
 =============================  ==========================  ==========================
-Setup at the slow corner       +0.530 / +0.446 ns          +0.393 / +0.371 ns
-Hold at the fast corner        +0.119 / +0.109 ns          +0.123 / +0.114 ns
-Power at the workload          68.0 / 59.8 mW              69.3 / 60.9 mW
-Clock network power            11.2 / 11.2 mW              11.5 / 11.5 mW
-Standard-cell area             1,358,242 / 1,273,533 um2   1,378,175 / 1,274,395 um2
+Setup at the slow corner       +0.446 / +0.403 ns          +0.371 / +0.340 ns
+Hold at the fast corner        +0.109 / +0.085 ns          +0.114 / +0.097 ns
+Power at the workload          59.8 / 61.1 mW              60.9 / 62.2 mW
+Clock network power            11.2 / 11.7 mW              11.5 / 12.0 mW
+Standard-cell area             1,273,533 / 1,303,690 um2   1,274,395 / 1,310,512 um2
+Instances placed               79,166 / 82,132             79,369 / 83,145
 =============================  ==========================  ==========================
 
-The supply straps, pins and outline are as before. Every flop is now ``sg13g2_sdfrbpq_1``, which has no ``QN``, and the
-block holds 173 clock gates in place of 101, so the clock trees under them
-changed: the insertion delays below are release 1.1's. The ECO took 94 barred
-delay cells (53 ``sd1``, 25 ``sd2`` and 16 ``sd3``) to ``sg13g2_buf_1`` and
-kept 79,040 of the base's 79,165 logic cells (99.84%). The views are rebuilt
-from the new databases.
+The ECO took 104 barred delay cells to ``sg13g2_buf_1`` and kept 81,936 of the
+base's 82,131 logic cells (99.76%), every spare among them. The views are
+rebuilt from the new databases, and every table below is release 1.2's (run
+r7) unless it names another run.
 
-Release 1.1's views and checks (run r6, both databases):
+Spare cells
+~~~~~~~~~~~
 
-- Every view loaded back (18 of 18 checks each). The plain SDCs gave the
-  sign-off's setup and hold worst slack within 0.41 ps at every mode and corner,
-  and the models were within 2 ps of the routed databases in all 120 rows of
-  the comparison. With the kit's own cell Liberty (revision 0.1.4) the setup
-  slack at the slow corner is +0.201 ns on the base and +0.126 ns on the eco.
-- The abstract obstructs TopMetal1 with 183 rectangles on the base and 184 on
-  the eco (16.3% of the outline), and TopMetal2 as before.
-- The scan chains hold 92 flops on ``pclk`` and 1,328 or 1,329 on ``clk_dsp``
-  (9,390 in all), so a full load takes 1,329 shift cycles.
-- The worst clock-path transition is 0.228 ns on the base and 0.246 ns on the
-  eco (limit 0.30 ns), the worst grid segment carries 19.8% and 20.7% of the
-  Metal1 current limit, and the static drop is 0.066% and 0.068%.
+The block holds 98 spare groups, one in each tile of about 175 by 173 um of
+the core that holds registers, at the point nearest to the tile's registers, so
+that every register has a group within 200 um (168.7 um at most, in
+``u_pred``). Each group holds an ``sg13g2_sdfrbpq_1``, an ``sg13g2_mux2_1``, an
+``sg13g2_a21o_1``, an ``sg13g2_o21ai_1``, two ``sg13g2_nand2_1``, two
+``sg13g2_nor2_1``, an ``sg13g2_nand3_1``, two ``sg13g2_inv_1``, an
+``sg13g2_buf_2`` and the ``sg13g2_tielo`` that ties all their inputs. 16 groups
+in dense tiles hold a second flop and multiplexer, and 4 groups near the APB
+pins a ``pclk`` flop: 1,310 cells and 18,097 um2 in all. The specification's
+section Spare cells gives the derivation.
 
-Insertion delay of release 1.1 from the clock port, rising edge, late arrival
-with each corner's plain functional SDC (``make clock-insertion``, run r6):
-
-================  ===============  =======================  =======================
-Clock, sinks      Corner           ``base`` mean (min to    ``eco`` mean (min to
-                                   max), ns                 max), ns
-================  ===============  =======================  =======================
-``clk_dsp``,      slow_1p08V_125C  2.151 (2.046 to 2.251)   2.237 (2.137 to 2.345)
-9,298 registers   typ_1p20V_25C    1.376 (1.306 to 1.434)   1.424 (1.361 to 1.488)
-                  fast_1p32V_m40C  0.930 (0.870 to 0.968)   0.964 (0.907 to 1.006)
-``clk_dsp``,      slow_1p08V_125C  1.188 (1.069 to 1.363)   1.249 (1.122 to 1.434)
-6 SRAMs           typ_1p20V_25C    0.767 (0.683 to 0.876)   0.802 (0.713 to 0.917)
-                  fast_1p32V_m40C  0.528 (0.466 to 0.602)   0.554 (0.488 to 0.631)
-``pclk``,         slow_1p08V_125C  0.553 (0.544 to 0.565)   0.571 (0.561 to 0.584)
-92 registers      typ_1p20V_25C    0.352 (0.346 to 0.360)   0.362 (0.355 to 0.371)
-                  fast_1p32V_m40C  0.240 (0.235 to 0.246)   0.246 (0.241 to 0.253)
-================  ===============  =======================  =======================
-
-The spread of the ``clk_dsp`` registers' arrivals is smaller than in release
-1.0 (0.205 against 0.299 ns at the slow corner on the base), and the SRAMs are
-clocked about 0.96 ns ahead of the registers. The sections below give release
-1.0.1's figures (runs r4 and r5) where they name those runs; the tables of
-release 1.1 are the ones above and in ``runs/release_1.1.rst``.
+Every spare output is open, and every spare input is on its group's tie net
+``spare_NNN_low``. The 118 spare flops are clocked by ``clk_dsp`` (114) or
+``pclk`` (4), reset with their domain, and stitched into the scan chains, so
+they count in the chain lengths below and draw about 1.2 mW of clock power in
+function. Names are ``spare_NNN_<cell>_<k>``, ``spare_NNN_flop_<k>`` and
+``spare_NNN_tie``. A chip-level ECO may use them too: move a spare's inputs off
+its tie net and route only the nets touched.
 
 Which database to integrate
 ---------------------------
@@ -77,38 +61,39 @@ Which database to integrate
 Two routed databases of the same netlist function are handed over:
 
 ``base``
-    Built on the kit as shipped, and signed off there (run r4, SIGNOFF PASS).
+    Built on the kit as shipped. Release 1.2 ends SIGNOFF OPEN there (run
+    r7) with only release 1.1's area and power goals open.
 ``eco``
     The base carried onto the kit update by an ECO on the routed database,
     and signed off with the update's technology LEF, extraction rules and
-    layer RC (run r4, SIGNOFF PASS).
+    layer RC. Release 1.2 ends SIGNOFF OPEN (run r7) with only the same two
+    goals open.
 
 Integrate the **eco** database in a chip built on the kit update; the base is
 valid only on the kit as shipped. Both have the same outline, pins and pin order, so a floorplan made
 with one takes the other.
 
-The ECO changed the base as follows (run r4: the ECO stage's log, the ECO
-check, and sign-off's ``frozen`` check against the base DEF):
+The ECO changed the base of release 1.2 as follows (run r7: the ECO stage's
+log, the ECO check, and sign-off's ``frozen`` check against the base DEF):
 
 =====================================  ===========================================
 Change                                 Count
 =====================================  ===========================================
-Barred delay cells swapped in place    379 (``sg13g2_dlygate4sd1_1``, ``sd2_1`` and
-for ``sg13g2_buf_1``                   ``sd3_1``: 200, 141 and 38)
-Cells resized in all (sign-off)        394: the 379 swaps, and 15 resized by setup
-                                       and hold repair (8, 3 and 4)
-Hold buffers added by repair           3,115
-Cells removed or moved (sign-off)      0 removed, 1 moved
-Base standard cells kept (same name,   81,297 of 81,691 (99.52%); the limit is 90%
-master and location)
+Barred delay cells swapped in place    104 (``sg13g2_dlygate4sd1_1``, ``sd2_1`` and
+for ``sg13g2_buf_1``                   ``sd3_1``: 26, 43 and 35)
+Cells resized in all (sign-off)        195: the 104 swaps and 91 resized by repair
+Hold buffers added by repair           1,013
+Cells removed or moved (sign-off)      0 removed, 6 moved
+Base standard cells kept (same name,   81,936 of 82,131 (99.76%); the limit is 90%;
+master and location)                   every spare cell kept
 Barred instances left                  0
-Nets rerouted (sign-off)               6,572; the ECO dropped the wires of 391
+Nets rerouted (sign-off)               2,548; the ECO dropped the wires of 297
                                        changed nets, and the router moved
                                        neighbours
 Pins, pin order, outline, logic        unchanged (sign-off)
 =====================================  ===========================================
 
-On the updated kit the unchanged base missed setup by 0.020 ns in the ECO
+On the updated kit the unchanged base missed setup by 0.251 ns in the ECO
 stage's own timing, from the 12% higher wire capacitance; the ECO's repair
 closed it. Timing of each database at sign-off (slow corner for setup, fast for
 hold, 5% OCV, 0.2 ns setup and 0.05 ns hold uncertainty):
@@ -116,11 +101,11 @@ hold, 5% OCV, 0.2 ns setup and 0.05 ns hold uncertainty):
 =================  ==============  ==============  ================================
 Database           Setup           Hold            Power at the workload
 =================  ==============  ==============  ================================
-``base`` (r4)      +0.530 ns       +0.119 ns       68.0 mW (typical corner)
-``eco`` (r4)       +0.393 ns       +0.123 ns       69.3 mW (typical corner)
+``base`` (r7)      +0.403 ns       +0.085 ns       61.1 mW (typical corner)
+``eco`` (r7)       +0.340 ns       +0.097 ns       62.2 mW (typical corner)
 =================  ==============  ==============  ================================
 
-The eco database keeps 5.5% of the 7.142 ns period as setup margin on the
+The eco database keeps 4.8% of the 7.142 ns period as setup margin on the
 updated kit.
 
 Hand-off views
@@ -179,7 +164,7 @@ calls anything outside itself.
 The eco set is extracted with the kit update's rules (12% more wire
 capacitance on Metal1 to TopMetal1), and its GDS and LEF come from the eco
 database. ``make views-check`` loads each view back in a fresh session of the
-tool that reads it (run r5, both databases, 18 of 18 checks passed on each):
+tool that reads it (run r7, both databases, 18 of 18 checks passed on each):
 
 - LEF and each of the five Liberty models in the layout tool: a ``BLOCK`` of
   2464.800 by 1232.280 um, the ``VDD`` and ``VSS`` pins with 12 TopMetal2 shapes
@@ -201,16 +186,16 @@ tool that reads it (run r5, both databases, 18 of 18 checks passed on each):
   capacitance.
 
 Setup and hold worst slack of the plain SDCs, in ns, against the sign-off's
-(run r5):
+(run r7):
 
 =========  ======  =================  =================  =================  ==========
 Database   Mode    slow_1p08V_125C    typ_1p20V_25C      fast_1p32V_m40C    Largest
                                                                             difference
 =========  ======  =================  =================  =================  ==========
-``base``   func    +0.530 / +0.310    +2.330 / +0.204    +2.711 / +0.119    0.45 ps
-``base``   shift   +27.057 / +0.310   +28.113 / +0.204   +28.715 / +0.119   0.003 ps
-``eco``    func    +0.393 / +0.357    +2.273 / +0.211    +2.672 / +0.123    0.47 ps
-``eco``    shift   +26.968 / +0.357   +28.066 / +0.211   +28.687 / +0.123   0.001 ps
+``base``   func    +0.403 / +0.252    +2.228 / +0.153    +2.672 / +0.085    0.32 ps
+``base``   shift   +26.975 / +0.252   +28.048 / +0.153   +28.684 / +0.085   0.001 ps
+``eco``    func    +0.340 / +0.301    +2.154 / +0.174    +2.624 / +0.097    0.35 ps
+``eco``    shift   +26.894 / +0.301   +28.002 / +0.174   +28.656 / +0.097   0.004 ps
 =========  ======  =================  =================  =================  ==========
 
 The largest differences come from the typical corner's input paths, on which
@@ -225,9 +210,9 @@ Liberty of the models
 
 The kit also ships its own copy of the cell Liberty (revision 0.1.4), which is
 slower at the slow corner than the platform's 0.1.3 that the sign-off reads.
-With it the routed databases have less setup slack: +0.225 ns on the base and
-+0.156 ns on the eco at the slow corner (load-back with the plain functional
-SDC, run r5), against +0.530 and +0.393 ns at sign-off. Both are met. A chip
+With it the routed databases have less setup slack: +0.119 ns on the base and
++0.132 ns on the eco at the slow corner (load-back with the plain functional
+SDC, run r7), against +0.403 and +0.340 ns at sign-off. Both are met. A chip
 team that times the block with the kit's Liberty should expect these figures.
 
 Timing model against the routed database
@@ -240,28 +225,28 @@ sample input, a retune input and two APB inputs (setup at every corner, hold at
 the fast corner) and for a sample output and an APB output (clock to output at
 every corner, the earliest at the fast corner). The shift models are compared
 on the scan ports at the slow and fast corners. At the slow corner, and for hold
-at the fast corner (run r5):
+at the fast corner (run r7):
 
 =============================================  ======  ====================  ====================
 Arc (worst bit)                                Corner  ``base`` model /      ``eco`` model /
                                                        routed (ns)           routed (ns)
 =============================================  ======  ====================  ====================
-Sample input setup                             slow    -0.333 / -0.333       -0.544 / -0.544
-Retune input setup                             slow    -0.354 / -0.354       -0.333 / -0.333
-APB write data setup                           slow    1.070 / 1.070         1.156 / 1.156
-APB address setup                              slow    0.542 / 0.542         0.568 / 0.568
-Sample output, clock to output                 slow    3.118 / 3.115         3.442 / 3.438
-APB read data, clock to output                 slow    2.024 / 2.024         2.139 / 2.139
-Sample input hold                              fast    0.572 / 0.572         0.606 / 0.606
-Retune input hold                              fast    0.599 / 0.599         0.578 / 0.578
-APB write data hold                            fast    -0.046 / -0.046       -0.047 / -0.047
-APB address hold                               fast    -0.038 / -0.038       -0.039 / -0.039
-Sample output, earliest clock to output        fast    1.067 / 1.067         1.137 / 1.137
-APB read data, earliest clock to output        fast    0.437 / 0.437         0.449 / 0.449
-Scan input setup (shift)                       slow    0.525 / 0.525         0.582 / 0.582
-Scan output, clock to output (shift)           slow    3.792 / 3.788         3.967 / 3.964
-Scan input hold (shift)                        fast    0.584 / 0.584         0.605 / 0.605
-Scan output, earliest clock to output (shift)  fast    0.593 / 0.593         0.618 / 0.618
+Sample input setup                             slow    -0.597 / -0.597       -0.656 / -0.656
+Retune input setup                             slow    -0.266 / -0.266       -0.229 / -0.229
+APB write data setup                           slow    0.482 / 0.482         0.504 / 0.504
+APB address setup                              slow    0.546 / 0.546         0.579 / 0.579
+Sample output, clock to output                 slow    3.715 / 3.714         3.926 / 3.925
+APB read data, clock to output                 slow    1.998 / 1.997         2.108 / 2.107
+Sample input hold                              fast    0.586 / 0.586         0.587 / 0.587
+Retune input hold                              fast    0.619 / 0.619         0.631 / 0.631
+APB write data hold                            fast    0.015 / 0.015         0.019 / 0.019
+APB address hold                               fast    0.009 / 0.009         0.013 / 0.013
+Sample output, earliest clock to output        fast    1.081 / 1.081         1.130 / 1.130
+APB read data, earliest clock to output        fast    0.493 / 0.493         0.507 / 0.507
+Scan input setup (shift)                       slow    0.689 / 0.689         0.752 / 0.752
+Scan output, clock to output (shift)           slow    3.984 / 3.983         4.175 / 4.174
+Scan input hold (shift)                        fast    0.577 / 0.577         0.585 / 0.585
+Scan output, earliest clock to output (shift)  fast    0.557 / 0.557         0.578 / 0.578
 =============================================  ======  ====================  ====================
 
 Setup here is the latest data arrival after the clock edge at the port that the
@@ -271,7 +256,7 @@ data change after that edge that the register still holds against (negative
 where the data may change before the edge), with the SDC's output load of
 0.020 pF and no clock uncertainty. At every corner of both databases and both
 modes, and again with 0.2 ns input transitions and 0.1 pF output loads, the
-model is within 4 ps of the routed database (120 rows); the full table is
+model is within 3 ps of the routed database (120 rows); the full table is
 ``build/views/compare.txt``.
 
 The model holds setup, hold and clock-to-output arcs of every port, with the
@@ -298,24 +283,24 @@ inside the block, built to a clock-path transition of 0.30 ns (specification,
 Clock structure). The port budgets count from the mean clock arrival at the
 registers, so balance the top's clock to the block's registers, not to its
 clock port. Insertion delay from the clock port, rising edge, with the SPEF of
-the corner (``make clock-insertion``, run r5):
+the corner (``make clock-insertion``, run r7):
 
 ================  ===============  =======================  =======================
 Clock, sinks      Corner           ``base`` mean (min to    ``eco`` mean (min to
                                    max), ns                 max), ns
 ================  ===============  =======================  =======================
-``clk_dsp``,      slow_1p08V_125C  2.134 (1.918 to 2.217)   2.233 (2.022 to 2.317)
-9,288 registers   typ_1p20V_25C    1.365 (1.227 to 1.421)   1.426 (1.292 to 1.483)
-                  fast_1p32V_m40C  0.923 (0.833 to 0.963)   0.962 (0.874 to 1.002)
-``clk_dsp``,      slow_1p08V_125C  1.017 (0.843 to 1.172)   1.078 (0.894 to 1.244)
-6 SRAMs           typ_1p20V_25C    0.660 (0.557 to 0.759)   0.700 (0.591 to 0.805)
-                  fast_1p32V_m40C  0.456 (0.391 to 0.524)   0.482 (0.414 to 0.553)
-``pclk``,         slow_1p08V_125C  0.480 (0.472 to 0.488)   0.492 (0.484 to 0.501)
-92 registers      typ_1p20V_25C    0.303 (0.300 to 0.306)   0.310 (0.307 to 0.314)
-                  fast_1p32V_m40C  0.205 (0.202 to 0.211)   0.209 (0.206 to 0.215)
+``clk_dsp``,      slow_1p08V_125C  2.185 (1.992 to 2.357)   2.279 (2.083 to 2.469)
+9,412 registers   typ_1p20V_25C    1.389 (1.270 to 1.498)   1.445 (1.329 to 1.567)
+                  fast_1p32V_m40C  0.934 (0.848 to 1.004)   0.969 (0.885 to 1.046)
+``clk_dsp``,      slow_1p08V_125C  1.368 (1.139 to 1.510)   1.442 (1.202 to 1.592)
+6 SRAMs           typ_1p20V_25C    0.874 (0.731 to 0.965)   0.920 (0.770 to 1.016)
+                  fast_1p32V_m40C  0.595 (0.502 to 0.657)   0.625 (0.529 to 0.690)
+``pclk``,         slow_1p08V_125C  0.553 (0.541 to 0.559)   0.571 (0.558 to 0.576)
+96 registers      typ_1p20V_25C    0.355 (0.347 to 0.360)   0.366 (0.357 to 0.371)
+                  fast_1p32V_m40C  0.243 (0.236 to 0.248)   0.250 (0.242 to 0.254)
 ================  ===============  =======================  =======================
 
-These are late arrivals with each corner's plain functional SDC (its
+The register counts include the 114 and 4 spare flops. These are late arrivals with each corner's plain functional SDC (its
 ``sg13g2_buf_4`` port driver and its 5% late derate) and the Liberty that the
 sign-off reads; the mean early arrivals are in
 ``build/views/clock_insertion.txt``.
@@ -324,12 +309,12 @@ The SRAM clock pins of ``clk_dsp`` are clocked about 1 ns ahead of the
 registers, on purpose (specification, Memories). The port budgets of the plain
 SDCs count from one reference register per clock, the one nearest the mean
 arrival, whose early and late arrivals each file names in its head (``clk_dsp``
-on the base: 1.930 and 2.133 ns at the slow corner).
+on the base: 1.976 and 2.184 ns at the slow corner).
 
-The worst clock-path transition is 0.264 ns on the base and 0.288 ns on the eco database,
-both at the slow corner at the input of the first leaf buffer of ``clk_dsp``
-(clock-slew check over 16,640 clock-network pins a corner and mode, run r4),
-against the 0.30 ns limit.
+The worst clock-path transition is 0.272 ns on the base and 0.298 ns on the eco
+database, both at the slow corner at the input of the first leaf buffer of
+``clk_dsp`` (clock-slew check over 17,852 clock-network pins a corner and mode,
+run r7), against the 0.30 ns limit. The eco's margin is small.
 
 Power
 -----
@@ -339,18 +324,20 @@ bench of 149.9 us in function mode, typical corner, activity from a simulation
 without cell delays so that glitch power is left out):
 
 =====================  ==============  ==============
-Component              ``base`` (r4)   ``eco`` (r4)
+Component              ``base`` (r7)   ``eco`` (r7)
 =====================  ==============  ==============
-Total                  68.0 mW         69.3 mW
-Internal               49.2 mW         49.4 mW
-Switching              18.8 mW         19.9 mW
-Leakage                0.019 mW        0.019 mW
-Clock network          11.2 mW         11.5 mW
-SRAMs                  8.2 mW          8.3 mW
+Total                  61.1 mW         62.2 mW
+Internal               41.9 mW         42.0 mW
+Switching              19.2 mW         20.3 mW
+Leakage                0.018 mW        0.018 mW
+Clock network          11.7 mW         12.0 mW
+SRAMs                  8.3 mW          8.3 mW
 =====================  ==============  ==============
 
-The static drop with ideal supplies at the TopMetal2 pins is 0.080% (VSS,
-0.96 mV) on the base and 0.081% on the eco database, against the 3% limit.
+The spare flops' clock pins take 0.72 mW of the total and the tree to them
+about 0.5 mW. The static drop with ideal supplies at the TopMetal2 pins is
+0.078% (0.93 mV) on the base and 0.081% on the eco database, against the 3%
+limit.
 
 Supply pins and routing over the block
 --------------------------------------
@@ -361,11 +348,11 @@ each, and the LEF abstract carries every one of them as a pin shape. The block w
 sized for 0.5 W, and the worst grid segment carries under 20% of the
 technology's DC
 current limit, Metal1 (current-density check from each database's own drop
-analysis: 18.5% on the base, 19.7% on the eco, run r4).
+analysis: 16.8% on the base, 17.9% on the eco, run r7).
 
 Signals route on Metal1 to TopMetal1 inside the block, and nothing but the
 supply straps is drawn on TopMetal2. The abstract obstructs each layer as
-follows (run r5, both databases alike):
+follows (run r7, both databases alike):
 
 ==============  ===================================================================
 Layer           Obstruction in the LEF
@@ -374,8 +361,8 @@ Metal1 to       The whole outline. The block routes signals on all five at 57%
 Metal5          utilization, so no chip wire may pass there.
 TopMetal1       Every drawn shape (the block's TopMetal1 grid straps, 4 um wide
                 at a 100 um pitch north to south, and its signal wires), merged
-                and grown by the layer's 1.64 um spacing: 176 rectangles on the
-                base, 178 on the eco, 16.2% of the outline.
+                and grown by the layer's 1.64 um spacing: 186 rectangles on the
+                base, 192 on the eco, 16.1% and 16.2% of the outline.
 TopMetal2       None beyond the 24 supply straps, which are pins.
 ==============  ===================================================================
 
@@ -423,16 +410,17 @@ MHz; in function tie both to 0. There are 8 chains, none of which mixes clocks:
 =========  ============  ==========  ========================================
 Chain      Clock         Flops       Ports
 =========  ============  ==========  ========================================
-0          ``pclk``      92          ``scan_in[0]`` to ``scan_out[0]``
-1          ``clk_dsp``   1,326       ``scan_in[1]`` to ``scan_out[1]``
-2 to 7     ``clk_dsp``   1,327 each  ``scan_in[n]`` to ``scan_out[n]``
+0          ``pclk``      96          ``scan_in[0]`` to ``scan_out[0]``
+1, 3, 5    ``clk_dsp``   1,344 each  ``scan_in[n]`` to ``scan_out[n]``
+2, 4, 6,   ``clk_dsp``   1,345 each  ``scan_in[n]`` to ``scan_out[n]``
+7
 =========  ============  ==========  ========================================
 
-All 9,380 flops are on a chain. A full load takes 1,327 shift cycles, 53 us at
-25 MHz.
+All 9,508 flops are on a chain, the 118 spare flops among them. A full load
+takes 1,345 shift cycles, 54 us at 25 MHz.
 
 The scan-shift check traces each chain from the routed netlist of each
-database and shifts a pattern through it (run r4). No lockup latches are
+database and shifts a pattern through it (run r7). No lockup latches are
 needed, since no chain changes clock. Time the scan ports at the top with the
 shift models and, for the block's inside, the plain shift SDCs.
 

@@ -37,6 +37,10 @@ g2      34a35c9     sign-off OPEN    +0.446      0           +0.109      0      
 g2-eco  34a35c9     sign-off OPEN    +0.371      0           +0.114      0         0       1,274,395    ``--record``; ``signoff.csv`` of fbfe246
 r6      fbfe246     make signoff     +0.446      0           +0.109      0         0       1,273,533    ``release_1.1.rst``, fresh clone, OPEN
 r6-eco  fbfe246     make signoff     +0.371      0           +0.114      0         0       1,274,395    ``release_1.1.rst``, OPEN
+g3      292f24d     sign-off OPEN    +0.403      0           +0.085      0         0       1,303,690    ``--record``; ``signoff.csv`` of 00a761e
+g3-eco  292f24d     sign-off OPEN    +0.340      0           +0.097      0         0       1,310,512    ``--record``; ``signoff.csv`` of 00a761e
+r7      5efaa98     make signoff     +0.403      0           +0.085      0         0       1,303,690    ``release_1.2.rst``, fresh clone, OPEN
+r7-eco  5efaa98     make signoff     +0.340      0           +0.097      0         0       1,310,512    ``release_1.2.rst``, OPEN
 ======  ==========  ===============  ==========  ==========  ==========  ========  ======  ===========  =====================================
 
 (+) One Metal1 spacing marker of the router's checker; the DRC deck did not

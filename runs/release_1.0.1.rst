@@ -102,3 +102,66 @@ not run again, since the layout and the GDS contents are those of release 1.0
 (runs rel1 and d1). The GDS is streamed from the same DEF by the same merge
 script, but its bytes and shapes were not compared with release 1.0's, and
 the sign-off's DRC and LVS of run r5 passed on it again.
+
+Targets and results of releases 1.0 and 1.0.1
+---------------------------------------------
+
+These tables stood in the README up to release 1.1.
+
+Every figure below comes from run r4, the ``make signoff`` of a fresh clone at
+commit 2a66880, unless it names another run (both databases; the runs table is in ``runs/README.rst``).
+Setup is at the slow corner and hold at the fast one, with 5% OCV and the
+specified uncertainty.
+
+=======================================  ======================  =====================  =====================
+Target (specification)                   Limit                   ``base``               ``eco`` (kit update)
+=======================================  ======================  =====================  =====================
+Clock ``clk_dsp``, setup                 140 MHz (7.142 ns)      +0.530 ns              +0.393 ns (5.5% of
+                                                                                        the period)
+Hold, every corner and mode              >= 0                    +0.119 ns              +0.123 ns
+Port budgets (2.9 / 3.2 / 3.6 / 9 ns)    as specified            met (sdc, slack)       met (sdc, slack)
+Latency west to east                     one value, <= 1040      1036, spread 0         1036, spread 0
+Throughput                               4 cycles a sample       4                      4
+Spur updates                             8 a block               8                      8
+Outline (goal fixed at RTL freeze)       <= 3,037,324 um2        2464.80 x 1232.28 um   same outline
+Static IR drop                           <= 3% per rail          0.080%                 0.081%
+Grid current density                     DC limits of the LEF    18.5% of the limit     19.7% of the limit
+Clock-path transition                    0.30 ns (constraints)   0.264 ns, slow         0.288 ns, slow
+DRC (kit's main rules) and LVS           no marker, no waiver    0, clean               0, clean
+Kit's extra DRC rules (not a bar here)   no marker, no waiver    0 (run d1)             0 (run d1)
+Coverage                                 90% lines, branches     98.7%, 98.5%           same bench
+Mutants                                  85% of all, 70% of      26 of 30, 19 of 20     same bench
+                                         the control draw
+Power at the workload                    (reported)              68.0 mW, typical       69.3 mW, typical
+ECO barred instances                     0                       --                     0
+ECO kept instances                       >= 90%                  --                     99.52%
+Size                                     about 32,000 cells      67,393 synthesized     same netlist
+                                         (estimate)              cells
+=======================================  ======================  =====================  =====================
+
+The specification's size of about 32,000 cells was an estimate made before the
+arithmetic was fixed. With ``LANES`` at 2, its lowest accepted value, synthesis
+gives 67,393 cells; the specification's Size section gives the breakdown by
+unit and why. Size is no sign-off target.
+
+The project's own checks measure what the sign-off does not. Each is seen to
+fail on a planted bad case (``make signoff-own-bad``, run by ``make signoff``).
+
+=========================  ==========================================================
+Check                      Result in run r4, on each database
+=========================  ==========================================================
+Scan shift                 8 chains traced from each routed netlist (92 flops on
+                           ``pclk``, 1,326 and 6 x 1,327 on ``clk_dsp``), every
+                           shifted bit correct at ``scan_out``
+Four-state reset           No X or Z on the east valids, ``apb_pready``,
+                           ``apb_pslverr`` or ``scan_out`` after reset (RTL)
+Barred cells               0 in the synthesized netlist; 379 delay cells (0.46%) in
+                           the routed base, 0 in the eco database
+Current density            From each database's own drop analysis: worst Metal1,
+                           18.5% (base) and 19.7% (eco) of the technology's limit,
+                           vias 2.7% at most
+Clock-path slew            Every clock-network pin at each corner and mode against
+                           0.30 ns: worst 0.264 ns (base) and 0.288 ns (eco),
+                           both at the slow corner
+ECO kept and barred        81,297 of 81,691 base cells kept (99.52%), 0 barred left
+=========================  ==========================================================
