@@ -24,7 +24,7 @@ verilator --binary --timing -j 4 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-s
 
 # Run it and judge by its last line
 "$BUILD_DIR/obj/V$TOP" "$@" > "$BUILD_DIR/run.log" 2>&1 || true
-grep '^BENCH' "$BUILD_DIR/run.log" | head -n 20
+grep '^BENCH' "$BUILD_DIR/run.log" | head -n 80
 verdict=$(grep -v '^- ' "$BUILD_DIR/run.log" | tail -1)
 if [ "$verdict" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" "$BUILD_DIR/run.log"; then
     echo "$TOP pass"
