@@ -125,11 +125,34 @@ Address    Name               Type  Reset        Fields
 =========  =================  ====  ===========  ==========================================================
 
 ``STATUS.retune_merged`` tells you that a retuned frequency never took effect.
-It is set when a retune arrives in a frame that already holds a retune of the
-same source, whose frequency the later one replaces, and it stays set until
-you write 1 to bit 10. The bit is added in release 1.3 by a metal-only ECO, and
-releases up to 1.2 read 0 there. The specification gives its exact cycle
-(Pauridia-SPC specification, section Sets and retunes).
+The second and every later retune of one source in a frame set it: a retune
+sampled at the ``clk_dsp`` edge E into a frame that already holds a retune of
+its source makes bit 10 read 1 from edge E+1. Only retunes count. A retune that
+replaces a frequency programmed in ``SRC_FREQ`` and committed in the same frame
+does not set the flag. The flag stays set until you write 1 to bit 10.
+
+A transfer raises its request at the ``pclk`` edge that ends its setup phase,
+or later if the acknowledge of the previous transfer is still seen or the
+``clk_dsp`` domain has just left reset. If E1 is the first ``clk_dsp`` edge
+after that ``pclk`` edge, a write of 1 to bit 10 executes in the cycle from
+E1+2 and bit 10 reads 0 from E1+3. A read executes in the cycle from E1+2 of
+its own crossing as well, so it does not yet see a merge in that cycle. A ``STATUS`` read
+started after the clear's ``apb_pready`` returns 0 in bit 10 unless a merge
+came in between.
+
+A merge that comes between your ``STATUS`` read and your clear is lost, because
+the clear removes it. With back-to-back transfers this window is about 12
+``clk_dsp`` cycles, and longer with anything between them. So when bit 10 reads
+1, write 1 to bit 10 first and then read the working frequencies
+(``WORK0_FREQ`` to ``WORK3_FREQ``) that you act on. A merge after the clear sets
+the flag again and is seen at your next read.
+
+The bit is added in release 1.3 by a metal-only ECO, and releases up to 1.2
+read 0 there. ``ID`` reads the same value in both, so the block cannot tell you
+whether bit 10 exists. Firmware must learn the release from outside the block,
+for example from the revision of the chip that contains it. The internal cycle
+of the set and the clear is given in the specification (Pauridia-SPC
+specification, section Sets and retunes).
 
 The ``SLOT`` registers show the slot assignment of the newest set, pending or
 applied, which is the assignment that the next pass is matched against. The
@@ -155,9 +178,19 @@ Retune while a pass runs               Queued as the second pending set
 Retune while two sets are pending      Dropped, no mark, ``STATUS.retune_dropped`` set
 Two retunes of one source in a frame   One set; the later frequency wins and, from release 1.3,
                                        ``STATUS.retune_merged`` is set
-Retune merge and a write of 1 to       The set wins and ``STATUS.retune_merged`` stays 1 (from
-``STATUS[10]`` in one cycle            release 1.3)
-Retune and ``COMMIT`` in one frame     One set; the commit is applied first, then the retunes
+Two retunes of one source in a         No set and both are lost; ``STATUS.retune_dropped`` and, from
+dropped frame                          release 1.3, ``STATUS.retune_merged`` are set
+Set of a W1C ``STATUS`` flag and a     The set wins, and the flag reads 1 from the next cycle whether it
+write of 1 to its bit, in the cycle    was 0 or 1 before. This holds for ``slot_error``,
+in which the write executes            ``retune_dropped``, ``capt_done`` and, from release 1.3,
+                                       ``retune_merged``
+Retune merge in the cycle in which a   That read returns bit 10 as it was before the merge, and the
+``STATUS`` read executes               next read returns 1 (from release 1.3)
+Retune merge between a ``STATUS``      The merge is lost (from release 1.3); clear bit 10 before you act
+read and the clear of bit 10           on what you read
+Retune and ``COMMIT`` in one frame     One set; the commit is applied first, then the retunes. A retune
+                                       that replaces the committed frequency of its source does not set
+                                       ``STATUS.retune_merged``
 ``COMMIT`` while two sets are pending  The transfer is held until a set is free
 Configuration write after ``COMMIT``   The pass takes the programmed values at its start, so a write
 before its pass starts                 that lands before ``STATUS.pass_busy`` rises is included

@@ -345,22 +345,34 @@ event. Its storage is released when it is applied. Passes run in the order the
 sets were allocated, one at a time.
 
 From release 1.3, ``STATUS.retune_merged`` (bit 10, W1C) tells firmware that
-an earlier frequency never took effect. It is set in the ``clk_dsp`` cycle in
-which a registered retune is merged into a frame that already holds a retune of
-the same source, so its register reads 1 from the next cycle. You clear it by
-writing 1 to bit 10, and the write takes effect in the cycle in which the
-``clk_dsp`` side executes it. That cycle starts two ``clk_dsp`` edges after the
-edge at which the first flop of the request synchronizer takes the raised
-request. A merge in that same cycle wins, as for the other W1C flags. The flag is also set when the frame's retunes are then dropped.
+an earlier retuned frequency never took effect. Here a merge is the entry of a
+registered retune into the retunes held for its frame, not the step at the end
+of the frame that turns them into a set. The flag is set in the ``clk_dsp``
+cycle in which a registered retune enters a frame that already holds a retune
+of the same source, and its register reads 1 from the next cycle. Every retune
+of a source after its first in a frame sets it again. A frequency programmed in
+``SRC_FREQ`` and taken by a ``COMMIT`` in the same frame is also replaced by a
+retune of that source, but this is not flagged, because only a second retune
+counts. The flag is set as well when the frame's retunes are then dropped.
 Before alignment every retune makes a set of its own, so no merge happens
-there. ``rst_dsp_n`` clears the flag and ``presetn`` leaves it as it is.
-Releases up to 1.2 read 0 in bit 10.
+there.
+
+You clear the flag by writing 1 to bit 10. The write takes effect in the cycle
+in which the ``clk_dsp`` side executes it, two ``clk_dsp`` edges after the edge
+at which the first flop of the request synchronizer takes the request. A merge
+in that same cycle wins, as it does for the other W1C flags. ``rst_dsp_n``
+clears the flag and ``presetn`` leaves it as it is. A write cut by ``presetn``
+clears it if and only if that first flop took the request. The cycles at the
+ports are given in the interface (Pauridia-SPC interface, section Registers).
 
 The flag is built by a metal-only ECO on spare cells of the kit-update
-database, so its logic is kept small: one register in ``u_apb``, clocked by
-``clk_dsp`` like the other ``STATUS`` flags, and the pulse
-``retune_merged_set`` from ``u_pred``, which is the OR over the sources of the
-registered retune's source decode and that source's held-in-this-frame flag.
+database, so its logic is kept small. ``u_pred`` drives the pulse
+``retune_merged_set``, which is high while the registered retune is valid and
+its source already holds a retune in this frame. ``u_apb`` holds one register,
+clocked by ``clk_dsp`` and reset by the synchronized ``rst_dsp_n`` like the
+other ``STATUS`` flags, and places its value in bit 10 of the ``STATUS`` word,
+so a ``STATUS`` read takes it into the held read data of the crossing
+(``rdata_hold[10]``) with the other bits. Releases up to 1.2 read 0 in bit 10.
 The RTL of release 1.1 is frozen, so the change is kept as a patch and applied
 to a copy, whose testbench runs with ``make meco-bench``.
 
@@ -761,11 +773,12 @@ Signal                     From, to                    Meaning
 ``sets_pending[1:0]``,
 ``cand_count[8:0]``
 ``retune_dropped_set``     ``u_pred`` to ``u_apb``     One-cycle pulse
-``retune_merged_set``      ``u_pred`` to ``u_apb``     High in the cycle of a merge into a frame that holds a
-                                                       retune of the same source, sets
-                                                       ``STATUS.retune_merged`` (from release 1.3). It is
-                                                       decoded from ``u_pred`` registers and has no
-                                                       register of its own.
+``retune_merged_set``      ``u_pred`` to ``u_apb``     Sets ``STATUS.retune_merged`` (from release 1.3). High
+                                                       in every cycle in which a registered retune meets an
+                                                       earlier one of its source in the frame, so up to
+                                                       three cycles in a row (phases 1 to 3). It is decoded
+                                                       from ``u_pred`` registers and has no register of its
+                                                       own.
 ``work_freq[159:0]``       ``u_pred`` to ``u_apb``     Working source frequencies, 40 bits each
 ``slot_info[32*NS-1:0]``    ``u_pred`` to ``u_apb``     ``SLOT`` register words
 ``slot_freq[32*NS-1:0]``    ``u_pred`` to ``u_apb``     ``SLOT_FREQ`` register words
