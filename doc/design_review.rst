@@ -6,9 +6,13 @@ with only the requirements and the plan. A second reading of the plan added
 cases R10 to R13. The plan as changed for release 1.1 (in-place storage in the
 lanes, clock gates for register groups in the predictor and the APB interface,
 the scan flop, the fixed outline and the hold margin) was read the same way
-and gave cases R15 to R22. Each row gives the failing case, its severity, the fix that
-the specification adopted (or the reason for none) and the testbench run or
-layout run that covers it. Bench runs are named by their ``+test`` argument.
+and gave cases R15 to R22. The release 1.3 change (``STATUS.retune_merged``,
+as changed in the specification and the interface) was read the same way with
+the requirements and gave cases R23 onward. Each row gives the failing case,
+its severity, the fix that the specification adopted (or the reason for none)
+and the testbench run or layout run that covers it. Bench runs are named by
+their ``+test`` argument, and cases of the merge flag testbench
+(``make meco-bench``) by the name in their progress lines.
 
 .. list-table::
    :header-rows: 1
@@ -214,3 +218,107 @@ layout run that covers it. Bench runs are named by their ``+test`` argument.
      - gap
      - None in the plan; the ECO check measures it.
      - ``eco-check`` and ``barred-cells`` in run r6.
+   * - R23
+     - "Merged" named two cycles in the specification, the entry of a
+       registered retune into its frame and the end-of-frame step, while the
+       interface said the flag is set when a retune arrives. The set cycle was
+       not given at the ports.
+     - wording
+     - The specification defines a merge as the entry into the frame. The
+       interface says that a second retune of a source sampled at edge E in
+       the frame makes bit 10 read 1 from E+1.
+     - "merge in frame 0" and "merge in frame 0 after rst_dsp_n" (pulse at E,
+       rise at E+1).
+   * - R24
+     - The clear had no anchor at the APB port, and the row of a set and a
+       clear in one cycle did not say which cycle it means.
+     - gap
+     - The interface says that the request rises at the ``pclk`` edge that
+       ends the setup phase (later if the previous acknowledge is still seen
+       or ``clk_dsp`` just left reset), that the clear executes in the cycle
+       from E1+2 and bit 10 reads 0 from E1+3, and that a read started after
+       ``apb_pready`` returns 0 unless a merge came in between. The row names
+       the cycle in which the write executes.
+     - "clear", "set and clear together", "clear after a set" (the executing
+       cycle is derived from the ``pclk`` edge and asserted).
+   * - R25
+     - The table of requests that meet was incomplete and partly false. Two
+       retunes of one source in a dropped frame make no set, a merge in the
+       cycle in which a ``STATUS`` read executes was missing, the row of a set
+       and a clear said the flag stays 1 although it may have been 0, and the
+       set-wins rule of ``slot_error``, ``retune_dropped`` and ``capt_done`` was
+       stated nowhere.
+     - error
+     - Rows for the dropped frame, the read in the merge cycle and the merge
+       between a read and a clear. One row now gives the set-wins rule for
+       every W1C flag, whatever the flag was before.
+     - "merge in a dropped frame", "read in the merge cycle" (bit 10 reads 0,
+       the next read 1), "read after a merge", "set and clear together";
+       broken copy ``read_ahead``.
+   * - R26
+     - A merge between the firmware's ``STATUS`` read and its clear is lost,
+       in a window of about 12 ``clk_dsp`` cycles or more.
+     - gap
+     - The interface says so and tells you to clear bit 10 first and then
+       read the working frequencies that you act on. The ECO is not changed,
+       because the other W1C flags behave the same way.
+     - "clear after a set" (a merge one cycle before the clear is cleared).
+   * - R27
+     - A frequency programmed in ``SRC_FREQ`` and committed in a frame is
+       replaced by a retune of its source in the same frame without a flag,
+       since only a second retune counts.
+     - gap
+     - Both documents say so. The design is kept, because the flag reports
+       retunes that never took effect.
+     - "commit and one retune" (flag clear, working frequency is the
+       retune's), "commit and two retunes" (rise at the second retune's edge
+       plus one); broken copy ``commit_sets``.
+   * - R28
+     - Firmware cannot tell release 1.3 from release 1.2, because ``ID`` is
+       unchanged, and it must stay so.
+     - gap
+     - The interface says that ``ID`` reads the same in both and that the
+       release must be learnt from outside the block.
+     - None needed; the locked runs of the patched copy (``make meco-bench``)
+       read ``ID`` as before.
+   * - R29
+     - ``retune_merged_set`` can be high for up to three cycles in a row, one
+       for every retune of a source after its first in the frame, which the
+       table of internal interfaces did not say.
+     - wording
+     - The table says so.
+     - "phase run" (retunes in phases 0, 1 and 3, clear in phase 2: rise,
+       fall, rise again) and "four retunes of one source" (pulse in phases 1
+       to 3).
+   * - R30
+     - A set one cycle after a clear was not tested, nor a set and a clear in
+       one cycle with the flag already at 1.
+     - gap
+     - None in the documents; the cases were added.
+     - "set one cycle after a clear" (fall at the executing cycle plus one,
+       rise one cycle later), "set and clear together, flag set" (no fall);
+       broken copies ``clear_wins`` and ``late_clear``.
+   * - R31
+     - Resets were not tested as the requirements ask: ``rst_dsp_n`` only for
+       6 cycles against a minimum of 4, both resets only at power-up with the
+       flag clear, no reset inside a clear and no clear as the first access
+       after ``rst_dsp_n``.
+     - gap
+     - None in the documents; the specification now says that a clear cut by
+       ``presetn`` takes effect if and only if the first synchronizer flop took
+       the request.
+     - "4-cycle rst_dsp_n", "both resets", "presetn at point 0" to "point 5 of
+       a clear" (kept before the first flop's edge, cleared after),
+       "rst_dsp_n at point 1, 3 and 5 of a clear" (``apb_pslverr``, bit 10 reads
+       0), "clear at once after rst_dsp_n", "clear as the first access after
+       rst_dsp_n"; broken copies ``reset_kept`` and ``clear_needs_request``.
+   * - R32
+     - The specification described the pulse as a structure (an OR over the
+       sources), while the metal-only ECO builds the same function from a 4:1
+       multiplexer of the held flags selected by the retune's source, and it
+       did not mention the read-back path into the held read data.
+     - wording
+     - The specification describes the function and says that bit 10 reaches
+       ``rdata_hold[10]`` with the other ``STATUS`` bits.
+     - The meco database's sign-off, equiv and slack; the merge flag
+       testbench's ``STATUS`` reads.
