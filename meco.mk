@@ -71,6 +71,8 @@ $(MECO_DIR)/model.pass: $(MECO_DIR)/model.sum
 $(MECO_DIR)/bench.pass: $(MECO_DIR)/bench.sum
 	@echo "meco: merge flag bench on the patched copy"
 	$(MECO_SRC)/eco/tests/run_bench.sh $(MECO_SRC) $(MECO_DIR)/bench
+	@echo "meco: merge flag bench on the patched copy, ports alone as in the sign-off's runs"
+	BENCH_DEFINES=-DRETUNE_MERGED_PORTS_ONLY $(MECO_SRC)/eco/tests/run_bench.sh $(MECO_SRC) $(MECO_DIR)/bench_ports
 	touch $@
 
 # Each broken copy must build and then fail the bench
@@ -99,7 +101,11 @@ meco-synth: $(MECO_NETLIST)
 
 $(MECO_NETLIST): SYNTH_DIR := $(MECO_SYNTH_DIR)
 $(MECO_NETLIST): RTL_FILE_LIST := $(MECO_SYNTH_DIR)/files.f
-$(MECO_NETLIST): $(MECO_DIR)/src.stamp $(SDC_FILE) $(SYNTH_SCRIPT) $(SYNTH_DIR)/dont_use.txt tools/tools.mk
+$(MECO_DIR)/rtl.sum: $(MECO_DIR)/src.stamp
+	@$(call meco_sum,$(MECO_SRC),rtl design.json,$(abspath $@))
+
+# Synthesize again only when the copy's RTL changes, not its bench
+$(MECO_NETLIST): $(MECO_DIR)/rtl.sum $(SDC_FILE) $(SYNTH_SCRIPT) $(SYNTH_DIR)/dont_use.txt tools/tools.mk
 	mkdir -p $(MECO_SYNTH_DIR)
 	python3 scripts/design_files.py $(MECO_SRC)/design.json | sed 's|^|$(MECO_SRC)/|' > $(MECO_SYNTH_DIR)/files.f
 	rm -f $(MECO_SYNTH_DIR)/run.json

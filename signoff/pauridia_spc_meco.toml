@@ -85,6 +85,8 @@ timescale = "1ns/1ps"
 top = "retune_merged_tb"
 files = ["build/meco/src/tb/spc_tb_pkg.sv", "build/meco/src/eco/tests/retune_merged_tb.sv"]
 timescale = "1ns/1ps"
+# The mutant runs flatten the design, so the bench checks the ports alone here
+defines = ["RETUNE_MERGED_PORTS_ONLY"]
 
 # The patched copy's netlist, made on the spares of the kit-update database
 [files]

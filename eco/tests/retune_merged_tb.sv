@@ -194,6 +194,12 @@ module retune_merged_tb;
   int commit_log [$];
   logic flag_before = 1'b0;
 
+  // Probe inside the design unless built for ports alone, as the sign-off's
+  // mutant runs are: they flatten the design, so no unit scope exists there.
+`ifdef RETUNE_MERGED_PORTS_ONLY
+  localparam bit PROBES = 1'b0;
+`else
+  localparam bit PROBES = 1'b1;
   always @(negedge clk_dsp) begin : probes
     if (dut.u_pred.retune_merged_set === 1'b1) pulse_log.push_back(cyc);
     if (dut.u_apb.status_write === 1'b1 && dut.u_apb.cmd_wdata[10] === 1'b1) clear_log.push_back(cyc);
@@ -206,6 +212,7 @@ module retune_merged_tb;
       fail("the flag register is unknown out of reset");
     flag_before = dut.u_apb.retune_merged;
   end
+`endif
 
   function automatic string cycle_list(int log [$]);
     string text;
@@ -218,7 +225,7 @@ module retune_merged_tb;
   localparam int NONE = -1;
 
   function automatic void expect_cycle(string what, string probe, int log [$], int want);
-    if ((want == NONE && log.size() != 0) || (want != NONE && (log.size() != 1 || log[0] != want)))
+    if (PROBES && ((want == NONE && log.size() != 0) || (want != NONE && (log.size() != 1 || log[0] != want))))
       fail($sformatf("%s: %s in cycles%s, expected %s", what, probe, cycle_list(log),
                      (want == NONE) ? "none" : $sformatf("%0d", want)));
   endfunction
@@ -240,7 +247,7 @@ module retune_merged_tb;
     bit same;
     same = (log.size() == want.size());
     foreach (want[k]) if (same && log[k] != want[k]) same = 1'b0;
-    if (!same) fail($sformatf("%s: %s in cycles%s, expected%s", what, probe, cycle_list(log), cycle_list(want)));
+    if (PROBES && !same) fail($sformatf("%s: %s in cycles%s, expected%s", what, probe, cycle_list(log), cycle_list(want)));
   endfunction
 
   task automatic expect_probe_lists(string what, int pulses [$], int rises [$], int falls [$]);
@@ -379,10 +386,10 @@ module retune_merged_tb;
     wait_until_ps(start);
     write_status(ST_RETUNE_MERGED, what, 1'b1);
     wait_until_edge(exec_cycle + 4);
-    if (clear_log.size() != 1 || clear_log[0] != exec_cycle)
+    if (PROBES && (clear_log.size() != 1 || clear_log[0] != exec_cycle))
       fail($sformatf("%s: the crossing applied the clear in cycles%s, expected %0d", what,
                      cycle_list(clear_log), exec_cycle));
-    if (pulse_log.size() != 1 || pulse_log[0] != merge_cycle)
+    if (PROBES && (pulse_log.size() != 1 || pulse_log[0] != merge_cycle))
       fail($sformatf("%s: set pulse in cycles%s, expected %0d", what, cycle_list(pulse_log), merge_cycle));
   endtask
 
@@ -404,9 +411,9 @@ module retune_merged_tb;
     apb_transfer(1'b0, A_STATUS, 32'h0, data, err, 1'b1);
     if (err) fail($sformatf("%s: STATUS read ended with apb_pslverr", what));
     wait_until_edge(exec_cycle + 4);
-    if (read_log.size() != 1 || read_log[0] != exec_cycle)
+    if (PROBES && (read_log.size() != 1 || read_log[0] != exec_cycle))
       fail($sformatf("%s: the read executed in cycles%s, expected %0d", what, cycle_list(read_log), exec_cycle));
-    if (pulse_log.size() != 1 || pulse_log[0] != merge_cycle)
+    if (PROBES && (pulse_log.size() != 1 || pulse_log[0] != merge_cycle))
       fail($sformatf("%s: set pulse in cycles%s, expected %0d", what, cycle_list(pulse_log), merge_cycle));
   endtask
 
@@ -433,7 +440,7 @@ module retune_merged_tb;
     wait_until_ps(start);
     apb_transfer(1'b1, A_COMMIT, 32'h1, ignored, err, 1'b1);
     if (err) fail($sformatf("%s: COMMIT write ended with apb_pslverr", what));
-    if (commit_log.size() != 1 || commit_log[0] != commit_cycle)
+    if (PROBES && (commit_log.size() != 1 || commit_log[0] != commit_cycle))
       fail($sformatf("%s: commit_req in cycles%s, expected %0d", what, cycle_list(commit_log), commit_cycle));
   endtask
 
@@ -539,11 +546,11 @@ module retune_merged_tb;
     join
     expect_status(base | (kept ? ST_RETUNE_MERGED : 32'h0), 32'hFFFF_FFFF, what, 1'b1);
     if (kept) begin
-      if (clear_log.size() != 0) fail($sformatf("%s: clear applied in cycles%s, expected none", what,
+      if (PROBES && (clear_log.size() != 0)) fail($sformatf("%s: clear applied in cycles%s, expected none", what,
                                                 cycle_list(clear_log)));
       expect_probes(what, NONE, NONE, NONE);
     end else begin
-      if (clear_log.size() != 1 || clear_log[0] != exec_cycle)
+      if (PROBES && (clear_log.size() != 1 || clear_log[0] != exec_cycle))
         fail($sformatf("%s: clear applied in cycles%s, expected %0d", what, cycle_list(clear_log), exec_cycle));
       expect_probes(what, NONE, NONE, exec_cycle + 1);
     end
@@ -578,13 +585,13 @@ module retune_merged_tb;
     if (!err) fail($sformatf("%s: the transfer ended without apb_pslverr", what));
     expect_status(32'h0, 32'hFFFF_FFFF, what);
     if (t > dsp_edge_ps(exec_cycle + 1)) begin
-      if (clear_log.size() != 1 || clear_log[0] != exec_cycle)
+      if (PROBES && (clear_log.size() != 1 || clear_log[0] != exec_cycle))
         fail($sformatf("%s: clear applied in cycles%s, expected %0d", what, cycle_list(clear_log), exec_cycle));
       expect_probes(what, NONE, NONE, exec_cycle + 1);
     end else begin
-      if (clear_log.size() != 0) fail($sformatf("%s: clear applied in cycles%s, expected none", what,
+      if (PROBES && (clear_log.size() != 0)) fail($sformatf("%s: clear applied in cycles%s, expected none", what,
                                                 cycle_list(clear_log)));
-      if (fall_log.size() != 1) fail($sformatf("%s: flag fell in cycles%s, expected once", what,
+      if (PROBES && (fall_log.size() != 1)) fail($sformatf("%s: flag fell in cycles%s, expected once", what,
                                                cycle_list(fall_log)));
       fall_log.delete();
       expect_probes(what, NONE, NONE, NONE);
@@ -674,7 +681,7 @@ module retune_merged_tb;
     // Clear the flag alone
     write_status(ST_RETUNE_MERGED, "clear");
     expect_status(base | ST_SLOT_ERROR | ST_RETUNE_DROPPED, 32'hFFFF_FFFF, "after the clear");
-    if (clear_log.size() == 1) expect_probes("clear", NONE, NONE, clear_log[0] + 1);
+    if (!PROBES || clear_log.size() == 1) expect_probes("clear", NONE, NONE, clear_log[0] + 1);
     else fail($sformatf("clear: applied in cycles%s, expected one", cycle_list(clear_log)));
     progress("a write of 1 to bit 10 clears the flag alone");
 
@@ -701,7 +708,7 @@ module retune_merged_tb;
     // Set one cycle before the clear: the clear wins
     write_status(ST_RETUNE_MERGED, "clear before the next aim");
     expect_status(base, 32'hFFFF_FFFF, "clear before the next aim");
-    if (clear_log.size() == 1) expect_probes("clear before the next aim", NONE, NONE, clear_log[0] + 1);
+    if (!PROBES || clear_log.size() == 1) expect_probes("clear before the next aim", NONE, NONE, clear_log[0] + 1);
     else fail($sformatf("clear before the next aim: applied in cycles%s, expected one", cycle_list(clear_log)));
     aimed_clear(-1, 3, "clear after a set", exec_cycle, merge_cycle);
     expect_status(base, ~ST_LIVE, "clear one cycle after a set");
@@ -733,7 +740,7 @@ module retune_merged_tb;
     // rst_dsp_n alone clears it
     dsp_reset(6);
     expect_status(32'h0, 32'hFFFF_FFFF, "first read after rst_dsp_n", 1'b1);
-    if (fall_log.size() != 1) fail($sformatf("rst_dsp_n: flag fell in cycles%s, expected once", cycle_list(fall_log)));
+    if (PROBES && (fall_log.size() != 1)) fail($sformatf("rst_dsp_n: flag fell in cycles%s, expected once", cycle_list(fall_log)));
     fall_log.delete();
     expect_probes("rst_dsp_n", NONE, NONE, NONE);
     repeat (4) @(negedge pclk);
@@ -785,7 +792,7 @@ module retune_merged_tb;
       wait_until_ps(start);
       write_status(ST_RETUNE_MERGED, "phase run", 1'b1);
       wait_until_edge(exec_cycle + 6);
-      if (clear_log.size() != 1 || clear_log[0] != exec_cycle)
+      if (PROBES && (clear_log.size() != 1 || clear_log[0] != exec_cycle))
         fail($sformatf("phase run: clear applied in cycles%s, expected %0d", cycle_list(clear_log), exec_cycle));
       pulses.push_back(exec_cycle - 1);
       pulses.push_back(exec_cycle + 1);
@@ -880,7 +887,7 @@ module retune_merged_tb;
     // rst_dsp_n for exactly the minimum with the flag set
     dsp_reset(4);
     expect_status(32'h0, 32'hFFFF_FFFF, "first read after a 4-cycle rst_dsp_n", 1'b1);
-    if (fall_log.size() != 1) fail($sformatf("4-cycle rst_dsp_n: flag fell in cycles%s, expected once",
+    if (PROBES && (fall_log.size() != 1)) fail($sformatf("4-cycle rst_dsp_n: flag fell in cycles%s, expected once",
                                              cycle_list(fall_log)));
     fall_log.delete();
     expect_probes("4-cycle rst_dsp_n", NONE, NONE, NONE);
@@ -891,7 +898,7 @@ module retune_merged_tb;
     set_flag(3, base, "merge before both resets");
     both_resets(4);
     expect_status(32'h0, 32'hFFFF_FFFF, "first read after both resets with the flag set", 1'b1);
-    if (fall_log.size() != 1) fail($sformatf("both resets: flag fell in cycles%s, expected once",
+    if (PROBES && (fall_log.size() != 1)) fail($sformatf("both resets: flag fell in cycles%s, expected once",
                                              cycle_list(fall_log)));
     fall_log.delete();
     expect_probes("both resets", NONE, NONE, NONE);
@@ -900,7 +907,7 @@ module retune_merged_tb;
     // A clear as the first access after rst_dsp_n
     dsp_reset(4);
     write_status(ST_RETUNE_MERGED, "clear at once after rst_dsp_n", 1'b1);
-    if (clear_log.size() != 1) fail($sformatf("clear at once after rst_dsp_n: applied in cycles%s, expected once",
+    if (PROBES && (clear_log.size() != 1)) fail($sformatf("clear at once after rst_dsp_n: applied in cycles%s, expected once",
                                               cycle_list(clear_log)));
     expect_probes("clear at once after rst_dsp_n", NONE, NONE, NONE);
     expect_status(32'h0, 32'hFFFF_FFFF, "after the clear at once after rst_dsp_n");
@@ -911,7 +918,7 @@ module retune_merged_tb;
     retune_at(c + 2, 1, 10310);
     wait_until_edge(c + 6);
     write_status(ST_RETUNE_MERGED, "clear as the first access after rst_dsp_n");
-    if (clear_log.size() == 1) expect_probes("clear as the first access after rst_dsp_n", c + 2, c + 3, clear_log[0] + 1);
+    if (!PROBES || clear_log.size() == 1) expect_probes("clear as the first access after rst_dsp_n", c + 2, c + 3, clear_log[0] + 1);
     else fail($sformatf("clear as the first access after rst_dsp_n: applied in cycles%s, expected once",
                         cycle_list(clear_log)));
     expect_status(ST_ALIGNED, ~ST_LIVE, "after the clear as the first access after rst_dsp_n");
@@ -922,7 +929,7 @@ module retune_merged_tb;
     wait_idle("before the presetn cuts");
     expect_status(base, 32'hFFFF_FFFF, "before the presetn cuts");
     for (int point = 0; point < 6; point++) begin
-      if (!dut.u_apb.retune_merged) set_flag(point % 4, base, $sformatf("merge before presetn point %0d", point));
+      if (!PROBES || !flag_before) set_flag(point % 4, base, $sformatf("merge before presetn point %0d", point));
       clear_cut_by_presetn(point, base);
     end
     progress("presetn keeps the flag before the first flop takes the request and clears it after");

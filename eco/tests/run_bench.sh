@@ -19,7 +19,7 @@ echo "building $TOP in $BUILD_DIR"
 files=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 verilator --binary --timing -j 4 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
   -Wno-INITIALDLY -Wno-ZERODLY -Wno-MULTIDRIVEN \
-  -f tb/kit.f $files tb/spc_tb_pkg.sv "eco/tests/$TOP.sv" --top-module "$TOP" -Mdir "$BUILD_DIR/obj" \
+  ${BENCH_DEFINES:-} -f tb/kit.f $files tb/spc_tb_pkg.sv "eco/tests/$TOP.sv" --top-module "$TOP" -Mdir "$BUILD_DIR/obj" \
   > "$BUILD_DIR/build.log" 2>&1 || { tail -40 "$BUILD_DIR/build.log"; exit 2; }
 
 # Run it and judge by its last line
