@@ -41,6 +41,7 @@ g3      292f24d     sign-off OPEN    +0.403      0           +0.085      0      
 g3-eco  292f24d     sign-off OPEN    +0.340      0           +0.097      0         0       1,310,512    ``--record``; ``signoff.csv`` of 00a761e
 r7      5efaa98     make signoff     +0.403      0           +0.085      0         0       1,303,690    ``release_1.2.rst``, fresh clone, OPEN
 r7-eco  5efaa98     make signoff     +0.340      0           +0.097      0         0       1,310,512    ``release_1.2.rst``, OPEN
+g4      05a8c8d     sign-off (meco)  +0.277      0           +0.097      0         0       1,310,512    ``--record`` of meco; ``release_1.3.rst``
 ======  ==========  ===============  ==========  ==========  ==========  ========  ======  ===========  =====================================
 
 (+) One Metal1 spacing marker of the router's checker; the DRC deck did not

@@ -37,3 +37,22 @@ pauridia_spc-eco,setup_slack_ns,0.340148
 pauridia_spc-eco,synth_cells,66149
 pauridia_spc-eco,timed_endpoints,51039
 pauridia_spc-eco,wire_length_um,4.27725e+06
+pauridia_spc-meco,bench_cycles,20983
+pauridia_spc-meco,bench_cycles_per_sample,4
+pauridia_spc-meco,bench_latency_cycles,1036
+pauridia_spc-meco,bench_latency_spread_cycles,0
+pauridia_spc-meco,bench_updates_per_block,8
+pauridia_spc-meco,cell_area_um2,1.31051e+06
+pauridia_spc-meco,core_area_um2,2.95704e+06
+pauridia_spc-meco,die_area_um2,3.03732e+06
+pauridia_spc-meco,excepted_endpoints,12642
+pauridia_spc-meco,exceptions,16
+pauridia_spc-meco,hold_slack_ns,0.096867
+pauridia_spc-meco,latency_cycles_spread,0
+pauridia_spc-meco,max_delays_ns,47.142
+pauridia_spc-meco,period_ns,7.142
+pauridia_spc-meco,power_mw,62.2305
+pauridia_spc-meco,setup_slack_ns,0.276928
+pauridia_spc-meco,synth_cells,66058
+pauridia_spc-meco,timed_endpoints,51041
+pauridia_spc-meco,wire_length_um,4.28353e+06
