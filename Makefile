@@ -216,7 +216,7 @@ signoff:
 	if $(MAKE) --no-print-directory -j $(VIEW_BUILD_JOBS) views > $(OWN_DIR)/views.log 2>&1 \
 		&& $(MAKE) --no-print-directory views-check >> $(OWN_DIR)/views.log 2>&1; then result=PASS; \
 	else result=FAIL; status=1; tail -n 15 $(OWN_DIR)/views.log; fi; \
-	echo "views base eco: $$result" >> $(SIGNOFF_SUMMARY); \
+	echo "views $(VIEW_DBS): $$result" >> $(SIGNOFF_SUMMARY); \
 	for report in "worst-paths VARIANT=base" "worst-paths VARIANT=eco" "worst-paths VARIANT=meco" views-compare clock-insertion unit-cells; do \
 		log=$(OWN_DIR)/$$(echo $$report | tr ' =' '__').log; \
 		if $(MAKE) --no-print-directory $$report > $$log 2>&1; then result=PASS; else result=FAIL; status=1; tail -n 15 $$log; fi; \
@@ -245,7 +245,7 @@ signoff signoff-release: SIGNOFF_JOBS = $(SIGNOFF_VARIANT_JOBS)
 
 # The kit's extra DRC rules on one database's GDS, split over SIGNOFF_JOBS parts: 43 minutes on six (run d1)
 drc-extra: | $(OWN_DIR)
-	@$(call signoff_verdict,run $(SIGNOFF_CONFIG) -D variant=$(VARIANT) -D decks=extra --only drc --out $(SIGNOFF_DIR)/drc-extra-$(VARIANT),$(OWN_DIR)/drc_extra_$(VARIANT).log,"SIGNOFF PARTIAL "*,drc-extra $(VARIANT))
+	@$(call signoff_verdict,run $(call signoff_args,$(VARIANT)) -D decks=extra --only drc --out $(SIGNOFF_DIR)/drc-extra-$(VARIANT),$(OWN_DIR)/drc_extra_$(VARIANT).log,"SIGNOFF PARTIAL "*,drc-extra $(VARIANT))
 
 # The project's own checks of one database (VARIANT), all run before any failure counts
 LAYOUT_CHECKS := scan-shift barred-cells current-density clock-slew
