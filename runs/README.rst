@@ -42,6 +42,9 @@ g3-eco  292f24d     sign-off OPEN    +0.340      0           +0.097      0      
 r7      5efaa98     make signoff     +0.403      0           +0.085      0         0       1,303,690    ``release_1.2.rst``, fresh clone, OPEN
 r7-eco  5efaa98     make signoff     +0.340      0           +0.097      0         0       1,310,512    ``release_1.2.rst``, OPEN
 g4      05a8c8d     sign-off (meco)  +0.277      0           +0.097      0         0       1,310,512    ``--record`` of meco; ``release_1.3.rst``
+r8      0b78b9b     make signoff     +0.403      0           +0.085      0         0       1,303,690    ``release_1.3.rst``, fresh clone, OPEN
+r8-eco  0b78b9b     make signoff     +0.340      0           +0.097      0         0       1,310,512    ``release_1.3.rst``, OPEN
+r8-m    0b78b9b     make signoff     +0.277      0           +0.097      0         0       1,310,512    ``release_1.3.rst``, meco, OPEN
 ======  ==========  ===============  ==========  ==========  ==========  ========  ======  ===========  =====================================
 
 (+) One Metal1 spacing marker of the router's checker; the DRC deck did not

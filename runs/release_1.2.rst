@@ -175,3 +175,36 @@ The release bars and the kit's extra DRC rules were not run on release 1.2.
 The hold cells' cause (the spare flops' leaves or the added legalization) was
 not separated. The reach of 200 um rests on the derivation in the
 specification and is not yet shown by a change; release 1.3 is the first.
+
+Targets and results of release 1.2
+----------------------------------
+
+This table stood in the README for release 1.2 (run r7).
+
+=======================================  ======================  =====================  =====================
+Target (specification)                   Limit or goal           ``base``               ``eco`` (kit update)
+=======================================  ======================  =====================  =====================
+Clock ``clk_dsp``, setup                 140 MHz (7.142 ns)      +0.403 ns              +0.340 ns
+Hold, every corner and mode              >= 0                    +0.085 ns              +0.097 ns
+Port budgets (2.9 / 3.2 / 3.6 / 9 ns)    as specified            met (sdc, slack)       met (sdc, slack)
+Latency west to east                     one value, <= 1040      1036, spread 0         1036, spread 0
+Throughput                               4 cycles a sample       4                      4
+Spur updates                             8 a block               8                      8
+Outline (fixed since release 1.0)        <= 3,037,324 um2        2464.80 x 1232.28 um   same outline
+Static IR drop                           <= 3% per rail          0.078%                 0.081%
+Grid current density                     DC limits of the LEF    16.8% of the limit     17.9% of the limit
+Clock-path transition                    0.30 ns (constraints)   0.272 ns, slow         0.298 ns, slow
+DRC (kit's main rules) and LVS           no marker, no waiver    0, clean               0, clean
+Coverage                                 90% lines, branches     98.8%, 98.6%           same bench
+Mutants                                  85% of all, 70% of      26 of 30, 19 of 20     same bench
+                                         the control draw        (extra bench in)
+Standard-cell area (goal of 1.1)         <= 1,222,000 um2        1,303,690 um2 (open)   1,310,512 um2 (open)
+Power at the workload (goal of 1.1)      <= 57.8 mW              61.1 mW (open)         62.2 mW (open)
+Spare cells (specification)              a group within 200 um   98 groups, 1,310       same cells, all kept
+                                         of every register       cells, 18,097 um2,
+                                                                 168.7 um at most
+ECO barred instances                     0                       --                     0
+ECO kept instances                       >= 90%                  --                     99.76%
+Size                                     about 32,000 cells      66,149 synthesized     same netlist
+                                         (estimate)              cells
+=======================================  ======================  =====================  =====================
