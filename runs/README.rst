@@ -45,6 +45,7 @@ g4      05a8c8d     sign-off (meco)  +0.277      0           +0.097      0      
 r8      0b78b9b     make signoff     +0.403      0           +0.085      0         0       1,303,690    ``release_1.3.rst``, fresh clone, OPEN
 r8-eco  0b78b9b     make signoff     +0.340      0           +0.097      0         0       1,310,512    ``release_1.3.rst``, OPEN
 r8-m    0b78b9b     make signoff     +0.277      0           +0.097      0         0       1,310,512    ``release_1.3.rst``, meco, OPEN
+d2      3c38330     extra DRC        --          --          --          --        0       --           meco, 862 rules, 55.5 min; ``release_1.3.rst``
 ======  ==========  ===============  ==========  ==========  ==========  ========  ======  ===========  =====================================
 
 (+) One Metal1 spacing marker of the router's checker; the DRC deck did not

@@ -227,7 +227,24 @@ Not run here
 
 The release bars (``make signoff-release``) were not run on release 1.3:
 they allow nothing open, so they cannot pass while the area and power goals
-stand on ``signoff/pending``. The kit's extra DRC rules were not run on the
-meco GDS (about 43 minutes on six jobs a database, run d1); the sign-off's
-main DRC and LVS passed on it. Power leaves glitch power out, as in every
-release.
+stand on ``signoff/pending``. The kit's extra DRC rules were run on the meco
+GDS alone (run d2, below), not again on the base and eco databases since
+release 1.0 (run d1). Power leaves glitch power out, as in every release.
+
+Run d2: the kit's extra DRC rules on the meco GDS
+-------------------------------------------------
+
+In the clone of run r8, after it, on its meco GDS:
+``make drc-extra VARIANT=meco SIGNOFF_JOBS=6`` (the drc check alone, with
+the extra rules on, through the meco configuration), from commit 3c38330,
+whose only changes after 0b78b9b are that target's configuration and the
+summary's label of the view step::
+
+    PASS  drc          3 of 3 items passed, 3331 s
+            note: black boxes, not checked inside: RM_IHPSG13_1P_256x32_c2_bm_bist, RM_IHPSG13_1P_256x64_c2_bm_bist (the kit's)
+            note: density was not checked
+
+The deck ran 862 KLayout rules and wrote no marker (55.5 minutes on six
+jobs). Density was not part of it; a block without fill fails the
+minimum-density rules, as run dn1 showed on release 1.0, and the chip's fill
+answers them (integration notes, Metal fill and density).
