@@ -147,12 +147,13 @@ the clear removes it. With back-to-back transfers this window is about 12
 (``WORK0_FREQ`` to ``WORK3_FREQ``) that you act on. A merge after the clear sets
 the flag again and is seen at your next read.
 
-The bit is added in release 1.3 by a metal-only ECO, and releases up to 1.2
-read 0 there. ``ID`` reads the same value in both, so the block cannot tell you
-whether bit 10 exists. Firmware must learn the release from outside the block,
-for example from the revision of the chip that contains it. The internal cycle
-of the set and the clear is given in the specification (Pauridia-SPC
-specification, section Sets and retunes).
+Release 1.3 added the bit by a metal-only ECO, and from release 2.0 it is
+part of the RTL. Releases up to 1.2 read 0 there. ``ID`` reads the same value
+in all of them, so the block cannot tell you whether bit 10 exists. Firmware
+must learn the release from outside the block, for example from the revision
+of the chip that contains it. The internal cycle of the set and the clear is
+given in the specification (Pauridia-SPC specification, section Sets and
+retunes).
 
 The ``SLOT`` registers show the slot assignment of the newest set, pending or
 applied, which is the assignment that the next pass is matched against. The

@@ -53,6 +53,7 @@ STATUS_RETUNE_DROPPED = 1 << 1
 STATUS_ALIGNED = 1 << 2
 STATUS_FILLED_L1 = 1 << 3
 STATUS_FILLED_L5 = 1 << 4
+STATUS_RETUNE_MERGED = 1 << 10
 
 L1 = 0
 L5 = 1
@@ -283,6 +284,7 @@ class SpcModel:
         self.cand_count = 0
         self.commit_held = False
         self.retune_dropped = False
+        self.retune_merged = False
         self.slot_error = False
         self.update_count = 0
         self.sets_allocated = 0
@@ -318,6 +320,8 @@ class SpcModel:
                 self.slot_error = False
             if data & STATUS_RETUNE_DROPPED:
                 self.retune_dropped = False
+            if data & STATUS_RETUNE_MERGED:
+                self.retune_merged = False
         elif addr == ADDR_RLS_CFG:
             self.lambda_shift = data & 0x1F
             self.pll_shift = (data >> 8) & 0x1F
@@ -393,6 +397,8 @@ class SpcModel:
         if self.aligned and self.frame >= RING:
             word |= STATUS_FILLED_L1 | STATUS_FILLED_L5
         word |= len(self.pending) << 6
+        if self.retune_merged:
+            word |= STATUS_RETUNE_MERGED
         return word
 
     def slot_word(self, spur):
@@ -653,6 +659,10 @@ class SpcModel:
                 self.ring[band][frame % RING] = [1, i, q, 0, 0]
 
         # Merge the frame's retunes into a set
+        # A source retuned twice is flagged even when the frame is dropped.
+        sources = [(data >> 22) & 3 for data in retunes]
+        if len(set(sources)) < len(sources):
+            self.retune_merged = True
         commit = self.commit_held and len(self.pending) < SETS_MAX
         if retunes or commit:
             if len(self.pending) == SETS_MAX:

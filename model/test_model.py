@@ -212,6 +212,42 @@ def third_set_dropped():
 
 
 @test
+def retune_merged_flag():
+    model = one_spur_model()
+    retune = gen_cases.retune_word
+    merged = spc.STATUS_RETUNE_MERGED
+
+    # Retunes before alignment each make a set of their own
+    model.retune(retune(0, 392800))
+    model.retune(retune(0, 392900))
+    assert model.apb_read(spc.ADDR_STATUS) & merged == 0
+
+    # One retune a source in a frame, and one source in two frames
+    frames = {0: [retune(0, 393000), retune(1, 10000)], 1: [retune(0, 393100)]}
+    for frame in range(300):
+        model.step((0, 0), (0, 0), frames.get(frame, []))
+        assert model.apb_read(spc.ADDR_STATUS) & merged == 0
+
+    # Two retunes of one source in a frame; the later one wins
+    model.step((0, 0), (0, 0), [retune(2, 9990), retune(0, 393300), retune(2, 10010)])
+    assert model.apb_read(spc.ADDR_STATUS) & merged == merged
+    assert model.work_freq[2] == spc.khz_to_freq(10010)
+
+    # Only a write of 1 to bit 10 clears it
+    model.apb_write(spc.ADDR_STATUS, ~merged & spc.MASK32)
+    assert model.apb_read(spc.ADDR_STATUS) & merged == merged
+    model.apb_write(spc.ADDR_STATUS, merged)
+    assert model.apb_read(spc.ADDR_STATUS) & merged == 0
+
+    # A dropped frame is flagged too
+    model.step((0, 0), (0, 0), [retune(3, 19190)])
+    assert model.apb_read(spc.ADDR_STATUS) & (merged | 0xC2) == 0x80
+    model.step((0, 0), (0, 0), [retune(3, 19210), retune(3, 19230)])
+    assert model.apb_read(spc.ADDR_STATUS) & (merged | 0xC2) == merged | 0x82
+    assert model.retunes_dropped == 2
+
+
+@test
 def restart_at_the_marked_sample():
     model = one_spur_model()
     for frame in range(600):

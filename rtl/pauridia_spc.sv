@@ -92,6 +92,7 @@ module pauridia_spc #(
   logic             capt_done_set;
   logic             slot_error_set;
   logic             retune_dropped_set;
+  logic             retune_merged_set;
   logic             update_pulse;
   logic             pass_busy;
   logic [1:0]       sets_pending;
@@ -247,6 +248,7 @@ module pauridia_spc #(
     .sets_pending       (sets_pending),
     .cand_count         (cand_count),
     .retune_dropped_set (retune_dropped_set),
+    .retune_merged_set  (retune_merged_set),
     .work_freq          (work_freq),
     .slot_info          (slot_info),
     .slot_freq          (slot_freq)
@@ -560,6 +562,7 @@ module pauridia_spc #(
     .capt_rd_data       (capt_rd_data),
     .slot_error_set     (slot_error_set),
     .retune_dropped_set (retune_dropped_set),
+    .retune_merged_set  (retune_merged_set),
     .capt_done_set      (capt_done_set),
     .update_pulse       (update_pulse),
     .frame_aligned      (frame_aligned),

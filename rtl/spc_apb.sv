@@ -61,6 +61,7 @@ module spc_apb #(
   output logic                  capt_on_apply,
   input  logic                  slot_error_set,
   input  logic                  retune_dropped_set,
+  input  logic                  retune_merged_set,
   input  logic                  capt_done_set,
   input  logic                  update_pulse,
   input  logic                  frame_aligned,
@@ -381,9 +382,10 @@ module spc_apb #(
   logic slot_error;
   logic retune_dropped;
   logic capt_done;
+  logic retune_merged;
 
-  assign status_word = {22'd0, capt_done, capt_busy, sets_pending, pass_busy, filled_l5, filled_l1,
-                        frame_aligned, retune_dropped, slot_error};
+  assign status_word = {21'd0, retune_merged, capt_done, capt_busy, sets_pending, pass_busy,
+                        filled_l5, filled_l1, frame_aligned, retune_dropped, slot_error};
 
   // Counters
   logic [31:0] update_count;
@@ -823,10 +825,12 @@ module spc_apb #(
       slot_error <= 1'b0;
       retune_dropped <= 1'b0;
       capt_done <= 1'b0;
+      retune_merged <= 1'b0;
     end else begin
       slot_error <= slot_error_set | (slot_error & ~(status_write & cmd_wdata[0]));
       retune_dropped <= retune_dropped_set | (retune_dropped & ~(status_write & cmd_wdata[1]));
       capt_done <= capt_done_set | (capt_done & ~(status_write & cmd_wdata[9]));
+      retune_merged <= retune_merged_set | (retune_merged & ~(status_write & cmd_wdata[10]));
     end
   end
 

@@ -37,6 +37,7 @@ module spc_predictor #(
   output logic [1:0]            sets_pending,
   output logic [8:0]            cand_count,
   output logic                  retune_dropped_set,
+  output logic                  retune_merged_set,
   output logic [159:0]          work_freq,
   output logic [32*4*LANES-1:0] slot_info,
   output logic [32*4*LANES-1:0] slot_freq
@@ -94,6 +95,9 @@ module spc_predictor #(
       cur_khz[s] = rt_hit[s] ? rt_data[21:0] : acc_khz[s];
     end
   end
+
+  // Flag a retune that replaces one of the same frame
+  assign retune_merged_set = |(rt_hit & acc_retuned);
 
   // Keep the newest retune of each source
   // Every gate is held open during reset, so that the registers behind it
