@@ -6,7 +6,8 @@ and hold are the worst setup and hold slack over every mode and corner (slow
 corner for setup, fast for hold) with 5% OCV and the specified uncertainty.
 Overflow is the global router's, and DRC counts the sign-off's markers (router
 checker and the kit's KLayout deck). Area is the standard-cell area. A record
-of each run that decided something is beside this file.
+of each run that decided something is beside this file, and ``releases.rst``
+lists the releases with their commits and mask sets.
 
 ======  ==========  ===============  ==========  ==========  ==========  ========  ======  ===========  =====================================
 Run     Commit      Stage reached    WNS (ns)    TNS (ns)    Hold (ns)   Overflow  DRC     Area (um2)   Record

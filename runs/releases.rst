@@ -1,0 +1,111 @@
+Releases
+========
+
+Every release of Pauridia-SPC is one commit of this repository. A fresh clone
+of that commit and ``make signoff`` rebuild its databases, views and sign-off.
+Only the verdict SIGNOFF PASS counts as signed off. A release ends SIGNOFF OPEN
+when the only failures are the items on ``signoff/pending``.
+
+Two mask sets come from these releases, and release 2.0 is meant for a
+third:
+
+- The first mask set is the layout of release 1.0, which release 1.0.1 keeps
+  byte for byte. Build commit 3a3e4bf (release 1.0.1) for it.
+- The current mask set holds the base layers of release 1.2 and the metal of
+  release 1.3 (Metal1 to Metal5 and Via1 to Via4). Build commit 0b78b9b
+  (release 1.3) for it. Its ``make signoff`` rebuilds release 1.2's ``base``
+  and ``eco`` databases byte for byte and the ``meco`` database on top of
+  ``eco``.
+- The next mask set is release 2.0, a new revision of every layer.
+
+Releases 1.3 and 1.0.1 must stay buildable. ``make signoff`` of a fresh clone
+of commit 0b78b9b rebuilds release 1.3, and of commit 3a3e4bf release 1.0.1.
+Release 2.0 takes the patched copy and its ``meco`` database out of the tree,
+so once it lands the metal of the current mask set is rebuilt from commit
+0b78b9b and no longer from the newest commit.
+
+=======  ===========  ======================================  ==================  ====================  ======================
+Release  Commit       What changed                            Mask set            Verdict               Record
+=======  ===========  ======================================  ==================  ====================  ======================
+1.0      2a66880      First release, handed over as the       First               SIGNOFF PASS (run     ``release_1.0.rst``
+                      ``base`` (kit as shipped) and ``eco``                       r4), also under the
+                      (kit update) databases                                      release bars (rel1)
+1.0.1    3a3e4bf      Layout and netlist of 1.0 byte for      First               SIGNOFF PASS (run     ``release_1.0.1.rst``
+                      byte, new hand-off views                                    r5)
+1.1      fbfe246      Area and power taken off with the       None                SIGNOFF OPEN (run     ``release_1.1.rst``
+                      function, latency, outline, pins and                        r6), area and power
+                      macro placement of 1.0                                      goals open
+1.2      5efaa98      98 groups of spare cells, netlist of    Current, base       SIGNOFF OPEN (run     ``release_1.2.rst``
+                      1.1, base layers held from here on      layers              r7), same goals open
+1.3      0b78b9b      ``STATUS[10]`` ``retune_merged`` as a   Current, Metal1     SIGNOFF OPEN (run     ``release_1.3.rst``
+                      metal-only ECO on 1.2's kit-update      to Metal5 and       r8), same goals open
+                      database (``meco``)                     Via1 to Via4
+2.0      in progress  New revision of every layer, aimed at   Next                Not declared yet      None yet
+                      the area and power goals of 1.1, with
+                      the merge flag in the RTL
+=======  ===========  ======================================  ==================  ====================  ======================
+
+The runs named here are listed in ``README.rst`` beside this file. Release
+1.1's layout is in neither mask set, because release 1.2 inserted the spare
+cells and legalized the placement again before its base layers were held.
+
+Release 1.0
+-----------
+
+Release 1.0 is the design of commit 2a66880. Run r4 signed it off from a fresh
+clone (``make signoff``), and run rel1 passed both databases under the release
+bars (``make signoff-release``), in which nothing may be open. The commits
+after 2a66880 that complete the release change only documents, ``runs/`` and
+the deck configuration of the density run dn1.
+
+Release 1.0.1
+-------------
+
+Release 1.0.1 changes only the hand-off views. Run r5 gave the routed DEFs and
+the synthesized netlist of release 1.0 byte for byte (SHA-256 ``c790afc5...``
+base, ``b6504a82...`` eco, ``8f829698...`` netlist). The views gained a plain
+SDC for each mode and corner, scan-shift timing models, the sign-off's SPEFs
+and Liberty, a LEF that leaves TopMetal2 free between the supply straps, and a
+load-back of 18 checks a database. The release bars and the kit's extra DRC
+rules were not run again, since the layout is release 1.0's.
+
+Release 1.1
+-----------
+
+Release 1.1 sets two goals in the sign-off configuration, standard-cell area
+at most 1,222,000 um2 and power at the workload at most 57.8 mW. Three
+attempts brought the base from 1,358,242 to 1,273,533 um2 and from 68.0 to
+59.8 mW, and the eco database to 1,274,395 um2 and 60.9 mW, so both goals
+stay open on ``signoff/pending``. Every other check passed in run r6.
+
+Release 1.2
+-----------
+
+Release 1.2 adds 98 groups of spare cells (1,310 cells, 18,097 um2, 1.4% of
+the standard-cell area), placed so that every register has a group within
+200 um. Their inputs are tied, their outputs open, and their 118 flops are on
+the clock trees, the resets and the scan chains. The spares and the repair
+around them raised the base to 1,303,690 um2 and 61.1 mW. From this release on,
+the base layers of both databases are held, and a change of function is made
+in the metal and via masks alone.
+
+Release 1.3
+-----------
+
+Release 1.3 adds the merge flag ``STATUS[10]`` ``retune_merged``, which is set
+when a retune is merged into a frame that already holds a retune of the same
+source. It is made by wiring up 15 spare cells of release 1.2's kit-update
+database, and no cell is added, moved or resized. The frozen RTL, model and
+bench are untouched, and the change is the patch ``eco/retune_merged.patch``,
+which the build applies to a copy of the sources. The ``meco`` database is
+proved equal to that copy's synthesized netlist, and the chip takes it on the
+kit update. Its setup slack is +0.277 ns against the eco database's +0.340 ns.
+Metal4 and Metal5 changed as well as the lower metals, because the tapped nets
+ran there. The kit's extra DRC rules passed on the meco GDS with no marker
+(run d2).
+
+Release 2.0
+-----------
+
+Release 2.0 is being built. Its figures, commit and verdict are added here
+when it is declared.
