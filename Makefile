@@ -149,7 +149,7 @@ signoff_verdict = ( { signoff $(1) -j $(SIGNOFF_JOBS) 2>&1; echo "signoff exit $
 	grep -q '^signoff exit 0$$' $(2) || { echo "$(4) FAIL: $${verdict:-no verdict}"; exit 1; }; \
 	case "$$verdict" in $(3)) echo "$(4): $$verdict";; *) echo "$(4) FAIL: $${verdict:-no verdict}"; exit 1;; esac )
 
-.PHONY: views bench bench-quality early equiv-place ci signoff signoff-release drc-extra signoff-own signoff-own-bad scan-shift scan-shift-bad \
+.PHONY: views bench bench-quality merge-flag-bench merge-flag-bench-bad early equiv-place ci signoff signoff-release drc-extra signoff-own signoff-own-bad scan-shift scan-shift-bad \
 	reset-x reset-x-bad barred-cells barred-cells-bad current-density current-density-bad clock-slew clock-slew-bad \
 	spare-check spare-check-bad
 
@@ -159,6 +159,31 @@ bench: | $(OWN_DIR)
 # Coverage and mutants of the bench, held since RTL freeze
 bench-quality: | $(OWN_DIR)
 	@$(call signoff_verdict,run $(SIGNOFF_CONFIG) --only coverage$(comma)mutants --out $(SIGNOFF_DIR)/bench_quality,$(OWN_DIR)/bench_quality.log,"SIGNOFF PARTIAL "*,bench-quality)
+
+# Merge flag bench on the RTL, with its probes inside the design and on the ports alone as the sign-off builds it
+MERGE_FLAG_DIR := $(BUILD)/merge_flag
+MERGE_FLAG_BENCH := tests/run_retune_merged.sh
+MERGE_FLAG_CASES := $(basename $(notdir $(wildcard tests/cases/retune_merged_bad/*.patch)))
+
+merge-flag-bench:
+	$(MERGE_FLAG_BENCH) $(MERGE_FLAG_DIR)/bench
+	BENCH_DEFINES=-DRETUNE_MERGED_PORTS_ONLY $(MERGE_FLAG_BENCH) $(MERGE_FLAG_DIR)/bench_ports
+
+# Each broken copy of the RTL must build and then fail the bench
+merge-flag-bench-bad:
+	@status=0; test -n "$(MERGE_FLAG_CASES)" || { echo "merge-flag-bench: no broken copies found"; exit 1; }; \
+	for name in $(MERGE_FLAG_CASES); do \
+		dir=$(MERGE_FLAG_DIR)/bad/$$name; rm -rf $$dir; mkdir -p $$dir; cp -r rtl $$dir/rtl; \
+		echo "merge-flag-bench: broken copy $$name"; \
+		patch -d $$dir -p1 --no-backup-if-mismatch -F0 -s < tests/cases/retune_merged_bad/$$name.patch \
+			|| { echo "merge-flag-bench: $$name does not apply"; status=1; continue; }; \
+		RTL_DIR=$$dir/rtl $(MERGE_FLAG_BENCH) $$dir/bench > $$dir/bench.log 2>&1; result=$$?; \
+		case $$result in \
+		1) echo "merge-flag-bench: $$name refused: $$(grep -m 1 'BENCH FAIL' $$dir/bench.log)";; \
+		0) echo "merge-flag-bench: $$name passed the bench"; status=1;; \
+		*) echo "merge-flag-bench: $$name did not build"; tail -n 10 $$dir/bench.log; status=1;; \
+		esac; \
+	done; exit $$status
 
 early: $(FLOW_DIR)/4_place.odb | $(OWN_DIR)
 	@$(call signoff_verdict,run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/4_place.def --out $(SIGNOFF_DIR)/early,$(OWN_DIR)/early.log,"SIGNOFF PARTIAL "*,early)
@@ -175,7 +200,8 @@ ci:
 	@echo "ci: [1/7] tools"; $(MAKE) --no-print-directory check-tools
 	@echo "ci: [2/7] reference model"; python3 model/test_model.py
 	@echo "ci: [3/7] own checks that need no layout"; $(MAKE) --no-print-directory reset-x reset-x-bad barred-cells-bad current-density-bad eco-check-bad
-	@echo "ci: [4/7] testbench, coverage and mutants, and the patched copy's bench"; $(MAKE) --no-print-directory bench bench-quality meco-bench
+	@echo "ci: [4/7] testbench, coverage and mutants, and the merge flag bench"; \
+		$(MAKE) --no-print-directory bench bench-quality merge-flag-bench merge-flag-bench-bad
 	@echo "ci: [5/7] synthesis to placement, floorplan checks"; $(MAKE) --no-print-directory ci-flow
 	@echo "ci: [6/7] equivalence of the placed netlist"; $(MAKE) --no-print-directory equiv-place
 	@echo "ci: [7/7] early sign-off of the placed layout"; $(MAKE) --no-print-directory early
@@ -189,7 +215,7 @@ VIEW_BUILD_JOBS := 6
 # The metal-only ECO database has a configuration of its own, since its design is the patched copy
 signoff_args = $(if $(filter meco,$(1)),signoff/pauridia_spc_meco.toml,$(SIGNOFF_CONFIG) -D variant=$(1))
 SIGNOFF_SUMMARY := $(OWN_DIR)/signoff_summary.txt
-BAD_CASES := signoff-own-bad eco-check-bad masks-bad meco-bench-bad views-check-bad worst-paths-bad unit-cells-bad unit-picture-bad
+BAD_CASES := signoff-own-bad eco-check-bad masks-bad merge-flag-bench-bad views-check-bad worst-paths-bad unit-cells-bad unit-picture-bad
 signoff:
 	$(MAKE) --no-print-directory gds
 	$(MAKE) --no-print-directory eco

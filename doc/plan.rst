@@ -365,16 +365,17 @@ clears the flag and ``presetn`` leaves it as it is. A write cut by ``presetn``
 clears it if and only if that first flop took the request. The cycles at the
 ports are given in the interface (Pauridia-SPC interface, section Registers).
 
-The flag is built by a metal-only ECO on spare cells of the kit-update
-database, so its logic is kept small. ``u_pred`` drives the pulse
+Release 1.3 built the flag by a metal-only ECO on spare cells of the
+kit-update database, so its logic is kept small, and release 2.0 takes the
+same logic into the RTL. ``u_pred`` drives the pulse
 ``retune_merged_set``, which is high while the registered retune is valid and
 its source already holds a retune in this frame. ``u_apb`` holds one register,
 clocked by ``clk_dsp`` and reset by the synchronized ``rst_dsp_n`` like the
 other ``STATUS`` flags, and places its value in bit 10 of the ``STATUS`` word,
 so a ``STATUS`` read takes it into the held read data of the crossing
 (``rdata_hold[10]``) with the other bits. Releases up to 1.2 read 0 in bit 10.
-The RTL of release 1.1 is frozen, so the change is kept as a patch and applied
-to a copy, whose testbench runs with ``make meco-bench``.
+The flag has a testbench of its own, ``tests/retune_merged_tb.sv``, which
+``make merge-flag-bench`` runs.
 
 If two sets are pending when a frame's retunes are merged, the retunes are
 dropped, no mark is written and ``STATUS.retune_dropped`` is set. A ``COMMIT``

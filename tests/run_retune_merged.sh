@@ -3,23 +3,33 @@
 
 set -eu
 : "${PDK_ROOT:?PDK_ROOT must name the PDK root}"
-if [ $# -lt 2 ]; then
-    echo "usage: run_bench.sh SOURCE_DIR BUILD_DIR [PLUSARG...]" >&2
+if [ $# -lt 1 ]; then
+    echo "usage: [RTL_DIR=DIR] [BENCH_DEFINES=...] run_retune_merged.sh BUILD_DIR [PLUSARG...]" >&2
     exit 2
 fi
 
-SOURCE_DIR=$1
-BUILD_DIR=$(mkdir -p "$2" && cd "$2" && pwd)
-shift 2
+BUILD_DIR=$(mkdir -p "$1" && cd "$1" && pwd)
+RTL_DIR=${RTL_DIR:+$(cd "$RTL_DIR" && pwd)}
+shift
 TOP=retune_merged_tb
-cd "$SOURCE_DIR"
+cd "$(dirname "$0")/.."
+
+# Take the design files of design.json, from RTL_DIR in place of rtl/ when it is given
+files=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+if [ -n "$RTL_DIR" ]; then
+    files=$(for file in $files; do
+        case $file in
+            rtl/*) echo "$RTL_DIR/${file#rtl/}" ;;
+            *) echo "$file" ;;
+        esac
+    done)
+fi
 
 # Build the bench with the kit's SRAM and clock gate models
-echo "building $TOP in $BUILD_DIR"
-files=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+echo "building $TOP in $BUILD_DIR${RTL_DIR:+ from $RTL_DIR}"
 verilator --binary --timing -j 4 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
   -Wno-INITIALDLY -Wno-ZERODLY -Wno-MULTIDRIVEN \
-  ${BENCH_DEFINES:-} -f tb/kit.f $files tb/spc_tb_pkg.sv "eco/tests/$TOP.sv" --top-module "$TOP" -Mdir "$BUILD_DIR/obj" \
+  ${BENCH_DEFINES:-} -f tb/kit.f $files tb/spc_tb_pkg.sv "tests/$TOP.sv" --top-module "$TOP" -Mdir "$BUILD_DIR/obj" \
   > "$BUILD_DIR/build.log" 2>&1 || { tail -40 "$BUILD_DIR/build.log"; exit 2; }
 
 # Run it and judge by its last line
