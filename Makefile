@@ -138,9 +138,7 @@ ECO_DIR := $(BUILD)/eco
 MECO_DIR := $(BUILD)/meco
 # Database that the per-layout checks read: base (kit as shipped) or eco (kit update)
 VARIANT ?= base
-LAYOUT_DIR := $(if $(filter eco,$(VARIANT)),$(ECO_DIR),$(if $(filter meco,$(VARIANT)),$(MECO_DIR),$(FLOW_DIR)))
-# The metal-only ECO database is proved and checked against the patched copy's netlist
-CHECK_NETLIST := $(if $(filter meco,$(VARIANT)),$(MECO_DIR)/synth/synth.v,$(NETLIST))
+LAYOUT_DIR := $(if $(filter eco,$(VARIANT)),$(ECO_DIR),$(FLOW_DIR))
 CHECK_DIR := $(OWN_DIR)/$(VARIANT)
 comma := ,
 # Run a sign-off command with its log in $(2), and refuse an exit other than 0 or a verdict other than $(3)
@@ -210,20 +208,16 @@ ci:
 # Whole sign-off: build the base to GDS, take the kit update by ECO, sign off both databases side by side,
 # run every project check on each, and write the views. Every step runs before any failure counts. A variant
 # whose only failures stand on the pending lists ends SIGNOFF OPEN, which is reported as such and not as signed off
-SIGNOFF_VARIANTS := base eco meco
+SIGNOFF_VARIANTS := base eco
 VIEW_BUILD_JOBS := 6
-# The metal-only ECO database has a configuration of its own, since its design is the patched copy
-signoff_args = $(if $(filter meco,$(1)),signoff/pauridia_spc_meco.toml,$(SIGNOFF_CONFIG) -D variant=$(1))
 SIGNOFF_SUMMARY := $(OWN_DIR)/signoff_summary.txt
 BAD_CASES := signoff-own-bad eco-check-bad masks-bad merge-flag-bench-bad views-check-bad worst-paths-bad unit-cells-bad unit-picture-bad
 signoff:
 	$(MAKE) --no-print-directory gds
 	$(MAKE) --no-print-directory eco
-	$(MAKE) --no-print-directory meco
 	@mkdir -p $(OWN_DIR); rm -f $(SIGNOFF_SUMMARY); status=0; \
 	for variant in $(SIGNOFF_VARIANTS); do \
-		if [ $$variant = meco ]; then args="$(call signoff_args,meco)"; else args="$(SIGNOFF_CONFIG) -D variant=$$variant"; fi; \
-		{ $(call signoff_verdict,run $$args --out $(SIGNOFF_DIR)/pauridia_spc-$$variant,$(OWN_DIR)/signoff_$$variant.log,"SIGNOFF PASS "*|"SIGNOFF OPEN "*,signoff $$variant) \
+		{ $(call signoff_verdict,run $(SIGNOFF_CONFIG) -D variant=$$variant --out $(SIGNOFF_DIR)/pauridia_spc-$$variant,$(OWN_DIR)/signoff_$$variant.log,"SIGNOFF PASS "*|"SIGNOFF OPEN "*,signoff $$variant) \
 			> $(OWN_DIR)/signoff_$$variant.out 2>&1; echo $$? > $(OWN_DIR)/signoff_$$variant.status; } & \
 	done; wait; \
 	for variant in $(SIGNOFF_VARIANTS); do \
@@ -231,7 +225,6 @@ signoff:
 		echo "signoff $$variant: $$(grep '^SIGNOFF ' $(OWN_DIR)/signoff_$$variant.log | tail -n 1)" >> $(SIGNOFF_SUMMARY); \
 	done; \
 	for variant in $(SIGNOFF_VARIANTS); do checks="$(LAYOUT_CHECKS) spare-check"; [ $$variant = eco ] && checks="$$checks eco-check"; \
-		[ $$variant = meco ] && checks="$(LAYOUT_CHECKS) masks"; \
 		for check in $$checks; do \
 		mkdir -p $(OWN_DIR)/$$variant; echo "signoff: $$check of $$variant"; \
 		if $(MAKE) --no-print-directory VARIANT=$$variant $$check > $(OWN_DIR)/$$variant/$$check.log 2>&1; then result=PASS; \
@@ -243,7 +236,7 @@ signoff:
 		&& $(MAKE) --no-print-directory views-check >> $(OWN_DIR)/views.log 2>&1; then result=PASS; \
 	else result=FAIL; status=1; tail -n 15 $(OWN_DIR)/views.log; fi; \
 	echo "views $(VIEW_DBS): $$result" >> $(SIGNOFF_SUMMARY); \
-	for report in "worst-paths VARIANT=base" "worst-paths VARIANT=eco" "worst-paths VARIANT=meco" views-compare clock-insertion unit-cells; do \
+	for report in "worst-paths VARIANT=base" "worst-paths VARIANT=eco" views-compare clock-insertion unit-cells; do \
 		log=$(OWN_DIR)/$$(echo $$report | tr ' =' '__').log; \
 		if $(MAKE) --no-print-directory $$report > $$log 2>&1; then result=PASS; else result=FAIL; status=1; tail -n 15 $$log; fi; \
 		echo "report $$report: $$result" >> $(SIGNOFF_SUMMARY); done; \
@@ -257,8 +250,7 @@ signoff:
 # Release bars of both variants, on databases that make signoff has built
 signoff-release:
 	@mkdir -p $(OWN_DIR); status=0; for variant in $(SIGNOFF_VARIANTS); do \
-		if [ $$variant = meco ]; then args="$(call signoff_args,meco)"; else args="$(SIGNOFF_CONFIG) -D variant=$$variant"; fi; \
-		{ $(call signoff_verdict,run $$args --release --out $(SIGNOFF_DIR)/release-$$variant,$(OWN_DIR)/release_$$variant.log,"SIGNOFF PASS "*,release $$variant) \
+		{ $(call signoff_verdict,run $(SIGNOFF_CONFIG) -D variant=$$variant --release --out $(SIGNOFF_DIR)/release-$$variant,$(OWN_DIR)/release_$$variant.log,"SIGNOFF PASS "*,release $$variant) \
 			> $(OWN_DIR)/release_$$variant.out 2>&1; echo $$? > $(OWN_DIR)/release_$$variant.status; } & \
 	done; wait; \
 	for variant in $(SIGNOFF_VARIANTS); do grep -qx 0 $(OWN_DIR)/release_$$variant.status || status=1; \
@@ -271,7 +263,7 @@ signoff signoff-release: SIGNOFF_JOBS = $(SIGNOFF_VARIANT_JOBS)
 
 # The kit's extra DRC rules on one database's GDS, split over SIGNOFF_JOBS parts: 43 minutes on six (run d1)
 drc-extra: | $(OWN_DIR)
-	@$(call signoff_verdict,run $(call signoff_args,$(VARIANT)) -D decks=extra --only drc --out $(SIGNOFF_DIR)/drc-extra-$(VARIANT),$(OWN_DIR)/drc_extra_$(VARIANT).log,"SIGNOFF PARTIAL "*,drc-extra $(VARIANT))
+	@$(call signoff_verdict,run $(SIGNOFF_CONFIG) -D variant=$(VARIANT) -D decks=extra --only drc --out $(SIGNOFF_DIR)/drc-extra-$(VARIANT),$(OWN_DIR)/drc_extra_$(VARIANT).log,"SIGNOFF PARTIAL "*,drc-extra $(VARIANT))
 
 # The project's own checks of one database (VARIANT), all run before any failure counts
 LAYOUT_CHECKS := scan-shift barred-cells current-density clock-slew
@@ -328,8 +320,8 @@ reset-x-bad: tests/cases/reset_x_bad.sv | $(OWN_DIR)
 $(CHECK_DIR)/outline.json: $(LAYOUT_DIR)/7_finish.odb scripts/layout_outline.tcl | $(CHECK_DIR)
 	$(call write_outline,$<,$@)
 
-barred-cells: $(CHECK_NETLIST) $(LAYOUT_DIR)/7_finish.odb $(CHECK_DIR)/outline.json scripts/barred_cells.py
-	python3 scripts/barred_cells.py --netlist $(CHECK_NETLIST) --def $(LAYOUT_DIR)/7_finish.def \
+barred-cells: $(NETLIST) $(LAYOUT_DIR)/7_finish.odb $(CHECK_DIR)/outline.json scripts/barred_cells.py
+	python3 scripts/barred_cells.py --netlist $(NETLIST) --def $(LAYOUT_DIR)/7_finish.def \
 		--outline $(CHECK_DIR)/outline.json --json $(CHECK_DIR)/barred_cells.json
 
 barred-cells-bad: scripts/barred_cells.py | $(OWN_DIR)
@@ -342,7 +334,7 @@ barred-cells-bad: scripts/barred_cells.py | $(OWN_DIR)
 
 # Current density of the supply grid, from the full sign-off run's drop analysis
 IR_DIR ?= $(SIGNOFF_DIR)/pauridia_spc-$(VARIANT)/ir
-LAYOUT_TECH_LEF := $(if $(filter eco meco,$(VARIANT)),$(KIT_ECO_DIR)/sg13g2_tech.lef,$(TECH_LEF))
+LAYOUT_TECH_LEF := $(if $(filter eco,$(VARIANT)),$(KIT_ECO_DIR)/sg13g2_tech.lef,$(TECH_LEF))
 CURRENT_DENSITY = python3 scripts/current_density.py --tech-lef $(LAYOUT_TECH_LEF) $(addprefix --lef ,$(KIT_LEFS))
 
 current-density: $(LAYOUT_DIR)/7_finish.odb scripts/current_density.py | $(CHECK_DIR)
@@ -452,7 +444,7 @@ eco-check-bad: scripts/eco_check.py $(KIT_ECO_DIR)/banned_cells.txt | $(ECO_DIR)
 		grep -q "^eco-check: $$fault.*: FAIL" $$log || { echo "eco-check failed $$name for another reason"; cat $$log; exit 1; }; \
 		echo "eco-check refused $$name: $$fault"; done
 
-# Release 1.3: the merge flag, patched, synthesized and made on the spares of the kit-update database
+# Metal-only ECO stage for a change of function on the spares of the kit-update database
 include meco.mk
 
 # Hand-off views of every database, and reports of paths, size and placement by unit

@@ -20,9 +20,9 @@ $(REPORTS_DIR)/bad:
 # Worst setup paths at the slow corner and hold paths at the fast one, of one database (VARIANT), from the
 # sign-off run's parasitics. The databases are read as they stand and never rebuilt here
 WORST_PATHS_DB ?= $(LAYOUT_DIR)/7_finish.odb
-WORST_PATHS_LAYER_RC = $(if $(filter eco meco,$(VARIANT)),$(KIT_ECO_DIR),$(PLATFORM_DIR))/setRC.tcl
+WORST_PATHS_LAYER_RC = $(if $(filter eco,$(VARIANT)),$(KIT_ECO_DIR),$(PLATFORM_DIR))/setRC.tcl
 # Read only where WORST_PATHS_DB names a DEF
-WORST_PATHS_LEFS = $(if $(filter eco meco,$(VARIANT)),$(KIT_ECO_DIR),$(PLATFORM_DIR)/lef)/sg13g2_tech.lef $(REPORT_LEFS)
+WORST_PATHS_LEFS = $(if $(filter eco,$(VARIANT)),$(KIT_ECO_DIR),$(PLATFORM_DIR)/lef)/sg13g2_tech.lef $(REPORT_LEFS)
 SIGNOFF_PARASITICS ?= $(SIGNOFF_DIR)/pauridia_spc-$(VARIANT)/parasitics
 SPEF_SLOW ?= $(SIGNOFF_PARASITICS)/slow_1p08V_125C.spef
 SPEF_FAST ?= $(SIGNOFF_PARASITICS)/fast_1p32V_m40C.spef

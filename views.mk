@@ -1,7 +1,7 @@
 # Pauridia-SPC hand-off views
 
 VIEWS_DIR := $(BUILD)/views
-VIEW_DBS := base eco meco
+VIEW_DBS := base eco
 VIEW_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 VIEW_MODES := func shift
 VIEW_SHIFT_CORNERS := slow_1p08V_125C fast_1p32V_m40C
@@ -39,13 +39,8 @@ VIEW_LAYOUT_eco := $(ECO_DIR)
 VIEW_TECH_LEF_eco := $(KIT_ECO_DIR)/sg13g2_tech.lef
 VIEW_RULES_eco := $(KIT_ECO_DIR)/IHP_rcx_patterns.rules
 VIEW_RULES_NAME_eco := IHP_rcx_patterns.rules of the kit update, wire capacitance of Metal1 to TopMetal1 times 1.12
-VIEW_LAYOUT_meco := $(MECO_DIR)
-VIEW_TECH_LEF_meco := $(KIT_ECO_DIR)/sg13g2_tech.lef
-VIEW_RULES_meco := $(KIT_ECO_DIR)/IHP_rcx_patterns.rules
-VIEW_RULES_NAME_meco := $(VIEW_RULES_NAME_eco)
-# The ECOs' SPEFs must carry the kit update's wire capacitance over the base's, within 3%
+# The ECO's SPEFs must carry the kit update's wire capacitance over the base's, within 3%
 VIEW_WIRE_SCALE_eco := 1.12
-VIEW_WIRE_SCALE_meco := 1.12
 # The abstract obstructs Metal1 to Metal5 whole, and on the two top metals only what the layout draws
 VIEW_FOLLOW_LAYERS := TopMetal1 TopMetal2
 

@@ -146,7 +146,11 @@ proc midpoint {args} {
     list [expr {$sx / [llength $args]}] [expr {$sy / [llength $args]}]
 }
 
-# Map the change onto the spares, and hold the spares that it used
+# Map the change onto the spares, and hold the spares that it used. The change script fills ::renamed
+# (new name to spare name) for each spare that it renames and ::meco_ends with the endpoints to report,
+# and may limit the routing to ::meco_layers
+set ::renamed {}
+set ::meco_ends {}
 source $::env(MECO_CHANGE)
 dict for {name inst} $::taken { $inst setDoNotTouch 1 }
 

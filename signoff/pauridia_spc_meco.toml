@@ -1,129 +1,0 @@
-# Pauridia-SPC sign-off configuration of the metal-only ECO database
-include = ["signoff/pauridia_spc.limits.toml", "signoff/decks-$decks.toml"]
-name = "pauridia_spc-meco"
-design = "build/meco/design.json"
-patience = 3
-
-[vars]
-# The kit's main DRC rules, or its extra rules too (-D decks=extra)
-decks = "main"
-
-[[macro]]
-name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
-
-[[macro]]
-name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
-
-[[mode]]
-name = "func"
-sdc = ["constraints/func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/shift.sdc"]
-
-# Scan chains and their enable are stitched by the layout flow
-[[inserted]]
-hold = { scan_en = 0, test_mode = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "scan flops are swapped in and stitched into eight chains after the floorplan"
-
-[power]
-workload = "test=workload"
-mode = "func"
-
-# Clock-domain crossings
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_apb.ack", "u_apb.req"]
-reason = "four-phase request and acknowledge of the APB crossing, each through a two-flop synchronizer"
-
-[[crossing]]
-scheme = "reset"
-from = ["presetn"]
-to = ["u_apb.u_prst.stage"]
-reason = "presetn is asserted asynchronously and released through its pclk synchronizer"
-
-[[crossing]]
-scheme = "reset"
-from = ["rst_dsp_n"]
-to = ["u_apb.u_dsp_level.meta"]
-reason = "the pclk side samples the clk_dsp reset as a level, to end a transfer that overlapped it with an error"
-
-[[crossing]]
-scheme = "reset"
-from = ["rst_dsp_n"]
-to = ["u_apb.u_dsp_alive.stage", "u_rst_dsp.stage"]
-reason = "rst_dsp_n is asserted asynchronously and released through a synchronizer in each domain that it clears"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_apb.hold_write", "u_apb.hold_wdata", "u_apb.hold_addr"]
-to = ["u_apb.cmd_write", "u_apb.cmd_wdata", "u_apb.cmd_addr"]
-reason = "held stable in pclk registers from before the request rises until the acknowledge; clk_dsp copies them on the synchronized request"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_apb.err_hold", "u_apb.rdata_hold"]
-to = ["u_apb.apb_pslverr", "u_apb.apb_prdata"]
-reason = "held stable in clk_dsp registers from before the acknowledge rises until the request falls; pclk copies them on the synchronized acknowledge"
-
-# Unread inputs
-[[allow]]
-what = "unread_input"
-names = ["apb_paddr[0]", "apb_paddr[1]"]
-reason = "the byte offset within a 32-bit register; APB transfers here are whole words"
-
-# Benches beside the release bench
-[[extra_bench]]
-top = "select_source_tb"
-files = ["build/meco/src/tb/spc_tb_pkg.sv", "build/meco/src/tests/select_source_tb.sv"]
-timescale = "1ns/1ps"
-
-[[extra_bench]]
-top = "retune_merged_tb"
-files = ["build/meco/src/tb/spc_tb_pkg.sv", "build/meco/src/eco/tests/retune_merged_tb.sv"]
-timescale = "1ns/1ps"
-# The mutant runs flatten the design, so the bench checks the ports alone here
-defines = ["RETUNE_MERGED_PORTS_ONLY"]
-
-# The patched copy's netlist, made on the spares of the kit-update database
-[files]
-synth = "build/meco/synth/synth.v"
-def = "build/meco/7_finish.def"
-gds = "build/meco/7_finish.gds"
-
-# Updated technology LEF and extraction rules, as for the eco database
-[platform]
-lef = ["build/kit_eco/sg13g2_tech.lef", "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef"]
-
-[[corner]]
-name = "slow_1p08V_125C"
-role = "slow"
-rcx = "build/kit_eco/IHP_rcx_patterns.rules"
-
-[[corner]]
-name = "typ_1p20V_25C"
-role = "typical"
-rcx = "build/kit_eco/IHP_rcx_patterns.rules"
-
-[[corner]]
-name = "fast_1p32V_m40C"
-role = "fast"
-rcx = "build/kit_eco/IHP_rcx_patterns.rules"
-
-[frozen]
-start = "build/eco/7_finish.def"
-keep = ["base_layers", "pins", "pin_order", "outline"]
-layers = ["TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
-reason = "a change of function in the metal and via masks alone: the cells, pins and outline of the kit-update database stay, and the change is routed below TopVia1"
-
-# Goals of release 1.1, the same figures as the other databases'
-[[goal]]
-figure = "cell_area_um2"
-max = 1222000
-
-[[goal]]
-figure = "power_mw"
-max = 57.8
