@@ -7,14 +7,15 @@ file mkdir $::env(DUMP_OUT)
 
 # Write each instance with its master, place and area
 set out [open [file join $::env(DUMP_OUT) instances.tsv] w]
-puts $out "instance\tmaster\ttype\tstatus\tx_um\ty_um\tarea_um2"
+puts $out "instance\tmaster\ttype\tstatus\tx_um\ty_um\tarea_um2\twidth_um\theight_um"
 set count 0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     lassign [$inst getLocation] x y
     set area [expr {[$master getWidth] * [$master getHeight] / ($micron * $micron)}]
     puts $out [join [list [$inst getName] [$master getName] [$master getType] [$inst getPlacementStatus] \
-        [format %.3f [expr {$x / $micron}]] [format %.3f [expr {$y / $micron}]] [format %.4f $area]] \t]
+        [format %.3f [expr {$x / $micron}]] [format %.3f [expr {$y / $micron}]] [format %.4f $area] \
+        [format %.3f [expr {[$master getWidth] / $micron}]] [format %.3f [expr {[$master getHeight] / $micron}]]] \t]
     incr count
 }
 close $out

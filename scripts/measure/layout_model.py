@@ -130,16 +130,19 @@ class Layout:
 
     def __init__(self, folder, liberty):
         self.liberty = liberty
-        self.masters, self.types, self.places, self.areas = {}, {}, {}, {}
+        self.masters, self.types, self.places, self.areas, self.centers = {}, {}, {}, {}, {}
         with open(need(os.path.join(folder, "instances.tsv"))) as handle:
             next(handle)
             for line in handle:
-                name, master, kind, _, x, y, area = line.rstrip("\n").split("\t")
+                fields = line.rstrip("\n").split("\t")
+                name, master, kind, _, x, y, area = fields[:7]
                 name = plain(name)
                 self.masters[name] = master
                 self.types[name] = kind
                 self.places[name] = (float(x), float(y))
                 self.areas[name] = float(area)
+                width, height = (float(fields[7]), float(fields[8])) if len(fields) > 8 else (0.0, 0.0)
+                self.centers[name] = (float(x) + width / 2, float(y) + height / 2)
         if not self.masters:
             raise Fault(f"{folder}/instances.tsv holds no instance")
 
@@ -413,3 +416,174 @@ def number(value, digits=0):
     return f"{value:,.{digits}f}"
 
 
+
+
+# Slack bins of the run m2 tables, upper bounds in ns
+SLACK_BINS = [(0.1, "under 0.1"), (0.5, "0.1 to 0.5"), (1.0, "0.5 to 1"), (float("inf"), "over 1")]
+UNTIMED = "untimed"
+
+
+def slack_bin(slack):
+    if slack is None:
+        return UNTIMED
+    for bound, label in SLACK_BINS:
+        if slack < bound:
+            return label
+    return UNTIMED
+
+
+def bin_labels():
+    return [label for _, label in SLACK_BINS] + [UNTIMED]
+
+
+def read_components(path):
+    """Instance names and masters of a DEF's COMPONENTS section"""
+    found = {}
+    inside = False
+    with open(need(path)) as handle:
+        for line in handle:
+            if not inside:
+                inside = line.startswith("COMPONENTS ")
+                continue
+            if line.startswith("END COMPONENTS"):
+                break
+            words = line.split()
+            if len(words) >= 3 and words[0] == "-":
+                found[plain(words[1])] = words[2]
+    if not found:
+        raise Fault(f"{path} holds no component")
+    return found
+
+
+def read_pin_slacks(path):
+    """Worst slack through each pin of a timing dump, None where no constrained path passes"""
+    found = {}
+    with open(need(path)) as handle:
+        next(handle)
+        for line in handle:
+            pin, slack = line.rstrip("\n").split("\t")
+            found[plain(pin)] = None if slack in ("INF", "-INF", "") else float(slack)
+    if not found:
+        raise Fault(f"{path} holds no pin")
+    return found
+
+
+def cell_slack(slacks, layout, inst):
+    """Worst slack over the outputs of a cell"""
+    values = [slacks.get(f"{inst}/{pin}") for pin in layout.outputs(inst)]
+    values = [value for value in values if value is not None]
+    return min(values) if values else None
+
+
+class End:
+    def __init__(self, fields):
+        self.pin = plain(fields[0])
+        self.slack = float(fields[1])
+        self.check = fields[2]
+        self.start = plain(fields[3])
+        self.launch = float(fields[4]) if fields[4] else None
+        self.capture = float(fields[5]) if fields[5] else None
+        self.crpr = float(fields[6])
+        self.points = []
+        for item in fields[7].split():
+            pin, arrival = item.rsplit("=", 1)
+            self.points.append((plain(pin), float(arrival)))
+
+
+def read_ends(path):
+    """Worst path to each endpoint of a timing dump"""
+    found = {}
+    with open(need(path)) as handle:
+        next(handle)
+        for line in handle:
+            end = End(line.rstrip("\n").split("\t"))
+            found[end.pin] = end
+    if not found:
+        raise Fault(f"{path} holds no endpoint")
+    return found
+
+
+def read_worst(log, side):
+    """Worst slack that a timing session logged"""
+    with open(need(log)) as handle:
+        match = re.search(rf"^timing dump: worst {side} slack (-?[0-9.]+) ns$", handle.read(), re.M)
+    if not match:
+        raise Fault(f"{log} gives no worst {side} slack")
+    return float(match.group(1))
+
+
+def milliwatts(power, names):
+    """Internal and switching power of instances, mW"""
+    internal = sum(power[name][1] for name in names if name in power) * 1e3
+    switching = sum(power[name][2] for name in names if name in power) * 1e3
+    return internal, switching
+
+
+def write_figures(path, figures):
+    with open(path, "w") as handle:
+        for key, value in figures:
+            handle.write(f"{key}\t{value}\n")
+
+
+# Sign-off figures that the timing sessions must give again
+SIGNOFF_SLACKS = {"max": "setup_slack_func_slow_1p08V_125C_ns", "min": "hold_slack_func_fast_1p32V_m40C_ns"}
+
+
+def check_timing(folder, report, tolerance=0.005):
+    """Worst setup and hold slack of the timing sessions against the sign-off report, ns"""
+    import json
+    with open(need(report)) as handle:
+        figures = json.load(handle).get("figures", {})
+    found = {}
+    for side, key in SIGNOFF_SLACKS.items():
+        worst = read_worst(os.path.join(folder, f"timing_{side}.log"), side)
+        if key not in figures:
+            raise Fault(f"{report} has no {key}")
+        if abs(worst - figures[key]) > tolerance:
+            raise Fault(f"the {side} session gives {worst:.4f} ns where sign-off gives {figures[key]:.4f} ns, "
+                        f"so it does not time the signed-off layout")
+        found[side] = (worst, figures[key])
+    return found
+
+
+def check_power(power, report, tolerance=0.005):
+    """Sum of the power table against the sign-off report, mW"""
+    import json
+    with open(need(report)) as handle:
+        figure = json.load(handle).get("figures", {}).get("power_mw")
+    total = sum(entry[4] for entry in power.values()) * 1e3
+    if figure is None or abs(total - figure) > tolerance:
+        raise Fault(f"the power table sums to {total:.3f} mW where the sign-off report gives {figure}")
+    return total
+
+
+def gather(points, span, size):
+    """Clusters of up to size points whose box keeps within a half-perimeter, grown from the west"""
+    order = sorted(points)
+    cell = max(span, 1e-6)
+    buckets = defaultdict(list)
+    for index, (x, y) in enumerate(order):
+        buckets[(int(x // cell), int(y // cell))].append(index)
+    taken = [False] * len(order)
+    clusters = []
+    for seed_index, seed in enumerate(order):
+        if taken[seed_index]:
+            continue
+        taken[seed_index] = True
+        column, row = int(seed[0] // cell), int(seed[1] // cell)
+        near = [index for dx in (-1, 0, 1) for dy in (-1, 0, 1) for index in buckets[(column + dx, row + dy)]
+                if not taken[index]]
+        near.sort(key=lambda index: (abs(order[index][0] - seed[0]) + abs(order[index][1] - seed[1]), index))
+        members = [seed]
+        box = [seed[0], seed[1], seed[0], seed[1]]
+        for index in near:
+            point = order[index]
+            if len(members) == size or abs(point[0] - seed[0]) + abs(point[1] - seed[1]) > span:
+                break
+            grown = [min(box[0], point[0]), min(box[1], point[1]), max(box[2], point[0]), max(box[3], point[1])]
+            if grown[2] - grown[0] + grown[3] - grown[1] <= span:
+                members.append(point)
+                box = grown
+                taken[index] = True
+        clusters.append(members)
+    return clusters
