@@ -2,6 +2,7 @@
 
 source flow/common.tcl
 source flow/scan.tcl
+source flow/fanout_trees.tcl
 load_stage 3_pdn
 set reports $flow_dir/reports
 file mkdir $reports
@@ -16,6 +17,23 @@ spare_record
 
 # Stitch the scan chains by place
 scan_stitch_chains
+
+# Build the scan-enable and reset trees anew by place, in place of the chains that timing-driven placement left
+set built [dict create]
+set index 0
+foreach net [fanout_tree_nets] {
+    dict for {pin count} [fanout_tree_build $net tree_$index] { dict incr built $pin $count }
+    incr index
+}
+
+# Stop unless the scan-enable tree reaches every scan-enable pin and a reset tree was built
+set enables 0
+foreach inst [[ord::get_db_block] getInsts] { if {[$inst findITerm SCE] ne "NULL"} { incr enables } }
+set reached [expr {[dict exists $built SCE] ? [dict get $built SCE] : 0}]
+if {$reached != $enables} { fail "trees: $reached of $enables scan-enable pins are on a rebuilt tree" }
+if {![dict exists $built RESET_B]} { fail "trees: no reset tree was built" }
+puts "trees: $reached scan-enable and [dict get $built RESET_B] reset pins on rebuilt trees"
+detailed_placement
 check_constraints $reports/place_setup.rpt
 
 # Buffer the ports and repair slew, load and fanout
