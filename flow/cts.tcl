@@ -31,12 +31,22 @@ proc sink_count {net} {
 
 set macros {}
 foreach inst [$block getInsts] { if {[[$inst getMaster] isBlock]} { lappend macros $inst } }
+set taps {}
 foreach inst $macros {
     set clock_pin [$inst findITerm A_CLK]
     set leaf [$clock_pin getNet]
     set name [$inst getName]/A_CLK
     set at [clock_arrival [get_pins $name]]
     set want [expr {$at - $macro_clock_early - $macro_clock_feed}]
+
+    # Place of the feed's buffer, in front of the macro's pin edge just outside its halo
+    set box [$inst getBBox]
+    set x [um [expr {([$box xMin] + [$box xMax]) / 2}]]
+    set gap [expr {$macro_halo + 2.0}]
+    set y [expr {[$inst getOrient] eq "MX" ? [um [$box yMax]] + $gap : [um [$box yMin]] - $gap}]
+
+    # Climb the tree to a net early enough for the feed and its repeaters, one feed to a net, so that no tree
+    # buffer drives several feeds
     set chosen "NULL"
     set net [tree_parent $leaf]
     while {$net ne "NULL"} {
@@ -44,22 +54,21 @@ foreach inst $macros {
         if {$driver eq "NULL"} break
         set from [clock_arrival [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]]]
         if {$from eq ""} break
-        if {[sink_count $net] < $clock_cluster_size} { set chosen $net }
-        if {$from <= $want} break
+        set driver_box [[$driver getInst] getBBox]
+        set length [expr {abs([um [expr {([$driver_box xMin] + [$driver_box xMax]) / 2}]] - $x) \
+            + abs([um [expr {([$driver_box yMin] + [$driver_box yMax]) / 2}]] - $y)}]
+        set repeaters [expr {max(0, int(ceil($length / $macro_feed_split)) - 1)}]
+        if {[sink_count $net] < $clock_cluster_size && [lsearch -exact $taps [$net getName]] < 0} { set chosen $net }
+        if {$from + $repeaters * $macro_feed_repeat_delay <= $want} break
         set net [tree_parent $net]
     }
     if {$chosen eq "NULL"} {
         puts "cts: $name stays on its leaf net"
         continue
     }
+    lappend taps [$chosen getName]
     $clock_pin disconnect
     $clock_pin connect $chosen
-
-    # Place the buffer in front of the macro's pin edge, just outside its halo
-    set box [$inst getBBox]
-    set x [um [expr {([$box xMin] + [$box xMax]) / 2}]]
-    set gap [expr {$macro_halo + 2.0}]
-    set y [expr {[$inst getOrient] eq "MX" ? [um [$box yMax]] + $gap : [um [$box yMin]] - $gap}]
     insert_buffer -buffer_cell $clock_macro_buffer -load_pins [list $name] -location [list $x $y] \
         -buffer_name sram_clock -net_name sram_clock
 
@@ -74,7 +83,7 @@ foreach inst $macros {
         set leaf $up
     }
 }
-# Split each long SRAM feed with a buffer halfway, since one tree buffer driving millimetres of wire to
+# Repeat each long SRAM feed every macro_feed_split um, since one tree buffer driving millimetres of wire to
 # several feeds breaks the clock-path transition limit
 foreach inst [$block getInsts] {
     if {![string match sram_clock* [$inst getName]]} continue
@@ -88,16 +97,48 @@ foreach inst [$block getInsts] {
     set x0 [expr {([$box xMin] + [$box xMax]) / 2}]
     set y0 [expr {([$box yMin] + [$box yMax]) / 2}]
     set length [um [expr {abs($x1 - $x0) + abs($y1 - $y0)}]]
-    if {$length <= $macro_feed_split} continue
-    set location [list [um [expr {($x0 + $x1) / 2}]] [um [expr {($y0 + $y1) / 2}]]]
-    puts [format "cts: %s fed over %.0f um, split at %s" [$inst getName] $length $location]
-    insert_buffer -buffer_cell $clock_root_buffer -load_pins [list [$inst getName]/A] -location $location \
-        -buffer_name sram_feed -net_name sram_feed
+    set count [expr {int(ceil($length / $macro_feed_split)) - 1}]
+    if {$count < 1} continue
+    puts [format "cts: %s fed over %.0f um, %d repeaters" [$inst getName] $length $count]
+    set load [$inst getName]/A
+    for {set step 1} {$step <= $count} {incr step} {
+        set share [expr {double($step) / ($count + 1)}]
+        set location [list [um [expr {$x1 + ($x0 - $x1) * $share}]] [um [expr {$y1 + ($y0 - $y1) * $share}]]]
+        set repeater [insert_buffer -buffer_cell $clock_root_buffer -load_pins [list $load] -location $location \
+            -buffer_name sram_feed -net_name sram_feed]
+        set load [get_full_name $repeater]/A
+    }
 }
 detailed_placement
 estimate_parasitics -placement
+
+# Give the next larger buffer to each tree driver whose loads' edges come within clock_slew_guard of the target,
+# two rounds at most, since the extracted wires come out a little slower than these estimates
+for {set round 1} {$round <= 2} {incr round} {
+    set drivers {}
+    foreach pin [get_pins -hierarchical *] {
+        if {![sta::is_clock $pin] || [get_property $pin direction] ne "input"} continue
+        if {[get_property $pin slew_max] <= $clock_slew_target - $clock_slew_guard} continue
+        foreach other [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin]] {
+            if {[get_property $other direction] eq "output"} { dict set drivers [get_full_name [get_cells -of_objects $other]] 1 }
+        }
+    }
+    set grown 0
+    foreach name [dict keys $drivers] {
+        set inst [$block findInst $name]
+        set size [lsearch -exact $clock_buffers [[$inst getMaster] getName]]
+        if {$size < 0 || $size == [llength $clock_buffers] - 1} continue
+        $inst swapMaster [[ord::get_db] findMaster [lindex $clock_buffers [expr {$size + 1}]]]
+        incr grown
+    }
+    puts "cts: $grown tree drivers grown, round $round"
+    if {!$grown} break
+    detailed_placement
+    estimate_parasitics -placement
+}
 foreach inst $macros {
-    puts [format "cts: %s clock at %.3f ns" [$inst getName] [clock_arrival [get_pins [$inst getName]/A_CLK]]]
+    set pin [get_pins [$inst getName]/A_CLK]
+    puts [format "cts: %s clock at %.3f ns" [$inst getName] [clock_arrival $pin]]
 }
 
 # Time the ports against the tree from now on
@@ -109,7 +150,7 @@ report_clock_skew
 
 # Repair setup and hold at both corners
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin {*}$::hold_repair_options
 detailed_placement
 check_placement -verbose
 
