@@ -27,10 +27,10 @@ export TOP SYNTH_DIR FLOW_DIR RTL_FILE_LIST SDC_FILE NETLIST LANES SYNTH_THREADS
 export FLOW_HOOKS := $(PNR_HOOKS)
 
 RTL_FILES := $(shell python3 scripts/design_files.py $(DESIGN_JSON) 2>/dev/null | grep -v '^+incdir')
-FLOW_SCRIPTS := flow/common.tcl flow/settings.tcl flow/via_resistance.tcl flow/spares.tcl scripts/scale_spef.py
+FLOW_SCRIPTS := flow/common.tcl flow/settings.tcl flow/via_resistance.tcl flow/spares.tcl flow/fanout_trees.tcl scripts/scale_spef.py
 STAGES := floorplan pins pdn place cts route finish
 
-.PHONY: FORCE all synth equiv-synth count-cells $(STAGES) gds ci-flow check-floorplan check-floorplan-bad clean-flow
+.PHONY: FORCE all synth equiv-synth count-cells $(STAGES) gds ci-flow check-floorplan check-floorplan-bad limit-violations-bad clean-flow
 .DELETE_ON_ERROR:
 
 all: place
@@ -123,7 +123,13 @@ check-floorplan-bad: scripts/check_floorplan.py tests/cases/floorplan_bad.def | 
 		|| { echo "check_floorplan missed: $$fault"; exit 1; }; done
 	@echo "check_floorplan refused the bad case on each planted fault"
 
-ci-flow: check-floorplan check-floorplan-bad
+# The count that decides whether routing repairs design rules must see a planted violation
+limit-violations-bad: $(FLOW_DIR)/4_place.odb scripts/limit_violations_bad.tcl $(FLOW_SCRIPTS)
+	DONT_USE_CELLS='$(PNR_DONT_USE)' $(PNR_SESSION) scripts/limit_violations_bad.tcl > $(FLOW_DIR)/logs/limit_violations_bad.log 2>&1 \
+		|| { tail -n 20 $(FLOW_DIR)/logs/limit_violations_bad.log; exit 1; }
+	@grep "^limit count:" $(FLOW_DIR)/logs/limit_violations_bad.log
+
+ci-flow: check-floorplan check-floorplan-bad limit-violations-bad
 
 clean-flow:
 	rm -rf $(FLOW_DIR)
@@ -149,7 +155,7 @@ signoff_verdict = ( { signoff $(1) -j $(SIGNOFF_JOBS) 2>&1; echo "signoff exit $
 
 .PHONY: views bench bench-quality merge-flag-bench merge-flag-bench-bad early equiv-place ci signoff signoff-release drc-extra signoff-own signoff-own-bad scan-shift scan-shift-bad \
 	reset-x reset-x-bad barred-cells barred-cells-bad current-density current-density-bad clock-slew clock-slew-bad \
-	spare-check spare-check-bad
+	spare-check spare-check-bad scan-enable scan-enable-bad setup-margin setup-margin-bad
 
 bench: | $(OWN_DIR)
 	@$(call signoff_verdict,run $(SIGNOFF_CONFIG) --only lock$(comma)design$(comma)bench --out $(SIGNOFF_DIR)/bench,$(OWN_DIR)/bench.log,"SIGNOFF PARTIAL "*,bench)
@@ -224,7 +230,7 @@ signoff:
 		tail -n 1 $(OWN_DIR)/signoff_$$variant.out; grep -qx 0 $(OWN_DIR)/signoff_$$variant.status || status=1; \
 		echo "signoff $$variant: $$(grep '^SIGNOFF ' $(OWN_DIR)/signoff_$$variant.log | tail -n 1)" >> $(SIGNOFF_SUMMARY); \
 	done; \
-	for variant in $(SIGNOFF_VARIANTS); do checks="$(LAYOUT_CHECKS) spare-check"; [ $$variant = eco ] && checks="$$checks eco-check"; \
+	for variant in $(SIGNOFF_VARIANTS); do checks="$(LAYOUT_CHECKS) spare-check setup-margin"; [ $$variant = eco ] && checks="$$checks eco-check"; \
 		for check in $$checks; do \
 		mkdir -p $(OWN_DIR)/$$variant; echo "signoff: $$check of $$variant"; \
 		if $(MAKE) --no-print-directory VARIANT=$$variant $$check > $(OWN_DIR)/$$variant/$$check.log 2>&1; then result=PASS; \
@@ -266,13 +272,13 @@ drc-extra: | $(OWN_DIR)
 	@$(call signoff_verdict,run $(SIGNOFF_CONFIG) -D variant=$(VARIANT) -D decks=extra --only drc --out $(SIGNOFF_DIR)/drc-extra-$(VARIANT),$(OWN_DIR)/drc_extra_$(VARIANT).log,"SIGNOFF PARTIAL "*,drc-extra $(VARIANT))
 
 # The project's own checks of one database (VARIANT), all run before any failure counts
-LAYOUT_CHECKS := scan-shift barred-cells current-density clock-slew
+LAYOUT_CHECKS := scan-shift scan-enable barred-cells current-density clock-slew
 signoff-own:
 	@failed=""; for check in $(LAYOUT_CHECKS) reset-x; do \
 		echo "signoff-own: $$check of $(VARIANT)"; $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; done; \
 	if [ -n "$$failed" ]; then echo "signoff-own FAIL:$$failed"; exit 1; fi; echo "signoff-own: PASS"
 
-signoff-own-bad: scan-shift-bad reset-x-bad barred-cells-bad current-density-bad clock-slew-bad spare-check-bad
+signoff-own-bad: scan-shift-bad scan-enable-bad setup-margin-bad reset-x-bad barred-cells-bad current-density-bad clock-slew-bad spare-check-bad
 	@echo "signoff-own-bad: every check refused its bad case"
 
 $(OWN_DIR) $(CHECK_DIR):
@@ -368,6 +374,38 @@ clock-slew-bad: $(LAYOUT_DIR)/7_finish.odb scripts/clock_slew.py scripts/clock_s
 	@grep -q "FAIL func: .* sets no clock-path limit" $(OWN_DIR)/clock_slew_none.log \
 		|| { echo "clock-slew failed the missing limit for another reason"; exit 1; }
 	@echo "clock-slew refused the bad limit and the missing one"
+
+# Scan-enable tree with scan_en free, at the slow corner: every scan-enable pin settles within SCAN_EN_SETTLE ns of
+# the port (the integration notes' budget) with an edge under the cells' 2.5 ns limit
+SCAN_EN_SETTLE ?= 10
+SCAN_ENABLE = LAYOUT_DB=$(LAYOUT_DIR)/7_finish.odb LAYOUT_SPEF=$(LAYOUT_DIR)/7_finish_max.spef MODE_SDC=constraints/func.sdc \
+	CORNER_LIBS="$(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(foreach macro,RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist,$(KIT_REF)/sg13g2_sram/lib/$(macro)_slow_1p08V_125C.lib)" \
+	SLEW_NS=2.5074 $(PNR_SESSION) scripts/scan_enable.tcl
+
+scan-enable: $(LAYOUT_DIR)/7_finish.odb scripts/scan_enable.tcl | $(CHECK_DIR)
+	SETTLE_NS=$(SCAN_EN_SETTLE) $(SCAN_ENABLE) > $(CHECK_DIR)/scan_enable.log 2>&1 || { tail -n 5 $(CHECK_DIR)/scan_enable.log; exit 1; }
+	@grep "^scan enable:" $(CHECK_DIR)/scan_enable.log
+
+# The same tree against a settle budget of 0.1 ns must fail on it
+scan-enable-bad: $(LAYOUT_DIR)/7_finish.odb scripts/scan_enable.tcl | $(OWN_DIR)
+	@if SETTLE_NS=0.1 $(SCAN_ENABLE) > $(OWN_DIR)/scan_enable_bad.log 2>&1; then echo "scan-enable passed a budget of 0.1 ns"; exit 1; fi
+	@grep -q "^scan enable: FAIL .* settles .* over 0.100" $(OWN_DIR)/scan_enable_bad.log \
+		|| { echo "scan-enable failed the tight budget for another reason"; tail -n 5 $(OWN_DIR)/scan_enable_bad.log; exit 1; }
+	@echo "scan-enable refused the tight budget"
+
+# Setup margin of the whole sign-off run of one database: 5% of the period on the base, for the kit update, and
+# 0.10 ns on the eco, for a later metal-only change
+SETUP_MARGIN_MIN = $(if $(filter eco,$(VARIANT)),0.10,0.357)
+
+setup-margin: scripts/setup_margin.py
+	python3 scripts/setup_margin.py --report $(SIGNOFF_DIR)/pauridia_spc-$(VARIANT)/report.json --min $(SETUP_MARGIN_MIN)
+
+setup-margin-bad: scripts/setup_margin.py tests/cases/setup_margin_bad/report.json | $(OWN_DIR)
+	@if python3 scripts/setup_margin.py --report tests/cases/setup_margin_bad/report.json --min 0.357 \
+		> $(OWN_DIR)/setup_margin_bad.log; then echo "setup-margin passed 0.30 ns"; exit 1; fi
+	@grep -q "^setup margin: worst setup slack 0.3000 ns against at least 0.357 ns: FAIL" $(OWN_DIR)/setup_margin_bad.log \
+		|| { echo "setup-margin failed the bad report for another reason"; exit 1; }
+	@echo "setup-margin refused a report of 0.30 ns"
 
 # Spare groups of the routed layout: mix, ties, open outputs, clock, reset and scan of the flops, and reach
 SPARE_CHECK = python3 scripts/spare_check.py $(addprefix --lef ,$(KIT_LEFS)) --settings flow/settings.tcl \

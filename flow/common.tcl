@@ -74,6 +74,7 @@ proc load_stage {name {tree 0}} {
     set_routing_layers -signal $::signal_layers -clock $::signal_layers
     set_dont_use $::dont_use_cells
     if {[info exists ::env(FLOW_HOOKS)] && $::env(FLOW_HOOKS) ne ""} { source $::env(FLOW_HOOKS) }
+    if {![info exists ::hold_repair_options]} { set ::hold_repair_options {} }
 }
 
 proc save_stage {name} {
@@ -122,6 +123,35 @@ proc check_constraints {report} {
         fail "timing setup is incomplete, see $report"
     }
     puts "constraints complete, [llength $lines] lines of the check reviewed"
+}
+
+# Slew, capacitance and fanout violations off the clock network, which the trees' own stage answers for
+proc limit_violations {} {
+    set text ""
+    with_output_to_variable text {report_check_types -max_slew -max_capacitance -max_fanout -violators}
+    set count 0
+    foreach line [split $text \n] {
+        if {![regexp {^(\S+)\s.*VIOLATED} $line -> name]} continue
+        set pins [get_pins -quiet $name]
+        if {[llength $pins] && [sta::is_clock [lindex $pins 0]]} continue
+        incr count
+    }
+    return $count
+}
+
+# Stop if any clock-network pin's slew at the slow corner is over the layout's target
+proc clock_slew_check {target stage} {
+    set worst 0.0
+    set worst_pin ""
+    set over 0
+    foreach pin [get_pins -hierarchical *] {
+        if {![sta::is_clock $pin]} continue
+        set slew [get_property $pin slew_max]
+        if {$slew > $target} { incr over }
+        if {$slew > $worst} { set worst $slew; set worst_pin [get_full_name $pin] }
+    }
+    puts [format "%s: worst clock-pin slew %.3f ns at %s, %d pins over %.3f ns" $stage $worst $worst_pin $over $target]
+    if {$over} { fail "$stage: clock-pin slew over the target of $target ns" }
 }
 
 # Clock arrival at a pin at the slow corner, early and late averaged

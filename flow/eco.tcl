@@ -258,7 +258,7 @@ slack_line "after the swaps"
 # Repair limits, setup and hold at both corners on the updated RC
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin {*}$::hold_repair_options
 slack_line "after repair"
 
 route_changes
@@ -274,7 +274,7 @@ for {set round 2} {$round <= 3} {incr round} {
     if {$setup >= 0 && $hold >= $hold_margin} break
     open_edits $eco_dir/7_finish.spef
     if {$setup < $setup_margin} { repair_timing -setup -setup_margin $setup_margin }
-    if {$hold < $hold_margin} { repair_timing -hold -hold_margin $hold_margin }
+    if {$hold < $hold_margin} { repair_timing -hold -hold_margin $hold_margin {*}$::hold_repair_options }
     route_changes
     write_layout
     extract_wires $eco_dir/7_finish.spef
@@ -285,6 +285,8 @@ for {set round 2} {$round <= 3} {incr round} {
         break
     }
 }
+
+clock_slew_check $eco_clock_slew_target eco
 
 # Count the banned cells left and the base cells kept
 set kept 0

@@ -16,6 +16,7 @@ save_stage 7_finish
 
 # Time the extracted layout at both corners
 extract_wires $flow_dir/7_finish.spef
+clock_slew_check $clock_slew_target finish
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 report_tns -max -digits 3

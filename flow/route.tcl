@@ -13,9 +13,11 @@ estimate_parasitics -global_routing
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 global_route -start_incremental
-repair_design
+set violations [limit_violations]
+puts "route: $violations slew, capacitance or fanout violations off the clock network on the global routes"
+if {$violations} { repair_design }
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin {*}$::hold_repair_options
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing
@@ -143,18 +145,22 @@ for {set round 1} {$violations && $round <= $route_rounds} {incr round} {
     puts "route: $violations violations after moving cells, round $round"
 }
 
-# Repair hold on extracted wires, then route the nets that changed
-extract_wires $flow_dir/6_route.spef
-set hold [worst_slack -min]
-puts [format "route: extracted hold slack %.3f ns" $hold]
-if {$hold < $hold_margin} {
-    set before {}
-    foreach inst [[ord::get_db_block] getInsts] { dict set before [$inst getName] 1 }
-    global_route -start_incremental
-    repair_timing -hold -hold_margin $hold_margin
-    detailed_placement
+# Cells by name with their master and place, to find what a repair changed
+proc cell_states {} {
+    set states {}
     foreach inst [[ord::get_db_block] getInsts] {
-        if {[dict exists $before [$inst getName]]} continue
+        dict set states [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+    }
+    return $states
+}
+
+# Drop the wires of every net on a cell that is new, resized or moved since the states were taken
+proc drop_changed_wires {before} {
+    set changed 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        set name [$inst getName]
+        if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]} continue
+        incr changed
         foreach iterm [$inst getITerms] {
             set net [$iterm getNet]
             if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
@@ -162,11 +168,79 @@ if {$hold < $hold_margin} {
             }
         }
     }
+    return $changed
+}
+
+# Cells on the paths into the APB interface's registers (status, configuration, decode and read data), which a
+# later metal-only change joins and which keep the slack that the spare cells' reach is derived from
+proc register_path_cells {} {
+    set pins [get_pins -quiet -filter "direction == input" {u_apb.*/D}]
+    set names {}
+    foreach cell [get_fanin -to $pins -flat -only_cells] {
+        set name [get_full_name $cell]
+        if {[[ord::get_db_block] findInst $name] ne "NULL"} { lappend names $name }
+    }
+    return $names
+}
+
+# Worst setup slack over a list of pins
+proc worst_pin_slack {pins} {
+    set worst ""
+    foreach pin $pins {
+        set slack [get_property $pin slack_max]
+        if {$slack ne "" && ($worst eq "" || $slack < $worst)} { set worst $slack }
+    }
+    return $worst
+}
+
+# Repair setup and hold on extracted wires, give the slack beyond the recovery margin back for area and power,
+# and route the nets that changed, until both margins hold. The flow's extracted setup slack reads 0.29 to
+# 0.40 ns below the sign-off's on the worst path (release 2.0 record), so routed_setup_margin keeps the base
+# over its 5% margin at sign-off
+extract_wires $flow_dir/6_route.spef
+set setup [worst_slack -max]
+set hold [worst_slack -min]
+puts [format "route: extracted setup slack %.3f ns, hold slack %.3f ns" $setup $hold]
+set kept {}
+foreach name [register_path_cells] {
+    set inst [[ord::get_db_block] findInst $name]
+    if {![$inst isDoNotTouch]} { $inst setDoNotTouch 1; lappend kept $inst }
+}
+puts "route: [llength $kept] cells on the APB registers' paths kept out of the recovery"
+set before [cell_states]
+global_route -start_incremental
+if {$setup < $routed_setup_margin} { repair_timing -setup -setup_margin $routed_setup_margin }
+set keep [expr {max($routed_setup_margin, min($recover_setup_margin, [worst_slack -max]))}]
+puts [format "route: recovery keeps %.3f ns of setup slack" $keep]
+repair_timing -recover_power $recover_share -setup_margin $keep
+foreach inst $kept { $inst setDoNotTouch 0 }
+repair_timing -hold -hold_margin $hold_margin {*}$::hold_repair_options
+detailed_placement
+puts "route: [drop_changed_wires $before] cells changed on extracted wires"
+global_route -end_incremental
+detailed_route -bottom_routing_layer $bottom -top_routing_layer $top -output_drc $reports/route_drc.rpt -verbose 1
+extract_wires $flow_dir/6_route.spef
+for {set round 1} {$round <= $route_rounds} {incr round} {
+    set setup [worst_slack -max]
+    set hold [worst_slack -min]
+    puts [format "route: extracted setup slack %.3f ns, hold slack %.3f ns, round %d" $setup $hold $round]
+    if {$setup >= $routed_setup_margin && $hold >= $hold_margin} break
+    set before [cell_states]
+    global_route -start_incremental
+    if {$setup < $routed_setup_margin} { repair_timing -setup -setup_margin $routed_setup_margin }
+    if {$hold < $hold_margin} { repair_timing -hold -hold_margin $hold_margin {*}$::hold_repair_options }
+    detailed_placement
+    puts "route: [drop_changed_wires $before] cells changed on extracted wires"
     global_route -end_incremental
     detailed_route -bottom_routing_layer $bottom -top_routing_layer $top -output_drc $reports/route_drc.rpt -verbose 1
     extract_wires $flow_dir/6_route.spef
-    puts [format "route: extracted hold slack %.3f ns after repair" [worst_slack -min]]
 }
+set setup [worst_slack -max]
+set hold [worst_slack -min]
+puts [format "route: extracted setup slack %.3f ns, hold slack %.3f ns at the end" $setup $hold]
+if {$setup < $routed_setup_margin || $hold < $hold_margin} { fail "route: the extracted slacks miss the margins" }
+set apb [get_pins -quiet -filter "direction == input" {u_apb.*/D}]
+puts [format "route: worst setup slack into the APB registers %.3f ns" [worst_pin_slack $apb]]
 
 # Repair antennas that the moves and the hold repair left, with diodes, since bridges did not hold there
 for {set round 1} {$round <= $route_rounds} {incr round} {

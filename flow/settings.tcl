@@ -11,7 +11,7 @@ set core_margin_x 10.08
 set core_margin_y 11.34
 set scan_flop sg13g2_sdfrbpq_1
 set max_placed_utilization 0.70
-set place_density 0.62
+set place_density 0.75
 
 # Macros, by instance name, west to east in each row
 set macros_north {u_la_l1.* u_la_l5.* u_lane0.*u_sincos* u_lane1.*u_sincos*}
@@ -45,6 +45,17 @@ set scan_chains 8
 set scan_clock_chain0 pclk
 set scan_clock_others clk_dsp
 
+# Trees of the scan enable and the resets, built by place: groups of 8 loads, the fanout limit, each behind a
+# buffer at its centre. A group that spans more than fanout_tree_far um drives millimetres of wire at the top
+set fanout_tree_pins {SCE RESET_B}
+set fanout_tree_min 64
+set fanout_tree_size 8
+set fanout_tree_leaf sg13g2_buf_1
+set fanout_tree_branch sg13g2_buf_2
+set fanout_tree_far 400
+set fanout_tree_far_cell sg13g2_buf_8
+set fanout_tree_inverter sg13g2_inv_2
+
 # Pins, each edge listed from its first end (west and east from the north, south from the west)
 set pins_west_upper {l1_in_valid l1_in_i* l1_in_q*}
 set pins_west_lower {l5_in_valid l5_in_i* l5_in_q* clk_dsp rst_dsp_n scan_in* scan_en test_mode}
@@ -64,14 +75,21 @@ set strap2_width 8.0
 set strap2_pitch 100.0
 
 # Clock trees
-set clock_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set clock_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set clock_root_buffer sg13g2_buf_16
 set clock_macro_buffer sg13g2_buf_8
 set clock_cluster_size 8
-set clock_cluster_diameter 60
+set clock_cluster_diameter 300
 set macro_clock_early 1.0
 set macro_clock_feed 0.3
 set macro_feed_split 400
+set macro_feed_repeat_delay 0.12
+
+# Clock-pin slew at the slow corner that the layout must keep, under the constraints' 0.30 ns, so that the kit
+# update's slower wires stay within it too
+set clock_slew_target 0.27
+set eco_clock_slew_target 0.285
+set clock_slew_guard 0.03
 
 # Extraction corners: the kit's rules are nominal, and sign-off takes 1.12 and 0.88 times their capacitance
 set rc_max_cap 1.12
@@ -79,6 +97,9 @@ set rc_min_cap 0.88
 
 # Repair
 set setup_margin 0.05
+set routed_setup_margin 0.10
+set recover_share 100
+set recover_setup_margin 0.15
 set hold_margin 0.05
 
 # Routing and fill
