@@ -9,7 +9,3 @@ set ::cts_tool_options {-max_skew 0.15}
 # Pad only the ends that miss the hold margin. By default hold repair also pads ends that meet it narrowly,
 # which doubled the hold cells of release 1.2 (run m2)
 set ::hold_repair_options {-hold_missed_only}
-
-# Leave out the repair's cures of nets that switching neighbours could disturb (resets, SRAM inputs), which no
-# limit of the specification asks for
-set_signoff_parts -noise_cures 0
