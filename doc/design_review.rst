@@ -12,7 +12,11 @@ the requirements and gave cases R23 onward. Each row gives the failing case,
 its severity, the fix that the specification adopted (or the reason for none)
 and the testbench run or layout run that covers it. Bench runs are named by
 their ``+test`` argument, and cases of the merge flag testbench
-(``make meco-bench``) by the name in their progress lines.
+(``make merge-flag-bench``, which in release 1.3 was ``make meco-bench`` on the
+patched copy) by the name in their progress lines. The layout plan of release
+2.0 (clock trees, reset and scan-enable trees, repair) was read the same way,
+with the requirements, the specification and the layout scripts, and gave
+cases R33 onward.
 
 .. list-table::
    :header-rows: 1
@@ -279,8 +283,8 @@ their ``+test`` argument, and cases of the merge flag testbench
      - gap
      - The interface says that ``ID`` reads the same in both and that the
        release must be learnt from outside the block.
-     - None needed; the locked runs of the patched copy (``make meco-bench``)
-       read ``ID`` as before.
+     - None needed; the locked runs of the patched copy (release 1.3's
+       ``make meco-bench``) read ``ID`` as before.
    * - R29
      - ``retune_merged_set`` can be high for up to three cycles in a row, one
        for every retune of a source after its first in the frame, which the
@@ -322,3 +326,106 @@ their ``+test`` argument, and cases of the merge flag testbench
        ``rdata_hold[10]`` with the other ``STATUS`` bits.
      - The meco database's sign-off, equiv and slack; the merge flag
        testbench's ``STATUS`` reads.
+   * - R33
+     - Every SRAM clock feed was tapped from the same tree net, which one
+       ``sg13g2_buf_8`` drove together with a ``sg13g2_buf_16`` 1.3 mm away and
+       six feed repeaters. The finished base had 8 clock pins up to
+       0.327 ns at the slow corner, over the 0.30 ns limit, and only the last
+       check of ``make signoff`` would have seen it.
+     - fault
+     - Each feed takes a tree net of its own, a tree driver whose loads' edges
+       come within 0.03 ns of 0.27 ns gets the next larger buffer, and the
+       finishing stage and the ECO stop on any clock pin over 0.27 and
+       0.285 ns.
+     - ``make clock-slew`` on both databases, the finishing and ECO stages'
+       slew check (run r9).
+   * - R34
+     - The tap of an SRAM feed was chosen 1.3 ns ahead of the registers
+       whatever the feed's length, while each 400 um repeater adds about
+       0.12 ns, so a 2 mm feed left its SRAM clocked only 0.7 ns early, under
+       the macros' input hold.
+     - fault
+     - The tap is chosen with 0.12 ns for each repeater, the stage logs each
+       SRAM's clock arrival, and hold repair pads the SRAM inputs where a feed
+       still leaves too little.
+     - The clock-tree stage's log and the sign-off's hold slack at the SRAM
+       inputs (run r9).
+   * - R35
+     - After the power recovery the routing stage ended at 0.065 ns of setup
+       and 0.046 ns of hold in its own timing, under its margins of 0.10 and
+       0.05 ns, and went on. At the low end of the flow's gap to the sign-off,
+       the base would have signed off at 0.355 ns, under the 5% margin.
+     - fault
+     - The recovery keeps 0.15 ns, and the stage repairs setup and hold on
+       extracted wires in up to three rounds until both margins hold and stops
+       otherwise. The 5% margin of the base and the 0.10 ns of the eco are held
+       by a project check of each sign-off run.
+     - ``make setup-margin`` on both databases and its bad case; the routing
+       stage's log (run r9).
+   * - R36
+     - A recovery of all spare slack would take the 0.5 ns that the spare cells'
+       reach assumes on the register-level paths (status, configuration,
+       decode, read data), which a metal-only change cannot get back.
+     - fault
+     - The 3,700 cells on the paths into the APB interface's registers are
+       held out of the recovery, and the stage logs the worst setup slack into
+       those registers.
+     - The routing stage's log (0.63 ns in its own timing on run r9's base).
+   * - R37
+     - Hold repair now pads only ends that miss the 0.05 ns margin, so many
+       ends sit just above it in the flow's timing, and the gap between the
+       flow's hold slack and the sign-off's was not measured.
+     - gap
+     - The gap was measured: the sign-off reads the worst hold slack above the
+       flow's on every release 2.0 trial, by 0.01 to 0.03 ns. The margin stays.
+     - Release 2.0 record, trials and run r9 (flow against sign-off hold).
+   * - R38
+     - Both modes hold ``scan_en`` by case analysis, so the scan-enable tree is
+       outside every timing and electrical check, and the integration notes
+       gave no settle time for a change between shift and capture.
+     - gap
+     - ``make scan-enable`` times the tree with ``scan_en`` free at the slow
+       corner: every scan-enable pin settles within 10 ns of the port with an
+       edge under 2.5 ns. The integration notes state the 10 ns.
+     - ``make scan-enable`` on both databases and its bad case (run r9).
+   * - R39
+     - Turning off the repair's cures of nets that neighbours could disturb
+       left the asynchronous resets, the scan enable and the SRAM inputs
+       without them, and no check analyses crosstalk glitches.
+     - gap
+     - The cures stay on in release 2.0; they cost about a hundred buffers.
+       Crosstalk glitches are still not analysed by any check.
+     - Listed as open in the release 2.0 record.
+   * - R40
+     - The rebuilt reset tree was reshaped by later repair into 13 levels with
+       344 inverters, so the database did not hold the tree that the
+       specification describes, and the tie-off nets still carried 687
+       buffers and inverters that the specification said were gone.
+     - wording
+     - The tree cells are held from repair, and the specification says that
+       the tie-off nets keep their buffers, with the trial that measured the
+       alternative.
+     - ``make measure-m2`` on run r9's databases (tree depth and cells).
+   * - R41
+     - The tree stage stopped only if it found no tree at all, so a lost reset
+       root would have left one tree rebuilt and passed.
+     - gap
+     - The stage stops unless every scan-enable pin is on the rebuilt tree and
+       a reset tree was built.
+     - The placement stage's log (run r9).
+   * - R42
+     - The count of limit violations that decides whether routing repairs
+       design rules read 0 on every run and had never been seen to count.
+     - gap
+     - ``make limit-violations-bad`` plants a capacitance limit on the placed
+       layout and expects the count to rise; CI runs it.
+     - ``make ci``.
+   * - R43
+     - The specification's leaf slew for ``sg13g2_buf_2`` (0.17 ns) was wrong
+       by the fit it cited, the step from 0.27 to 0.285 ns was not derived, the
+       sentence on which register groups the clock gates switch was dropped,
+       and the budgets did not say how repair changed.
+     - wording
+     - Corrected in the specification (Clock structure, Repair, Budgets) and
+       in the tools' notes.
+     - None needed.
