@@ -530,6 +530,6 @@ jobs each, the drc check alone with the extra rules on): 862 rules each, main
 and extra, and **no marker** on either database, in 42 and 43 minutes. The
 SRAMs were black boxes there too, and density was not part of it (see above).
 The meco database of release 1.3 went through the same rules (run d2,
-``make drc-extra VARIANT=meco`` with six jobs on the GDS of run r8): 862
+``make drc-extra VARIANT=meco`` of release 1.3 with six jobs on the GDS of run r8): 862
 rules, no marker, in 55.5 minutes. The base and eco databases of releases 1.1
 and 1.2 were not run through them again.

@@ -487,7 +487,9 @@ apart, which counts 0.24% more instances than the flat one (67,562 against
 67,399, SRAMs included; run r4). The table is of release 1.0. The RTL of
 release 1.1 synthesizes to 66,149 standard cells, 9,390 of them registers (the
 lanes' ten pointer flops are new), and six SRAMs, 66,155 instances in all
-(``make count-cells`` at commit 665b861).
+(``make count-cells`` at commit 665b861). The RTL of release 2.0, with the merge
+flag, synthesizes to 66,058 standard cells, 9,391 of them registers, and six
+SRAMs (``make count-cells`` at commit 9f2722a).
 
 =============  ==========  =========  =====  =======
 Unit           Logic       Registers  SRAMs  Share
