@@ -4,39 +4,39 @@ pauridia_spc-base,bench_cycles_per_sample,4
 pauridia_spc-base,bench_latency_cycles,1036
 pauridia_spc-base,bench_latency_spread_cycles,0
 pauridia_spc-base,bench_updates_per_block,8
-pauridia_spc-base,cell_area_um2,1.30369e+06
+pauridia_spc-base,cell_area_um2,1.23797e+06
 pauridia_spc-base,core_area_um2,2.95704e+06
 pauridia_spc-base,die_area_um2,3.03732e+06
 pauridia_spc-base,excepted_endpoints,12642
 pauridia_spc-base,exceptions,16
-pauridia_spc-base,hold_slack_ns,0.084779
+pauridia_spc-base,hold_slack_ns,0.061391
 pauridia_spc-base,latency_cycles_spread,0
 pauridia_spc-base,max_delays_ns,47.142
 pauridia_spc-base,period_ns,7.142
-pauridia_spc-base,power_mw,61.0762
-pauridia_spc-base,setup_slack_ns,0.403298
-pauridia_spc-base,synth_cells,66149
+pauridia_spc-base,power_mw,56.8683
+pauridia_spc-base,setup_slack_ns,0.432851
+pauridia_spc-base,synth_cells,66058
 pauridia_spc-base,timed_endpoints,51039
-pauridia_spc-base,wire_length_um,4.26882e+06
+pauridia_spc-base,wire_length_um,4.04197e+06
 pauridia_spc-eco,bench_cycles,20983
 pauridia_spc-eco,bench_cycles_per_sample,4
 pauridia_spc-eco,bench_latency_cycles,1036
 pauridia_spc-eco,bench_latency_spread_cycles,0
 pauridia_spc-eco,bench_updates_per_block,8
-pauridia_spc-eco,cell_area_um2,1.31051e+06
+pauridia_spc-eco,cell_area_um2,1.23908e+06
 pauridia_spc-eco,core_area_um2,2.95704e+06
 pauridia_spc-eco,die_area_um2,3.03732e+06
 pauridia_spc-eco,excepted_endpoints,12642
 pauridia_spc-eco,exceptions,16
-pauridia_spc-eco,hold_slack_ns,0.096867
+pauridia_spc-eco,hold_slack_ns,0.063891
 pauridia_spc-eco,latency_cycles_spread,0
 pauridia_spc-eco,max_delays_ns,47.142
 pauridia_spc-eco,period_ns,7.142
-pauridia_spc-eco,power_mw,62.2229
-pauridia_spc-eco,setup_slack_ns,0.340148
-pauridia_spc-eco,synth_cells,66149
+pauridia_spc-eco,power_mw,57.9211
+pauridia_spc-eco,setup_slack_ns,0.246094
+pauridia_spc-eco,synth_cells,66058
 pauridia_spc-eco,timed_endpoints,51039
-pauridia_spc-eco,wire_length_um,4.27725e+06
+pauridia_spc-eco,wire_length_um,4.04329e+06
 pauridia_spc-meco,bench_cycles,20983
 pauridia_spc-meco,bench_cycles_per_sample,4
 pauridia_spc-meco,bench_latency_cycles,1036
