@@ -19,10 +19,11 @@ NAME_KINDS = {"rebuffer": "buffer", "split": "buffer", "clone": "clone", "remap"
 DESIGN_RULE = {"fanout", "slew", "capacitance", "wire length"}
 STATIC = ("set/reset", "scan enable")
 PREFIXES = ["rebuffer", "split", "clone", "remap", "fanout", "load_slew", "max_cap", "input", "output", "hold",
-            "clkbuf", "sram_clock", "sram_feed", "ANTENNA", "tie", "spare"]
+            "clkbuf", "sram_clock", "sram_feed", "ANTENNA", "tie", "spare", "tree_"]
 REASONS = ["timing-driven placement", "port buffers", "fanout", "slew", "capacitance", "wire length",
            "set/reset and SRAM nets", "ties", "setup repair", "setup repair, logic rebuilt",
-           "design-rule or setup repair", "hold", "clock tree", "SRAM clock feeds", "antenna diodes", "spares"]
+           "design-rule or setup repair", "hold", "clock tree", "SRAM clock feeds", "antenna diodes", "spares",
+           "scan-enable and reset trees"]
 
 
 def index_of(name):
@@ -166,6 +167,8 @@ def main():
                 reason = "SRAM clock feeds"
             elif prefix == "ANTENNA":
                 reason = "antenna diodes"
+            elif prefix == "tree_":
+                reason = "scan-enable and reset trees"
             elif word is None:
                 raise Fault(f"{name} ({master}) carries no step name that this report knows")
             elif stage == placement_stage:
