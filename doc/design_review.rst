@@ -404,7 +404,10 @@ cases R33 onward.
      - wording
      - The tree cells are held from repair, and the specification says that
        the tie-off nets keep their buffers, with the trial that measured the
-       alternative.
+       alternative. The repair's cures still add buffers on the reset tree's
+       nets (223 on run r9's base), so its deepest pin is 14 buffers down and
+       the mean 9.6, against 36 and 28 in release 1.3; the scan-enable tree
+       stays 4 deep everywhere.
      - ``make measure-m2`` on run r9's databases (tree depth and cells).
    * - R41
      - The tree stage stopped only if it found no tree at all, so a lost reset

@@ -6,7 +6,67 @@ The ports, registers and their timing are in the interface document
 (Pauridia-SPC interface), and the arithmetic, floorplan and budgets in the
 specification (Pauridia-SPC specification). Every figure below names the run
 that gave it; the runs are listed in the runs table (``runs/README.rst``).
-The figures are release 1.2's (runs g3 and r7) where no other run is named; release 1.3 changes only the metal of the eco database, and its section below gives what changed.
+The section Release 2.0 gives the figures of the newest release (run r9). The
+sections after it are of release 1.2 (runs g3 and r7) where no other run is
+named, and release 1.3 changes only the metal of the eco database of 1.2;
+they hold for the current mask set.
+
+Release 2.0
+-----------
+
+Release 2.0 is a new revision of every layer for the chip's next mask set. Its
+function is release 1.3's, ``STATUS[10]`` ``retune_merged`` included, and its
+outline, pins, pin order and macro placement are those of every release since
+1.0, so a floorplan made for release 1.3 takes it. Which database each mask set
+takes:
+
+=========================  ==================================================
+Mask set                   Database
+=========================  ==================================================
+First (release 1.0)        ``base`` or ``eco`` of commit 3a3e4bf
+Current                    release 1.2's base layers with release 1.3's
+                           ``meco`` metal on the kit update, commit 0b78b9b
+Next (release 2.0)         ``eco`` of release 2.0 on the kit update, ``base``
+                           on the kit as shipped
+=========================  ==================================================
+
+=============================  ======================  ======================
+Figure (run r9)                ``base``                ``eco``
+=============================  ======================  ======================
+Setup at the slow corner       +0.433 ns               +0.246 ns
+Hold at the fast corner        +0.061 ns               +0.064 ns
+Power at the workload          56.87 mW                57.92 mW
+Clock network power            8.17 mW                 8.47 mW
+Standard-cell area             1,237,969 um2           1,239,079 um2
+Instances placed               76,601                  76,751
+Clock-path transition, slow    0.229 ns                0.251 ns
+Spare groups and cells         94 and 1,263            94 and 1,263, all kept
+=============================  ======================  ======================
+
+The clock trees are shallower than in release 1.3. ``clk_dsp`` reaches its
+registers at the slow corner at 2.039 ns on average (1.898 to 2.163 ns) on the
+base and 2.123 ns (1.970 to 2.274 ns) on the eco, against 2.185 and 2.279 ns
+in release 1.3, and ``pclk`` at 0.525 and 0.542 ns (``make clock-insertion``, run r9). The
+SRAMs are clocked 0.727 to 1.563 ns at the slow corner on the base, ahead of
+the registers' mean by 0.5 to 1.3 ns, and hold repair covers their inputs where
+the lead is short. The timing models of both view sets pass the comparison with
+the routed databases in all 120 rows (``make views-compare``, run r9), and both
+view sets loaded back with 18 of 18 checks each.
+
+``scan_en`` is held at 0 in function and at 1 in shift by both timing modes.
+When it changes, hold it for 10 ns before the next edge of the shift clock or
+of ``clk_dsp``: every scan-enable pin settles within 2.73 ns (base) and 2.94 ns
+(eco) of the port at the slow corner (``make scan-enable``, run r9).
+
+The eco database keeps +0.246 ns of setup slack at the slow corner, which is
+the room that a later metal-only change has (release 1.3's took 0.063 ns), and
+the paths into the APB interface's registers, which such a change joins, were
+kept out of the power recovery. The spare groups follow the specification's
+rule on the new layout, 94 of them because the denser placement leaves four
+tiles without registers, with every register within 200 um of a group (168.6
+um at most). Release 2.0 is SIGNOFF OPEN: the area goal of release 1.1 is
+missed on both databases by 1.3% and 1.4%, and its power goal on the eco by
+0.2% (``signoff/pending``).
 
 Release 1.3
 -----------

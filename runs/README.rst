@@ -47,6 +47,12 @@ r8      0b78b9b     make signoff     +0.403      0           +0.085      0      
 r8-eco  0b78b9b     make signoff     +0.340      0           +0.097      0         0       1,310,512    ``release_1.3.rst``, OPEN
 r8-m    0b78b9b     make signoff     +0.277      0           +0.097      0         0       1,310,512    ``release_1.3.rst``, meco, OPEN
 d2      3c38330     extra DRC        --          --          --          --        0       --           meco, 862 rules, 55.5 min; ``release_1.3.rst``
+m2      4d3e2bf     measurement      +0.403      --          +0.085      --        --      1,303,690    ``m2_measure.rst``, release 1.3 (r8) trees and repair
+t1-t16  --          trials           see record  --          see record  --        --      see record   ``release_2.0.rst``, flow changes on 1.3's netlist
+t17     46591d1     sign-off (part)  +0.433      0           +0.061      0         --      1,237,969    ``--record``; ``signoff.csv`` of 46591d1
+t17-e   46591d1     sign-off (part)  +0.246      0           +0.064      0         --      1,239,079    ``--record``; ``signoff.csv`` of 46591d1
+r9      46591d1     make signoff     +0.433      0           +0.061      0         0       1,237,969    ``release_2.0.rst``, fresh clone, OPEN
+r9-eco  46591d1     make signoff     +0.246      0           +0.064      0         0       1,239,079    ``release_2.0.rst``, OPEN
 ======  ==========  ===============  ==========  ==========  ==========  ========  ======  ===========  =====================================
 
 (+) One Metal1 spacing marker of the router's checker; the DRC deck did not

@@ -16,13 +16,14 @@ third:
   (release 1.3) for it. Its ``make signoff`` rebuilds release 1.2's ``base``
   and ``eco`` databases byte for byte and the ``meco`` database on top of
   ``eco``.
-- The next mask set is release 2.0, a new revision of every layer.
+- The next mask set is release 2.0, a new revision of every layer. Build the
+  commit that declares it (``runs/release_2.0.rst``) for it.
 
 Releases 1.3 and 1.0.1 must stay buildable. ``make signoff`` of a fresh clone
 of commit 0b78b9b rebuilds release 1.3, and of commit 3a3e4bf release 1.0.1.
 Release 2.0 takes the patched copy and its ``meco`` database out of the tree,
-so once it lands the metal of the current mask set is rebuilt from commit
-0b78b9b and no longer from the newest commit.
+so the metal of the current mask set is rebuilt from commit 0b78b9b and no
+longer from the newest commit.
 
 =======  ===========  ======================================  ==================  ====================  ======================
 Release  Commit       What changed                            Mask set            Verdict               Record
@@ -40,9 +41,10 @@ Release  Commit       What changed                            Mask set          
 1.3      0b78b9b      ``STATUS[10]`` ``retune_merged`` as a   Current, Metal1     SIGNOFF OPEN (run     ``release_1.3.rst``
                       metal-only ECO on 1.2's kit-update      to Metal5 and       r8), same goals open
                       database (``meco``)                     Via1 to Via4
-2.0      in progress  New revision of every layer, aimed at   Next                Not declared yet      None yet
-                      the area and power goals of 1.1, with
-                      the merge flag in the RTL
+2.0      46591d1      New revision of every layer: clock      Next                SIGNOFF OPEN (run     ``release_2.0.rst``
+                      trees, scan-enable and reset trees and                      r9), area goal open
+                      repair rebuilt, the merge flag in the                       on both, power goal
+                      RTL                                                         on the eco
 =======  ===========  ======================================  ==================  ====================  ======================
 
 The runs named here are listed in ``README.rst`` beside this file. Release
@@ -107,5 +109,14 @@ ran there. The kit's extra DRC rules passed on the meco GDS with no marker
 Release 2.0
 -----------
 
-Release 2.0 is being built. Its figures, commit and verdict are added here
-when it is declared.
+Release 2.0 is the design of commit 46591d1, and the commits after it change
+only documents and ``runs/``. It is a new revision of every layer for the next
+mask set, with the function of release 1.3: the merge flag is in the RTL, the
+model and the interface as release 1.3's patch made it. The clock trees, the
+scan-enable and reset trees, hold repair and the repair after routing are
+rebuilt, and standard-cell area falls to 1,237,969 um2 on the base and
+1,239,079 um2 on the eco, and power at the workload to 56.87 and 57.92 mW.
+Run r9, the ``make signoff`` of a fresh clone of 46591d1, ended SIGNOFF OPEN on
+both databases with every project check, both view sets and their load-back
+passing: the area goal of release 1.1 is still missed on both by 1.3% and
+1.4%, and its power goal on the eco by 0.2%, while the base meets it.
