@@ -248,3 +248,76 @@ The deck ran 862 KLayout rules and wrote no marker (55.5 minutes on six
 jobs). Density was not part of it; a block without fill fails the
 minimum-density rules, as run dn1 showed on release 1.0, and the chip's fill
 answers them (integration notes, Metal fill and density).
+
+Targets and own checks of release 1.3
+-------------------------------------
+
+The tables below were the README's for release 1.3 until release 2.0 replaced
+them. Every ``base`` and ``eco`` figure comes from run r7, the
+``make signoff`` of a fresh clone at commit 5efaa98 (release 1.2, whose
+databases release 1.3 keeps). Every ``meco`` figure is of release 1.3's
+metal-only ECO database and comes from run g4, which run r8 rebuilt from a
+clean checkout. Setup is at the slow corner and hold at the fast one, with 5%
+OCV and the specified uncertainty. The runs are listed in ``runs/README.rst``,
+and the tables of earlier releases are in their records.
+
+===================================  ====================  ==================  ==================  ==================
+Target (specification)               Limit or goal         ``base``            ``eco`` (kit        ``meco`` (1.3, kit
+                                                                               update)             update)
+===================================  ====================  ==================  ==================  ==================
+Clock ``clk_dsp``, setup             140 MHz (7.142 ns)    +0.403 ns           +0.340 ns           +0.277 ns
+Hold, every corner and mode          >= 0                  +0.085 ns           +0.097 ns           +0.097 ns
+Port budgets (2.9/3.2/3.6/9 ns)      as specified          met                 met                 met
+Latency west to east                 one value, <= 1040    1036, spread 0      1036, spread 0      1036, spread 0
+Throughput                           4 cycles a sample     4                   4                   4
+Spur updates                         8 a block             8                   8                   8
+Outline (fixed since release 1.0)    <= 3,037,324 um2      2464.80 x 1232.28   same outline        same outline
+Static IR drop                       <= 3% per rail        0.078%              0.081%              0.081%
+Grid current density                 DC limits of the LEF  16.8% of the limit  17.9% of the limit  15.4% of the limit
+Clock-path transition                0.30 ns               0.272 ns, slow      0.298 ns, slow      0.298 ns, slow
+DRC (kit's main rules) and LVS       no marker, no waiver  0, clean            0, clean            0, clean
+Coverage                             90% lines, branches   98.8%, 98.6%        same bench          98.8%, 98.6%
+                                                                                                   (patched copy)
+Mutants                              85% of all, 70% of    26 of 30, 19 of 20  same bench          26 of 30, 19 of 20
+                                     the control draw      (extra bench in)                        (patched copy)
+Standard-cell area (goal of 1.1)     <= 1,222,000 um2      1,303,690 (open)    1,310,512 (open)    1,310,512 (open)
+Power at the workload (goal of 1.1)  <= 57.8 mW            61.1 mW (open)      62.2 mW (open)      62.2 mW (open)
+Spare cells (specification)          a group within        98 groups, 1,310    all kept            15 used, the base
+                                     200 um of every       cells, 18,097 um2,                      layers held
+                                     register              168.7 um at most
+ECO barred instances                 0                     n/a                 0                   0
+ECO kept instances                   >= 90%                n/a                 99.76%              every cell
+Size                                 about 32,000 cells    66,149 synthesized  same netlist        66,058 (patched
+                                     (estimate)            cells                                   copy)
+===================================  ====================  ==================  ==================  ==================
+
+The specification's size of about 32,000 cells was an estimate made before the
+arithmetic was fixed. With ``LANES`` at 2, its lowest accepted value, synthesis
+gives 66,149 cells; the specification's Size section gives the breakdown by
+unit and why. Size is no sign-off target.
+
+The project's own checks measure what the sign-off does not. Each is seen to
+fail on a planted bad case (``make signoff-own-bad``, run by ``make signoff``).
+
+=========================  ==========================================================
+Check                      Result in run r7, on each database
+=========================  ==========================================================
+Scan shift                 8 chains traced from each routed netlist (96 flops on
+                           ``pclk``, 1,344 or 1,345 on ``clk_dsp``, 9,508 in all, 118
+                           of them spares), every shifted bit correct at ``scan_out``
+Four-state reset           No X or Z on the east valids, ``apb_pready``,
+                           ``apb_pslverr`` or ``scan_out`` after reset (RTL)
+Barred cells               0 in the synthesized netlist; 104 delay cells (0.13%) in
+                           the routed base, 0 in the eco database
+Current density            From each database's own drop analysis: worst Metal1,
+                           16.8% (base) and 17.9% (eco) of the technology's limit,
+                           vias 1.6% at most
+Clock-path slew            Every clock-network pin at each corner and mode against
+                           0.30 ns: worst 0.272 ns (base) and 0.298 ns (eco),
+                           both at the slow corner
+Spare cells                98 groups intact: the mix, each input on its group's own
+                           tie, each output open, the flops on their domain's clock,
+                           reset and scan, none barred, a group within 200 um of
+                           every register (168.7 um at most)
+ECO kept and barred        81,936 of 82,131 base cells kept (99.76%), 0 barred left
+=========================  ==========================================================

@@ -110,8 +110,8 @@ Release 2.0
 -----------
 
 Release 2.0 is the design of commit 46591d1, and the commits after it change
-only documents and ``runs/``. It is a new revision of every layer for the next
-mask set, with the function of release 1.3: the merge flag is in the RTL, the
+only documents, ``runs/`` and the measurement scripts. It is a new revision of
+every layer for the next mask set, with the function of release 1.3: the merge flag is in the RTL, the
 model and the interface as release 1.3's patch made it. The clock trees, the
 scan-enable and reset trees, hold repair and the repair after routing are
 rebuilt, and standard-cell area falls to 1,237,969 um2 on the base and
