@@ -370,7 +370,7 @@ cases R33 onward.
      - The 3,700 cells on the paths into the APB interface's registers are
        held out of the recovery, and the stage logs the worst setup slack into
        those registers.
-     - The routing stage's log (0.63 ns in its own timing on run r9's base).
+     - The routing stage's log (0.437 ns in its own timing on run r9's base).
    * - R37
      - Hold repair now pads only ends that miss the 0.05 ns margin, so many
        ends sit just above it in the flow's timing, and the gap between the
