@@ -53,6 +53,10 @@ t17     46591d1     sign-off (part)  +0.433      0           +0.061      0      
 t17-e   46591d1     sign-off (part)  +0.246      0           +0.064      0         --      1,239,079    ``--record``; ``signoff.csv`` of 46591d1
 r9      46591d1     make signoff     +0.433      0           +0.061      0         0       1,237,969    ``release_2.0.rst``, fresh clone, OPEN
 r9-eco  46591d1     make signoff     +0.246      0           +0.064      0         0       1,239,079    ``release_2.0.rst``, OPEN
+d3      46591d1     extra DRC        --          --          --          --        0       --           base, 862 rules, 58.6 min; ``release_2.0.rst``
+d3-eco  46591d1     extra DRC        --          --          --          --        0       --           eco, 862 rules, 58.0 min; ``release_2.0.rst``
+rel2    46591d1     release FAIL     +0.433      0           +0.061      0         0       1,237,969    ``release_2.0.rst``, mutants and goals
+rel2-e  46591d1     release FAIL     +0.246      0           +0.064      0         0       1,239,079    ``release_2.0.rst``, mutants and goals, run alone
 ======  ==========  ===============  ==========  ==========  ==========  ========  ======  ===========  =====================================
 
 (+) One Metal1 spacing marker of the router's checker; the DRC deck did not

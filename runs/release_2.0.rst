@@ -202,6 +202,20 @@ release 1.3.
 CI (``.ci/run`` on a fresh clone of commit c34ec30 with an empty home folder)
 passed in 631 s, with the new limit count refusing its planted violations.
 
+Run d3 and d3-eco ran the kit's extra DRC rules on run r9's GDS of each
+database (``make drc-extra VARIANT=base`` and ``VARIANT=eco``, six jobs each,
+side by side): 862 rules and no marker on either, in 58.6 and 58.0 minutes.
+The SRAMs are black boxes there, and density was not checked.
+
+Run rel2 ran ``make signoff-release`` on run r9's databases. The base ended
+SIGNOFF FAIL under the release bars on exactly two checks: the goals (the area
+goal) and the mutants, where the release bench alone catches 25 of 30
+(83.3%, the bar is 85%, as since release 1.1); 27 checks passed. The eco's run
+beside it and the two DRC runs was killed for memory (exit 137) after 727 s and
+counts for nothing, and it was run again alone (20.2 minutes): SIGNOFF FAIL on
+the same two checks, the goals (area and power) and the mutants, with 28
+checks passed.
+
 What is open
 ------------
 
