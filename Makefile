@@ -491,3 +491,4 @@ include reports.mk
 
 # Area and power measurements of the base layout
 include measure.mk
+include liberty.mk

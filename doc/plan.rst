@@ -687,12 +687,16 @@ APB                             9 ns outside each way on 20 ns, ``apb_prdata`` f
 Setup margin at base sign-off   5% of the period, kept for the kit update
 Setup margin on the eco         0.10 ns, room for a later metal-only change
 Setup margin of routed repair   0.10 ns in the layout flow's extracted timing, which
-                                reads 0.29 to 0.40 ns below the sign-off's on the worst
-                                path; slack above 0.15 ns is given back for area and
-                                power after routing
+                                reads about 0.33 ns below the sign-off's on the worst
+                                ends (run lg1), 0.24 to 0.28 ns of it from the input
+                                capacitance ranges of the kit's cell Liberty and 0.07
+                                ns from the flow's extraction; slack above 0.15 ns is
+                                given back for area and power after routing
 Hold repair margin              0.05 ns over the 0.05 ns hold uncertainty, for the gap
-                                between the layout flow's extraction and the sign-off's
-                                (0.1 ns up to release 1.0.1)
+                                between the layout flow's timing and the sign-off's
+                                (0.028 ns on average over the worst 1,000 hold ends in
+                                run lg1, nearly all of it from the kit's cell Liberty);
+                                0.1 ns up to release 1.0.1
 Latency                         ``L = 1036``, ``P = 12``
 Spur updates                    One every 8 cycles, 8 a block
 Retune turnaround               About 330 cycles, inside the ``L``-cycle look-ahead

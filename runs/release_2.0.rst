@@ -73,8 +73,13 @@ Synthesis aimed at area kept the balanced netlist (it rated the area build
 0.1% worse). Recovering power at placement, and at the clock-tree stage in a
 trial t7 of t6, changed nothing or gave 500 um2 at the end. The flow's own
 setup slack read 0.29 to 0.40 ns below the sign-off's on every evaluated
-trial, with cell delays about 3% slower, so the routed margins are set in the
-flow's terms (specification, Budgets). Its worst hold slack read 0.01 to
+trial. Release 2.0 gave cell delays about 3% slower as the reason, which run
+lg1 of release 2.0.1 corrected: the flow times with the kit's cells of
+revision 0.1.4, whose tables equal the sign-off's revision 0.1.3 within 0.7%
+but whose input pins carry capacitance ranges about 10% above it, and its
+extraction gives 3.35% more net capacitance (0.275 and 0.07 ns of a mean
+0.345 ns over the sign-off's 1,000 worst setup ends, ``liberty_gap.rst``). The
+routed margins are therefore set in the flow's terms (specification, Budgets). Its worst hold slack read 0.01 to
 0.03 ns below the sign-off's.
 
 Trials t9 and t10 differ only in the clock gates: moved to the centre of their
@@ -227,7 +232,11 @@ What is open
   R39).
 - The flow's own extracted setup slack reads 0.29 to 0.40 ns below the
   sign-off's. Its margins allow for that gap as measured on the trials, but it
-  was measured on worst paths, not endpoint by endpoint.
+  was measured on worst paths, not endpoint by endpoint. Run lg1 of release
+  2.0.1 measured it endpoint by endpoint on the rebuilt base: 0.345 ns on
+  average over the sign-off's 1,000 worst setup ends, 0.275 ns from the input
+  capacitance ranges of the kit's cell Liberty and 0.07 ns from the flow's
+  extraction (``liberty_gap.rst``).
 - The estimate of hold slack before padding counts 110 of the 197 padded pins
   as over the margin before padding, although repair padded only pins under
   it; the estimate takes today's chain delay off today's slack, and the repair
