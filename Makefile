@@ -153,7 +153,7 @@ signoff_verdict = ( { signoff $(1) -j $(SIGNOFF_JOBS) 2>&1; echo "signoff exit $
 	grep -q '^signoff exit 0$$' $(2) || { echo "$(4) FAIL: $${verdict:-no verdict}"; exit 1; }; \
 	case "$$verdict" in $(3)) echo "$(4): $$verdict";; *) echo "$(4) FAIL: $${verdict:-no verdict}"; exit 1;; esac )
 
-.PHONY: views bench bench-quality merge-flag-bench merge-flag-bench-bad early equiv-place ci signoff signoff-release drc-extra signoff-own signoff-own-bad scan-shift scan-shift-bad \
+.PHONY: views bench bench-quality merge-flag-bench merge-flag-bench-bad early equiv-place ci signoff signoff-release signoff-lib014 drc-extra signoff-own signoff-own-bad scan-shift scan-shift-bad \
 	reset-x reset-x-bad barred-cells barred-cells-bad current-density current-density-bad clock-slew clock-slew-bad \
 	spare-check spare-check-bad scan-enable scan-enable-bad setup-margin setup-margin-bad
 
@@ -217,7 +217,8 @@ ci:
 SIGNOFF_VARIANTS := base eco
 VIEW_BUILD_JOBS := 6
 SIGNOFF_SUMMARY := $(OWN_DIR)/signoff_summary.txt
-BAD_CASES := signoff-own-bad eco-check-bad masks-bad merge-flag-bench-bad views-check-bad worst-paths-bad unit-cells-bad unit-picture-bad
+BAD_CASES := signoff-own-bad eco-check-bad masks-bad merge-flag-bench-bad views-check-bad worst-paths-bad unit-cells-bad unit-picture-bad \
+	layout-sums-bad
 signoff:
 	$(MAKE) --no-print-directory gds
 	$(MAKE) --no-print-directory eco
@@ -229,6 +230,10 @@ signoff:
 	for variant in $(SIGNOFF_VARIANTS); do \
 		tail -n 1 $(OWN_DIR)/signoff_$$variant.out; grep -qx 0 $(OWN_DIR)/signoff_$$variant.status || status=1; \
 		echo "signoff $$variant: $$(grep '^SIGNOFF ' $(OWN_DIR)/signoff_$$variant.log | tail -n 1)" >> $(SIGNOFF_SUMMARY); \
+	done; \
+	if $(MAKE) --no-print-directory signoff-lib014 > $(OWN_DIR)/signoff_lib014.log 2>&1; then :; else status=1; tail -n 15 $(OWN_DIR)/signoff_lib014.log; fi; \
+	for variant in $(SIGNOFF_VARIANTS); do \
+		echo "signoff $$variant, Liberty 0.1.4, $(SIGNOFF_LIB014_CHECKS): $$(grep '^SIGNOFF ' $(OWN_DIR)/signoff_lib014_$$variant.log | tail -n 1)" >> $(SIGNOFF_SUMMARY); \
 	done; \
 	for variant in $(SIGNOFF_VARIANTS); do checks="$(LAYOUT_CHECKS) spare-check setup-margin"; [ $$variant = eco ] && checks="$$checks eco-check"; \
 		for check in $$checks; do \
@@ -242,7 +247,8 @@ signoff:
 		&& $(MAKE) --no-print-directory views-check >> $(OWN_DIR)/views.log 2>&1; then result=PASS; \
 	else result=FAIL; status=1; tail -n 15 $(OWN_DIR)/views.log; fi; \
 	echo "views $(VIEW_DBS): $$result" >> $(SIGNOFF_SUMMARY); \
-	for report in "worst-paths VARIANT=base" "worst-paths VARIANT=eco" views-compare clock-insertion unit-cells; do \
+	for report in "worst-paths VARIANT=base" "worst-paths VARIANT=eco" "worst-paths VARIANT=base LIBERTY=kit" \
+		"worst-paths VARIANT=eco LIBERTY=kit" views-compare clock-insertion unit-cells layout-sums; do \
 		log=$(OWN_DIR)/$$(echo $$report | tr ' =' '__').log; \
 		if $(MAKE) --no-print-directory $$report > $$log 2>&1; then result=PASS; else result=FAIL; status=1; tail -n 15 $$log; fi; \
 		echo "report $$report: $$result" >> $(SIGNOFF_SUMMARY); done; \
@@ -263,9 +269,21 @@ signoff-release:
 		echo "release $$variant: $$(grep '^SIGNOFF ' $(OWN_DIR)/release_$$variant.log | tail -n 1)"; done; \
 	exit $$status
 
+# Timing and power of both databases with the kit's own Liberty (cells of revision 0.1.4, the kit's SRAM views),
+# side by side, on databases that make signoff has built
+SIGNOFF_LIB014_CHECKS := timing,power
+signoff-lib014:
+	@mkdir -p $(OWN_DIR); status=0; for variant in $(SIGNOFF_VARIANTS); do \
+		{ $(call signoff_verdict,run $(SIGNOFF_CONFIG) -D variant=$$variant -D liberty=kit --only $(SIGNOFF_LIB014_CHECKS) --out $(SIGNOFF_DIR)/pauridia_spc_lib014-$$variant,$(OWN_DIR)/signoff_lib014_$$variant.log,"SIGNOFF PARTIAL "*,signoff lib014 $$variant) \
+			> $(OWN_DIR)/signoff_lib014_$$variant.out 2>&1; echo $$? > $(OWN_DIR)/signoff_lib014_$$variant.status; } & \
+	done; wait; \
+	for variant in $(SIGNOFF_VARIANTS); do grep -qx 0 $(OWN_DIR)/signoff_lib014_$$variant.status || status=1; \
+		echo "signoff lib014 $$variant: $$(grep '^SIGNOFF ' $(OWN_DIR)/signoff_lib014_$$variant.log | tail -n 1)"; done; \
+	exit $$status
+
 # Both variants' runs side by side, each on part of the cores
 SIGNOFF_VARIANT_JOBS ?= 5
-signoff signoff-release: SIGNOFF_JOBS = $(SIGNOFF_VARIANT_JOBS)
+signoff signoff-release signoff-lib014: SIGNOFF_JOBS = $(SIGNOFF_VARIANT_JOBS)
 
 # The kit's extra DRC rules on one database's GDS, split over SIGNOFF_JOBS parts: 43 minutes on six (run d1)
 drc-extra: | $(OWN_DIR)

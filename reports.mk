@@ -8,7 +8,7 @@ REPORT_LIBERTY = $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib 
 	$(foreach macro,$(REPORT_MACROS),$(KIT_REF)/sg13g2_sram/lib/$(macro)_typ_1p20V_25C.lib)
 REPORT_LEFS = $(KIT_REF)/sg13g2_stdcell/lef/sg13g2_stdcell.lef $(foreach macro,$(REPORT_MACROS),$(KIT_REF)/sg13g2_sram/lef/$(macro).lef)
 
-.PHONY: reports worst-paths worst-paths-bad unit-cells unit-cells-bad unit-picture unit-picture-bad layout-picture
+.PHONY: reports worst-paths worst-paths-bad unit-cells unit-cells-bad unit-picture unit-picture-bad layout-picture layout-sums layout-sums-bad
 
 reports: unit-cells unit-picture
 	$(MAKE) --no-print-directory worst-paths VARIANT=base
@@ -23,20 +23,25 @@ WORST_PATHS_DB ?= $(LAYOUT_DIR)/7_finish.odb
 WORST_PATHS_LAYER_RC = $(if $(filter eco,$(VARIANT)),$(KIT_ECO_DIR),$(PLATFORM_DIR))/setRC.tcl
 # Read only where WORST_PATHS_DB names a DEF
 WORST_PATHS_LEFS = $(if $(filter eco,$(VARIANT)),$(KIT_ECO_DIR),$(PLATFORM_DIR)/lef)/sg13g2_tech.lef $(REPORT_LEFS)
-SIGNOFF_PARASITICS ?= $(SIGNOFF_DIR)/pauridia_spc-$(VARIANT)/parasitics
+# Liberty of the sign-off run read: the platform's (platform) or the kit's own (kit)
+LIBERTY ?= platform
+SIGNOFF_RUN = $(if $(filter kit,$(LIBERTY)),pauridia_spc_lib014,pauridia_spc)-$(VARIANT)
+SIGNOFF_PARASITICS ?= $(SIGNOFF_DIR)/$(SIGNOFF_RUN)/parasitics
 SPEF_SLOW ?= $(SIGNOFF_PARASITICS)/slow_1p08V_125C.spef
 SPEF_FAST ?= $(SIGNOFF_PARASITICS)/fast_1p32V_m40C.spef
 # Left empty, the worst slack is not compared with a sign-off report
-SIGNOFF_REPORT ?= $(SIGNOFF_DIR)/pauridia_spc-$(VARIANT)/report.json
-# Read the Liberty that sign-off reads: the platform's cells, and the kit's SRAMs where the platform has none
-WORST_PATHS_CELL_LIBS ?= $(PLATFORM_DIR)/lib
+SIGNOFF_REPORT ?= $(SIGNOFF_DIR)/$(SIGNOFF_RUN)/report.json
+# Read the Liberty that sign-off reads: the platform's cells, and the kit's SRAMs where the platform has none;
+# with LIBERTY=kit, the kit's cells and SRAMs
+WORST_PATHS_CELL_LIBS ?= $(if $(filter kit,$(LIBERTY)),$(KIT_REF)/sg13g2_stdcell/lib,$(PLATFORM_DIR)/lib)
+WORST_PATHS_OUT = $(REPORTS_DIR)/$(VARIANT)$(if $(filter kit,$(LIBERTY)),_lib014)
 WORST_PATHS = python3 scripts/worst_paths.py --session "$(PNR_SESSION)" --sdc constraints/func.sdc \
 	--cell-libs $(WORST_PATHS_CELL_LIBS) --macro-libs $(KIT_REF)/sg13g2_sram/lib --variant $(VARIANT) --db $(WORST_PATHS_DB) \
 	$(addprefix --lef ,$(WORST_PATHS_LEFS))
 
 worst-paths: scripts/worst_paths.py scripts/worst_paths.tcl
 	$(WORST_PATHS) --layer-rc $(WORST_PATHS_LAYER_RC) --spef-slow $(SPEF_SLOW) --spef-fast $(SPEF_FAST) \
-		--signoff-report "$(SIGNOFF_REPORT)" --out $(REPORTS_DIR)/$(VARIANT)
+		--signoff-report "$(SIGNOFF_REPORT)" --out $(WORST_PATHS_OUT)
 
 worst-paths-bad: scripts/worst_paths.py scripts/worst_paths.tcl | $(REPORTS_DIR)/bad
 	@if $(WORST_PATHS) --spef-slow $(REPORTS_DIR)/bad/missing.spef --spef-fast $(SPEF_FAST) --out $(REPORTS_DIR)/bad/worst_paths \
@@ -94,3 +99,24 @@ layout-picture: scripts/layout_image.tcl
 		|| { tail -n 20 $(REPORTS_DIR)/layout_picture.log; exit 1; }
 	@test -s $(LAYOUT_PICTURE) || { echo "layout-picture: FAIL no picture was written"; exit 1; }
 	@echo "layout-picture: $(LAYOUT_PICTURE) from $(LAYOUT_PICTURE_DEF)"
+
+# SHA-256 of the synthesized netlist and each database's DEF, and of its GDS with the write times cleared,
+# since the GDS writer stamps each library and cell with the time of the run
+LAYOUT_SUMS_FILES = $(NETLIST) $(FLOW_DIR)/7_finish.def $(ECO_DIR)/7_finish.def
+LAYOUT_SUMS_GDS = $(FLOW_DIR)/7_finish.gds $(ECO_DIR)/7_finish.gds
+
+layout-sums: scripts/gds_digest.py
+	@mkdir -p $(REPORTS_DIR); for file in $(LAYOUT_SUMS_FILES) $(LAYOUT_SUMS_GDS); do test -f $$file || { echo "layout sums: FAIL $$file does not exist"; exit 1; }; done
+	@{ sha256sum $(LAYOUT_SUMS_FILES) && python3 scripts/gds_digest.py $(LAYOUT_SUMS_GDS); } > $(REPORTS_DIR)/layout_sums.txt \
+		|| { cat $(REPORTS_DIR)/layout_sums.txt; exit 1; }
+	@cat $(REPORTS_DIR)/layout_sums.txt
+
+# A GDS cut short must be refused
+layout-sums-bad: scripts/gds_digest.py | $(REPORTS_DIR)/bad
+	@test -f $(FLOW_DIR)/7_finish.gds || { echo "layout-sums-bad: $(FLOW_DIR)/7_finish.gds does not exist"; exit 1; }
+	@head -c 100000 $(FLOW_DIR)/7_finish.gds > $(REPORTS_DIR)/bad/cut.gds
+	@if python3 scripts/gds_digest.py $(REPORTS_DIR)/bad/cut.gds > $(REPORTS_DIR)/bad/gds_digest.log; then \
+		echo "layout-sums passed a GDS cut short"; exit 1; fi
+	@grep -q "^gds digest: FAIL .* runs past the end" $(REPORTS_DIR)/bad/gds_digest.log \
+		|| { cat $(REPORTS_DIR)/bad/gds_digest.log; echo "layout-sums failed the cut GDS for another reason"; exit 1; }
+	@echo "layout-sums refused the GDS cut short"

@@ -127,12 +127,25 @@ def describe(path):
         cells.append((instance, master))
     kinds = [cell_kind(master) for _, master in cells]
     start_unit, end_unit = unit_of(start, start_port), unit_of(end, end_port)
+
+    # List the units along the data path in the order it enters them. Buffers that the layout flow added sit
+    # at the top without a unit, so they are left out
+    crossed = [start_unit]
+    for instance, _ in cells:
+        if "." not in instance:
+            continue
+        unit = unit_of(instance, False)
+        if unit != crossed[-1]:
+            crossed.append(unit)
+    if end_unit != crossed[-1]:
+        crossed.append(end_unit)
     return {
         "slack": path["slack"],
         "start": start,
         "end": end,
         "end_pin": end_pin,
         "unit": end_unit if start_unit == end_unit else f"{start_unit} to {end_unit}",
+        "crossed": ",".join(crossed),
         "depth": len(cells),
         "gates": kinds.count("gate"),
         "buffers": kinds.count("buffer"),
@@ -152,7 +165,7 @@ def worst_by_endpoint(paths, count):
 
 
 COLUMNS = [("#", "index"), ("slack ns", "slack"), ("start", "start"), ("end", "end_pin"), ("unit", "unit"),
-           ("depth", "depth"), ("gates", "gates"), ("buf", "buffers"), ("inv", "inverters"),
+           ("units crossed", "crossed"), ("depth", "depth"), ("gates", "gates"), ("buf", "buffers"), ("inv", "inverters"),
            ("group", "group"), ("clocks", "clocks")]
 
 
@@ -173,7 +186,7 @@ def plain_table(rows):
 
 
 def rst_table(rows):
-    literal = {"start", "end_pin", "unit", "group", "clocks"}
+    literal = {"start", "end_pin", "unit", "crossed", "group", "clocks"}
     table = [[title for title, _ in COLUMNS]]
     for line in cells_of(rows):
         table.append([f"``{text}``" if key in literal else text for text, (_, key) in zip(line, COLUMNS)])

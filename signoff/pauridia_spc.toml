@@ -1,6 +1,8 @@
 # Pauridia-SPC sign-off configuration, one file for both variants
-include = ["signoff/pauridia_spc.limits.toml", "signoff/$variant.toml", "signoff/decks-$decks.toml"]
-name = "pauridia_spc-$variant"
+include = [
+    "signoff/pauridia_spc.limits.toml", "signoff/$variant.toml", "signoff/decks-$decks.toml",
+    "signoff/liberty-$liberty.toml",
+]
 design = "design.json"
 patience = 3
 
@@ -8,12 +10,8 @@ patience = 3
 variant = "base"
 # The kit's main DRC rules, or its extra rules too (-D decks=extra)
 decks = "main"
-
-[[macro]]
-name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
-
-[[macro]]
-name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+# Cell and SRAM Liberty: the layout platform's copies, or the kit's own (-D liberty=kit)
+liberty = "platform"
 
 [[mode]]
 name = "func"

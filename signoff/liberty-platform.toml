@@ -1,0 +1,8 @@
+# Liberty as the layout platform ships it: cells of revision 0.1.3
+name = "pauridia_spc-$variant"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
