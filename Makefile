@@ -270,8 +270,9 @@ signoff-release:
 	exit $$status
 
 # Timing and power of both databases with the kit's own Liberty (cells of revision 0.1.4, the kit's SRAM views),
-# side by side, on databases that make signoff has built
-SIGNOFF_LIB014_CHECKS := timing,power
+# side by side, on databases that make signoff has built. The goals need the area of placement and the bench's
+# figures beside the power
+SIGNOFF_LIB014_CHECKS := timing,power,placement,bench,goals
 signoff-lib014:
 	@mkdir -p $(OWN_DIR); status=0; for variant in $(SIGNOFF_VARIANTS); do \
 		{ $(call signoff_verdict,run $(SIGNOFF_CONFIG) -D variant=$$variant -D liberty=kit --only $(SIGNOFF_LIB014_CHECKS) --out $(SIGNOFF_DIR)/pauridia_spc_lib014-$$variant,$(OWN_DIR)/signoff_lib014_$$variant.log,"SIGNOFF PARTIAL "*,signoff lib014 $$variant) \
