@@ -204,8 +204,8 @@ ci:
 	@echo "ci: [1/7] tools"; $(MAKE) --no-print-directory check-tools
 	@echo "ci: [2/7] reference model"; python3 model/test_model.py
 	@echo "ci: [3/7] own checks that need no layout"; $(MAKE) --no-print-directory reset-x reset-x-bad barred-cells-bad current-density-bad eco-check-bad
-	@echo "ci: [4/7] testbench, coverage and mutants, and the merge flag bench"; \
-		$(MAKE) --no-print-directory bench bench-quality merge-flag-bench merge-flag-bench-bad
+	@echo "ci: [4/7] testbench, coverage and mutants, broken copies, and the merge flag bench"; \
+		$(MAKE) --no-print-directory bench bench-quality release-bench-bad merge-flag-bench merge-flag-bench-bad
 	@echo "ci: [5/7] synthesis to placement, floorplan checks"; $(MAKE) --no-print-directory ci-flow
 	@echo "ci: [6/7] equivalence of the placed netlist"; $(MAKE) --no-print-directory equiv-place
 	@echo "ci: [7/7] early sign-off of the placed layout"; $(MAKE) --no-print-directory early
@@ -217,8 +217,8 @@ ci:
 SIGNOFF_VARIANTS := base eco
 VIEW_BUILD_JOBS := 6
 SIGNOFF_SUMMARY := $(OWN_DIR)/signoff_summary.txt
-BAD_CASES := signoff-own-bad eco-check-bad masks-bad merge-flag-bench-bad views-check-bad worst-paths-bad unit-cells-bad unit-picture-bad \
-	layout-sums-bad
+BAD_CASES := signoff-own-bad eco-check-bad masks-bad release-bench-bad merge-flag-bench-bad views-check-bad worst-paths-bad \
+	unit-cells-bad unit-picture-bad layout-sums-bad
 signoff:
 	$(MAKE) --no-print-directory gds
 	$(MAKE) --no-print-directory eco
@@ -510,4 +510,5 @@ include reports.mk
 
 # Area and power measurements of the base layout
 include measure.mk
+include bench.mk
 include liberty.mk

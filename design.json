@@ -40,8 +40,8 @@
       "+test=restart_staged",
       "+test=sat_angle",
       "+test=reset_dsp +seed=3",
-      "+test=reset_apb +seed=5",
-      "+test=reset_both +seed=7",
+      "+test=reset_apb +seed=5 +then=retune_merged",
+      "+test=reset_both +seed=7 +then=select_source",
       "+test=regs"
     ]
   },

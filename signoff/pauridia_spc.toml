@@ -73,16 +73,3 @@ reason = "held stable in clk_dsp registers from before the acknowledge rises unt
 what = "unread_input"
 names = ["apb_paddr[0]", "apb_paddr[1]"]
 reason = "the byte offset within a 32-bit register; APB transfers here are whole words"
-
-# Benches beside the release bench
-[[extra_bench]]
-top = "select_source_tb"
-files = ["tb/spc_tb_pkg.sv", "tests/select_source_tb.sv"]
-timescale = "1ns/1ps"
-
-[[extra_bench]]
-top = "retune_merged_tb"
-files = ["tb/spc_tb_pkg.sv", "tests/retune_merged_tb.sv"]
-timescale = "1ns/1ps"
-# The mutant runs flatten the design, so the bench checks the ports alone here
-defines = ["RETUNE_MERGED_PORTS_ONLY"]

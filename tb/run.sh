@@ -10,6 +10,22 @@ SEED=${SEED:-1}
 PERIOD_NS=${PERIOD_NS:-7.142}
 TESTS=${*:-"workload converge retune_queue retune_phase prehop overlap restart_staged sat_angle reset_dsp reset_apb reset_both regs"}
 
+# Take the design from RTL_DIR in place of rtl/ when it is given
+if [ -n "${RTL_DIR:-}" ]; then
+  RTL_DIR=$(cd "$RTL_DIR" && pwd)
+  mkdir -p "$BUILD_DIR"
+  sed "s|^rtl/|$RTL_DIR/|" tb/files.f > "$BUILD_DIR/files.f"
+  echo "design from $RTL_DIR"
+  verilator() {
+    for arg in "$@"; do
+      shift
+      [ "$arg" = tb/files.f ] && arg="$BUILD_DIR/files.f"
+      set -- "$@" "$arg"
+    done
+    command verilator "$@"
+  }
+fi
+
 # Build the bench with the kit's SRAM and clock gate models
 mkdir -p "$BUILD_DIR"
 echo "building in $BUILD_DIR"
@@ -17,6 +33,45 @@ verilator --binary --timing -j 4 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-s
   -Wno-INITIALDLY -Wno-ZERODLY -Wno-MULTIDRIVEN \
   -f tb/files.f --top-module spc_tb -Mdir "$BUILD_DIR/obj" \
   > "$BUILD_DIR/build.log" 2>&1 || { tail -40 "$BUILD_DIR/build.log"; exit 1; }
+
+# Run whole plusargs entries as the sign-off does: design.json's when no test
+# is named, else the arguments when they start with +. RUNS_OF keeps the
+# entries of design.json that take one of its tests, alone or with +then.
+if [ $# -eq 0 ] || [ "${1#+}" != "$1" ]; then
+  if [ $# -eq 0 ]; then
+    python3 - "${RUNS_OF:-}" > "$BUILD_DIR/runs.txt" <<'EOF'
+import json, sys
+names = sys.argv[1].split()
+for entry in json.load(open("design.json"))["bench"]["plusargs"]:
+    words = entry.split()
+    if not names or any("+test=" + name in words or "+then=" + name in words for name in names):
+        print(entry)
+EOF
+    [ -s "$BUILD_DIR/runs.txt" ] || { echo "no run of design.json takes ${RUNS_OF:-}"; exit 1; }
+  else
+    printf '%s\n' "$@" > "$BUILD_DIR/runs.txt"
+  fi
+  failed=0
+  total=0
+  while IFS= read -r entry; do
+    name=$(echo "$entry" | sed 's/^+//; s/ +/,/g')
+    log="$BUILD_DIR/$name.log"
+    start=$(date +%s.%N)
+    "$BUILD_DIR/obj/Vspc_tb" $entry "+period_ns=$PERIOD_NS" < /dev/null > "$log" 2>&1 || true
+    end=$(date +%s.%N)
+    verdict=$(grep -v '^- ' "$log" | tail -1)
+    seconds=$(echo "$end - $start" | bc)
+    total=$(echo "$total + $seconds" | bc)
+    if [ "$verdict" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" "$log"; then
+      printf '%-44s pass  %6.2f s\n' "$name" "$seconds"
+    else
+      printf '%-44s FAIL  %6.2f s  %s\n' "$name" "$seconds" "$(grep -m1 'BENCH FAIL' "$log" || echo "$verdict")"
+      failed=1
+    fi
+  done < "$BUILD_DIR/runs.txt"
+  printf '%-44s       %6.2f s\n' "all runs" "$total"
+  exit $failed
+fi
 
 # Run each test and keep its log
 failed=0

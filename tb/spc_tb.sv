@@ -164,6 +164,8 @@ module spc_tb;
   int vector_frames = 0;
   int inject_cycle = -1;
   int inject_band = 0;
+  int valid_cycle_q [$];
+  bit valid_both_q [$];
   int retune_cycle_q [$];
   logic [23:0] retune_data_q [$];
   bit retune_model_q [$];
@@ -250,6 +252,18 @@ module spc_tb;
     if (inject_cycle == c) begin
       if (inject_band == 0) v1 = 1'b1;
       else v5 = 1'b1;
+    end
+
+    // Drive queued valids, in both bands or in L1 alone
+    while (valid_cycle_q.size() > 0 && valid_cycle_q[0] < c) begin
+      fail($sformatf("stimulus: valid for cycle %0d was queued too late", valid_cycle_q[0]));
+      void'(valid_cycle_q.pop_front());
+      void'(valid_both_q.pop_front());
+    end
+    if (valid_cycle_q.size() > 0 && valid_cycle_q[0] == c) begin
+      void'(valid_cycle_q.pop_front());
+      v1 = 1'b1;
+      v5 = valid_both_q.pop_front();
     end
 
     // Drive scheduled retunes
@@ -2192,9 +2206,735 @@ module spc_tb;
     check_slots("after the lane 1 tones");
   endtask
 
+  // Selection entries with odd sources
+
+  // Source 1 gives the first in-band candidate of each band and source 3 the
+  // second, so that every selection entry that fills a slot holds an odd source.
+  localparam logic [39:0] SELECT_FREQ1 = 40'd1_000_000_000;
+  localparam logic [39:0] SELECT_FREQ3 = 40'd1_450_000_000;
+  localparam logic [39:0] SELECT_L1_CENTER = 40'd1_200_000_000;
+  localparam logic [31:0] SELECT_L1_HALF_BW = 32'd300_000_000;
+  localparam logic [39:0] SELECT_L5_CENTER = 40'd2_950_000_000;
+  localparam logic [31:0] SELECT_L5_HALF_BW = 32'd100_000_000;
+  localparam int SELECT_RETUNE_KHZ = 11898;
+
+  task automatic expect_select_slot(int spur, int source, int order, logic [39:0] freq, int generation,
+                                    string what);
+    int band;
+    logic [63:0] word;
+    band = (spur >> 1) & 1;
+    word = candidate_word(source, order, band, freq, band ? SELECT_L5_CENTER : SELECT_L1_CENTER,
+                          band ? SELECT_L5_HALF_BW : SELECT_L1_HALF_BW);
+    if (!word[63]) fail($sformatf("stimulus: source %0d order %0d is out of band for SLOT%0d", source, order, spur));
+    expect_reg(A_SLOT + 4 * spur, 32'h8000_0000 | (32'(band) << 30) | (32'(source) << 28) | (32'(order) << 20)
+               | 32'(generation), 32'hFFFF_FFFF, $sformatf("%s, SLOT%0d", what, spur));
+    expect_reg(A_SLOT_FREQ + 4 * spur, word[31:0], 32'hFFFF_FFFF, $sformatf("%s, SLOT%0d_FREQ", what, spur));
+  endtask
+
+  task automatic expect_select_rest(logic [39:0] freq3, string what);
+    for (int spur = 4; spur < SLOTS; spur++) begin
+      expect_reg(A_SLOT + 4 * spur, 32'h0, 32'hFFFF_FFFF, $sformatf("%s, SLOT%0d", what, spur));
+      expect_reg(A_SLOT_FREQ + 4 * spur, 32'h0, 32'hFFFF_FFFF, $sformatf("%s, SLOT%0d_FREQ", what, spur));
+    end
+    expect_reg(A_WORK_FREQ + 8, SELECT_FREQ1[31:0], 32'hFFFF_FFFF, $sformatf("%s, WORK1_FREQ_LO", what));
+    expect_reg(A_WORK_FREQ + 12, {24'h0, SELECT_FREQ1[39:32]}, 32'hFFFF_FFFF, $sformatf("%s, WORK1_FREQ_HI", what));
+    expect_reg(A_WORK_FREQ + 24, freq3[31:0], 32'hFFFF_FFFF, $sformatf("%s, WORK3_FREQ_LO", what));
+    expect_reg(A_WORK_FREQ + 28, {24'h0, freq3[39:32]}, 32'hFFFF_FFFF, $sformatf("%s, WORK3_FREQ_HI", what));
+  endtask
+
+  // Commit, then retune source 3. The block is not aligned, so each set is
+  // applied when its pass ends. The retune keeps the source 1 slots and
+  // refills the source 3 ones.
+  task automatic test_select_source();
+    logic [39:0] retuned;
+    watchdog_cycles = cyc + 40000;
+    retuned = khz_to_freq(SELECT_RETUNE_KHZ);
+    init_run();
+
+    phase("commit of sources 1 and 3");
+    write40(A_SRC_FREQ + 8, SELECT_FREQ1);
+    write40(A_SRC_FREQ + 24, SELECT_FREQ3);
+    apb_write(A_SRC_ORDER + 4, 32'h8000_0401);
+    apb_write(A_SRC_ORDER + 12, 32'h8000_0201);
+    write40(A_L1_CENTER, SELECT_L1_CENTER);
+    apb_write(A_L1_HALF_BW, SELECT_L1_HALF_BW);
+    write40(A_L5_CENTER, SELECT_L5_CENTER);
+    apb_write(A_L5_HALF_BW, SELECT_L5_HALF_BW);
+    apb_write(A_COMMIT, 32'h1);
+    wait_sets_idle("commit of sources 1 and 3");
+    expect_reg(A_CAND_COUNT, 32'd12, 32'hFFFF_FFFF, "commit, CAND_COUNT");
+    expect_select_slot(0, 1, 1, SELECT_FREQ1, 1, "commit");
+    expect_select_slot(1, 3, 1, SELECT_FREQ3, 1, "commit");
+    expect_select_slot(2, 1, 3, SELECT_FREQ1, 1, "commit");
+    expect_select_slot(3, 3, 2, SELECT_FREQ3, 1, "commit");
+    expect_select_rest(SELECT_FREQ3, "commit");
+
+    phase("retune of source 3");
+    retune_at(cyc + 2, {2'd3, 22'(SELECT_RETUNE_KHZ)}, 1'b0);
+    wait_cycles(6);
+    wait_sets_idle("retune of source 3");
+    expect_select_slot(0, 1, 1, SELECT_FREQ1, 1, "retune");
+    expect_select_slot(1, 3, 1, retuned, 2, "retune");
+    expect_select_slot(2, 1, 3, SELECT_FREQ1, 1, "retune");
+    expect_select_slot(3, 3, 2, retuned, 2, "retune");
+    expect_select_rest(retuned, "retune");
+
+    phase("samples with every lane disabled");
+    start_traffic(100);
+    wait_cycles(LATENCY + 64);
+    drain();
+  endtask
+
+  // Retune merge flag, seen at the ports
+
+  localparam logic [31:0] ST_RETUNE_MERGED = 32'h400;
+  localparam logic [31:0] ST_FILLED = ST_FILLED_L1 | ST_FILLED_L5;
+  localparam logic [31:0] ST_LIVE = ST_PASS_BUSY | ST_SETS_PENDING;
+  localparam longint PCLK_PERIOD_PS = 20000;
+  localparam int MERGE_IDLE_TIMEOUT = 4000;
+  localparam int FILLED_FRAME = RING + 14;
+  localparam longint MERGE_PCLK_RISE_PS = 5000;
+  localparam int MERGE_START_SEARCH = 4000;
+
+  longint half_ps = 3571;
+  longint period_ps = 7142;
+  int align_edge = -1;
+
+  function automatic void progress(string message);
+    $display("BENCH %s: %s at cycle %0d", test_name, message, cyc);
+  endfunction
+
+  // Copy $realtime before scaling it. The simulator takes $realtime * 1000.0
+  // as whole ns, which loses a pclk phase below 1 ns.
+  function automatic longint now_ps();
+    real t;
+    t = $realtime;
+    return longint'(t * 1000.0);
+  endfunction
+
+  // Edge c of clk_dsp is the rising edge after which cyc reads c. A port
+  // value driven in the cycle before it is sampled there.
+  function automatic longint dsp_edge_ps(int c);
+    return half_ps + longint'(c - 1) * period_ps;
+  endfunction
+
+  function automatic int first_dsp_edge_after(longint t);
+    return int'((t - half_ps) / period_ps) + 2;
+  endfunction
+
+  function automatic bit near_edge_ps(longint t);
+    longint a, b;
+    a = (t - half_ps) % period_ps;
+    b = (t - longint'(pclk_offset * 1000.0)) % PCLK_PERIOD_PS;
+    return a < 300 || a > period_ps - 300 || b < 300 || b > PCLK_PERIOD_PS - 300;
+  endfunction
+
+  function automatic longint pick_time_ps(longint t, longint length);
+    while (near_edge_ps(t) || near_edge_ps(t + length)) t += 250;
+    return t;
+  endfunction
+
+  task automatic wait_until_ps(longint t);
+    if (t > now_ps()) #((t - now_ps()) / 1000.0);
+  endtask
+
+  task automatic wait_until_edge(int c);
+    while (cyc < c) @(negedge clk_dsp);
+  endtask
+
+  function automatic int frame_step_of(int c);
+    return (c - align_edge) % 4;
+  endfunction
+
+  function automatic int aligned_edge(int frame, int step);
+    return align_edge + 4 * frame + step;
+  endfunction
+
+  // Port events by the edge that samples them
+  task automatic merge_retune(int c, int source, int khz);
+    retune_at(c, {2'(source), 22'(khz)}, 1'b0);
+  endtask
+
+  task automatic valid_at(int c, bit both);
+    if (c < cyc + 2) fail($sformatf("stimulus: valid for cycle %0d is already past", c));
+    valid_cycle_q.push_back(c);
+    valid_both_q.push_back(both);
+  endtask
+
+  task automatic align_at(int c);
+    valid_at(c, 1'b1);
+    align_edge = c;
+  endtask
+
+  // STATUS transfers
+  task automatic write_status(logic [31:0] data, string what, input bit now = 1'b0);
+    apb_result_t r;
+    apb_xfer(1'b1, A_STATUS, data, r, now);
+    if (r.err || r.aborted) fail($sformatf("%s: STATUS write of %h ended with apb_pslverr", what, data));
+  endtask
+
+  task automatic expect_status(logic [31:0] want, logic [31:0] mask, string what, input bit now = 1'b0);
+    apb_result_t r;
+    apb_xfer(1'b0, A_STATUS, 32'h0, r, now);
+    if (r.err || r.aborted) fail($sformatf("%s: STATUS read ended with apb_pslverr", what));
+    else if ((r.rdata & mask) !== (want & mask))
+      fail($sformatf("%s: STATUS reads %h, expected %h (mask %h)", what, r.rdata, want, mask));
+  endtask
+
+  task automatic wait_merge_idle(string what);
+    apb_result_t r;
+    int limit;
+    limit = cyc + MERGE_IDLE_TIMEOUT;
+    apb_xfer(1'b0, A_STATUS, 32'h0, r);
+    while ((r.rdata & ST_LIVE) != 0 && cyc < limit) apb_xfer(1'b0, A_STATUS, 32'h0, r);
+    if ((r.rdata & ST_LIVE) != 0 || r.err)
+      fail($sformatf("%s: STATUS %h, sets still pending after %0d cycles", what, r.rdata, MERGE_IDLE_TIMEOUT));
+  endtask
+
+  task automatic expect_merge_work(int source, int khz, string what);
+    apb_result_t low, high;
+    apb_xfer(1'b0, A_WORK_FREQ + 8 * source, 32'h0, low);
+    apb_xfer(1'b0, A_WORK_FREQ + 8 * source + 4, 32'h0, high);
+    if (low.err || high.err) fail($sformatf("%s: WORK_FREQ read ended with apb_pslverr", what));
+    else if ({high.rdata[7:0], low.rdata} !== khz_to_freq(khz))
+      fail($sformatf("%s: WORK%0d_FREQ reads %h, expected %h (%0d kHz)", what, source,
+                     {high.rdata[7:0], low.rdata}, khz_to_freq(khz), khz));
+  endtask
+
+  // Resets away from both clocks' rising edges
+  task automatic dsp_reset_ps(int cycles);
+    longint t, length;
+    length = cycles * period_ps;
+    t = pick_time_ps(now_ps() + 1000, length);
+    wait_until_ps(t);
+    rst_dsp_n = 1'b0;
+    #(length / 1000.0);
+    rst_dsp_n = 1'b1;
+    align_edge = -1;
+  endtask
+
+  task automatic apb_reset_ps(int cycles);
+    longint t, length;
+    length = cycles * PCLK_PERIOD_PS;
+    t = pick_time_ps(now_ps() + 1000, length);
+    wait_until_ps(t);
+    presetn = 1'b0;
+    #(length / 1000.0);
+    presetn = 1'b1;
+  endtask
+
+  task automatic both_resets_ps(int pclk_cycles);
+    longint t, length;
+    length = pclk_cycles * PCLK_PERIOD_PS;
+    t = pick_time_ps(now_ps() + 1000, length);
+    wait_until_ps(t);
+    rst_dsp_n = 1'b0;
+    presetn = 1'b0;
+    #(length / 1000.0);
+    rst_dsp_n = 1'b1;
+    presetn = 1'b1;
+    align_edge = -1;
+  endtask
+
+  // Pick when to raise a transfer. The pclk side raises req at the first
+  // pclk rising edge of the transfer, the clk_dsp synchronizer takes it at
+  // the next clk_dsp edge e1, and the command executes in the cycle from
+  // e1 + 2. The start moves on by pclk cycles until the cycle offset cycles
+  // after that one lies in a frame step of the mask, and until e1 comes at
+  // least gap_ps after the request rises.
+  task automatic plan_transfer(int offset, bit [3:0] steps, longint gap_ps, output longint start,
+                               output int exec_cycle);
+    longint raise;
+    repeat (8) @(negedge pclk);
+    start = now_ps() + 2 * PCLK_PERIOD_PS;
+    forever begin
+      raise = start + PCLK_PERIOD_PS / 2;
+      exec_cycle = first_dsp_edge_after(raise) + 2;
+      if ((align_edge < 0 || steps[frame_step_of(exec_cycle + offset)])
+          && dsp_edge_ps(exec_cycle - 2) - raise >= gap_ps) break;
+      start += PCLK_PERIOD_PS;
+    end
+  endtask
+
+  // Aim a clear of bit 10 at a merge offset cycles after the cycle in which
+  // it executes, with the frame's first retune in step 0
+  task automatic aimed_clear(int offset, int source, string what, output int exec_cycle, output int merge_cycle);
+    longint start;
+    int step;
+    plan_transfer(offset, 4'b1110, 0, start, exec_cycle);
+    merge_cycle = exec_cycle + offset;
+    step = frame_step_of(merge_cycle);
+    merge_retune(merge_cycle - step, source, 20000);
+    merge_retune(merge_cycle, source, 20100);
+    progress($sformatf("%s: write executes in cycle %0d, merge in cycle %0d (step %0d)",
+                       what, exec_cycle, merge_cycle, step));
+    wait_until_ps(start);
+    write_status(ST_RETUNE_MERGED, what, 1'b1);
+    wait_until_edge(exec_cycle + 4);
+  endtask
+
+  // Aim a STATUS read at a merge in the same way
+  task automatic aimed_read(int offset, int source, string what, output logic [31:0] data,
+                            output int exec_cycle, output int merge_cycle);
+    longint start;
+    int step;
+    apb_result_t r;
+    plan_transfer(offset, 4'b1110, 0, start, exec_cycle);
+    merge_cycle = exec_cycle + offset;
+    step = frame_step_of(merge_cycle);
+    merge_retune(merge_cycle - step, source, 20200);
+    merge_retune(merge_cycle, source, 20300);
+    progress($sformatf("%s: read executes in cycle %0d, merge in cycle %0d (step %0d)",
+                       what, exec_cycle, merge_cycle, step));
+    wait_until_ps(start);
+    apb_xfer(1'b0, A_STATUS, 32'h0, r, 1'b1);
+    data = r.rdata;
+    if (r.err || r.aborted) fail($sformatf("%s: STATUS read ended with apb_pslverr", what));
+    wait_until_edge(exec_cycle + 4);
+  endtask
+
+  // Program a source's frequency, then plan a COMMIT whose commit_req falls
+  // in step 1 or 2 of its frame
+  task automatic aimed_commit(int source, logic [39:0] freq, string what, output longint start,
+                              output int frame_start);
+    apb_result_t r;
+    int commit_cycle;
+    apb_xfer(1'b1, A_SRC_FREQ + 8 * source, freq[31:0], r);
+    if (r.err || r.aborted) fail($sformatf("%s: SRC_FREQ low write ended with apb_pslverr", what));
+    apb_xfer(1'b1, A_SRC_FREQ + 8 * source + 4, {24'd0, freq[39:32]}, r);
+    if (r.err || r.aborted) fail($sformatf("%s: SRC_FREQ high write ended with apb_pslverr", what));
+    plan_transfer(1, 4'b0110, 0, start, commit_cycle);
+    commit_cycle += 1;
+    frame_start = commit_cycle - frame_step_of(commit_cycle);
+  endtask
+
+  task automatic issue_commit(longint start, string what);
+    apb_result_t r;
+    wait_until_ps(start);
+    apb_xfer(1'b1, A_COMMIT, 32'h1, r, 1'b1);
+    if (r.err || r.aborted) fail($sformatf("%s: COMMIT write ended with apb_pslverr", what));
+  endtask
+
+  // Merge two retunes of one source in a frame a few frames on
+  task automatic set_flag(int source, logic [31:0] base, string what);
+    int m;
+    m = (cyc - align_edge) / 4 + 3;
+    merge_retune(aligned_edge(m, 0), source, 21000 + source);
+    merge_retune(aligned_edge(m, 1), source, 21010 + source);
+    wait_until_edge(aligned_edge(m, 3));
+    wait_merge_idle(what);
+    expect_status(base | ST_RETUNE_MERGED, 32'hFFFF_FFFF, what);
+  endtask
+
+  task automatic align_and_fill(string what);
+    align_at(cyc + 20);
+    wait_until_edge(aligned_edge(FILLED_FRAME, 0));
+    wait_merge_idle(what);
+    expect_status(ST_ALIGNED | ST_FILLED, 32'hFFFF_FFFF, what);
+  endtask
+
+  // Reset time at a point of a crossing: point 0 lies in the setup phase,
+  // point 1 between the rise of req and e1, and point k above 1 at
+  // e1 + k - 1.75 cycles, away from both clock edges
+  function automatic longint point_time(int point, longint start, int exec_cycle);
+    longint raise, e1;
+    raise = start + PCLK_PERIOD_PS / 2;
+    e1 = dsp_edge_ps(exec_cycle - 2);
+    case (point)
+      0: return start + PCLK_PERIOD_PS / 4;
+      1: return (raise + e1) / 2;
+      default: return e1 + longint'(4 * point - 7) * half_ps / 2;
+    endcase
+  endfunction
+
+  // A clear cut by presetn keeps the flag until the first clk_dsp flop has
+  // taken the request, and clears it after
+  task automatic clear_cut_by_presetn(int point, logic [31:0] base);
+    longint start, t, length;
+    int exec_cycle;
+    bit kept;
+    apb_result_t r;
+    string what;
+    what = $sformatf("presetn at point %0d of a clear", point);
+    plan_transfer(0, 4'b1111, 2000, start, exec_cycle);
+    length = 4 * PCLK_PERIOD_PS;
+    t = pick_time_ps(point_time(point, start, exec_cycle), length);
+    kept = (t < dsp_edge_ps(exec_cycle - 2));
+    progress($sformatf("%s: presetn falls %0d ps from the rise of req and %0d ps from e1, flag %s",
+                       what, t - (start + PCLK_PERIOD_PS / 2), t - dsp_edge_ps(exec_cycle - 2),
+                       kept ? "kept" : "cleared"));
+    fork
+      begin
+        wait_until_ps(start);
+        apb_xfer(1'b1, A_STATUS, ST_RETUNE_MERGED, r, 1'b1);
+        if (!r.aborted) fail($sformatf("%s: the transfer ended before presetn", what));
+      end
+      begin
+        wait_until_ps(t);
+        presetn = 1'b0;
+        #(length / 1000.0);
+        presetn = 1'b1;
+      end
+    join
+    expect_status(base | (kept ? ST_RETUNE_MERGED : 32'h0), 32'hFFFF_FFFF, what, 1'b1);
+  endtask
+
+  // A clear cut by rst_dsp_n of the minimum 4 cycles ends with apb_pslverr
+  task automatic clear_cut_by_dsp_reset(int point);
+    longint start, t, length;
+    int exec_cycle;
+    apb_result_t r;
+    string what;
+    what = $sformatf("rst_dsp_n at point %0d of a clear", point);
+    plan_transfer(0, 4'b1111, 2000, start, exec_cycle);
+    length = 4 * period_ps;
+    t = pick_time_ps(point_time(point, start, exec_cycle), length);
+    progress($sformatf("%s: rst_dsp_n falls %0d ps from e1", what, t - dsp_edge_ps(exec_cycle - 2)));
+    fork
+      begin
+        wait_until_ps(start);
+        apb_xfer(1'b1, A_STATUS, ST_RETUNE_MERGED, r, 1'b1);
+      end
+      begin
+        wait_until_ps(t);
+        rst_dsp_n = 1'b0;
+        #(length / 1000.0);
+        rst_dsp_n = 1'b1;
+      end
+    join
+    align_edge = -1;
+    if (r.aborted || !r.err) fail($sformatf("%s: the transfer ended without apb_pslverr", what));
+    expect_status(32'h0, 32'hFFFF_FFFF, what);
+  endtask
+
+  // Start where a clk_dsp falling edge has a pclk rising edge 5 ns after it,
+  // as at time 0 of the run's own pclk phase. A follow-on run then makes the
+  // same transfers and prints the same lines, with its cycles shifted. At
+  // 7.142 ns the pclk edges step through the clk_dsp period in 2 ps steps over
+  // 3571 pclk cycles, so that point is met exactly for an even pclk offset in
+  // ps and within 1 ps for an odd one.
+  task automatic wait_merge_start(output bit found);
+    longint rise, start, miss;
+    int n;
+    found = 1'b0;
+    rise = longint'(pclk_offset * 1000.0);
+    while (rise < now_ps() + MERGE_PCLK_RISE_PS) rise += PCLK_PERIOD_PS;
+    for (n = 0; n < MERGE_START_SEARCH; n++) begin
+      start = ((rise - MERGE_PCLK_RISE_PS + half_ps) / period_ps) * period_ps;
+      miss = rise - MERGE_PCLK_RISE_PS - start;
+      if (miss >= -1 && miss <= 1 && start >= now_ps()) break;
+      rise += PCLK_PERIOD_PS;
+    end
+    if (n == MERGE_START_SEARCH) begin
+      fail($sformatf("stimulus: no pclk rising edge %0d ps after a clk_dsp falling edge within 1 ps in %0d pclk cycles",
+                     MERGE_PCLK_RISE_PS, MERGE_START_SEARCH));
+      return;
+    end
+    found = 1'b1;
+    wait_until_ps(start);
+    if (start > 0) progress($sformatf("start at %0d ps, pclk rising edge %0d ps later", start, rise - start));
+  endtask
+
+  task automatic test_retune_merged();
+    int c, m, exec_cycle, merge_cycle, frame_start;
+    longint start;
+    logic [31:0] base, data;
+    int dsp_points [3] = '{1, 3, 5};
+    bit found;
+    watchdog_cycles = cyc + 200000;
+    half_ps = longint'($floor(period_ns * 500.0 + 0.5));
+    period_ps = 2 * half_ps;
+    wait_merge_start(found);
+    if (!found) return;
+
+    // Reset both domains and read at once
+    #1.0;
+    rst_dsp_n = 1'b0;
+    presetn = 1'b0;
+    check_on = 1'b1;
+    repeat (8) @(posedge pclk);
+    wait_until_ps(pick_time_ps(now_ps() + 1000, 0));
+    rst_dsp_n = 1'b1;
+    presetn = 1'b1;
+    expect_status(32'h0, 32'hFFFF_FFFF, "first read after both resets", 1'b1);
+    progress("both resets released");
+
+    // Retune one source in two cycles before alignment
+    c = cyc + 20;
+    merge_retune(c, 0, 392800);
+    merge_retune(c + 1, 0, 392900);
+    wait_until_edge(c + 4);
+    wait_merge_idle("retunes before alignment");
+    expect_status(32'h0, 32'hFFFF_FFFF, "retunes before alignment");
+    progress("retunes before alignment leave the flag clear");
+
+    // Merge in the first aligned frame. The retune in the cycle before
+    // alignment makes a set of its own.
+    c = cyc + 20;
+    merge_retune(c - 1, 1, 10000);
+    align_at(c);
+    merge_retune(c, 1, 10010);
+    merge_retune(c + 2, 1, 10020);
+    wait_until_edge(c + 8);
+    expect_status(ST_ALIGNED | ST_RETUNE_MERGED, ~ST_LIVE, "merge in frame 0");
+    wait_until_edge(aligned_edge(FILLED_FRAME, 0));
+    wait_merge_idle("merge in frame 0");
+    base = ST_ALIGNED | ST_FILLED;
+    expect_status(base | ST_RETUNE_MERGED, 32'hFFFF_FFFF, "merge in frame 0, ring filled");
+    progress("merge in the first aligned frame sets the flag");
+
+    // Write 0, then 1 to every other W1C bit
+    write_status(32'h0, "write of 0");
+    expect_status(base | ST_RETUNE_MERGED, 32'hFFFF_FFFF, "after a write of 0");
+    m = (cyc - align_edge) / 4 + 3;
+    valid_at(aligned_edge(m, 2), 1'b0);
+    wait_until_edge(aligned_edge(m + 2, 0));
+    expect_status(base | ST_RETUNE_MERGED | ST_SLOT_ERROR, 32'hFFFF_FFFF, "slot_error beside the flag");
+    write_status(ST_SLOT_ERROR | ST_RETUNE_DROPPED | ST_CAPT_DONE, "write of the other W1C bits");
+    expect_status(base | ST_RETUNE_MERGED, 32'hFFFF_FFFF, "after a write of the other W1C bits");
+    progress("writes of 0 and of the other W1C bits leave the flag set");
+
+    // Set slot_error and retune_dropped beside the flag
+    m = (cyc - align_edge) / 4 + 4;
+    valid_at(aligned_edge(m, 1), 1'b1);
+    merge_retune(aligned_edge(m, 3), 0, 392700);
+    merge_retune(aligned_edge(m + 1, 3), 1, 10030);
+    merge_retune(aligned_edge(m + 2, 3), 2, 20000);
+    wait_until_edge(aligned_edge(m + 4, 0));
+    expect_status(base | ST_RETUNE_MERGED | ST_SLOT_ERROR | ST_RETUNE_DROPPED, ~ST_LIVE,
+                  "third frame of retunes dropped");
+    wait_merge_idle("third frame of retunes dropped");
+    expect_status(base | ST_RETUNE_MERGED | ST_SLOT_ERROR | ST_RETUNE_DROPPED, 32'hFFFF_FFFF,
+                  "third frame of retunes dropped, sets applied");
+
+    // Clear the flag alone
+    write_status(ST_RETUNE_MERGED, "clear");
+    expect_status(base | ST_SLOT_ERROR | ST_RETUNE_DROPPED, 32'hFFFF_FFFF, "after the clear");
+    progress("a write of 1 to bit 10 clears the flag alone");
+
+    // One retune of each source in a frame, one source across a frame boundary
+    m = (cyc - align_edge) / 4 + 4;
+    for (int s = 0; s < 4; s++) merge_retune(aligned_edge(m, s), s, 30000 + s);
+    merge_retune(aligned_edge(m + 1, 0), 3, 30010);
+    wait_until_edge(aligned_edge(m + 3, 0));
+    wait_merge_idle("single retunes");
+    expect_status(base | ST_SLOT_ERROR | ST_RETUNE_DROPPED, 32'hFFFF_FFFF, "single retunes");
+    write_status(ST_SLOT_ERROR | ST_RETUNE_DROPPED, "clear of the other flags");
+    expect_status(base, 32'hFFFF_FFFF, "other flags cleared");
+    progress("one retune a source in a frame leaves the flag clear");
+
+    // Set and clear in one cycle: the set wins
+    aimed_clear(0, 2, "set and clear together", exec_cycle, merge_cycle);
+    expect_status(base | ST_RETUNE_MERGED, ~ST_LIVE, "set and clear together");
+    wait_merge_idle("set and clear together");
+    expect_status(base | ST_RETUNE_MERGED, 32'hFFFF_FFFF, "set and clear together, set applied");
+    progress("the set wins over a clear in the same cycle");
+
+    // Set one cycle before the clear: the clear wins
+    write_status(ST_RETUNE_MERGED, "clear before the next aim");
+    expect_status(base, 32'hFFFF_FFFF, "clear before the next aim");
+    aimed_clear(-1, 3, "clear after a set", exec_cycle, merge_cycle);
+    expect_status(base, ~ST_LIVE, "clear one cycle after a set");
+    wait_merge_idle("clear one cycle after a set");
+    expect_status(base, 32'hFFFF_FFFF, "clear one cycle after a set, set applied");
+    progress("a clear one cycle after the set clears it");
+
+    // Merge in a dropped frame
+    m = (cyc - align_edge) / 4 + 4;
+    merge_retune(aligned_edge(m, 0), 0, 392600);
+    merge_retune(aligned_edge(m + 1, 0), 1, 10040);
+    merge_retune(aligned_edge(m + 2, 0), 3, 19190);
+    merge_retune(aligned_edge(m + 2, 1), 3, 19210);
+    wait_until_edge(aligned_edge(m + 4, 0));
+    wait_merge_idle("merge in a dropped frame");
+    expect_status(base | ST_RETUNE_MERGED | ST_RETUNE_DROPPED, 32'hFFFF_FFFF, "merge in a dropped frame");
+    write_status(ST_RETUNE_DROPPED, "clear of retune_dropped");
+    expect_status(base | ST_RETUNE_MERGED, 32'hFFFF_FFFF, "after the clear of retune_dropped");
+    progress("a merge in a dropped frame sets the flag beside retune_dropped");
+
+    // presetn alone keeps the flag
+    repeat (4) @(negedge pclk);
+    apb_reset_ps(4);
+    expect_status(base | ST_RETUNE_MERGED, 32'hFFFF_FFFF, "first read after presetn", 1'b1);
+    progress("presetn keeps the flag");
+
+    // rst_dsp_n alone clears it
+    dsp_reset_ps(6);
+    expect_status(32'h0, 32'hFFFF_FFFF, "first read after rst_dsp_n", 1'b1);
+    repeat (4) @(negedge pclk);
+    apb_reset_ps(4);
+    expect_status(32'h0, 32'hFFFF_FFFF, "first read after presetn with the flag clear", 1'b1);
+    progress("rst_dsp_n clears the flag");
+
+    // Merge in the first aligned frame after rst_dsp_n
+    c = cyc + 20;
+    align_at(c);
+    merge_retune(c + 1, 2, 20200);
+    merge_retune(c + 3, 2, 20300);
+    wait_until_edge(c + 8);
+    expect_status(ST_ALIGNED | ST_RETUNE_MERGED, ~ST_LIVE, "merge in frame 0 after rst_dsp_n");
+    wait_until_edge(aligned_edge(FILLED_FRAME, 0));
+    wait_merge_idle("merge in frame 0 after rst_dsp_n");
+    expect_status(base | ST_RETUNE_MERGED, 32'hFFFF_FFFF, "merge in frame 0 after rst_dsp_n, ring filled");
+    progress("merge in the first aligned frame after rst_dsp_n sets the flag");
+
+    // Set and clear in one cycle with the flag already set
+    aimed_clear(0, 2, "set and clear together, flag set", exec_cycle, merge_cycle);
+    expect_status(base | ST_RETUNE_MERGED, ~ST_LIVE, "set and clear together, flag set");
+    wait_merge_idle("set and clear together, flag set");
+    expect_status(base | ST_RETUNE_MERGED, 32'hFFFF_FFFF, "set and clear together, flag set, set applied");
+    progress("a set and a clear in one cycle leave a set flag at 1");
+
+    // Set one cycle after the clear
+    aimed_clear(1, 3, "set after a clear", exec_cycle, merge_cycle);
+    expect_status(base | ST_RETUNE_MERGED, ~ST_LIVE, "set one cycle after a clear");
+    wait_merge_idle("set one cycle after a clear");
+    expect_status(base | ST_RETUNE_MERGED, 32'hFFFF_FFFF, "set one cycle after a clear, set applied");
+    progress("a set one cycle after a clear sets the flag again");
+
+    // Retunes of source 1 in steps 0, 1 and 3 around a clear in step 2
+    write_status(ST_RETUNE_MERGED, "clear before the step run");
+    expect_status(base, 32'hFFFF_FFFF, "clear before the step run");
+    plan_transfer(0, 4'b0100, 0, start, exec_cycle);
+    merge_retune(exec_cycle - 2, 1, 10100);
+    merge_retune(exec_cycle - 1, 1, 10110);
+    merge_retune(exec_cycle + 1, 1, 10120);
+    progress($sformatf("step run: clear executes in cycle %0d, step 2", exec_cycle));
+    wait_until_ps(start);
+    write_status(ST_RETUNE_MERGED, "step run", 1'b1);
+    wait_until_edge(exec_cycle + 6);
+    expect_status(base | ST_RETUNE_MERGED, ~ST_LIVE, "step run");
+    wait_merge_idle("step run");
+    expect_status(base | ST_RETUNE_MERGED, 32'hFFFF_FFFF, "step run, set applied");
+    progress("a retune in step 3 sets the flag again after a clear in step 2");
+
+    // One source in every step of a frame
+    write_status(ST_RETUNE_MERGED, "clear before four retunes");
+    expect_status(base, 32'hFFFF_FFFF, "clear before four retunes");
+    m = (cyc - align_edge) / 4 + 3;
+    for (int p = 0; p < 4; p++) merge_retune(aligned_edge(m, p), 2, 20400 + 10 * p);
+    wait_until_edge(aligned_edge(m + 2, 0));
+    wait_merge_idle("four retunes of one source");
+    expect_status(base | ST_RETUNE_MERGED, 32'hFFFF_FFFF, "four retunes of one source");
+    progress("four retunes of one source in a frame set the flag");
+
+    // STATUS reads in the cycle after a merge and in the merge's own cycle
+    write_status(ST_RETUNE_MERGED, "clear before the aimed reads");
+    expect_status(base, 32'hFFFF_FFFF, "clear before the aimed reads");
+    aimed_read(-1, 0, "read after a merge", data, exec_cycle, merge_cycle);
+    if ((data & ~ST_LIVE) !== (base | ST_RETUNE_MERGED))
+      fail($sformatf("read after a merge: STATUS reads %h, expected %h (mask %h)", data,
+                     base | ST_RETUNE_MERGED, ~ST_LIVE));
+    wait_merge_idle("read after a merge");
+    write_status(ST_RETUNE_MERGED, "clear between the aimed reads");
+    expect_status(base, 32'hFFFF_FFFF, "clear between the aimed reads");
+    aimed_read(0, 1, "read in the merge cycle", data, exec_cycle, merge_cycle);
+    if ((data & ~ST_LIVE) !== base)
+      fail($sformatf("read in the merge cycle: STATUS reads %h, expected %h (mask %h)", data, base, ~ST_LIVE));
+    expect_status(base | ST_RETUNE_MERGED, ~ST_LIVE, "read after the one in the merge cycle");
+    wait_merge_idle("read in the merge cycle");
+    expect_status(base | ST_RETUNE_MERGED, 32'hFFFF_FFFF, "read in the merge cycle, set applied");
+    progress("a read in the merge cycle returns 0 in bit 10 and the next read 1");
+
+    // A retune over a committed frequency in the commit's frame
+    write_status(ST_RETUNE_MERGED, "clear before the commits");
+    expect_status(base, 32'hFFFF_FFFF, "clear before the commits");
+    aimed_commit(0, khz_to_freq(391000), "commit and one retune", start, frame_start);
+    merge_retune(frame_start + 3, 0, 393500);
+    progress($sformatf("commit and one retune: retune in cycle %0d", frame_start + 3));
+    issue_commit(start, "commit and one retune");
+    wait_until_edge(frame_start + 8);
+    wait_merge_idle("commit and one retune");
+    expect_status(base, 32'hFFFF_FFFF, "commit and one retune");
+    expect_merge_work(0, 393500, "commit and one retune");
+    progress("a retune over a commit's frequency leaves the flag clear");
+
+    aimed_commit(0, khz_to_freq(391100), "commit and two retunes", start, frame_start);
+    merge_retune(frame_start, 0, 393600);
+    merge_retune(frame_start + 3, 0, 393700);
+    progress($sformatf("commit and two retunes: retunes in cycles %0d and %0d", frame_start, frame_start + 3));
+    issue_commit(start, "commit and two retunes");
+    wait_until_edge(frame_start + 8);
+    wait_merge_idle("commit and two retunes");
+    expect_status(base | ST_RETUNE_MERGED, 32'hFFFF_FFFF, "commit and two retunes");
+    expect_merge_work(0, 393700, "commit and two retunes");
+    progress("a second retune in a commit's frame sets the flag");
+
+    // rst_dsp_n of exactly the minimum with the flag set
+    dsp_reset_ps(4);
+    expect_status(32'h0, 32'hFFFF_FFFF, "first read after a 4-cycle rst_dsp_n", 1'b1);
+    progress("rst_dsp_n of 4 cycles clears a set flag");
+
+    // Both resets together with the flag set
+    align_and_fill("after the 4-cycle rst_dsp_n");
+    set_flag(3, base, "merge before both resets");
+    both_resets_ps(4);
+    expect_status(32'h0, 32'hFFFF_FFFF, "first read after both resets with the flag set", 1'b1);
+    progress("both resets together clear a set flag");
+
+    // A clear as the first access after rst_dsp_n
+    dsp_reset_ps(4);
+    write_status(ST_RETUNE_MERGED, "clear at once after rst_dsp_n", 1'b1);
+    expect_status(32'h0, 32'hFFFF_FFFF, "after the clear at once after rst_dsp_n");
+    dsp_reset_ps(4);
+    c = cyc + 20;
+    align_at(c);
+    merge_retune(c + 1, 1, 10300);
+    merge_retune(c + 2, 1, 10310);
+    wait_until_edge(c + 6);
+    write_status(ST_RETUNE_MERGED, "clear as the first access after rst_dsp_n");
+    expect_status(ST_ALIGNED, ~ST_LIVE, "after the clear as the first access after rst_dsp_n");
+    progress("a clear as the first access after rst_dsp_n is served");
+
+    // presetn during a clear
+    wait_until_edge(aligned_edge(FILLED_FRAME, 0));
+    wait_merge_idle("before the presetn cuts");
+    expect_status(base, 32'hFFFF_FFFF, "before the presetn cuts");
+    for (int point = 0; point < 6; point++) begin
+      set_flag(point % 4, base, $sformatf("merge before presetn point %0d", point));
+      clear_cut_by_presetn(point, base);
+    end
+    progress("presetn keeps the flag before the first flop takes the request and clears it after");
+
+    // rst_dsp_n during a clear
+    foreach (dsp_points[k]) begin
+      if (k > 0) align_and_fill($sformatf("before rst_dsp_n point %0d", dsp_points[k]));
+      set_flag(k, base, $sformatf("merge before rst_dsp_n point %0d", dsp_points[k]));
+      clear_cut_by_dsp_reset(dsp_points[k]);
+    end
+    progress("rst_dsp_n during a clear ends it with apb_pslverr and clears the flag");
+  endtask
+
   // Run control
 
+  string follow_on = "";
+  bit follow_on_started = 1'b0;
+  bit follow_on_done = 1'b0;
+
+  function automatic bit is_follow_on(string name);
+    return name == "select_source" || name == "retune_merged";
+  endfunction
+
+  // Go on with the test named by +then, under its own name. It starts from
+  // its own reset of both domains, with the host's stimulus stopped.
+  task automatic run_follow_on();
+    string host;
+    host = test_name;
+    $display("BENCH %s: follow-on %s from cycle %0d", host, follow_on, cyc);
+    traffic_on = 1'b0;
+    model_on = 1'b0;
+    test_mode = 1'b0;
+    test_name = follow_on;
+    follow_on_started = 1'b1;
+    wait (follow_on_done);
+    test_name = host;
+    $display("BENCH %s: follow-on %s ended at cycle %0d", host, follow_on, cyc);
+  endtask
+
   task automatic finish_run();
+    // The watchdog and the error limit count an error before they get here,
+    // so neither starts the follow-on
+    if (follow_on != "" && !follow_on_started && errors == 0) run_follow_on();
     if (finishing) return;
     finishing = 1'b1;
     if (latency_count == 0) begin
@@ -2231,11 +2971,14 @@ module spc_tb;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("period_ns=%f", period_ns));
+    void'($value$plusargs("then=%s", follow_on));
     half_ns = $floor(period_ns * 500.0 + 0.5) / 1000.0;
     dsp_period = 2.0 * half_ns;
     for (int s = 0; s < 4; s++) rng[s] = (seed + 1) * 32'h9E37_79B9 + s * 32'h7F4A_7C15 + 1;
     for (int s = 0; s < 4; s++) void'(rnd(s));
     pclk_offset = 1.0 + (rnd(0) % 18000) / 1000.0;
+    // The merge flag run aims transfers at single clk_dsp cycles, so its pclk keeps one phase
+    if (test_name == "retune_merged") pclk_offset = 5.0;
     $display("BENCH %s: seed %0d, clk_dsp %0.3f ns, pclk %0.1f ns from %0.3f ns",
              test_name, seed, dsp_period, PCLK_PERIOD, pclk_offset);
 
@@ -2262,8 +3005,13 @@ module spc_tb;
 
     started = 1'b1;
     if (!is_vector_case(test_name) && test_name != "reset_dsp" && test_name != "reset_apb" &&
+        test_name != "select_source" && test_name != "retune_merged" &&
         test_name != "reset_both" && test_name != "regs") begin
       fail($sformatf("unknown test %s", test_name));
+      finish_run();
+    end
+    if (follow_on != "" && (!is_follow_on(follow_on) || is_follow_on(test_name))) begin
+      fail($sformatf("%s cannot follow %s", follow_on, test_name));
       finish_run();
     end
   end
@@ -2307,6 +3055,20 @@ module spc_tb;
       test_regs();
       finish_run();
     end
+  end
+
+  // Run select_source and retune_merged on their own or as a follow-on test.
+  // Keep one call of each, because every call site gets its own copy of the
+  // test when the simulator inlines the tasks.
+  initial begin : follow_on_test
+    bit alone;
+    wait (started);
+    alone = is_follow_on(test_name);
+    if (!alone) wait (follow_on_started);
+    if (test_name == "select_source") test_select_source();
+    else test_retune_merged();
+    if (alone) finish_run();
+    else follow_on_done = 1'b1;
   end
 
 endmodule
