@@ -2,229 +2,101 @@ Pauridia-SPC integration notes
 ==============================
 
 These notes are for the chip team that places ``pauridia_spc`` in the receiver.
-The ports, registers and their timing are in the interface document
+They describe release 2.0.1, whose databases are those of release 2.0 byte for
+byte. The ports, registers and their timing are in the interface document
 (Pauridia-SPC interface), and the arithmetic, floorplan and budgets in the
-specification (Pauridia-SPC specification). Every figure below names the run
-that gave it; the runs are listed in the runs table (``runs/README.rst``).
-The section Release 2.0 gives the figures of the newest release (run r9). The
-sections after it are of release 1.2 (runs g3 and r7) where no other run is
-named, and release 1.3 changes only the metal of the eco database of 1.2;
-they hold for the current mask set.
-
-Release 2.0
------------
-
-Release 2.0 is a new revision of every layer for the chip's next mask set. Its
-function is release 1.3's, ``STATUS[10]`` ``retune_merged`` included, and its
-outline, pins, pin order and macro placement are those of every release since
-1.0, so a floorplan made for release 1.3 takes it. Which database each mask set
-takes:
-
-=========================  ==================================================
-Mask set                   Database
-=========================  ==================================================
-First (release 1.0)        ``base`` or ``eco`` of commit 3a3e4bf
-Current                    release 1.2's base layers with release 1.3's
-                           ``meco`` metal on the kit update, commit 0b78b9b
-Next (release 2.0)         ``eco`` of release 2.0 on the kit update, ``base``
-                           on the kit as shipped
-=========================  ==================================================
-
-=============================  ======================  ======================
-Figure (run r9)                ``base``                ``eco``
-=============================  ======================  ======================
-Setup at the slow corner       +0.433 ns               +0.246 ns
-Hold at the fast corner        +0.061 ns               +0.064 ns
-Power at the workload          56.87 mW                57.92 mW
-Clock network power            8.17 mW                 8.47 mW
-Standard-cell area             1,237,969 um2           1,239,079 um2
-Instances placed               76,601                  76,751
-Clock-path transition, slow    0.229 ns                0.251 ns
-Spare groups and cells         94 and 1,263            94 and 1,263, all kept
-=============================  ======================  ======================
-
-The clock trees are shallower than in release 1.3. ``clk_dsp`` reaches its
-registers at the slow corner at 2.039 ns on average (1.898 to 2.163 ns) on the
-base and 2.123 ns (1.970 to 2.274 ns) on the eco, against 2.185 and 2.279 ns
-in release 1.3, and ``pclk`` at 0.525 and 0.542 ns (``make clock-insertion``, run r9). The
-SRAMs are clocked 0.727 to 1.563 ns at the slow corner on the base, ahead of
-the registers' mean by 0.5 to 1.3 ns, and hold repair covers their inputs where
-the lead is short. The timing models of both view sets pass the comparison with
-the routed databases in all 120 rows (``make views-compare``, run r9), and both
-view sets loaded back with 18 of 18 checks each.
-
-``scan_en`` is held at 0 in function and at 1 in shift by both timing modes.
-When it changes, hold it for 10 ns before the next edge of the shift clock or
-of ``clk_dsp``: every scan-enable pin settles within 2.73 ns (base) and 2.94 ns
-(eco) of the port at the slow corner (``make scan-enable``, run r9).
-
-The eco database keeps +0.246 ns of setup slack at the slow corner, which is
-the room that a later metal-only change has (release 1.3's took 0.063 ns), and
-the paths into the APB interface's registers, which such a change joins, were
-kept out of the power recovery. The spare groups follow the specification's
-rule on the new layout, 94 of them because the denser placement leaves four
-tiles without registers, with every register within 200 um of a group (168.6
-um at most). Release 2.0 is SIGNOFF OPEN: the area goal of release 1.1 is
-missed on both databases by 1.3% and 1.4%, and its power goal on the eco by
-0.2% (``signoff/pending``).
-
-Release 1.3
------------
-
-Release 1.3 adds one status bit, ``STATUS[10]`` ``retune_merged``, and is
-made as a metal-only ECO on the kit-update database of release 1.2. **The chip
-takes the ``meco`` database** (run r8), which replaces the ``eco`` database of
-release 1.2 on the kit update: its cells, their places, the pins, the pin
-order and the outline are the eco database's, and only Metal1 to Metal5 and
-Via1 to Via4 changed. Activ, GatPoly, Cont, the implants and wells, TopVia1,
-TopMetal1, TopVia2 and TopMetal2 are held, so a chip that has made the base
-layers and the top metals of release 1.2 needs new masks for Metal1 to Metal5
-and their vias alone.
-
-=============================  ======================  ======================
-Figure                         ``eco`` of 1.2 (r7)     ``meco`` of 1.3 (g4, r8)
-=============================  ======================  ======================
-Setup at the slow corner       +0.340 ns               +0.277 ns
-Hold at the fast corner        +0.097 ns               +0.097 ns
-Power at the workload          62.2 mW                 62.2 mW
-Standard-cell area             1,310,512 um2           1,310,512 um2
-Spare cells used               --                      15 of 1,310
-=============================  ======================  ======================
-
-Run r8, the ``make signoff`` of a fresh clone of release 1.3, rebuilt the
-meco database of run g4 byte for byte and ended SIGNOFF OPEN with only the
-area and power goals open, as for the other two databases. The worst setup
-path moved into the APB interface's read data, whose state register gained a
-load. The views of the meco database are handed over as for the other two,
-under ``build/views/meco``, and were loaded back the same way (run r8, 18 of
-18 checks). Setup and hold worst slack of its plain SDCs, in ns, against the
-sign-off's (run r8):
-
-=========  ======  =================  =================  =================  ==========
-Database   Mode    slow_1p08V_125C    typ_1p20V_25C      fast_1p32V_m40C    Largest
-                                                                            difference
-=========  ======  =================  =================  =================  ==========
-``meco``   func    +0.277 / +0.301    +2.155 / +0.174    +2.625 / +0.097    0.33 ps
-``meco``   shift   +26.894 / +0.301   +28.002 / +0.174   +28.656 / +0.097   0.001 ps
-=========  ======  =================  =================  =================  ==========
-
-The meco timing models are within 3 ps of the routed database in all 60 rows
-of the comparison (``make views-compare``, run r8). Against the eco models of
-the table in Timing model against the routed database, the port arcs moved by
-at most 3 ps (the retune input's setup at the slow corner: -0.231 ns against
--0.229 ns with ideal input transitions), and the clock insertion by at most 1 ps (``clk_dsp`` registers at
-the slow corner: mean 2.279 ns, 2.083 to 2.469 ns, on both). With the kit's
-own cell Liberty (revision 0.1.4) the meco database keeps +0.132 ns of setup
-at the slow corner, as the eco does.
-
-Firmware sees the bit as follows (interface document, Registers). It reads 0
-after ``rst_dsp_n``, is set when a second retune of a source arrives in one
-frame (the later frequency wins, so the earlier one never took effect), and
-is cleared by writing 1 to bit 10 of ``STATUS``. A set and a clear in one cycle
-leave it set. Clear the bit before you read the working frequencies, so that a
-merge that happens between your read and your clear is not lost. ``ID`` is
-unchanged, so a driver cannot tell release 1.3 from 1.2 by the block itself;
-releases up to 1.2 read 0 in bit 10.
-
-Release 1.2
------------
-
-Release 1.2 (run r7) adds spare cells to both databases and keeps the outline,
-pins, pin order, macro placement, function, latency and synthesized netlist of
-release 1.1. **From release 1.2 on, the base layers of both databases are
-held**: every cell keeps its master and place, and a later change of function
-is made in the metal and via masks alone, on the spares. For the chip:
-
-=============================  ==========================  ==========================
-Figure                         ``base``, 1.1 / 1.2         ``eco``, 1.1 / 1.2
-=============================  ==========================  ==========================
-Setup at the slow corner       +0.446 / +0.403 ns          +0.371 / +0.340 ns
-Hold at the fast corner        +0.109 / +0.085 ns          +0.114 / +0.097 ns
-Power at the workload          59.8 / 61.1 mW              60.9 / 62.2 mW
-Clock network power            11.2 / 11.7 mW              11.5 / 12.0 mW
-Standard-cell area             1,273,533 / 1,303,690 um2   1,274,395 / 1,310,512 um2
-Instances placed               79,166 / 82,132             79,369 / 83,145
-=============================  ==========================  ==========================
-
-The ECO took 104 barred delay cells to ``sg13g2_buf_1`` and kept 81,936 of the
-base's 82,131 logic cells (99.76%), every spare among them. The views are
-rebuilt from the new databases, and every table below is release 1.2's (run
-r7) unless it names another run.
-
-Spare cells
-~~~~~~~~~~~
-
-The block holds 98 spare groups, one in each tile of about 175 by 173 um of
-the core that holds registers, at the point nearest to the tile's registers, so
-that every register has a group within 200 um (168.7 um at most, in
-``u_pred``). Each group holds an ``sg13g2_sdfrbpq_1``, an ``sg13g2_mux2_1``, an
-``sg13g2_a21o_1``, an ``sg13g2_o21ai_1``, two ``sg13g2_nand2_1``, two
-``sg13g2_nor2_1``, an ``sg13g2_nand3_1``, two ``sg13g2_inv_1``, an
-``sg13g2_buf_2`` and the ``sg13g2_tielo`` that ties all their inputs. 16 groups
-in dense tiles hold a second flop and multiplexer, and 4 groups near the APB
-pins a ``pclk`` flop: 1,310 cells and 18,097 um2 in all. The specification's
-section Spare cells gives the derivation.
-
-Every spare output is open, and every spare input is on its group's tie net
-``spare_NNN_low``. The 118 spare flops are clocked by ``clk_dsp`` (114) or
-``pclk`` (4), reset with their domain, and stitched into the scan chains, so
-they count in the chain lengths below and draw about 1.2 mW of clock power in
-function. Names are ``spare_NNN_<cell>_<k>``, ``spare_NNN_flop_<k>`` and
-``spare_NNN_tie``. A chip-level ECO may use them too: move a spare's inputs off
-its tie net and route only the nets touched.
+specification (Pauridia-SPC specification). Every figure below comes from run
+r10, the ``make signoff`` of a fresh clone of release 2.0.1, unless it names
+another run. The runs are listed in the runs table (``runs/README.rst``), and
+the notes of earlier releases are kept in their records.
 
 Which database to integrate
 ---------------------------
 
-Two routed databases of the same netlist function are handed over:
+Two routed databases of the same netlist are handed over. Both have the same
+outline, pins, pin order and macro placement as every release since 1.0, so a
+floorplan made for one takes the other.
 
 ``base``
-    Built on the kit as shipped. Release 1.2 ends SIGNOFF OPEN there (run
-    r7) with only release 1.1's area and power goals open.
+    Built on the kit as shipped.
 ``eco``
-    The base carried onto the kit update by an ECO on the routed database,
-    and signed off with the update's technology LEF, extraction rules and
-    layer RC. Release 1.2 ends SIGNOFF OPEN (run r7) with only the same two
-    goals open.
+    The base carried onto the kit update by an ECO on the routed database, and
+    signed off with the update's technology LEF, extraction rules and layer RC.
 
-Integrate the **eco** database in a chip built on the kit update; the base is
-valid only on the kit as shipped. Both have the same outline, pins and pin order, so a floorplan made
-with one takes the other.
+Integrate the **eco** database in a chip built on the kit update. The base is
+valid only on the kit as shipped. Which commit and database each mask set
+takes:
 
-The ECO changed the base of release 1.2 as follows (run r7: the ECO stage's
-log, the ECO check, and sign-off's ``frozen`` check against the base DEF):
+=========================  ===========  ===================================================
+Mask set                   Commit       Database
+=========================  ===========  ===================================================
+First (release 1.0)        3a3e4bf      ``base`` or ``eco`` of release 1.0.1
+Current                    0b78b9b      release 1.2's base layers with release 1.3's
+                                        ``meco`` metal on the kit update
+Next (release 2.0.1)       d1900fb      ``eco`` on the kit update, ``base`` on the kit as
+                                        shipped
+=========================  ===========  ===================================================
 
-=====================================  ===========================================
-Change                                 Count
-=====================================  ===========================================
-Barred delay cells swapped in place    104 (``sg13g2_dlygate4sd1_1``, ``sd2_1`` and
-for ``sg13g2_buf_1``                   ``sd3_1``: 26, 43 and 35)
-Cells resized in all (sign-off)        195: the 104 swaps and 91 resized by repair
-Hold buffers added by repair           1,013
-Cells removed or moved (sign-off)      0 removed, 6 moved
-Base standard cells kept (same name,   81,936 of 82,131 (99.76%); the limit is 90%;
-master and location)                   every spare cell kept
-Barred instances left                  0
-Nets rerouted (sign-off)               2,548; the ECO dropped the wires of 297
-                                       changed nets, and the router moved
-                                       neighbours
-Pins, pin order, outline, logic        unchanged (sign-off)
-=====================================  ===========================================
+Release 2.0.1 keeps the layout of release 2.0 (commit 46591d1), so its GDS is
+that of the next mask set. It adds a release bench that checks the merge flag
+``STATUS[10]`` ``retune_merged``, a sign-off of both databases on the kit's own
+cell Liberty, and these notes. Its function is release 1.3's, the merge flag
+included.
 
-On the updated kit the unchanged base missed setup by 0.251 ns in the ECO
-stage's own timing, from the 12% higher wire capacitance; the ECO's repair
-closed it. Timing of each database at sign-off (slow corner for setup, fast for
-hold, 5% OCV, 0.2 ns setup and 0.05 ns hold uncertainty):
+Timing and power
+----------------
 
-=================  ==============  ==============  ================================
-Database           Setup           Hold            Power at the workload
-=================  ==============  ==============  ================================
-``base`` (r7)      +0.403 ns       +0.085 ns       61.1 mW (typical corner)
-``eco`` (r7)       +0.340 ns       +0.097 ns       62.2 mW (typical corner)
-=================  ==============  ==============  ================================
+At sign-off each database is timed flat at three corners and two modes, with
+5% OCV, 0.2 ns setup and 0.05 ns hold uncertainty, and the Liberty of the
+layout platform (cells of revision 0.1.3). The same databases were also timed
+with the kit's own Liberty (cells of revision 0.1.4 and the kit's SRAM views),
+which is what a chip team gets when it times the block with the kit as
+shipped:
 
-The eco database keeps 4.8% of the 7.142 ns period as setup margin on the
-updated kit.
+=================================  ==================  ==================  ==================  ==================
+Figure                             ``base``, 0.1.3     ``base``, 0.1.4     ``eco``, 0.1.3      ``eco``, 0.1.4
+=================================  ==================  ==================  ==================  ==================
+Setup, slow corner                 +0.433 ns           +0.167 ns           +0.246 ns           +0.103 ns
+Setup, typical corner              +2.444 ns           +2.404 ns           +2.395 ns           +2.354 ns
+Setup, fast corner                 +2.797 ns           +2.763 ns           +2.769 ns           +2.734 ns
+Setup, shift mode, slow corner     +27.000 ns          +26.906 ns          +26.882 ns          +26.787 ns
+Hold, slow corner                  +0.198 ns           +0.178 ns           +0.232 ns           +0.189 ns
+Hold, typical corner               +0.124 ns           +0.104 ns           +0.132 ns           +0.108 ns
+Hold, fast corner                  +0.061 ns           +0.046 ns           +0.064 ns           +0.050 ns
+Port budgets, slew, capacitance    met                 met                 met                 met
+Clock skew at the registers        0.253 ns            0.254 ns            0.291 ns            0.290 ns
+Power at the workload              56.87 mW            57.98 mW            57.92 mW            59.04 mW
+Clock network power                8.17 mW             8.33 mW             8.47 mW             8.63 mW
+=================================  ==================  ==================  ==================  ==================
+
+Hold in shift mode equals hold in function mode within 1 ps. The 0.1.4 columns
+come from the sign-off's timing, power, placement, bench and goals checks on
+the kit's Liberty (``signoff run signoff/pauridia_spc.toml -D liberty=kit``,
+which ``make signoff`` runs). Its timing and power checks passed on both
+databases, and its goals check leaves the area and power goals open. Every
+limit holds on both revisions, and the eco keeps +0.103 ns of setup on the
+kit's Liberty, against the 0.10 ns that the specification reserves for a later
+metal-only change.
+
+The kit's cells of revision 0.1.4 have the delay and transition tables of
+revision 0.1.3 within 0.7%, but every input pin carries a capacitance range
+whose top lies about 10% above the old value (up to 65% on a few pins). The
+timer loads setup paths with the top of each range and hold paths with the
+bottom, so setup falls by 0.14 to 0.27 ns at the slow corner, hold by about
+0.015 ns at the fast one, and switching power rises by about 1.1 mW (run lg1
+and the release 2.0.1 record). Time the block with the revision that your chip signs
+off with, and note that the power goal of release 1.1 (57.8 mW) is missed on
+both databases with revision 0.1.4.
+
+The worst setup path of the base at the slow corner lies inside a
+reconstruction lane (``u_lane0``, 29 cells deep) on revision 0.1.3, and runs
+from the frame counter's alignment flag into the RLS engine's error term on
+revision 0.1.4. That of the eco runs from the APB interface's command address
+into its read data hold register on both revisions, 15 cells deep. The worst
+hold ends are the write data pins of the lanes' sine and cosine SRAMs, and on
+revision 0.1.4 also scan data pins fed from a neighbouring flop. The release
+2.0.1 record lists the five worst setup paths and three worst hold paths of
+each database on both revisions.
 
 Hand-off views
 --------------
@@ -282,7 +154,7 @@ calls anything outside itself.
 The eco set is extracted with the kit update's rules (12% more wire
 capacitance on Metal1 to TopMetal1), and its GDS and LEF come from the eco
 database. ``make views-check`` loads each view back in a fresh session of the
-tool that reads it (run r7, both databases, 18 of 18 checks passed on each):
+tool that reads it (run r10, both databases, 18 of 18 checks passed on each):
 
 - LEF and each of the five Liberty models in the layout tool: a ``BLOCK`` of
   2464.800 by 1232.280 um, the ``VDD`` and ``VSS`` pins with 12 TopMetal2 shapes
@@ -293,7 +165,8 @@ tool that reads it (run r7, both databases, 18 of 18 checks passed on each):
   (no ``SIGNOFF_HOME``, the command off ``PATH``). Every loaded net is
   annotated, and the setup and hold worst slack of every mode and corner must
   equal the sign-off's within 1 ps. An SDC that calls anything other than SDC
-  commands is refused.
+  commands is refused. The functional SDC at the slow corner is also timed
+  with the kit's own cell Liberty (revision 0.1.4).
 - The netlist with supply pins in the layout tool: no supply pin open.
 - The GDS in KLayout: the one top cell ``pauridia_spc``, with the LEF's size;
   the 8 empty cells in it are the SRAM layout's own.
@@ -303,35 +176,27 @@ tool that reads it (run r7, both databases, 18 of 18 checks passed on each):
   and capacitance factor). The eco SPEFs carry 1.12 times the base's total
   capacitance.
 
-Setup and hold worst slack of the plain SDCs, in ns, against the sign-off's
-(run r7):
+Setup and hold worst slack of the plain SDCs, in ns, against the sign-off's:
 
 =========  ======  =================  =================  =================  ==========
 Database   Mode    slow_1p08V_125C    typ_1p20V_25C      fast_1p32V_m40C    Largest
                                                                             difference
 =========  ======  =================  =================  =================  ==========
-``base``   func    +0.403 / +0.252    +2.228 / +0.153    +2.672 / +0.085    0.32 ps
-``base``   shift   +26.975 / +0.252   +28.048 / +0.153   +28.684 / +0.085   0.001 ps
-``eco``    func    +0.340 / +0.301    +2.154 / +0.174    +2.624 / +0.097    0.35 ps
-``eco``    shift   +26.894 / +0.301   +28.002 / +0.174   +28.656 / +0.097   0.004 ps
+``base``   func    +0.433 / +0.198    +2.445 / +0.124    +2.798 / +0.061    0.32 ps
+``base``   shift   +27.000 / +0.198   +28.089 / +0.124   +28.718 / +0.061   0.001 ps
+``eco``    func    +0.246 / +0.232    +2.395 / +0.132    +2.769 / +0.064    0.37 ps
+``eco``    shift   +26.882 / +0.232   +28.022 / +0.132   +28.679 / +0.064   0.002 ps
 =========  ======  =================  =================  =================  ==========
 
-The largest differences come from the typical corner's input paths, on which
-a written-out arrival and the sign-off's reference register meet in a slightly
-different clock path. ``make views-check-bad`` shows that the load-back refuses
-a model without a pin, a GDS whose top cell is renamed and which holds one
-TopMetal2 shape between two straps, a missing SDC, and the project's own
-functional constraints in place of a plain SDC.
-
-Liberty of the models
----------------------
-
-The kit also ships its own copy of the cell Liberty (revision 0.1.4), which is
-slower at the slow corner than the platform's 0.1.3 that the sign-off reads.
-With it the routed databases have less setup slack: +0.119 ns on the base and
-+0.132 ns on the eco at the slow corner (load-back with the plain functional
-SDC, run r7), against +0.403 and +0.340 ns at sign-off. Both are met. A chip
-team that times the block with the kit's Liberty should expect these figures.
+The largest differences come from the typical and fast corners' input paths,
+on which a written-out arrival and the sign-off's reference register meet in
+a slightly different clock path. With the kit's cell Liberty the plain
+functional SDC gives +0.167 ns (base) and +0.103 ns (eco) of setup slack at the
+slow corner, equal to the sign-off's on that revision. ``make
+views-check-bad`` shows that the load-back refuses a model without a pin, a
+GDS whose top cell is renamed and which holds one TopMetal2 shape between two
+straps, a missing SDC, and the project's own functional constraints in place
+of a plain SDC.
 
 Timing model against the routed database
 ----------------------------------------
@@ -342,29 +207,29 @@ same plain SDC without port drivers. The functional models are compared for a
 sample input, a retune input and two APB inputs (setup at every corner, hold at
 the fast corner) and for a sample output and an APB output (clock to output at
 every corner, the earliest at the fast corner). The shift models are compared
-on the scan ports at the slow and fast corners. At the slow corner, and for hold
-at the fast corner (run r7):
+on the scan ports at the slow and fast corners. At the slow corner, and for
+hold at the fast corner:
 
 =============================================  ======  ====================  ====================
 Arc (worst bit)                                Corner  ``base`` model /      ``eco`` model /
                                                        routed (ns)           routed (ns)
 =============================================  ======  ====================  ====================
-Sample input setup                             slow    -0.597 / -0.597       -0.656 / -0.656
-Retune input setup                             slow    -0.266 / -0.266       -0.229 / -0.229
-APB write data setup                           slow    0.482 / 0.482         0.504 / 0.504
-APB address setup                              slow    0.546 / 0.546         0.579 / 0.579
-Sample output, clock to output                 slow    3.715 / 3.714         3.926 / 3.925
-APB read data, clock to output                 slow    1.998 / 1.997         2.108 / 2.107
-Sample input hold                              fast    0.586 / 0.586         0.587 / 0.587
-Retune input hold                              fast    0.619 / 0.619         0.631 / 0.631
-APB write data hold                            fast    0.015 / 0.015         0.019 / 0.019
-APB address hold                               fast    0.009 / 0.009         0.013 / 0.013
-Sample output, earliest clock to output        fast    1.081 / 1.081         1.130 / 1.130
-APB read data, earliest clock to output        fast    0.493 / 0.493         0.507 / 0.507
-Scan input setup (shift)                       slow    0.689 / 0.689         0.752 / 0.752
-Scan output, clock to output (shift)           slow    3.984 / 3.983         4.175 / 4.174
-Scan input hold (shift)                        fast    0.577 / 0.577         0.585 / 0.585
-Scan output, earliest clock to output (shift)  fast    0.557 / 0.557         0.578 / 0.578
+Sample input setup                             slow    -0.710 / -0.710       -0.723 / -0.723
+Retune input setup                             slow    -0.541 / -0.541       -0.540 / -0.540
+APB write data setup                           slow    0.416 / 0.416         0.429 / 0.429
+APB address setup                              slow    0.398 / 0.398         0.410 / 0.410
+Sample output, clock to output                 slow    4.007 / 4.007         4.256 / 4.256
+APB read data, clock to output                 slow    1.450 / 1.449         1.512 / 1.511
+Sample input hold                              fast    0.644 / 0.644         0.673 / 0.673
+Retune input hold                              fast    0.635 / 0.635         0.663 / 0.663
+APB write data hold                            fast    -0.009 / -0.009       -0.006 / -0.006
+APB address hold                               fast    -0.026 / -0.026       -0.025 / -0.025
+Sample output, earliest clock to output        fast    1.067 / 1.067         1.111 / 1.111
+APB read data, earliest clock to output        fast    0.417 / 0.417         0.425 / 0.425
+Scan input setup (shift)                       slow    0.991 / 0.991         1.088 / 1.088
+Scan output, clock to output (shift)           slow    3.276 / 3.276         3.421 / 3.421
+Scan input hold (shift)                        fast    0.634 / 0.634         0.656 / 0.656
+Scan output, earliest clock to output (shift)  fast    0.514 / 0.514         0.532 / 0.532
 =============================================  ======  ====================  ====================
 
 Setup here is the latest data arrival after the clock edge at the port that the
@@ -374,8 +239,8 @@ data change after that edge that the register still holds against (negative
 where the data may change before the edge), with the SDC's output load of
 0.020 pF and no clock uncertainty. At every corner of both databases and both
 modes, and again with 0.2 ns input transitions and 0.1 pF output loads, the
-model is within 3 ps of the routed database (120 rows); the full table is
-``build/views/compare.txt``.
+model is within 1 ps of the routed database in all 120 rows, against a bar of
+3 ps. The full table is ``build/views/compare.txt``.
 
 The model holds setup, hold and clock-to-output arcs of every port, with the
 clock insertion in them. What it leaves out, or what was not compared:
@@ -397,65 +262,65 @@ Clocks
 ------
 
 ``clk_dsp`` (140 MHz) and ``pclk`` (50 MHz) are asynchronous. Each has one tree
-inside the block, built to a clock-path transition of 0.30 ns (specification,
-Clock structure). The port budgets count from the mean clock arrival at the
-registers, so balance the top's clock to the block's registers, not to its
-clock port. Insertion delay from the clock port, rising edge, with the SPEF of
-the corner (``make clock-insertion``, run r7):
+inside the block, built to a clock-path transition of 0.27 ns in the layout
+(0.30 ns limit, specification, Clock structure). The port budgets count from
+the mean clock arrival at the registers, so balance the top's clock to the
+block's registers, not to its clock port. Insertion delay from the clock port,
+rising edge, with the SPEF of the corner (``make clock-insertion``):
 
 ================  ===============  =======================  =======================
 Clock, sinks      Corner           ``base`` mean (min to    ``eco`` mean (min to
                                    max), ns                 max), ns
 ================  ===============  =======================  =======================
-``clk_dsp``,      slow_1p08V_125C  2.185 (1.992 to 2.357)   2.279 (2.083 to 2.469)
-9,412 registers   typ_1p20V_25C    1.389 (1.270 to 1.498)   1.445 (1.329 to 1.567)
-                  fast_1p32V_m40C  0.934 (0.848 to 1.004)   0.969 (0.885 to 1.046)
-``clk_dsp``,      slow_1p08V_125C  1.368 (1.139 to 1.510)   1.442 (1.202 to 1.592)
-6 SRAMs           typ_1p20V_25C    0.874 (0.731 to 0.965)   0.920 (0.770 to 1.016)
-                  fast_1p32V_m40C  0.595 (0.502 to 0.657)   0.625 (0.529 to 0.690)
-``pclk``,         slow_1p08V_125C  0.553 (0.541 to 0.559)   0.571 (0.558 to 0.576)
-96 registers      typ_1p20V_25C    0.355 (0.347 to 0.360)   0.366 (0.357 to 0.371)
-                  fast_1p32V_m40C  0.243 (0.236 to 0.248)   0.250 (0.242 to 0.254)
+``clk_dsp``,      slow_1p08V_125C  2.039 (1.898 to 2.163)   2.123 (1.970 to 2.274)
+9,412 registers   typ_1p20V_25C    1.301 (1.218 to 1.379)   1.348 (1.262 to 1.433)
+                  fast_1p32V_m40C  0.872 (0.807 to 0.926)   0.905 (0.843 to 0.956)
+``clk_dsp``,      slow_1p08V_125C  1.187 (0.727 to 1.563)   1.240 (0.755 to 1.640)
+6 SRAMs           typ_1p20V_25C    0.758 (0.455 to 1.001)   0.788 (0.473 to 1.043)
+                  fast_1p32V_m40C  0.514 (0.302 to 0.676)   0.536 (0.312 to 0.708)
+``pclk``,         slow_1p08V_125C  0.525 (0.521 to 0.531)   0.542 (0.537 to 0.549)
+95 registers      typ_1p20V_25C    0.330 (0.328 to 0.332)   0.340 (0.338 to 0.342)
+                  fast_1p32V_m40C  0.221 (0.218 to 0.224)   0.227 (0.224 to 0.229)
 ================  ===============  =======================  =======================
 
-The register counts include the 114 and 4 spare flops. These are late arrivals with each corner's plain functional SDC (its
-``sg13g2_buf_4`` port driver and its 5% late derate) and the Liberty that the
-sign-off reads; the mean early arrivals are in
-``build/views/clock_insertion.txt``.
+The register counts include the spare flops. These are late arrivals with each
+corner's plain functional SDC (its ``sg13g2_buf_4`` port driver and its 5%
+late derate) and the Liberty that the sign-off reads. The mean early arrivals
+are in ``build/views/clock_insertion.txt``.
 
-The SRAM clock pins of ``clk_dsp`` are clocked about 1 ns ahead of the
-registers, on purpose (specification, Memories). The port budgets of the plain
-SDCs count from one reference register per clock, the one nearest the mean
-arrival, whose early and late arrivals each file names in its head (``clk_dsp``
-on the base: 1.976 and 2.184 ns at the slow corner).
+The SRAM clock pins of ``clk_dsp`` are clocked 0.5 to 1.3 ns ahead of the
+registers' mean at the slow corner, on purpose (specification, Memories), and
+hold repair covers their inputs where the lead is short. The port budgets of
+the plain SDCs count from one reference register per clock, the one nearest
+the mean arrival, whose early and late arrivals each file names in its head.
 
-The worst clock-path transition is 0.272 ns on the base and 0.298 ns on the eco
-database, both at the slow corner at the input of the first leaf buffer of
-``clk_dsp`` (clock-slew check over 17,852 clock-network pins a corner and mode,
-run r7), against the 0.30 ns limit. The eco's margin is small.
+The worst clock-path transition is 0.229 ns on the base and 0.251 ns on the
+eco database, both at the slow corner at the clock pin of a lane's clock gate
+(``u_lane0.u_gate``), against the 0.30 ns limit (clock-slew check over 13,765
+clock-network pins a corner and mode, with the kit's cell Liberty of revision
+0.1.4). The sign-off's ``clocks`` check passed on both Liberty revisions.
 
 Power
 -----
 
 The block's power at the workload (sign-off's power check, the ``workload``
 bench of 149.9 us in function mode, typical corner, activity from a simulation
-without cell delays so that glitch power is left out):
+without cell delays, so glitch power is left out):
 
-=====================  ==============  ==============
-Component              ``base`` (r7)   ``eco`` (r7)
-=====================  ==============  ==============
-Total                  61.1 mW         62.2 mW
-Internal               41.9 mW         42.0 mW
-Switching              19.2 mW         20.3 mW
-Leakage                0.018 mW        0.018 mW
-Clock network          11.7 mW         12.0 mW
-SRAMs                  8.3 mW          8.3 mW
-=====================  ==============  ==============
+=====================  ==============  ==============  ==============  ==============
+Component              ``base``,       ``base``,       ``eco``,        ``eco``,
+                       0.1.3           0.1.4           0.1.3           0.1.4
+=====================  ==============  ==============  ==============  ==============
+Total                  56.87 mW        57.98 mW        57.92 mW        59.04 mW
+Internal               38.59 mW        38.58 mW        38.61 mW        38.60 mW
+Switching              18.27 mW        19.38 mW        19.30 mW        20.42 mW
+Leakage                0.016 mW        0.016 mW        0.016 mW        0.016 mW
+Clock network          8.17 mW         8.33 mW         8.47 mW         8.63 mW
+SRAMs                  8.25 mW         8.25 mW         8.25 mW         8.25 mW
+=====================  ==============  ==============  ==============  ==============
 
-The spare flops' clock pins take 0.72 mW of the total and the tree to them
-about 0.5 mW. The static drop with ideal supplies at the TopMetal2 pins is
-0.078% (0.93 mV) on the base and 0.081% on the eco database, against the 3%
-limit.
+The static drop with ideal supplies at the TopMetal2 pins is 0.058% (0.70 mV)
+on the base and 0.064% (0.76 mV) on the eco database, against the 3% limit.
 
 Supply pins and routing over the block
 --------------------------------------
@@ -464,23 +329,23 @@ The outline is 2464.80 by 1232.28 um. ``VDD`` and ``VSS`` are the block's
 TopMetal2 straps, 8 um wide at a 100 um pitch, running west to east, 12 shapes
 each, and the LEF abstract carries every one of them as a pin shape. The block was
 sized for 0.5 W, and the worst grid segment carries under 20% of the
-technology's DC
-current limit, Metal1 (current-density check from each database's own drop
-analysis: 16.8% on the base, 17.9% on the eco, run r7).
+technology's DC current limit, on Metal1 of ``VDD`` (current-density check
+from each database's own drop analysis: 15.7% on the base, 16.5% on the eco,
+run r10).
 
 Signals route on Metal1 to TopMetal1 inside the block, and nothing but the
 supply straps is drawn on TopMetal2. The abstract obstructs each layer as
-follows (run r7, both databases alike):
+follows (run r10):
 
 ==============  ===================================================================
 Layer           Obstruction in the LEF
 ==============  ===================================================================
-Metal1 to       The whole outline. The block routes signals on all five at 57%
-Metal5          utilization, so no chip wire may pass there.
+Metal1 to       The whole outline. The block routes signals on all five, so no
+Metal5          chip wire may pass there.
 TopMetal1       Every drawn shape (the block's TopMetal1 grid straps, 4 um wide
                 at a 100 um pitch north to south, and its signal wires), merged
-                and grown by the layer's 1.64 um spacing: 186 rectangles on the
-                base, 192 on the eco, 16.1% and 16.2% of the outline.
+                and grown by the layer's 1.64 um spacing: 277 rectangles on the
+                base, 293 on the eco, 17.6% and 17.9% of the outline.
 TopMetal2       None beyond the 24 supply straps, which are pins.
 ==============  ===================================================================
 
@@ -523,24 +388,55 @@ Scan
 ----
 
 In scan shift hold ``scan_en`` and ``test_mode`` at 1 and run both clocks at 25
-MHz; in function tie both to 0. There are 8 chains, none of which mixes clocks:
+MHz, and in function tie both to 0. When ``scan_en`` changes, hold it for 10 ns
+before the next edge of the shift clock or of ``clk_dsp``: its 9,680 pins
+settle within 2.73 ns (base) and 2.94 ns (eco) of the port at the slow corner,
+with edges of 1.29 and 1.41 ns at most (``make scan-enable``, run r10). There
+are 8 chains, none of which mixes clocks:
 
 =========  ============  ==========  ========================================
 Chain      Clock         Flops       Ports
 =========  ============  ==========  ========================================
-0          ``pclk``      96          ``scan_in[0]`` to ``scan_out[0]``
+0          ``pclk``      95          ``scan_in[0]`` to ``scan_out[0]``
 1, 3, 5    ``clk_dsp``   1,344 each  ``scan_in[n]`` to ``scan_out[n]``
 2, 4, 6,   ``clk_dsp``   1,345 each  ``scan_in[n]`` to ``scan_out[n]``
 7
 =========  ============  ==========  ========================================
 
-All 9,508 flops are on a chain, the 118 spare flops among them. A full load
+All 9,507 flops are on a chain, the 116 spare flops among them. A full load
 takes 1,345 shift cycles, 54 us at 25 MHz.
 
 The scan-shift check traces each chain from the routed netlist of each
-database and shifts a pattern through it (run r7). No lockup latches are
+database and shifts a pattern through it (run r10, both databases). No lockup latches are
 needed, since no chain changes clock. Time the scan ports at the top with the
 shift models and, for the block's inside, the plain shift SDCs.
+
+Spare cells
+-----------
+
+The block holds 94 spare groups, one in each tile of about 175 by 173 um of the
+core that holds registers, at the point nearest to the tile's registers, so
+that every register has a group within 200 um (168.6 um at most, in
+``u_apb``). Each group holds an ``sg13g2_sdfrbpq_1``, an ``sg13g2_mux2_1``, an
+``sg13g2_a21o_1``, an ``sg13g2_o21ai_1``, two ``sg13g2_nand2_1``, two
+``sg13g2_nor2_1``, an ``sg13g2_nand3_1``, two ``sg13g2_inv_1``, an
+``sg13g2_buf_2`` and the ``sg13g2_tielo`` that ties all their inputs. Groups in
+dense tiles hold a second flop and multiplexer, and groups near the APB pins a
+``pclk`` flop: 1,263 cells and 17,603 um2 in all (specification, Spare cells).
+Every spare output is open, and every spare input is on its group's tie net.
+The 116 spare flops (113 on ``clk_dsp``, 3 on ``pclk``) are clocked, reset and
+scanned with their domain. A chip-level
+ECO may use them too: move a spare's inputs off its tie net and route only the
+nets touched. The spare check passed on both databases.
+
+The ECO onto the kit update
+---------------------------
+
+The ECO took the barred delay cells of the base to buffers and repaired setup
+and hold on the updated kit. Of the base's 76,599 standard cells it kept
+76,304 (99.61%, the limit is 90%): 294 have another master, 1 moved, none was
+removed, and no barred cell is left (ECO check). Pins, pin order, outline and
+logic are unchanged (the sign-off's ``frozen`` check).
 
 Metal fill and density
 ----------------------
@@ -551,8 +447,8 @@ check density on a block ("density was not checked"), since the kit's density
 rules are chip rules, global or over 800 um windows that cross the block's
 edge.
 
-To show what the chip must bring, the kit's density rules were run once on
-the eco database's GDS as it stands (run dn1, ``signoff run
+To show what the chip must bring, the kit's density rules were run on the
+eco database's GDS as it stands (run dn2, ``signoff run
 signoff/pauridia_spc.toml -D variant=eco -D decks=density --only drc``). As
 expected of a block without fill, it fails the minimum-density rules of Activ
 and of every metal (12 rules, 80 markers), and no maximum-density rule; the
@@ -584,12 +480,9 @@ The kit's extra DRC rules
 -------------------------
 
 The sign-off leaves the kit's extra DRC rules out of a design of over 10,000
-cells, also under the release bars. They were run once on the final GDS of each
-database (run d1, ``make drc-extra VARIANT=base`` and ``VARIANT=eco`` with six
-jobs each, the drc check alone with the extra rules on): 862 rules each, main
-and extra, and **no marker** on either database, in 42 and 43 minutes. The
-SRAMs were black boxes there too, and density was not part of it (see above).
-The meco database of release 1.3 went through the same rules (run d2,
-``make drc-extra VARIANT=meco`` of release 1.3 with six jobs on the GDS of run r8): 862
-rules, no marker, in 55.5 minutes. The base and eco databases of releases 1.1
-and 1.2 were not run through them again.
+cells, also under the release bars. They were run on release 2.0's GDS of each
+database (runs d3 and d3-eco, ``make drc-extra VARIANT=base`` and
+``VARIANT=eco`` with six jobs each): 862 rules, main and extra, and **no
+marker** on either database. Release 2.0.1's layouts are the same (the release
+2.0.1 record gives the sums). The SRAMs are black boxes there, and density was
+not part of it (see above).

@@ -321,3 +321,64 @@ Spare cells                98 groups intact: the mix, each input on its group's 
                            every register (168.7 um at most)
 ECO kept and barred        81,936 of 82,131 base cells kept (99.76%), 0 barred left
 =========================  ==========================================================
+
+Integration notes of release 1.3
+--------------------------------
+
+The integration notes as they stood for release 1.3, whose section on the release follows. The figures are those of the runs named in it.
+
+
+Release 1.3 adds one status bit, ``STATUS[10]`` ``retune_merged``, and is
+made as a metal-only ECO on the kit-update database of release 1.2. **The chip
+takes the ``meco`` database** (run r8), which replaces the ``eco`` database of
+release 1.2 on the kit update: its cells, their places, the pins, the pin
+order and the outline are the eco database's, and only Metal1 to Metal5 and
+Via1 to Via4 changed. Activ, GatPoly, Cont, the implants and wells, TopVia1,
+TopMetal1, TopVia2 and TopMetal2 are held, so a chip that has made the base
+layers and the top metals of release 1.2 needs new masks for Metal1 to Metal5
+and their vias alone.
+
+=============================  ======================  ======================
+Figure                         ``eco`` of 1.2 (r7)     ``meco`` of 1.3 (g4, r8)
+=============================  ======================  ======================
+Setup at the slow corner       +0.340 ns               +0.277 ns
+Hold at the fast corner        +0.097 ns               +0.097 ns
+Power at the workload          62.2 mW                 62.2 mW
+Standard-cell area             1,310,512 um2           1,310,512 um2
+Spare cells used               --                      15 of 1,310
+=============================  ======================  ======================
+
+Run r8, the ``make signoff`` of a fresh clone of release 1.3, rebuilt the
+meco database of run g4 byte for byte and ended SIGNOFF OPEN with only the
+area and power goals open, as for the other two databases. The worst setup
+path moved into the APB interface's read data, whose state register gained a
+load. The views of the meco database are handed over as for the other two,
+under ``build/views/meco``, and were loaded back the same way (run r8, 18 of
+18 checks). Setup and hold worst slack of its plain SDCs, in ns, against the
+sign-off's (run r8):
+
+=========  ======  =================  =================  =================  ==========
+Database   Mode    slow_1p08V_125C    typ_1p20V_25C      fast_1p32V_m40C    Largest
+                                                                            difference
+=========  ======  =================  =================  =================  ==========
+``meco``   func    +0.277 / +0.301    +2.155 / +0.174    +2.625 / +0.097    0.33 ps
+``meco``   shift   +26.894 / +0.301   +28.002 / +0.174   +28.656 / +0.097   0.001 ps
+=========  ======  =================  =================  =================  ==========
+
+The meco timing models are within 3 ps of the routed database in all 60 rows
+of the comparison (``make views-compare``, run r8). Against the eco models of
+the table in Timing model against the routed database, the port arcs moved by
+at most 3 ps (the retune input's setup at the slow corner: -0.231 ns against
+-0.229 ns with ideal input transitions), and the clock insertion by at most 1 ps (``clk_dsp`` registers at
+the slow corner: mean 2.279 ns, 2.083 to 2.469 ns, on both). With the kit's
+own cell Liberty (revision 0.1.4) the meco database keeps +0.132 ns of setup
+at the slow corner, as the eco does.
+
+Firmware sees the bit as follows (interface document, Registers). It reads 0
+after ``rst_dsp_n``, is set when a second retune of a source arrives in one
+frame (the later frequency wins, so the earlier one never took effect), and
+is cleared by writing 1 to bit 10 of ``STATUS``. A set and a clear in one cycle
+leave it set. Clear the bit before you read the working frequencies, so that a
+merge that happens between your read and your clear is not lost. ``ID`` is
+unchanged, so a driver cannot tell release 1.3 from 1.2 by the block itself;
+releases up to 1.2 read 0 in bit 10.
