@@ -374,8 +374,10 @@ clocked by ``clk_dsp`` and reset by the synchronized ``rst_dsp_n`` like the
 other ``STATUS`` flags, and places its value in bit 10 of the ``STATUS`` word,
 so a ``STATUS`` read takes it into the held read data of the crossing
 (``rdata_hold[10]``) with the other bits. Releases up to 1.2 read 0 in bit 10.
-The flag has a testbench of its own, ``tests/retune_merged_tb.sv``, which
-``make merge-flag-bench`` runs.
+The release testbench checks the flag at the ports in its ``retune_merged``
+test, and a testbench of its own, ``tests/retune_merged_tb.sv``, which ``make
+merge-flag-bench`` runs, also checks its internal cycles (Pauridia-SPC
+testbench).
 
 If two sets are pending when a frame's retunes are merged, the retunes are
 dropped, no mark is written and ``STATUS.retune_dropped`` is set. A ``COMMIT``

@@ -57,6 +57,17 @@ d3      46591d1     extra DRC        --          --          --          --     
 d3-eco  46591d1     extra DRC        --          --          --          --        0       --           eco, 862 rules, 58.0 min; ``release_2.0.rst``
 rel2    46591d1     release FAIL     +0.433      0           +0.061      0         0       1,237,969    ``release_2.0.rst``, mutants and goals
 rel2-e  46591d1     release FAIL     +0.246      0           +0.064      0         0       1,239,079    ``release_2.0.rst``, mutants and goals, run alone
+g5      529cfc1     make signoff     +0.433      0           +0.061      0         0       1,237,969    ``release_2.0.1.rst``, rebuild of 2.0, OPEN
+g5-eco  529cfc1     make signoff     +0.246      0           +0.064      0         0       1,239,079    ``release_2.0.1.rst``, OPEN
+lg1     529cfc1     timing study     +0.101      --          +0.050      --        --      --           ``liberty_gap.rst``, flow against sign-off, g5's base
+dn2     529cfc1     density (eco)    --          --          --          --        (*)     --           g5's eco GDS, 20.7 min; integration notes
+b2      d1900fb     bench, mutants   --          --          --          --        --      --           ``release_2.0.1.rst``, release bench 26/30, 19/20
+r10     d1900fb     make signoff     +0.433      0           +0.061      0         0       1,237,969    ``release_2.0.1.rst``, fresh clone, OPEN
+r10-e   d1900fb     make signoff     +0.246      0           +0.064      0         0       1,239,079    ``release_2.0.1.rst``, OPEN
+r10-k   d1900fb     kit Liberty      +0.167      0           +0.046      --        --      1,237,969    base on revision 0.1.4, power goal open
+r10-ke  d1900fb     kit Liberty      +0.103      0           +0.050      --        --      1,239,079    eco on revision 0.1.4, power goal open
+rel3    d1900fb     release FAIL     +0.433      0           +0.061      0         0       1,237,969    ``release_2.0.1.rst``, goals alone
+rel3-e  d1900fb     release FAIL     +0.246      0           +0.064      0         0       1,239,079    ``release_2.0.1.rst``, goals alone
 ======  ==========  ===============  ==========  ==========  ==========  ========  ======  ===========  =====================================
 
 (+) One Metal1 spacing marker of the router's checker; the DRC deck did not

@@ -16,8 +16,9 @@ third:
   (release 1.3) for it. Its ``make signoff`` rebuilds release 1.2's ``base``
   and ``eco`` databases byte for byte and the ``meco`` database on top of
   ``eco``.
-- The next mask set is release 2.0, a new revision of every layer. Build the
-  commit that declares it (``runs/release_2.0.rst``) for it.
+- The next mask set is release 2.0, a new revision of every layer, which
+  release 2.0.1 keeps byte for byte. Build commit d1900fb (release 2.0.1) for
+  it.
 
 Releases 1.3 and 1.0.1 must stay buildable. ``make signoff`` of a fresh clone
 of commit 0b78b9b rebuilds release 1.3, and of commit 3a3e4bf release 1.0.1.
@@ -45,6 +46,10 @@ Release  Commit       What changed                            Mask set          
                       trees, scan-enable and reset trees and                      r9), area goal open
                       repair rebuilt, the merge flag in the                       on both, power goal
                       RTL                                                         on the eco
+2.0.1    d1900fb      Layout of 2.0 byte for byte; release    Next                SIGNOFF OPEN (run     ``release_2.0.1.rst``
+                      bench with the merge flag, timing on                        r10), same goals
+                      the kit's own Liberty, integration                          open, power goal
+                      notes of its databases                                      on both with 0.1.4
 =======  ===========  ======================================  ==================  ====================  ======================
 
 The runs named here are listed in ``README.rst`` beside this file. Release
@@ -120,3 +125,19 @@ Run r9, the ``make signoff`` of a fresh clone of 46591d1, ended SIGNOFF OPEN on
 both databases with every project check, both view sets and their load-back
 passing: the area goal of release 1.1 is still missed on both by 1.3% and
 1.4%, and its power goal on the eco by 0.2%, while the base meets it.
+
+Release 2.0.1
+-------------
+
+Release 2.0.1 is the design of commit d1900fb, and the commits after it change
+only documents and ``runs/``. Its RTL, constraints, layout flow and databases
+are release 2.0's: run r10, the ``make signoff`` of a fresh clone of d1900fb,
+rebuilt the synthesized netlist and both DEFs with the SHA-256 sums of run g5,
+a rebuild of release 2.0, and both GDS with the same content. The release
+bench gains the checks of the merge flag and of the first L5 selection entry's
+source, and catches 26 of 30 drawn mutants and 19 of 20 in control logic alone. Both databases are also
+signed off on the kit's own cell Liberty (revision 0.1.4), where every timing
+limit holds, the eco keeps +0.103 ns of setup, and the power goal is missed on
+both. Run rel3, ``make signoff-release`` on run r10's databases, failed both
+databases on the goals alone, with the mutants passing on the release bench
+alone.
