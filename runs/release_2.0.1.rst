@@ -28,8 +28,8 @@ Eco GDS, times cleared     ``850e090b94d443535526de13db55a0695600fbe1fad43582b1f
 
 The GDS writer stamps the library and each cell with the time of the run, so
 two builds of one layout never match byte for byte. ``make layout-sums``
-(``scripts/gds_digest.py``) therefore hashes each GDS with its twelve date
-fields a record cleared, and refuses a file cut short. A second GDS merge of
+(``scripts/gds_digest.py``) therefore hashes each GDS with the twelve date
+fields of each such record cleared, and refuses a file cut short. A second GDS merge of
 run g5's base DEF gave the same digest. Run r9 of release 2.0 recorded no
 SHA-256 sums, so its files cannot be compared byte for byte. Every figure that
 run r9 recorded in ``runs/signoff.csv`` was held again by the sign-off's
@@ -120,8 +120,8 @@ Hold, shift, fast                +0.061       +0.046       +0.064       +0.050
 Port budgets (``sdc``,           met          met          met          met
 ``constrained``)
 Slew, capacitance, fanout        met          met          met          met
-Clock-path slew, sign-off        0.102        0.103        0.106        0.109
-``clocks`` (worst pin)
+Clock slew figure of the         0.102        0.103        0.106        0.109
+sign-off's ``clocks`` check
 Clock skew at the registers      0.253        0.254        0.291        0.290
 Mean ``clk_dsp`` arrival, slow   1.942        1.943        2.021        2.020
 Power at the workload            56.87        57.98        57.92        59.04
@@ -234,26 +234,25 @@ the RLS engine's error and gain terms, which start at the frame counter's
 alignment flag and cross into ``u_rls`` or ``u_lane1``. The eco's worst path
 runs from the APB interface's command address through its read data
 multiplexer, 0.087 ns below the next path on revision 0.1.3 and 0.012 ns on
-revision 0.1.4. Every worst hold end is a
-write data pin of a lane's sine and cosine SRAM (one buffer of hold repair, or
-none) or, on revision 0.1.4, a scan data pin fed from a neighbouring flop.
+revision 0.1.4. Every worst hold end is a write data pin of a lane's sine and
+cosine SRAM (one buffer of hold repair, or none) or, on revision 0.1.4, a scan
+data pin fed from a neighbouring flop.
 
 Runs r10 and rel3
 -----------------
 
 Run r10 is the ``make signoff`` of a fresh clone of commit d1900fb with an
-empty build folder. It took 112 minutes (6,704 s) on 15 cores, with the continuous
-integration run of the next commit and run rel3 beside it for part of that
-time. Both
-databases end SIGNOFF OPEN with only the goals open, and both again on the
-kit's Liberty, where the goals add the power goal:
+empty build folder. It took 112 minutes (6,704 s) on 15 cores, with the
+continuous integration run of the next commit and run rel3 beside it for part
+of that time. Both databases end SIGNOFF OPEN with only the goals open, and
+both again on the kit's Liberty, where the goals add the power goal:
 
 ::
 
     signoff base: SIGNOFF OPEN pauridia_spc-base (not signed off): 28 passed; open: goals; not applicable: lock, frozen, rebuilt, levels, faults
     signoff eco: SIGNOFF OPEN pauridia_spc-eco (not signed off): 29 passed; open: goals; not applicable: lock, rebuilt, levels, faults
-    signoff base, Liberty 0.1.4, timing,power,placement,bench,goals: SIGNOFF PARTIAL pauridia_spc_lib014-base (not signed off): 11 passed; open: goals; ...
-    signoff eco, Liberty 0.1.4, timing,power,placement,bench,goals: SIGNOFF PARTIAL pauridia_spc_lib014-eco (not signed off): 11 passed; open: goals; ...
+    signoff base, Liberty 0.1.4, timing,power,placement,bench,goals: SIGNOFF PARTIAL pauridia_spc_lib014-base (not signed off): 11 passed; open: goals; not run: ...
+    signoff eco, Liberty 0.1.4, timing,power,placement,bench,goals: SIGNOFF PARTIAL pauridia_spc_lib014-eco (not signed off): 11 passed; open: goals; not run: ...
     check eco-check eco: PASS
     views base eco: PASS
     report worst-paths VARIANT=eco LIBERTY=kit: PASS
