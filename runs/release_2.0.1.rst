@@ -36,7 +36,8 @@ run r9 recorded in ``runs/signoff.csv`` was held again by the sign-off's
 ``record`` check in run g5 (21 of 21 items on each database), and the flow's
 own figures (setup +0.101 ns, worst clock pin slew 0.229 ns) equal trial t17's,
 so runs d3 and d3-eco, the kit's extra DRC rules on run r9's GDS, are taken
-to stand for these databases.
+to stand for these databases. ``make layout-picture`` on run r10's base gives
+the committed ``runs/layout.png`` of run r9 byte for byte.
 
 The release bench
 -----------------
