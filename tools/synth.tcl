@@ -11,7 +11,12 @@ read_liberty $kit/sg13g2_sram/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_slow_1p08V_125
 read_liberty $kit/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib
 
 # Read the technology LEF so that wires are estimated from the layers, not from a wire-load model
-read_lef -tech $::env(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
+# The updated kit's copy where the product is built on it
+if {[info exists ::env(SYNTH_TECH_LEF)] && $::env(SYNTH_TECH_LEF) ne ""} {
+    read_lef -tech $::env(SYNTH_TECH_LEF)
+} else {
+    read_lef -tech $::env(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
+}
 read_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
 read_lef $kit/sg13g2_sram/lef/RM_IHPSG13_1P_256x32_c2_bm_bist.lef
 read_lef $kit/sg13g2_sram/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef
@@ -22,12 +27,15 @@ set_dont_use [split $::env(DONT_USE_CELLS)]
 # Collect the sources from the file list
 set sources {}
 set includes {}
+set defines {}
 set list [open $::env(RTL_FILE_LIST)]
 foreach line [split [read $list] \n] {
     regsub {(//|#).*$} $line {} line
     foreach word $line {
         if {[regexp {^\+incdir\+(.*)$} $word -> dir]} {
             lappend includes [string trimright $dir +]
+        } elseif {[regexp {^\+define\+(.*)$} $word -> define]} {
+            lappend defines $define
         } else {
             lappend sources $word
         }
@@ -44,6 +52,7 @@ if {$keep_hierarchy} {
 # Read the RTL
 set options [list -top $top]
 foreach dir $includes { lappend options -include $dir }
+foreach define $defines { lappend options -define $define }
 if {[info exists ::env(LANES)] && $::env(LANES) ne ""} {
     lappend options -parameter LANES=$::env(LANES)
 }

@@ -12,7 +12,8 @@ PNR_THREADS ?= 8
 SIGNOFF_HOME ?= $(patsubst %/bin/signoff,%,$(realpath $(shell command -v signoff)))
 export SIGNOFF_HOME
 
-# Synthesis: tools/synth.tcl reads TOP, SYNTH_DIR, RTL_FILE_LIST, SDC_FILE, DONT_USE_CELLS, LANES and SYNTH_THREADS
+# Synthesis: tools/synth.tcl reads TOP, SYNTH_DIR, RTL_FILE_LIST, SDC_FILE, DONT_USE_CELLS, LANES, SYNTH_THREADS
+# and SYNTH_TECH_LEF
 SYNTH_SCRIPT := tools/synth.tcl
 # A constraint that fails or matches nothing (SDC-002) stops the build
 run_synth = $(SYNTH_TOOL) --run-record $(SYNTH_DIR)/run.json $(SYNTH_SCRIPT) > $(SYNTH_DIR)/synth.log 2>&1 \

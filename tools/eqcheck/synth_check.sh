@@ -16,8 +16,9 @@ mkdir -p "$work/in"
 echo "equiv: writing the reference"
 parameters=""
 if [ -n "${LANES:-}" ]; then parameters="-G LANES=$LANES"; fi
-gatesyn ref --top "$TOP" --lib "$slow" --lib "$ram32" --lib "$ram64" $parameters \
-    --findings "$work/in/findings.txt" -o "$work/in/ref.v" $(grep -v '^+incdir' "$file_list")
+defines=$(sed -n 's/^+define+/-D/p' "$file_list")
+gatesyn ref --top "$TOP" --lib "$slow" --lib "$ram32" --lib "$ram64" $parameters $defines \
+    --findings "$work/in/findings.txt" -o "$work/in/ref.v" $(grep -v '^+' "$file_list")
 cp "$synth_dir/synth.v" "$work/in/net.v"
 cp -r "$synth_dir/stages" "$work/in/stages"
 
