@@ -1,7 +1,15 @@
 // Pauridia-SPC top level
 
-module pauridia_spc #(
-  parameter int LANES = 2
+// Top cell name and lane count, which a derivative's design description sets
+`ifndef SPC_TOP
+`define SPC_TOP pauridia_spc
+`endif
+`ifndef SPC_LANES
+`define SPC_LANES 2
+`endif
+
+module `SPC_TOP #(
+  parameter int LANES = `SPC_LANES
 ) (
   input  logic        clk_dsp,
   input  logic        rst_dsp_n,
@@ -394,7 +402,7 @@ module pauridia_spc #(
       .wb_valid      (wb_valid),
       .wb_id         (wb_id),
       .wb_gen        (wb_gen),
-        .wb_wi         (wb_wi),
+      .wb_wi         (wb_wi),
       .wb_wq         (wb_wq),
       .wb_c          (wb_c),
       .sum_l1_i      (sum_l1_i[59:40]),
