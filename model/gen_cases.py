@@ -19,6 +19,7 @@ CASES_DIR = ROOT / "tests" / "cases"
 CMD_RETUNE = 0xFFC
 CMD_WAIT = 0xFFD
 CMD_END = 0xFFF
+FRAME_END = 0xFFFFF
 
 # Cycles to let a pass end before the next event in setup
 SETUP_WAIT = 1000
@@ -26,6 +27,9 @@ SETUP_WAIT = 1000
 L1_CENTER_KHZ = 1575420
 L5_CENTER_KHZ = 1176450
 HALF_BW_KHZ = 10000
+
+# Six spurs a band need a wider band at three lanes
+WIDE_HALF_BW_KHZ = 16000
 
 
 def khz(value):
@@ -39,7 +43,8 @@ def retune_word(source, kilohertz):
 class Config:
     """Programmed configuration of one case."""
 
-    def __init__(self):
+    def __init__(self, lanes=spc.LANES):
+        self.lane_count = lanes
         self.src_freq = [None] * spc.SOURCES
         self.src_order = [(0, 0, False)] * spc.SOURCES
         self.center = [khz(L1_CENTER_KHZ), khz(L5_CENTER_KHZ)]
@@ -48,7 +53,7 @@ class Config:
         self.pll_shift = 20
         self.energy = spc.RESET_RLS_ENERGY
         self.p0 = spc.RESET_RLS_P0
-        self.lanes = (1 << spc.LANES) - 1
+        self.lane_enable = (1 << lanes) - 1
         self.pll_enable = 0
 
     def source(self, index, freq, order_min, order_max):
@@ -58,6 +63,11 @@ class Config:
     def order_word(self, index):
         order_min, order_max, enable = self.src_order[index]
         return order_min | (order_max << 8) | (int(enable) << 31)
+
+    def ctrl_word(self, lane_enable=None):
+        if lane_enable is None:
+            lane_enable = self.lane_enable
+        return lane_enable | (self.pll_enable << 8)
 
 
 def setup_commands(config, prehop=()):
@@ -87,7 +97,7 @@ def setup_commands(config, prehop=()):
                      config.lambda_shift | (config.pll_shift << 8)))
     commands.append((spc.ADDR_RLS_ENERGY, config.energy))
     commands.append((spc.ADDR_RLS_P0, config.p0))
-    commands.append((spc.ADDR_CTRL, config.lanes | (config.pll_enable << 8)))
+    commands.append((spc.ADDR_CTRL, config.ctrl_word()))
     commands.append((spc.ADDR_COMMIT, 1))
     commands.append((CMD_WAIT, SETUP_WAIT))
 
@@ -191,10 +201,12 @@ class Case:
         self.seed = seed
         self.frames = frames
         self.config = config
+        self.lanes = config.lane_count
         self.amplitude = amplitude
         self.noise = noise
         self.prehop = []
         self.retunes = {}
+        self.writes = {}
         self.gaps = {}
         self.tone_options = {}
         self.window = None
@@ -207,6 +219,10 @@ class Case:
 
     def gap(self, frame, l1=False, l5=False):
         self.gaps[frame] = (l1, l5)
+
+    def write(self, frame, address, data):
+        """An APB write that the lanes take at the output of input frame."""
+        self.writes.setdefault(frame, []).append((address, data))
 
 
 class Result:
@@ -228,7 +244,7 @@ class Result:
 def run_case(case, log):
     rng = random.Random(case.seed)
     result = Result()
-    model = spc.SpcModel()
+    model = spc.SpcModel(case.lanes)
     result.model = model
 
     # Configure through the setup commands
@@ -264,6 +280,11 @@ def run_case(case, log):
             result.inputs.append((l1, l5, sample_l1, sample_l5, retunes))
         result.tone_values.append(values)
 
+        # Apply the writes due at this output
+        for address, data in case.writes.get(frame - spc.RING, []):
+            if not model.apb_write(address, data):
+                raise RuntimeError("write to 0x%03x refused" % address)
+
         output = model.step(l1, l5, [data for _, data in retunes])
         if spc.RING <= frame < case.frames + spc.RING:
             result.outputs.append(output)
@@ -280,11 +301,15 @@ def run_case(case, log):
                            % len(model.pending))
 
     # Read the final registers
+    slots = range(model.slot_count)
     addresses = []
-    addresses += [spc.ADDR_SLOT + 4 * spur for spur in range(spc.SLOTS)]
-    addresses += [spc.ADDR_SLOT_FREQ + 4 * spur for spur in range(spc.SLOTS)]
+    addresses += [spc.ADDR_SLOT + 4 * spur for spur in slots]
+    addresses += [spc.ADDR_SLOT_FREQ + 4 * spur for spur in slots]
     addresses += [spc.ADDR_WORK_FREQ + 4 * n for n in range(2 * spc.SOURCES)]
     addresses += [spc.ADDR_CAND_COUNT, spc.ADDR_STATUS, spc.ADDR_UPDATE_COUNT]
+    # The locked two-lane cases end without ID and CTRL
+    if case.lanes != spc.LANES:
+        addresses += [spc.ADDR_ID, spc.ADDR_CTRL]
     result.final = [(address, model.apb_read(address))
                     for address in addresses]
     return result
@@ -294,7 +319,7 @@ def slot_powers(result, start, blocks):
     """Spur power and residual power per slot over a window of frames."""
     stop = start + blocks * spc.BLOCK
     powers = {}
-    for spur in range(spc.SLOTS):
+    for spur in range(result.model.slot_count):
         spur_power = 0.0
         residual_power = 0.0
         count = 0
@@ -332,7 +357,8 @@ def common_figures(case, result):
     model = result.model
     valid_outputs = sum(1 for output in result.outputs
                         if output[0] or output[3])
-    return [
+    lanes = [("lanes", case.lanes)] if case.lanes != spc.LANES else []
+    return lanes + [
         ("frames", case.frames),
         ("output_blocks", case.frames // spc.BLOCK),
         ("valid_outputs", valid_outputs),
@@ -385,6 +411,18 @@ def write_case(case, result, out_dir, log):
     lines.append("FFF 00000000")
     (folder / "final.hex").write_text("\n".join(lines) + "\n")
 
+    # Write writes.hex
+    if case.writes:
+        lines = [HEADER,
+                 "// case %s, writes in mid-run: input frame, address, data"
+                 % case.name,
+                 "// the lanes take each write at the output of its frame"]
+        for frame in sorted(case.writes):
+            lines += ["%05X %03X %08X" % (frame, address, data)
+                      for address, data in case.writes[frame]]
+        lines.append("%05X FFF 00000000" % FRAME_END)
+        (folder / "writes.hex").write_text("\n".join(lines) + "\n")
+
     # Write figures.txt
     lines = [HEADER]
     lines += ["%s %s" % (name, value) for name, value in result.figures]
@@ -409,7 +447,7 @@ def base_config(with_source1=False):
 
 
 def final_slots(result):
-    return [result.model.newest[spur] for spur in range(spc.SLOTS)]
+    return list(result.model.newest)
 
 
 def require(condition, message):
@@ -434,7 +472,7 @@ def case_workload():
                 "every slot active at the end")
         require(model.sets_applied == 3, "commit and two retunes applied")
         counts = model.block_updates
-        full = sum(1 for count in counts if count == spc.SLOTS)
+        full = sum(1 for count in counts if count == model.slot_count)
         steady = counts[spc.RING // spc.BLOCK:]
         return [("full_update_blocks", full),
                 ("updates_per_block_after_fill",
@@ -614,7 +652,7 @@ def case_restart_staged():
                     for spur, entry in enumerate(spur_set.slots)
                     if entry.restart]
         for number, (frame, spur) in enumerate(restarts):
-            staged = model.restart_log[frame, spur]
+            staged = len(model.restart_log[frame, spur])
             require(staged > 0, "restart at frame %d slot %d found no staged "
                     "update" % (frame, spur))
             load = (frame // spc.BLOCK + 4) * spc.BLOCK
@@ -657,7 +695,7 @@ def case_sat_angle():
         require(saturated > 0, "the output saturates")
         peak = 0
         boundaries = {}
-        for spur in range(spc.SLOTS):
+        for spur in range(result.model.slot_count):
             seen = set()
             for frame in range(spc.RING, len(result.estimates)):
                 enable, _, ref, phase = result.estimates[frame][spur]
@@ -682,8 +720,563 @@ def case_sat_angle():
     return case
 
 
+# Three-lane source set, six spurs a band
+#   source 0 synthesizer 392.7 MHz: order 3 in L5, order 4 in L1
+#   source 1 synthesizer 525 MHz: order 3 in L1
+#   source 2 reference 10 MHz: orders 117 to 119 in L5, 156 to 159 in L1
+#   source 3 reference 27 MHz: orders 43, 44 in L5, order 58 in L1
+# Without source 1 lane 2 takes 10 MHz order 159 and 27 MHz order 58 in
+# L1 and both 27 MHz spurs in L5. With source 1 the 27 MHz L1 spur is the
+# seventh candidate of its band and is left out.
+
+LANES3 = 3
+
+
+def wide_config(with_source1=False):
+    config = Config(LANES3)
+    config.half_bw = [khz(WIDE_HALF_BW_KHZ), khz(WIDE_HALF_BW_KHZ)]
+    config.source(0, khz(392700), 3, 4)
+    if with_source1:
+        config.source(1, khz(525000), 3, 3)
+    config.source(2, khz(10000), 116, 159)
+    config.source(3, khz(27000), 43, 58)
+    return config
+
+
+def lane_of(spurs, lane):
+    return [spur for spur in spurs if spc.slot_lane(spur) == lane]
+
+
+def restarts_after_alignment(model):
+    return [(frame, spur) for frame, spur_set in model.applied_log
+            if frame >= 0
+            for spur, entry in enumerate(spur_set.slots) if entry.restart]
+
+
+def require_lane_served(result, lane):
+    """Every slot of the lane carried a spur and handed off updates."""
+    model = result.model
+    for spur in range(4 * lane, 4 * lane + 4):
+        slot = model.slots[spur]
+        require(slot.handoffs_valid > 0,
+                "slot %d of lane %d handed off no valid update"
+                % (spur, lane))
+
+
+def steady_window(case):
+    """Model frames over which the bench reads UPDATE_COUNT.
+
+    The bench takes the longest stretch of input frames with both samples
+    and no retune, from the fourth block after its first output to the
+    last whole block.
+    """
+    first = length = run_first = run_length = 0
+    for frame in range(case.frames):
+        gap_l1, gap_l5 = case.gaps.get(frame, (False, False))
+        if gap_l1 or gap_l5 or frame in case.retunes:
+            run_length = 0
+            continue
+        if run_length == 0:
+            run_first = frame
+        run_length += 1
+        if run_length > length:
+            first, length = run_first, run_length
+    start = ((first + spc.RING + spc.BLOCK - 1) // spc.BLOCK + 3) * spc.BLOCK
+    stop = ((first + length + spc.RING) // spc.BLOCK - 1) * spc.BLOCK
+    return start, stop
+
+
+def case_workload_lanes3():
+    config = wide_config()
+    config.pll_enable = 1
+    case = Case("workload_lanes3", 111, 3000, config)
+    case.retune(1000, 1, 0, 393100)
+    case.retune(2000, 2, 0, 392300)
+    case.gap(1500, l5=True)
+    case.gap(1501, l5=True)
+    case.gap(1502, l5=True)
+    case.gap(2300, l1=True, l5=True)
+
+    def check(result):
+        model = result.model
+        require(all(entry.enable for entry in final_slots(result)),
+                "every slot active at the end")
+        require(model.sets_applied == 3, "commit and two retunes applied")
+        for lane in range(LANES3):
+            require_lane_served(result, lane)
+
+        # Every block of the bench's count window hands off all slots
+        start, stop = steady_window(case)
+        window = [model.block_updates[frame // spc.BLOCK - 1]
+                  for frame in range(start, stop + 1, spc.BLOCK)]
+        require(len(window) >= 16, "count window of %d blocks" % len(window))
+        require(all(count == model.slot_count for count in window),
+                "every block of frames %d to %d hands off %d updates"
+                % (start, stop, model.slot_count))
+
+        counts = model.block_updates
+        full = sum(1 for count in counts if count == model.slot_count)
+        steady = counts[spc.RING // spc.BLOCK:]
+        return [("full_update_blocks", full),
+                ("updates_per_block_after_fill",
+                 "%.2f" % (sum(steady) / len(steady))),
+                ("count_window_first_frame", start),
+                ("count_window_last_frame", stop),
+                ("updates_per_block", model.slot_count),
+                ("cycles_per_sample", 4)]
+
+    case.checks.append(check)
+    return case
+
+
+def tone_bin_powers(result, start, blocks, freqs):
+    """Input and output power at each frequency over output lines.
+
+    freqs maps a slot to its tone frequency in NCO units a frame. The
+    phase counts from the window's first line, and each power is that of
+    the mean of the rotated samples, in squared LSBs of the output.
+    """
+    count = blocks * spc.BLOCK
+    powers = {}
+    for spur, freq in freqs.items():
+        total_in = total_out = 0j
+        for n in range(count):
+            line = start + n
+            turns = (freq * n) & spc.MASK32
+            rotation = cmath.exp(-2j * math.pi * turns / 2.0 ** 32)
+            l1, l5, _, _, _ = result.inputs[line]
+            output = result.outputs[line]
+            if spc.slot_band(spur) == spc.L1:
+                sample, value = l1, complex(output[1], output[2])
+            else:
+                sample, value = l5, complex(output[4], output[5])
+            if sample is not None:
+                total_in += 16 * complex(sample[0], sample[1]) * rotation
+            total_out += value * rotation
+        powers[spur] = (abs(total_in / count) ** 2,
+                        abs(total_out / count) ** 2)
+    return powers
+
+
+def case_converge_lanes3():
+    # Spurs on a 2.1875 MHz grid, a whole number of cycles a block apart.
+    # The 6.5625 MHz source gives four spurs a band, the 15.3125 MHz source
+    # one in L1 and two in L5, and the 785.3125 MHz source one in L1.
+    config = Config(LANES3)
+    config.source(1, 359 << 28, 2, 2)
+    config.source(2, 3 << 28, 178, 242)
+    config.source(3, 7 << 28, 76, 103)
+    config.half_bw = [khz(13000), khz(13000)]
+    config.pll_enable = 1
+    config.pll_shift = 10
+    case = Case("converge_lanes3", 212, 4000, config,
+                amplitude=(300.0, 800.0), noise=8.0)
+    offsets = {(2, 178, spc.L5): 2000, (2, 180, spc.L5): -3000,
+               (1, 2, spc.L1): 1200, (2, 242, spc.L1): -2400,
+               (3, 77, spc.L5): 2500, (3, 103, spc.L1): -800}
+    for key, offset in offsets.items():
+        case.tone_options[key] = {"offset": offset}
+    blocks = 64
+    case.window = (spc.RING + blocks * spc.BLOCK, 16)
+
+    def check(result):
+        model = result.model
+        require(not case.retunes, "no retunes")
+        require(all(entry.enable for entry in final_slots(result)),
+                "a spur in every slot")
+
+        # Every slot converged by the window
+        start, window_blocks = case.window
+        for spur, (spur_power, residual_power) in slot_powers(
+                result, start, window_blocks).items():
+            depth = 10.0 * math.log10(spur_power / max(residual_power, 1e-3))
+            require(depth >= 40.0, "slot %d depth %.1f dB after %d blocks"
+                    % (spur, depth, blocks))
+
+        figures = [("final_" + name, value) for name, value in
+                   power_figures(result, case.frames + spc.RING
+                                 - 16 * spc.BLOCK, 16)]
+        for spur, slot in enumerate(model.slots):
+            key = (slot.source, slot.order, slot.band)
+            figures.append(("slot%d_offset" % spur, offsets.get(key, 0)))
+            figures.append(("slot%d_correction" % spur, slot.c))
+        for spur, slot in enumerate(model.slots):
+            offset = offsets.get((slot.source, slot.order, slot.band), 0)
+            if abs(offset) >= 2000:
+                require(abs(slot.c - offset) < abs(offset) // 2,
+                        "slot %d correction %d follows offset %d"
+                        % (spur, slot.c, offset))
+
+        # Tone power at the ports in the window
+        first = start - spc.RING
+        freqs = {}
+        for spur, slot in enumerate(model.slots):
+            offset = offsets.get((slot.source, slot.order, slot.band), 0)
+            freqs[spur] = (slot.freq + offset) & spc.MASK32
+        for spur, (power_in, power_out) in sorted(
+                tone_bin_powers(result, first, window_blocks,
+                                freqs).items()):
+            depth = 10.0 * math.log10(power_in / max(power_out, 1e-3))
+            figures += [("slot%d_tone_freq" % spur, freqs[spur]),
+                        ("slot%d_input_tone_power" % spur,
+                         "%.1f" % power_in),
+                        ("slot%d_output_tone_power" % spur,
+                         "%.1f" % power_out),
+                        ("slot%d_output_depth_db" % spur, "%.1f" % depth)]
+        return figures
+
+    case.checks.append(check)
+    return case
+
+
+def case_retune_queue_lanes3():
+    config = wide_config(with_source1=True)
+    case = Case("retune_queue_lanes3", 313, 1200, config)
+
+    # Two sources in one frame
+    case.retune(40, 0, 0, 393100)
+    case.retune(40, 2, 1, 526000)
+
+    # One source twice in one frame, the later wins
+    case.retune(420, 1, 2, 10010)
+    case.retune(420, 3, 2, 9990)
+
+    # Next frame, then a third while two sets are pending
+    case.retune(421, 0, 3, 27010)
+    case.retune(430, 2, 0, 392000)
+
+    # A retune after the queue drains
+    case.retune(800, 1, 1, 525000)
+
+    def check(result):
+        model = result.model
+        require(model.retune_dropped, "retune_dropped set")
+        require(model.retunes_dropped == 1, "exactly one retune dropped")
+        require(model.work_freq[2] == khz(9990), "later retune wins")
+        require(model.work_freq[0] == khz(393100),
+                "dropped retune left the working frequency")
+        restarted = {spur for _, spur in restarts_after_alignment(model)}
+        require(set(range(8, 12)) <= restarted,
+                "the queued sets restart every slot of lane 2")
+        require_lane_served(result, 2)
+        return [("status", "0x%08X" % model.status())]
+
+    case.checks.append(check)
+    return case
+
+
+def case_retune_phase_lanes3():
+    # Source 0 holds five L1 and four L5 spurs on a 6.5625 MHz grid, so
+    # that the hopping spurs of sources 1 to 3 take slots 9, 10 and 11
+    config = Config(LANES3)
+    config.half_bw = [khz(14000), khz(14000)]
+    config.source(0, 3 << 28, 178, 242)
+    config.source(1, khz(526000), 3, 3)
+    config.source(2, khz(392700), 3, 3)
+    config.source(3, khz(292800), 4, 4)
+    case = Case("retune_phase_lanes3", 414, 2100, config,
+                amplitude=(150.0, 400.0))
+    hops = {1: [526300, 525800, 526500, 526100],
+            2: [392900, 392500, 393000, 392600],
+            3: [292600, 293000, 292700, 292900]}
+    start = 200
+    for hop in range(4 * LANES3):
+        # Put the applied sample in the frame of issue cycle hop
+        target = spc.issue_cycle(hop, LANES3) // 4
+        frame = start + 140 * hop
+        frame += (target - (frame + spc.RING)) % spc.BLOCK
+        source = 1 + hop % 3
+        case.retune(frame, hop % 4, source, hops[source][hop // 3])
+
+    def check(result):
+        model = result.model
+        require(model.retunes_dropped == 0, "no retune dropped")
+        figures = []
+        own_frame = []
+        hop = 0
+        for frame, spur_set in model.applied_log:
+            if frame < 0:
+                continue
+            restarts = [spur for spur, entry in enumerate(spur_set.slots)
+                        if entry.restart]
+            kept = [spur for spur, entry in enumerate(spur_set.slots)
+                    if entry.enable and not entry.restart]
+            require(len(restarts) == 1 and len(kept) == model.slot_count - 1,
+                    "hop %d changes one spur and keeps the others" % hop)
+            spur = restarts[0]
+            require(spur == 9 + hop % 3, "hop %d restarts slot %d"
+                    % (hop, spur))
+
+            # The slot's update of this block is issued in this block
+            block_start = frame - frame % spc.BLOCK
+            staged = model.restart_log[frame, spur]
+            require(block_start + 2 * spc.BLOCK in staged,
+                    "hop %d: slot %d has no update in flight" % (hop, spur))
+
+            cycle = 4 * (frame % spc.BLOCK)
+            issue = spc.issue_cycle(hop, LANES3)
+            require(cycle <= issue < cycle + 4,
+                    "hop %d lands at block cycle %d, not at issue cycle %d"
+                    % (hop, cycle, issue))
+            own = spc.issue_cycle(spur, LANES3)
+            if cycle <= own < cycle + 4:
+                own_frame.append(hop)
+            figures += [("hop%d_block_cycle" % hop, cycle),
+                        ("hop%d_issue_cycle" % hop, issue),
+                        ("hop%d_slot" % hop, spur),
+                        ("hop%d_slot_issue_cycle" % hop, own)]
+            hop += 1
+        require(hop == 4 * LANES3, "%d hops applied" % hop)
+
+        # Slots 9 to 11 restart in the frame of their own issue
+        require(own_frame == [9, 10, 11],
+                "hops at their slot's own issue: %s" % own_frame)
+        return figures
+
+    case.checks.append(check)
+    return case
+
+
+def case_prehop_lanes3():
+    config = wide_config()
+    case = Case("prehop_lanes3", 515, 800, config)
+    case.prehop = [retune_word(0, 393100), retune_word(2, 9998),
+                   retune_word(0, 392300)]
+    case.retune(5, 0, 3, 27010)
+    case.retune(300, 3, 0, 392900)
+
+    def check(result):
+        model = result.model
+        before = sum(1 for frame, _ in model.applied_log if frame < 0)
+        after = sum(1 for frame, _ in model.applied_log if frame >= 0)
+        require(before == 4, "commit and three retunes before alignment")
+        require(after == 2, "both retunes after alignment applied")
+        require(all(entry.enable for entry in final_slots(result)),
+                "every slot active at the end")
+        restarted = {spur for _, spur in restarts_after_alignment(model)}
+        require(restarted >= {9, 10, 11},
+                "the first retune after alignment restarts lane 2")
+        require_lane_served(result, 2)
+        return [("sets_before_alignment", before),
+                ("sets_after_alignment", after)]
+
+    case.checks.append(check)
+    return case
+
+
+def case_overlap_lanes3():
+    config = wide_config(with_source1=True)
+    case = Case("overlap_lanes3", 616, 1100, config)
+
+    # First set replaces the 27 MHz spurs in slots 10 and 11
+    case.retune(300, 1, 3, 27010)
+
+    # Second set drops the source 1 spur, the seventh L1 candidate moves in
+    case.retune(400, 2, 1, 600000)
+
+    def check(result):
+        model = result.model
+        first = model.applied_log[1][1]
+        second = model.applied_log[2][1]
+        require(first.slots[10].restart and first.slots[11].restart,
+                "first set restarts slots 10 and 11")
+        require(not second.slots[10].restart
+                and not second.slots[11].restart
+                and second.slots[10].enable and second.slots[11].enable,
+                "second set keeps the first set's slots 10 and 11")
+        require(model.applied_log[2][0] - model.applied_log[1][0] == 100,
+                "second set allocated while the first was pending")
+        require(second.slots[1].restart and second.slots[1].source == 3,
+                "second set reselects slot 1")
+        require_lane_served(result, 2)
+        return [("slot1_generation", model.newest[1].gen),
+                ("slot10_generation", model.newest[10].gen),
+                ("slot11_generation", model.newest[11].gen)]
+
+    case.checks.append(check)
+    return case
+
+
+def case_restart_staged_lanes3():
+    config = wide_config()
+    case = Case("restart_staged_lanes3", 717, 1300, config)
+    plan = [(300, 3, 27010), (450, 0, 393100), (603, 3, 26990),
+            (757, 0, 392700), (910, 3, 27000)]
+    for number, (frame, source, kilohertz) in enumerate(plan):
+        case.retune(frame, number % 4, source, kilohertz)
+
+    def check(result):
+        model = result.model
+        figures = []
+        restarts = restarts_after_alignment(model)
+        require(len(lane_of([spur for _, spur in restarts], 2)) == 9,
+                "three hops restart slots 9, 10 and 11")
+        for number, (frame, spur) in enumerate(restarts):
+            staged = len(model.restart_log[frame, spur])
+            require(staged == 2, "restart at frame %d slot %d cleared %d "
+                    "staged updates" % (frame, spur, staged))
+            load = (frame // spc.BLOCK + 4) * spc.BLOCK
+            zero = all(result.weights[m][spur] == (0, 0)
+                       for m in range(frame, load))
+            require(zero, "slot %d weight stays 0 after restart" % spur)
+            first = next(m for m in range(frame, len(result.weights))
+                         if result.weights[m][spur] != (0, 0))
+            require(first == load, "slot %d first update at frame %d"
+                    % (spur, first))
+            figures += [("restart%d_output" % number, frame - spc.RING),
+                        ("restart%d_slot" % number, spur),
+                        ("restart%d_staged_cleared" % number, staged),
+                        ("restart%d_first_weight_output" % number,
+                         first - spc.RING)]
+        return figures
+
+    case.checks.append(check)
+    return case
+
+
+def case_sat_angle_lanes3():
+    config = Config(LANES3)
+    config.half_bw = [khz(WIDE_HALF_BW_KHZ), khz(WIDE_HALF_BW_KHZ)]
+    config.pll_enable = 1
+    config.pll_shift = 8
+    config.source(0, khz(392700), 3, 4)
+    config.source(1, khz(27000), 43, 44)
+    config.source(2, khz(10000), 116, 159)
+
+    # Source 3 puts a slow spur 20 kHz below the L1 centre into slot 9
+    slow = (khz(L1_CENTER_KHZ) - khz(20)) // 3
+    config.source(3, slow, 3, 3)
+    case = Case("sat_angle_lanes3", 818, 2000, config)
+
+    # The 10 MHz order 118 spur in slot 10 is strong and flips
+    case.tone_options[(2, 118, spc.L5)] = {"amplitude": 1700.0,
+                                           "flips": (600,)}
+
+    def check(result):
+        model = result.model
+        outputs = result.outputs
+        saturated = sum(1 for output in outputs
+                        for value in (output[1], output[2], output[4],
+                                      output[5])
+                        if value in (-32768, 32767))
+        require(saturated > 0, "the output saturates")
+        peak = {}
+        boundaries = {}
+        for spur in range(model.slot_count):
+            seen = set()
+            peak[spur] = 0
+            for frame in range(spc.RING, len(result.estimates)):
+                enable, _, ref, phase = result.estimates[frame][spur]
+                if enable:
+                    peak[spur] = max(peak[spur], abs(ref[0]), abs(ref[1]))
+                    seen.add(phase >> 24)
+            boundaries[spur] = sum(1 for n in (0, 64, 128, 192)
+                                   if n in seen and (n - 1) % 256 in seen)
+        slots = model.slots
+        require(slots[9].source == 3, "the slow spur is in slot 9")
+        require(boundaries[9] == 4,
+                "the slow spur passes 0, 90, 180 and 270 degrees")
+        require((slots[10].source, slots[10].order) == (2, 118),
+                "the flipped spur is in slot 10")
+        lane2_peak = max(peak[spur] for spur in range(8, 12))
+        require(lane2_peak > spc.AMPLITUDE, "the correction lifts lane 2's "
+                "reference past the table amplitude")
+        lane2 = {}
+        for spur in range(8, 12):
+            for name, count in slots[spur].coverage.items():
+                lane2[name] = lane2.get(name, 0) + count
+        for name in ("sat_corr", "sat_err", "sat_c"):
+            require(lane2.get(name, 0) > 0, "lane 2 reaches " + name)
+        return [("saturated_output_words", saturated),
+                ("reference_peak", max(peak.values())),
+                ("lane2_reference_peak", lane2_peak)] + [
+                    ("lane2_count_" + name, count)
+                    for name, count in sorted(lane2.items())] + [
+                    ("slot%d_quadrant_boundaries" % spur, count)
+                    for spur, count in sorted(boundaries.items())]
+
+    case.checks.append(check)
+    return case
+
+
+def case_lane_toggle_lanes3():
+    config = wide_config()
+    config.pll_enable = 1
+    case = Case("lane_toggle_lanes3", 919, 1600, config)
+    on = config.ctrl_word()
+    off = config.ctrl_word(config.lane_enable & ~(1 << 2))
+
+    # Lane 2 off in block frame 11, while its updates are issued, and on
+    # again in a block's first frame after a set restarted its slots. Then
+    # off and on within one block, eight frames apart so that the second
+    # write has time to cross.
+    spans = [(507, 640), (1011, 1019)]
+    for off_frame, on_frame in spans:
+        case.write(off_frame, spc.ADDR_CTRL, off)
+        case.write(on_frame, spc.ADDR_CTRL, on)
+    case.retune(560, 1, 3, 27010)
+
+    def check(result):
+        model = result.model
+        lane2 = range(8, 12)
+        figures = []
+        for number, (off_frame, on_frame) in enumerate(spans):
+            first, last = off_frame + spc.RING, on_frame + spc.RING
+            quiet = all(result.estimates[m][spur][1] == (0, 0)
+                        and result.weights[m][spur] == (0, 0)
+                        for m in range(first, last) for spur in lane2)
+            require(quiet, "lane 2 adds nothing while it is off")
+            require(all(result.weights[first - 1][spur] != (0, 0)
+                        for spur in lane2), "every lane 2 slot held a weight")
+
+            # No lane 2 hand-off for the blocks it was off in
+            blocks = range(first // spc.BLOCK, last // spc.BLOCK + 1)
+            for block in blocks:
+                spurs = model.block_spurs[block]
+                require(not lane_of(spurs, 2),
+                        "block %d hands off lane 2" % block)
+                require(len(spurs) == 8, "block %d hands off %d updates"
+                        % (block, len(spurs)))
+            after = model.block_spurs[last // spc.BLOCK + 1]
+            require(len(after) == model.slot_count,
+                    "lane 2 hands off again one block after it is on")
+            figures += [("toggle%d_off_output" % number, off_frame),
+                        ("toggle%d_off_block_frame" % number,
+                         first % spc.BLOCK),
+                        ("toggle%d_on_output" % number, on_frame),
+                        ("toggle%d_on_block_frame" % number,
+                         last % spc.BLOCK),
+                        ("toggle%d_blocks_without_lane2" % number,
+                         len(blocks))]
+
+        # The first disable drops the updates of the block before it
+        handed = model.block_spurs[(spans[0][0] + spc.RING) // spc.BLOCK - 1]
+        require(len(lane_of(handed, 2)) == 4,
+                "lane 2 handed off four updates just before it is off")
+
+        # The set applied while lane 2 was off restarts its 27 MHz slots
+        restarted = [spur for frame, spur in restarts_after_alignment(model)
+                     if spans[0][0] + spc.RING <= frame
+                     < spans[0][1] + spc.RING]
+        require(restarted == [9, 10, 11],
+                "a set restarts slots 9 to 11 while lane 2 is off: %s"
+                % restarted)
+        require(model.lane_on[2], "lane 2 ends on")
+        require_lane_served(result, 2)
+        return figures
+
+    case.checks.append(check)
+    return case
+
+
 CASES = [case_workload, case_converge, case_retune_queue, case_retune_phase,
          case_prehop, case_overlap, case_restart_staged, case_sat_angle]
+
+CASES_LANES3 = [case_workload_lanes3, case_converge_lanes3,
+                case_retune_queue_lanes3, case_retune_phase_lanes3,
+                case_prehop_lanes3, case_overlap_lanes3,
+                case_restart_staged_lanes3, case_sat_angle_lanes3,
+                case_lane_toggle_lanes3]
 
 
 def build(case, log):
@@ -707,16 +1300,27 @@ def main():
     parser = argparse.ArgumentParser(
         description="Write the Pauridia-SPC test vectors from the model.")
     parser.add_argument("--out", type=Path, default=CASES_DIR)
+    parser.add_argument("--lanes", type=int, default=spc.LANES,
+                        choices=spc.LANE_COUNTS,
+                        help="lane count, default %d" % spc.LANES)
     parser.add_argument("cases", nargs="*", help="case names, default all")
     args = parser.parse_args()
 
-    cases = [make() for make in CASES]
+    # Three-lane cases are named with a suffix, which may be left out
+    suffix = "_lanes%d" % args.lanes
+    makers = CASES if args.lanes == spc.LANES else CASES_LANES3
+    cases = [make() for make in makers]
     names = {case.name for case in cases}
-    unknown = set(args.cases) - names
+    wanted = set()
+    for name in args.cases:
+        if name not in names and name + suffix in names:
+            name += suffix
+        wanted.add(name)
+    unknown = wanted - names
     if unknown:
-        parser.error("unknown case: " + ", ".join(sorted(unknown)))
-    selected = [case for case in cases
-                if not args.cases or case.name in args.cases]
+        parser.error("unknown case at %d lanes: %s"
+                     % (args.lanes, ", ".join(sorted(unknown))))
+    selected = [case for case in cases if not wanted or case.name in wanted]
 
     def log(text):
         print(text, flush=True)

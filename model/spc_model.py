@@ -2,7 +2,9 @@
 
 import math
 
+# Lane counts of the product (default) and of the derivative
 LANES = 2
+LANE_COUNTS = (2, 3)
 SLOTS = 4 * LANES
 SOURCES = 4
 RING = 256
@@ -90,8 +92,17 @@ def slot_lane(spur):
     return spur >> 2
 
 
-def band_slots(band):
-    return [spur for spur in range(SLOTS) if slot_band(spur) == band]
+def band_slots(band, lanes=LANES):
+    return [spur for spur in range(4 * lanes) if slot_band(spur) == band]
+
+
+def issue_cycle(spur, lanes=LANES):
+    # Spread the updates over the block's 64 cycles
+    return 4 * BLOCK * spur // (4 * lanes)
+
+
+def identification(lanes=LANES):
+    return 0x53500000 | lanes
 
 
 def sincos_word(n, amplitude=AMPLITUDE):
@@ -244,6 +255,8 @@ class Slot:
         self.estimate = (0, 0)
         self.ref = (0, 0)
         self.phase = 0
+        self.handoffs_valid = 0
+        self.coverage = {}
 
     def restart(self, p0):
         self.phi = 0
@@ -256,7 +269,12 @@ class Slot:
 
 
 class SpcModel:
-    def __init__(self):
+    def __init__(self, lanes=LANES):
+        if lanes not in LANE_COUNTS:
+            raise ValueError("LANES must be one of %s" % (LANE_COUNTS,))
+        self.lanes = lanes
+        self.slot_count = 4 * lanes
+
         # Programmed registers
         self.ctrl_lanes = 0
         self.pll_enable = 0
@@ -278,7 +296,7 @@ class SpcModel:
         self.work_half_bw = [0, 0]
 
         # Sets and status
-        self.newest = [Assignment() for _ in range(SLOTS)]
+        self.newest = [Assignment() for _ in range(self.slot_count)]
         self.pending = []
         self.cand_table = []
         self.cand_count = 0
@@ -295,9 +313,11 @@ class SpcModel:
         self.aligned = False
         self.frame = 0
         self.ring = [[None] * RING, [None] * RING]
-        self.slots = [Slot(spur, self.p0) for spur in range(SLOTS)]
+        self.slots = [Slot(spur, self.p0) for spur in range(self.slot_count)]
+        self.lane_on = [False] * lanes
         self.handoffs_valid = 0
         self.block_updates = []
+        self.block_spurs = []
         self.applied_log = []
         self.restart_log = {}
         self.coverage = {}
@@ -313,8 +333,10 @@ class SpcModel:
             self.table[(addr >> 2) & 0xFF] = data
             return True
         if addr == ADDR_CTRL:
-            self.ctrl_lanes = data & ((1 << LANES) - 1)
+            self.ctrl_lanes = data & ((1 << self.lanes) - 1)
             self.pll_enable = (data >> 8) & 1
+            if not self.aligned:
+                self.follow_lane_enable()
         elif addr == ADDR_STATUS:
             if data & STATUS_SLOT_ERROR:
                 self.slot_error = False
@@ -361,7 +383,7 @@ class SpcModel:
     def apb_read(self, addr):
         addr &= 0xFFC
         if addr == ADDR_ID:
-            return 0x53500000 | LANES
+            return identification(self.lanes)
         if addr == ADDR_CTRL:
             return self.ctrl_lanes | (self.pll_enable << 8)
         if addr == ADDR_STATUS:
@@ -379,9 +401,9 @@ class SpcModel:
         if ADDR_WORK_FREQ <= addr < ADDR_WORK_FREQ + 8 * SOURCES:
             freq = self.work_freq[(addr - ADDR_WORK_FREQ) >> 3]
             return (freq >> 32) & 0xFF if addr & 4 else freq & MASK32
-        if ADDR_SLOT <= addr < ADDR_SLOT + 4 * SLOTS:
+        if ADDR_SLOT <= addr < ADDR_SLOT + 4 * self.slot_count:
             return self.slot_word((addr - ADDR_SLOT) >> 2)
-        if ADDR_SLOT_FREQ <= addr < ADDR_SLOT_FREQ + 4 * SLOTS:
+        if ADDR_SLOT_FREQ <= addr < ADDR_SLOT_FREQ + 4 * self.slot_count:
             entry = self.newest[(addr - ADDR_SLOT_FREQ) >> 2]
             return entry.freq if entry.enable else 0
         raise ValueError("register 0x%03x is not modelled" % addr)
@@ -450,14 +472,14 @@ class SpcModel:
 
     def select(self, table):
         previous = self.newest
-        slots = [None] * SLOTS
+        slots = [None] * self.slot_count
         for band in (L1, L5):
             chosen = []
             for word in table:
                 fields = decode_candidate(word)
                 if fields["in_band"] and fields["band"] == band:
                     chosen.append(fields)
-                    if len(chosen) == 2 * LANES:
+                    if len(chosen) == 2 * self.lanes:
                         break
 
             # Keep matching slots of the newest earlier set
@@ -465,7 +487,7 @@ class SpcModel:
             for fields in chosen:
                 key = (fields["source"], fields["order"], fields["freq"])
                 kept = False
-                for spur in band_slots(band):
+                for spur in band_slots(band, self.lanes):
                     old = previous[spur]
                     if slots[spur] is None and old.enable and old.key() == key:
                         slots[spur] = Assignment(True, False, old.freq,
@@ -477,14 +499,15 @@ class SpcModel:
                     rest.append(fields)
 
             # Fill free slots in ascending order
-            free = [spur for spur in band_slots(band) if slots[spur] is None]
+            free = [spur for spur in band_slots(band, self.lanes)
+                    if slots[spur] is None]
             for spur, fields in zip(free, rest):
                 slots[spur] = Assignment(True, True, fields["freq"],
                                          fields["source"], fields["order"],
                                          (previous[spur].gen + 1) & 0x7)
 
             # Disable slots left empty
-            for spur in band_slots(band):
+            for spur in band_slots(band, self.lanes):
                 if slots[spur] is None:
                     slots[spur] = Assignment(False, False, 0, 0, 0,
                                              previous[spur].gen)
@@ -521,7 +544,7 @@ class SpcModel:
         for spur, entry in enumerate(spur_set.slots):
             slot = self.slots[spur]
             if entry.restart:
-                self.restart_log[frame, spur] = len(slot.staged)
+                self.restart_log[frame, spur] = sorted(slot.staged)
                 slot.restart(self.p0)
                 slot.enable = True
                 slot.freq = entry.freq
@@ -539,25 +562,42 @@ class SpcModel:
     def lane_enabled(self, lane):
         return (self.ctrl_lanes >> lane) & 1
 
+    def follow_lane_enable(self):
+        # A lane that is switched on restarts its slots, which makes the
+        # hand-off of the block invalid, the block's first frame included.
+        for lane in range(self.lanes):
+            enabled = bool(self.lane_enabled(lane))
+            if enabled and not self.lane_on[lane]:
+                for slot in self.slots:
+                    if slot.lane == lane:
+                        slot.restart(self.p0)
+            self.lane_on[lane] = enabled
+
     def block_boundary(self, frame):
         # Hand off the block that just ended
-        updates = 0
         if frame > 0:
+            spurs = []
             for slot in self.slots:
                 if slot.block_ok:
-                    ci = clip(slot.acc_i >> 17, 18, self.coverage, "sat_corr")
-                    cq = clip(slot.acc_q >> 17, 18, self.coverage, "sat_corr")
+                    counts = {}
+                    ci = clip(slot.acc_i >> 17, 18, counts, "sat_corr")
+                    cq = clip(slot.acc_q >> 17, 18, counts, "sat_corr")
                     slot.engine = rls_update(
                         slot.engine, ci, cq, (slot.wi, slot.wq),
                         self.energy, self.lambda_shift, self.pll_shift,
-                        self.pll_enable, self.coverage)
+                        self.pll_enable, counts)
+                    for name, count in counts.items():
+                        for coverage in (self.coverage, slot.coverage):
+                            coverage[name] = coverage.get(name, 0) + count
+                    slot.handoffs_valid += 1
+                    spurs.append(slot.spur)
                     w_ei, w_eq, _, c_e = slot.engine
                     slot.staged[frame + 2 * BLOCK] = (w_ei, w_eq, c_e,
                                                        slot.gen)
                     self.update_count += 1
                     self.handoffs_valid += 1
-                    updates += 1
-            self.block_updates.append(updates)
+            self.block_updates.append(len(spurs))
+            self.block_spurs.append(spurs)
 
         # Load staged updates due at this boundary
         for slot in self.slots:
@@ -599,7 +639,8 @@ class SpcModel:
                 raise RuntimeError("mark index does not match the queue")
             self.apply_set(spur_set, frame)
 
-        # Hold disabled lanes in restart
+        # Restart lanes switched on, hold disabled lanes in restart
+        self.follow_lane_enable()
         for slot in self.slots:
             if not self.lane_enabled(slot.lane):
                 slot.restart(self.p0)

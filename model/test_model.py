@@ -16,7 +16,16 @@ TESTS = []
 
 
 def test(function):
-    TESTS.append(function)
+    TESTS.append((function.__name__, function))
+    return function
+
+
+def test_lanes(function):
+    # Run the test at every lane count
+    for lanes in spc.LANE_COUNTS:
+        def run(lanes=lanes):
+            function(lanes)
+        TESTS.append(("%s[lanes=%d]" % (function.__name__, lanes), run))
     return function
 
 
@@ -28,15 +37,42 @@ def expect_failure(function):
     raise AssertionError("the check passed on a bad input")
 
 
-def one_spur_model(order=4, freq_khz=392700, pll=0):
-    config = gen_cases.Config()
-    config.source(0, gen_cases.khz(freq_khz), order, order)
-    config.pll_enable = pll
-    model = spc.SpcModel()
+def expect_case_failure(case):
+    try:
+        gen_cases.build(case, lambda text: None)
+    except RuntimeError as error:
+        assert "case check failed" in str(error), error
+        print("    refused: %s" % error)
+        return
+    raise AssertionError("case %s passed its checks" % case.name)
+
+
+def configured_model(config):
+    model = spc.SpcModel(config.lane_count)
     for address, data in gen_cases.setup_commands(config):
         if address < 0xFF0:
             model.apb_write(address, data)
     return model
+
+
+def one_spur_model(lanes=spc.LANES, order=4, freq_khz=392700, pll=0):
+    config = gen_cases.Config(lanes)
+    config.source(0, gen_cases.khz(freq_khz), order, order)
+    config.pll_enable = pll
+    return configured_model(config)
+
+
+def full_config(lanes):
+    """An 8 MHz reference with seven in-band harmonics a band."""
+    config = gen_cases.Config(lanes)
+    config.half_bw = [gen_cases.khz(30000), gen_cases.khz(30000)]
+    config.source(2, gen_cases.khz(8000), 140, 205)
+    return config
+
+
+def slot_reads(model):
+    return [model.apb_read(spc.ADDR_SLOT + 4 * spur)
+            for spur in range(model.slot_count)]
 
 
 @test
@@ -120,14 +156,14 @@ def rls_first_update_by_hand():
     assert abs(8505 / 16384 - gain) < 1 / 16384
 
 
-@test
-def disabled_lanes_pass_input():
-    config = gen_cases.base_config()
-    config.lanes = 0
-    model = spc.SpcModel()
-    for address, data in gen_cases.setup_commands(config):
-        if address < 0xFF0:
-            model.apb_write(address, data)
+@test_lanes
+def disabled_lanes_pass_input(lanes):
+    if lanes == 2:
+        config = gen_cases.base_config()
+    else:
+        config = gen_cases.wide_config()
+    config.lane_enable = 0
+    model = configured_model(config)
     samples = [((37 * n) % 4096 - 2048, (91 * n) % 4096 - 2048)
                for n in range(300)]
     for frame in range(300 + spc.RING):
@@ -139,9 +175,9 @@ def disabled_lanes_pass_input():
     assert model.update_count == 0
 
 
-@test
-def loop_delay_two_blocks():
-    model = one_spur_model()
+@test_lanes
+def loop_delay_two_blocks(lanes):
+    model = one_spur_model(lanes)
     first_weight = None
     for frame in range(400):
         model.step((300, 0), (0, 0))
@@ -153,9 +189,9 @@ def loop_delay_two_blocks():
     assert model.update_count == 8, model.update_count
 
 
-@test
-def rls_converges_to_one_percent():
-    model = one_spur_model()
+@test_lanes
+def rls_converges_to_one_percent(lanes):
+    model = one_spur_model(lanes)
     slot = model.slots[0]
     amplitude = 500.0
     phase = 0.7
@@ -175,19 +211,21 @@ def rls_converges_to_one_percent():
     assert error < 0.01, error
 
 
-@test
-def sticky_selection_and_fill():
-    config = gen_cases.base_config(with_source1=True)
-    model = spc.SpcModel()
-    for address, data in gen_cases.setup_commands(config):
-        if address < 0xFF0:
-            model.apb_write(address, data)
-    before = [model.apb_read(spc.ADDR_SLOT + 4 * spur) for spur in range(8)]
+@test_lanes
+def sticky_selection_and_fill(lanes):
+    if lanes == 2:
+        config = gen_cases.base_config(with_source1=True)
+    else:
+        config = gen_cases.wide_config(with_source1=True)
+    model = configured_model(config)
+    before = slot_reads(model)
+    assert all(word >> 31 for word in before)
 
     # Retune source 1 out of band: source 3 takes the freed L1 slot
     model.retune(gen_cases.retune_word(1, 600000))
-    after = [model.apb_read(spc.ADDR_SLOT + 4 * spur) for spur in range(8)]
-    freed = [spur for spur in range(8) if before[spur] != after[spur]]
+    after = slot_reads(model)
+    freed = [spur for spur in range(model.slot_count)
+             if before[spur] != after[spur]]
     assert len(freed) == 1, freed
     spur = freed[0]
     assert (after[spur] >> 28) & 3 == 3, hex(after[spur])
@@ -195,9 +233,9 @@ def sticky_selection_and_fill():
     assert model.apb_read(spc.ADDR_STATUS) & 0xC0 == 0
 
 
-@test
-def third_set_dropped():
-    model = one_spur_model()
+@test_lanes
+def third_set_dropped(lanes):
+    model = one_spur_model(lanes)
     retune = gen_cases.retune_word
     for frame in range(300):
         retunes = []
@@ -211,9 +249,9 @@ def third_set_dropped():
     assert model.apb_read(spc.ADDR_STATUS) & 0xC0 == 0
 
 
-@test
-def retune_merged_flag():
-    model = one_spur_model()
+@test_lanes
+def retune_merged_flag(lanes):
+    model = one_spur_model(lanes)
     retune = gen_cases.retune_word
     merged = spc.STATUS_RETUNE_MERGED
 
@@ -229,7 +267,8 @@ def retune_merged_flag():
         assert model.apb_read(spc.ADDR_STATUS) & merged == 0
 
     # Two retunes of one source in a frame; the later one wins
-    model.step((0, 0), (0, 0), [retune(2, 9990), retune(0, 393300), retune(2, 10010)])
+    model.step((0, 0), (0, 0),
+               [retune(2, 9990), retune(0, 393300), retune(2, 10010)])
     assert model.apb_read(spc.ADDR_STATUS) & merged == merged
     assert model.work_freq[2] == spc.khz_to_freq(10010)
 
@@ -247,9 +286,9 @@ def retune_merged_flag():
     assert model.retunes_dropped == 2
 
 
-@test
-def restart_at_the_marked_sample():
-    model = one_spur_model()
+@test_lanes
+def restart_at_the_marked_sample(lanes):
+    model = one_spur_model(lanes)
     for frame in range(600):
         retunes = [gen_cases.retune_word(0, 393100)] if frame == 100 else []
         model.step((200, 0), (0, 0), retunes)
@@ -261,19 +300,146 @@ def restart_at_the_marked_sample():
                 model.half_bw[0]) & spc.MASK32
 
 
+@test_lanes
+def identification_and_lane_enable(lanes):
+    model = spc.SpcModel(lanes)
+    assert model.apb_read(spc.ADDR_ID) == 0x53500000 | lanes
+    model.apb_write(spc.ADDR_CTRL, spc.MASK32)
+    assert model.apb_read(spc.ADDR_CTRL) == 0x100 | ((1 << lanes) - 1)
+    last = 4 * (4 * lanes - 1)
+    model.apb_read(spc.ADDR_SLOT + last)
+    model.apb_read(spc.ADDR_SLOT_FREQ + last)
+
+    # No SLOT register past the last slot
+    try:
+        model.apb_read(spc.ADDR_SLOT + last + 4)
+    except ValueError:
+        pass
+    else:
+        raise AssertionError("a SLOT register past slot %d" % (4 * lanes - 1))
+
+
+@test_lanes
+def slot_numbering(lanes):
+    for band, first in ((spc.L1, 0), (spc.L5, 2)):
+        slots = spc.band_slots(band, lanes)
+        assert len(slots) == 2 * lanes, slots
+        for n, spur in enumerate(slots):
+            lane = n // 2
+            assert spur == spc.slot_id(lane, first + n % 2), (band, slots)
+            assert spc.slot_lane(spur) == lane
+            assert spc.slot_band(spur) == band
+
+
+@test
+def issue_schedule():
+    two = [spc.issue_cycle(spur, 2) for spur in range(8)]
+    assert two == [8 * spur for spur in range(8)], two
+    three = [spc.issue_cycle(spur, 3) for spur in range(12)]
+    assert three == [0, 5, 10, 16, 21, 26, 32, 37, 42, 48, 53, 58], three
+    gaps = [b - a for a, b in zip(three, three[1:] + [4 * spc.BLOCK])]
+    assert gaps == [5, 5, 6] * 4, gaps
+
+
+@test_lanes
+def selection_takes_two_spurs_a_lane(lanes):
+    model = configured_model(full_config(lanes))
+    assert model.apb_read(spc.ADDR_CAND_COUNT) == 2 * (205 - 140 + 1)
+    words = slot_reads(model)
+    assert all(word >> 31 for word in words)
+
+    # In-band orders in table order: 194 up in L1, 144 up in L5
+    for band, lowest in ((spc.L1, 194), (spc.L5, 144)):
+        for n, spur in enumerate(spc.band_slots(band, lanes)):
+            assert (words[spur] >> 30) & 1 == band
+            assert (words[spur] >> 20) & 0xFF == lowest + n, hex(words[spur])
+
+
+def toggle_run(lanes, spans, frames):
+    """Run the full configuration with the last lane off over spans."""
+    config = full_config(lanes)
+    model = configured_model(config)
+    last = lanes - 1
+    lane_slots = [spur for spur in range(model.slot_count)
+                  if spc.slot_lane(spur) == last]
+    off = config.ctrl_word(config.lane_enable & ~(1 << last))
+    writes = {}
+    for first, stop in spans:
+        writes[first] = off
+        writes[stop] = config.ctrl_word()
+    for frame in range(frames):
+        if frame in writes:
+            model.apb_write(spc.ADDR_CTRL, writes[frame])
+        model.step((200, -100), (-150, 50))
+        for first, stop in spans:
+            if first <= frame < stop:
+                assert all(model.slots[spur].estimate == (0, 0)
+                           for spur in lane_slots), frame
+            if frame == stop:
+                assert all(model.slots[spur].phase == 0
+                           for spur in lane_slots), frame
+    return model, lane_slots
+
+
+def check_lane_blocks(lanes, spans, off_blocks, full_blocks):
+    model, lane_slots = toggle_run(lanes, spans, 700)
+    others = model.slot_count - 4
+    for block in off_blocks:
+        spurs = model.block_spurs[block]
+        assert len(spurs) == others and not set(spurs) & set(lane_slots), (
+            block, spurs)
+    for block in full_blocks:
+        assert len(model.block_spurs[block]) == model.slot_count, block
+
+
+@test_lanes
+def lane_enable_restarts_the_block(lanes):
+    # Off in frame 5 of block 25, on in the first frame of block 28, then
+    # off and on inside block 37
+    check_lane_blocks(lanes, [(405, 448), (600, 603)],
+                      (25, 26, 27, 28, 37), (24, 29, 36, 38))
+
+
+@test_lanes
+def lane_block_check_sees_an_early_enable(lanes):
+    # On in the last frame of block 27 leaves block 28 whole
+    def check():
+        check_lane_blocks(lanes, [(405, 447)], (25, 26, 27, 28), (24, 29))
+    expect_failure(check)
+
+
+@test
+def three_lane_case_checks_refuse_bad_cases():
+    # A hop one frame late misses its issue phase
+    case = gen_cases.case_retune_phase_lanes3()
+    frame = sorted(case.retunes)[5]
+    case.retunes[frame + 1] = case.retunes.pop(frame)
+    expect_case_failure(case)
+
+    # Without the first enable lane 2 stays off
+    case = gen_cases.case_lane_toggle_lanes3()
+    del case.writes[640]
+    expect_case_failure(case)
+
+    # A workload with lane 2 off hands off eight updates a block
+    case = gen_cases.case_workload_lanes3()
+    case.config.lane_enable = 0x3
+    expect_case_failure(case)
+
+
 def main():
     passed = failed = 0
-    for function in TESTS:
-        print("%s ..." % function.__name__, flush=True)
+    for name, function in TESTS:
+        print("%s ..." % name, flush=True)
         try:
             function()
         except Exception:
             failed += 1
             traceback.print_exc()
-            print("%s failed" % function.__name__, flush=True)
+            print("%s failed" % name, flush=True)
         else:
             passed += 1
-            print("%s ok" % function.__name__, flush=True)
+            print("%s ok" % name, flush=True)
     print("%d passed, %d failed" % (passed, failed))
     return 1 if failed else 0
 
