@@ -1,10 +1,23 @@
 # Pauridia-SPC build
 
-TOP := pauridia_spc
+# Product: the two-lane block, or the three-lane derivative with PRODUCT=pauridia_spc3, which is built on the
+# updated kit from synthesis on and keeps its build in a folder of its own
+PRODUCT ?= pauridia_spc
+TOP := $(PRODUCT)
 BUILD ?= build
+ifeq ($(PRODUCT),pauridia_spc3)
+DESIGN_JSON := designs/pauridia_spc3.json
+PRODUCT_DIR := $(BUILD)/spc3
+KIT_DIR := $(BUILD)/kit_eco
+FLOW_SETTINGS := flow/settings_spc3.tcl
+else ifeq ($(PRODUCT),pauridia_spc)
 DESIGN_JSON ?= design.json
-SYNTH_DIR := $(BUILD)/synth$(if $(LANES),_lanes$(LANES))
-FLOW_DIR := $(BUILD)/flow$(if $(LANES),_lanes$(LANES))
+PRODUCT_DIR := $(BUILD)
+else
+$(error PRODUCT is pauridia_spc or pauridia_spc3)
+endif
+SYNTH_DIR := $(PRODUCT_DIR)/synth$(if $(LANES),_lanes$(LANES))
+FLOW_DIR := $(PRODUCT_DIR)/flow$(if $(LANES),_lanes$(LANES))
 RTL_FILE_LIST := $(SYNTH_DIR)/files.f
 SDC_FILE := constraints/func.sdc
 NETLIST := $(SYNTH_DIR)/synth.v
@@ -20,14 +33,23 @@ SYNTH_DONT_USE := sg13g2_sighold sg13g2_lgcp_1 sg13g2_sdf* sg13g2_dfrbp_2 sg13g2
 PNR_DONT_USE := sg13g2_sighold sg13g2_lgcp_1 sg13g2_dfrbp_* sg13g2_dfrbpq_* sg13g2_sdfrbp_* sg13g2_sdfrbpq_2 \
 	sg13g2_sdfbbp_1 sg13g2_dlhq_1 sg13g2_dlhr_1 sg13g2_dlhrq_1 sg13g2_dllr_1 sg13g2_dllrq_1 sg13g2_ebufn_* sg13g2_einvn_* \
 	$(KIT_UPDATE_BARRED)
+# A product on the updated kit never uses the delay cells that it bans, in synthesis or in hold repair
+KIT_UPDATE_DELAY_CELLS := sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1
+ifdef KIT_DIR
+SYNTH_DONT_USE += $(KIT_UPDATE_DELAY_CELLS)
+PNR_DONT_USE += $(KIT_UPDATE_DELAY_CELLS)
+SYNTH_TECH_LEF := $(KIT_DIR)/sg13g2_tech.lef
+endif
 
 include tools/tools.mk
 
-export TOP SYNTH_DIR FLOW_DIR RTL_FILE_LIST SDC_FILE NETLIST LANES SYNTH_THREADS
+export TOP SYNTH_DIR FLOW_DIR RTL_FILE_LIST SDC_FILE NETLIST LANES SYNTH_THREADS KIT_DIR FLOW_SETTINGS SYNTH_TECH_LEF
 export FLOW_HOOKS := $(PNR_HOOKS)
 
-RTL_FILES := $(shell python3 scripts/design_files.py $(DESIGN_JSON) 2>/dev/null | grep -v '^+incdir')
-FLOW_SCRIPTS := flow/common.tcl flow/settings.tcl flow/via_resistance.tcl flow/spares.tcl flow/fanout_trees.tcl scripts/scale_spef.py
+RTL_FILES := $(shell python3 scripts/design_files.py $(DESIGN_JSON) 2>/dev/null | grep -v '^+')
+RTL_DEFINES := $(shell python3 scripts/design_files.py $(DESIGN_JSON) 2>/dev/null | grep '^+define+')
+FLOW_SCRIPTS := flow/common.tcl flow/settings.tcl flow/via_resistance.tcl flow/spares.tcl flow/fanout_trees.tcl scripts/scale_spef.py \
+	$(FLOW_SETTINGS) $(if $(KIT_DIR),$(KIT_DIR)/banned_cells.txt)
 STAGES := floorplan pins pdn place cts route finish
 
 .PHONY: FORCE all synth equiv-synth count-cells $(STAGES) gds ci-flow check-floorplan check-floorplan-bad limit-violations-bad clean-flow
@@ -48,7 +70,8 @@ $(SYNTH_DIR)/dont_use.txt: FORCE | $(SYNTH_DIR)
 $(FLOW_DIR)/dont_use.txt: FORCE | $(FLOW_DIR)/logs
 	@echo '$(PNR_DONT_USE)' | cmp -s - $@ || echo '$(PNR_DONT_USE)' > $@
 
-$(NETLIST): $(RTL_FILE_LIST) $(RTL_FILES) $(SDC_FILE) $(SYNTH_SCRIPT) $(SYNTH_DIR)/dont_use.txt tools/tools.mk
+$(NETLIST): $(RTL_FILE_LIST) $(RTL_FILES) $(SDC_FILE) $(SYNTH_SCRIPT) $(SYNTH_DIR)/dont_use.txt tools/tools.mk \
+		$(if $(KIT_DIR),$(KIT_DIR)/banned_cells.txt)
 	rm -f $(SYNTH_DIR)/run.json
 	DONT_USE_CELLS='$(SYNTH_DONT_USE)' $(run_synth)
 	@grep -h "FLOW-040" $(SYNTH_DIR)/synth.log
@@ -91,20 +114,22 @@ $(FLOW_DIR)/6_route.odb: $(FLOW_DIR)/5_cts.odb flow/route.tcl $(FLOW_SCRIPTS) $(
 $(FLOW_DIR)/7_finish.odb: $(FLOW_DIR)/6_route.odb flow/finish.tcl $(FLOW_SCRIPTS)
 	DONT_USE_CELLS='$(PNR_DONT_USE)' $(call run_stage,finish)
 
-# Stream out with the kit's cell and macro layouts
+# Stream out with the kit's cell and macro layouts. KLayout takes a relative LEF path from the DEF's folder,
+# so the updated kit's LEF goes by its full path
+GDS_TECH_LEF := $(if $(KIT_DIR),$(abspath $(KIT_DIR))/sg13g2_tech.lef,$(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef)
 gds: $(FLOW_DIR)/7_finish.gds
 
 $(FLOW_DIR)/7_finish.gds: $(FLOW_DIR)/7_finish.odb scripts/merge_gds.py
 	klayout -zz -r scripts/merge_gds.py -rd def_file=$(FLOW_DIR)/7_finish.def -rd out=$@ -rd top=$(TOP) \
 		-rd layer_map=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.map \
-		-rd lefs=$(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef,$(KIT_REF)/sg13g2_stdcell/lef/sg13g2_stdcell.lef,$(KIT_REF)/sg13g2_sram/lef/RM_IHPSG13_1P_256x32_c2_bm_bist.lef,$(KIT_REF)/sg13g2_sram/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef \
+		-rd lefs=$(GDS_TECH_LEF),$(KIT_REF)/sg13g2_stdcell/lef/sg13g2_stdcell.lef,$(KIT_REF)/sg13g2_sram/lef/RM_IHPSG13_1P_256x32_c2_bm_bist.lef,$(KIT_REF)/sg13g2_sram/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef \
 		-rd gds=$(KIT_REF)/sg13g2_stdcell/gds/sg13g2_stdcell.gds,$(KIT_REF)/sg13g2_sram/gds/RM_IHPSG13_1P_256x32_c2_bm_bist.gds,$(KIT_REF)/sg13g2_sram/gds/RM_IHPSG13_1P_256x64_c2_bm_bist.gds
 
 $(SYNTH_DIR) $(FLOW_DIR)/logs:
 	mkdir -p $@
 
 # Checks of the placed floorplan
-CHECK_FLOORPLAN := python3 scripts/check_floorplan.py --settings flow/settings.tcl \
+CHECK_FLOORPLAN := python3 scripts/check_floorplan.py --settings flow/settings.tcl $(addprefix --settings ,$(FLOW_SETTINGS)) \
 	--lef $(KIT_REF)/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
 	--lef $(KIT_REF)/sg13g2_sram/lef/RM_IHPSG13_1P_256x32_c2_bm_bist.lef \
 	--lef $(KIT_REF)/sg13g2_sram/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef
@@ -135,16 +160,20 @@ clean-flow:
 	rm -rf $(FLOW_DIR)
 
 # Sign-off runs
-SIGNOFF_CONFIG := signoff/pauridia_spc.toml
+SIGNOFF_CONFIG := signoff/$(PRODUCT).toml
 SIGNOFF_JOBS ?= 8
-SIGNOFF_DIR := $(BUILD)/signoff
-OWN_DIR := $(BUILD)/own$(if $(LANES),_lanes$(LANES))
+SIGNOFF_DIR := $(PRODUCT_DIR)/signoff
+OWN_DIR := $(PRODUCT_DIR)/own$(if $(LANES),_lanes$(LANES))
 KIT_ECO_DIR := $(BUILD)/kit_eco
 ECO_DIR := $(BUILD)/eco
 MECO_DIR := $(BUILD)/meco
 # Database that the per-layout checks read: base (kit as shipped) or eco (kit update)
 VARIANT ?= base
 LAYOUT_DIR := $(if $(filter eco,$(VARIANT)),$(ECO_DIR),$(FLOW_DIR))
+# Databases on the kit update: the two-lane block's ECO, and the derivative
+UPDATED_KIT = $(or $(KIT_DIR),$(filter eco,$(VARIANT)))
+# Sign-off run of the database: one of the two-lane block's variants, or the derivative
+SIGNOFF_RUN_NAME = $(TOP)$(if $(KIT_DIR),,-$(VARIANT))
 CHECK_DIR := $(OWN_DIR)/$(VARIANT)
 comma := ,
 # Run a sign-off command with its log in $(2), and refuse an exit other than 0 or a verdict other than $(3)
@@ -153,7 +182,7 @@ signoff_verdict = ( { signoff $(1) -j $(SIGNOFF_JOBS) 2>&1; echo "signoff exit $
 	grep -q '^signoff exit 0$$' $(2) || { echo "$(4) FAIL: $${verdict:-no verdict}"; exit 1; }; \
 	case "$$verdict" in $(3)) echo "$(4): $$verdict";; *) echo "$(4) FAIL: $${verdict:-no verdict}"; exit 1;; esac )
 
-.PHONY: views bench bench-quality merge-flag-bench merge-flag-bench-bad early equiv-place ci signoff signoff-release signoff-lib014 drc-extra signoff-own signoff-own-bad scan-shift scan-shift-bad \
+.PHONY: ci-product signoff-derivative views bench bench-quality merge-flag-bench merge-flag-bench-bad early equiv-place ci signoff signoff-release signoff-lib014 drc-extra signoff-own signoff-own-bad scan-shift scan-shift-bad \
 	reset-x reset-x-bad barred-cells barred-cells-bad current-density current-density-bad clock-slew clock-slew-bad \
 	spare-check spare-check-bad scan-enable scan-enable-bad setup-margin setup-margin-bad
 
@@ -173,21 +202,23 @@ merge-flag-bench:
 	$(MERGE_FLAG_BENCH) $(MERGE_FLAG_DIR)/bench
 	BENCH_DEFINES=-DRETUNE_MERGED_PORTS_ONLY $(MERGE_FLAG_BENCH) $(MERGE_FLAG_DIR)/bench_ports
 
-# Each broken copy of the RTL must build and then fail the bench
-merge-flag-bench-bad:
+# Each broken copy of the RTL must build and then fail the bench. Each copy is a target of its own, so that
+# make -j builds and runs them side by side
+merge-flag-bench-bad: $(addprefix $(MERGE_FLAG_DIR)/bad/,$(addsuffix .result,$(MERGE_FLAG_CASES)))
 	@status=0; test -n "$(MERGE_FLAG_CASES)" || { echo "merge-flag-bench: no broken copies found"; exit 1; }; \
-	for name in $(MERGE_FLAG_CASES); do \
-		dir=$(MERGE_FLAG_DIR)/bad/$$name; rm -rf $$dir; mkdir -p $$dir; cp -r rtl $$dir/rtl; \
-		echo "merge-flag-bench: broken copy $$name"; \
-		patch -d $$dir -p1 --no-backup-if-mismatch -F0 -s < tests/cases/retune_merged_bad/$$name.patch \
-			|| { echo "merge-flag-bench: $$name does not apply"; status=1; continue; }; \
-		RTL_DIR=$$dir/rtl $(MERGE_FLAG_BENCH) $$dir/bench > $$dir/bench.log 2>&1; result=$$?; \
-		case $$result in \
-		1) echo "merge-flag-bench: $$name refused: $$(grep -m 1 'BENCH FAIL' $$dir/bench.log)";; \
-		0) echo "merge-flag-bench: $$name passed the bench"; status=1;; \
-		*) echo "merge-flag-bench: $$name did not build"; tail -n 10 $$dir/bench.log; status=1;; \
-		esac; \
-	done; exit $$status
+	for result in $^; do cat $$result; grep -q "^merge-flag-bench: .* refused:" $$result || status=1; done; exit $$status
+
+$(MERGE_FLAG_DIR)/bad/%.result: FORCE
+	@dir=$(MERGE_FLAG_DIR)/bad/$*; rm -rf $$dir; mkdir -p $$dir; cp -r rtl $$dir/rtl; \
+	echo "merge-flag-bench: broken copy $*"; \
+	if ! patch -d $$dir -p1 --no-backup-if-mismatch -F0 -s < tests/cases/retune_merged_bad/$*.patch; then \
+		echo "merge-flag-bench: $* does not apply" > $@; exit 0; fi; \
+	RTL_DIR=$$dir/rtl $(MERGE_FLAG_BENCH) $$dir/bench > $$dir/bench.log 2>&1; result=$$?; \
+	case $$result in \
+	1) echo "merge-flag-bench: $* refused: $$(grep -m 1 'BENCH FAIL' $$dir/bench.log)" > $@;; \
+	0) echo "merge-flag-bench: $* passed the bench" > $@;; \
+	*) { echo "merge-flag-bench: $* did not build"; tail -n 10 $$dir/bench.log; } > $@;; \
+	esac
 
 early: $(FLOW_DIR)/4_place.odb | $(OWN_DIR)
 	@$(call signoff_verdict,run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/4_place.def --out $(SIGNOFF_DIR)/early,$(OWN_DIR)/early.log,"SIGNOFF PARTIAL "*,early)
@@ -199,22 +230,45 @@ $(OWN_DIR)/place.v: $(FLOW_DIR)/4_place.odb scripts/write_netlist.tcl | $(OWN_DI
 equiv-place: equiv-synth $(OWN_DIR)/place.v scripts/drop_ports.py
 	$(call run_equiv_place,$(OWN_DIR)/place.v,$(OWN_DIR)/equiv_place)
 
-# Continuous integration, cheapest checks first
+# Continuous integration, cheapest checks first. The broken copies of the RTL and the two products' chains
+# (testbench, coverage and mutants, synthesis to placement with the floorplan checks, equivalence of the placed
+# netlist, early sign-off) run side by side, each into a log of its own that is printed when it ends
+CI_JOBS ?= 4
+CI_LOG_DIR := $(BUILD)/ci
+CI_PRODUCT_CHECKS = $(if $(KIT_DIR),kit-eco) bench bench-quality $(if $(KIT_DIR),check-floorplan reset-x,ci-flow merge-flag-bench) equiv-place early
 ci:
-	@echo "ci: [1/7] tools"; $(MAKE) --no-print-directory check-tools
-	@echo "ci: [2/7] reference model"; python3 model/test_model.py
-	@echo "ci: [3/7] own checks that need no layout"; $(MAKE) --no-print-directory reset-x reset-x-bad barred-cells-bad current-density-bad eco-check-bad
-	@echo "ci: [4/7] testbench, coverage and mutants, broken copies, and the merge flag bench"; \
-		$(MAKE) --no-print-directory bench bench-quality release-bench-bad merge-flag-bench merge-flag-bench-bad
-	@echo "ci: [5/7] synthesis to placement, floorplan checks"; $(MAKE) --no-print-directory ci-flow
-	@echo "ci: [6/7] equivalence of the placed netlist"; $(MAKE) --no-print-directory equiv-place
-	@echo "ci: [7/7] early sign-off of the placed layout"; $(MAKE) --no-print-directory early
-	@echo "ci: PASS"
+	@echo "ci: [1/4] tools"; $(MAKE) --no-print-directory check-tools
+	@echo "ci: [2/4] reference model"; python3 model/test_model.py
+	@echo "ci: [3/4] own checks that need no layout"; \
+		$(MAKE) --no-print-directory reset-x reset-x-bad barred-cells-bad current-density-bad eco-check-bad rls-schedule-bad
+	@echo "ci: [4/4] broken copies of the RTL, and each product's chain, side by side"; mkdir -p $(CI_LOG_DIR); status=0; \
+	{ $(MAKE) --no-print-directory -j $(CI_JOBS) release-bench-bad merge-flag-bench-bad > $(CI_LOG_DIR)/broken_copies.log 2>&1; \
+		echo $$? > $(CI_LOG_DIR)/broken_copies.status; } & \
+	{ $(MAKE) --no-print-directory ci-product > $(CI_LOG_DIR)/pauridia_spc.log 2>&1; echo $$? > $(CI_LOG_DIR)/pauridia_spc.status; } & \
+	{ $(MAKE) --no-print-directory PRODUCT=pauridia_spc3 ci-product > $(CI_LOG_DIR)/pauridia_spc3.log 2>&1; \
+		echo $$? > $(CI_LOG_DIR)/pauridia_spc3.status; } & \
+	wait; \
+	for part in broken_copies pauridia_spc pauridia_spc3; do \
+		echo "ci: --- $$part"; cat $(CI_LOG_DIR)/$$part.log; \
+		if grep -qx 0 $(CI_LOG_DIR)/$$part.status; then echo "ci: $$part PASS"; else echo "ci: $$part FAIL"; status=1; fi; \
+	done; \
+	[ $$status = 0 ] && echo "ci: PASS" || { echo "ci: FAIL"; exit 1; }
 
-# Whole sign-off: build the base to GDS, take the kit update by ECO, sign off both databases side by side,
-# run every project check on each, and write the views. Every step runs before any failure counts. A variant
-# whose only failures stand on the pending lists ends SIGNOFF OPEN, which is reported as such and not as signed off
+# One product's chain, every check run before any failure counts
+ci-product:
+	@failed=""; for check in $(CI_PRODUCT_CHECKS); do echo "ci-product: $(PRODUCT) $$check"; \
+		$(MAKE) --no-print-directory $$check || failed="$$failed $$check"; done; \
+	if [ -n "$$failed" ]; then echo "ci-product: $(PRODUCT) FAIL:$$failed"; exit 1; fi; echo "ci-product: $(PRODUCT) PASS"
+
+# Whole sign-off: build the two-lane base to GDS, take the kit update by ECO, build the three-lane derivative
+# on the updated kit, and sign off the three databases side by side; then run every project check on each,
+# write the views, and hold the two-lane layout to release 2.0.1's sums. Every step runs before any failure
+# counts. A database whose only failures stand on the pending lists ends SIGNOFF OPEN, which is reported as
+# such and not as signed off
 SIGNOFF_VARIANTS := base eco
+DERIVATIVE := pauridia_spc3
+DERIVATIVE_MAKE = $(MAKE) --no-print-directory PRODUCT=$(DERIVATIVE)
+DERIVATIVE_OWN_DIR := $(BUILD)/spc3/own
 VIEW_BUILD_JOBS := 6
 SIGNOFF_SUMMARY := $(OWN_DIR)/signoff_summary.txt
 BAD_CASES := signoff-own-bad eco-check-bad masks-bad release-bench-bad merge-flag-bench-bad views-check-bad worst-paths-bad \
@@ -222,33 +276,53 @@ BAD_CASES := signoff-own-bad eco-check-bad masks-bad release-bench-bad merge-fla
 signoff:
 	$(MAKE) --no-print-directory gds
 	$(MAKE) --no-print-directory eco
-	@mkdir -p $(OWN_DIR); rm -f $(SIGNOFF_SUMMARY); status=0; \
+	$(DERIVATIVE_MAKE) gds
+	@mkdir -p $(OWN_DIR) $(DERIVATIVE_OWN_DIR); rm -f $(SIGNOFF_SUMMARY); status=0; \
 	for variant in $(SIGNOFF_VARIANTS); do \
 		{ $(call signoff_verdict,run $(SIGNOFF_CONFIG) -D variant=$$variant --out $(SIGNOFF_DIR)/pauridia_spc-$$variant,$(OWN_DIR)/signoff_$$variant.log,"SIGNOFF PASS "*|"SIGNOFF OPEN "*,signoff $$variant) \
 			> $(OWN_DIR)/signoff_$$variant.out 2>&1; echo $$? > $(OWN_DIR)/signoff_$$variant.status; } & \
-	done; wait; \
+	done; \
+	{ $(DERIVATIVE_MAKE) signoff-derivative > $(DERIVATIVE_OWN_DIR)/signoff.out 2>&1; echo $$? > $(DERIVATIVE_OWN_DIR)/signoff.status; } & \
+	wait; \
 	for variant in $(SIGNOFF_VARIANTS); do \
 		tail -n 1 $(OWN_DIR)/signoff_$$variant.out; grep -qx 0 $(OWN_DIR)/signoff_$$variant.status || status=1; \
 		echo "signoff $$variant: $$(grep '^SIGNOFF ' $(OWN_DIR)/signoff_$$variant.log | tail -n 1)" >> $(SIGNOFF_SUMMARY); \
 	done; \
-	if $(MAKE) --no-print-directory signoff-lib014 > $(OWN_DIR)/signoff_lib014.log 2>&1; then :; else status=1; tail -n 15 $(OWN_DIR)/signoff_lib014.log; fi; \
+	tail -n 1 $(DERIVATIVE_OWN_DIR)/signoff.out; grep -qx 0 $(DERIVATIVE_OWN_DIR)/signoff.status || status=1; \
+	echo "signoff $(DERIVATIVE): $$(grep '^SIGNOFF ' $(DERIVATIVE_OWN_DIR)/signoff.log | tail -n 1)" >> $(SIGNOFF_SUMMARY); \
+	{ $(MAKE) --no-print-directory signoff-lib014 > $(OWN_DIR)/signoff_lib014.log 2>&1; echo $$? > $(OWN_DIR)/signoff_lib014.status; } & \
+	{ $(DERIVATIVE_MAKE) signoff-lib014 > $(DERIVATIVE_OWN_DIR)/signoff_lib014.out 2>&1; echo $$? > $(DERIVATIVE_OWN_DIR)/signoff_lib014.status; } & \
+	wait; \
+	grep -qx 0 $(OWN_DIR)/signoff_lib014.status || { status=1; tail -n 15 $(OWN_DIR)/signoff_lib014.log; }; \
+	grep -qx 0 $(DERIVATIVE_OWN_DIR)/signoff_lib014.status || { status=1; tail -n 15 $(DERIVATIVE_OWN_DIR)/signoff_lib014.out; }; \
 	for variant in $(SIGNOFF_VARIANTS); do \
 		echo "signoff $$variant, Liberty 0.1.4, $(SIGNOFF_LIB014_CHECKS): $$(grep '^SIGNOFF ' $(OWN_DIR)/signoff_lib014_$$variant.log | tail -n 1)" >> $(SIGNOFF_SUMMARY); \
 	done; \
-	for variant in $(SIGNOFF_VARIANTS); do checks="$(LAYOUT_CHECKS) spare-check setup-margin"; [ $$variant = eco ] && checks="$$checks eco-check"; \
+	echo "signoff $(DERIVATIVE), Liberty 0.1.4, $(SIGNOFF_LIB014_CHECKS): $$(grep '^SIGNOFF ' $(DERIVATIVE_OWN_DIR)/signoff_lib014_$(DERIVATIVE).log | tail -n 1)" >> $(SIGNOFF_SUMMARY); \
+	for variant in $(SIGNOFF_VARIANTS) $(DERIVATIVE); do checks="$(LAYOUT_CHECKS) spare-check setup-margin"; [ $$variant = eco ] && checks="$$checks eco-check"; \
 		for check in $$checks; do \
-		mkdir -p $(OWN_DIR)/$$variant; echo "signoff: $$check of $$variant"; \
-		if $(MAKE) --no-print-directory VARIANT=$$variant $$check > $(OWN_DIR)/$$variant/$$check.log 2>&1; then result=PASS; \
-		else result=FAIL; status=1; tail -n 15 $(OWN_DIR)/$$variant/$$check.log; fi; \
+		if [ $$variant = $(DERIVATIVE) ]; then run="$(DERIVATIVE_MAKE) $$check"; dir=$(DERIVATIVE_OWN_DIR)/base; \
+		else run="$(MAKE) --no-print-directory VARIANT=$$variant $$check"; dir=$(OWN_DIR)/$$variant; fi; \
+		mkdir -p $$dir; echo "signoff: $$check of $$variant"; \
+		if $$run > $$dir/$$check.log 2>&1; then result=PASS; \
+		else result=FAIL; status=1; tail -n 15 $$dir/$$check.log; fi; \
 		echo "check $$check $$variant: $$result" >> $(SIGNOFF_SUMMARY); done; done; \
 	if $(MAKE) --no-print-directory reset-x > $(OWN_DIR)/reset-x.log 2>&1; then result=PASS; else result=FAIL; status=1; fi; \
 	echo "check reset-x rtl: $$result" >> $(SIGNOFF_SUMMARY); \
+	if $(DERIVATIVE_MAKE) reset-x > $(DERIVATIVE_OWN_DIR)/reset-x.log 2>&1; then result=PASS; else result=FAIL; status=1; fi; \
+	echo "check reset-x rtl $(DERIVATIVE): $$result" >> $(SIGNOFF_SUMMARY); \
 	if $(MAKE) --no-print-directory -j $(VIEW_BUILD_JOBS) views > $(OWN_DIR)/views.log 2>&1 \
 		&& $(MAKE) --no-print-directory views-check >> $(OWN_DIR)/views.log 2>&1; then result=PASS; \
 	else result=FAIL; status=1; tail -n 15 $(OWN_DIR)/views.log; fi; \
 	echo "views $(VIEW_DBS): $$result" >> $(SIGNOFF_SUMMARY); \
+	if $(DERIVATIVE_MAKE) -j $(VIEW_BUILD_JOBS) views > $(DERIVATIVE_OWN_DIR)/views.log 2>&1 \
+		&& $(DERIVATIVE_MAKE) views-check >> $(DERIVATIVE_OWN_DIR)/views.log 2>&1; then result=PASS; \
+	else result=FAIL; status=1; tail -n 15 $(DERIVATIVE_OWN_DIR)/views.log; fi; \
+	echo "views $(DERIVATIVE): $$result" >> $(SIGNOFF_SUMMARY); \
 	for report in "worst-paths VARIANT=base" "worst-paths VARIANT=eco" "worst-paths VARIANT=base LIBERTY=kit" \
-		"worst-paths VARIANT=eco LIBERTY=kit" views-compare clock-insertion unit-cells layout-sums; do \
+		"worst-paths VARIANT=eco LIBERTY=kit" views-compare clock-insertion unit-cells layout-sums \
+		"PRODUCT=$(DERIVATIVE) worst-paths" "PRODUCT=$(DERIVATIVE) worst-paths LIBERTY=kit" \
+		"PRODUCT=$(DERIVATIVE) views-compare" "PRODUCT=$(DERIVATIVE) clock-insertion" "PRODUCT=$(DERIVATIVE) unit-cells"; do \
 		log=$(OWN_DIR)/$$(echo $$report | tr ' =' '__').log; \
 		if $(MAKE) --no-print-directory $$report > $$log 2>&1; then result=PASS; else result=FAIL; status=1; tail -n 15 $$log; fi; \
 		echo "report $$report: $$result" >> $(SIGNOFF_SUMMARY); done; \
@@ -259,32 +333,44 @@ signoff:
 	echo "signoff: $$([ $$status = 0 ] && echo $$verdict || echo FAIL)" >> $(SIGNOFF_SUMMARY); \
 	echo; cat $(SIGNOFF_SUMMARY); exit $$status
 
-# Release bars of both variants, on databases that make signoff has built
+# The derivative's one database, signed off with PRODUCT=pauridia_spc3 on a layout that make gds has built
+signoff-derivative:
+	@test -n "$(KIT_DIR)" || { echo "signoff-derivative: run it with PRODUCT=$(DERIVATIVE)"; exit 1; }
+	@mkdir -p $(OWN_DIR)
+	@$(call signoff_verdict,run $(SIGNOFF_CONFIG) --out $(SIGNOFF_DIR)/$(TOP),$(OWN_DIR)/signoff.log,"SIGNOFF PASS "*|"SIGNOFF OPEN "*,signoff $(TOP))
+
+# The databases of the product: the two-lane block's variants, or the derivative's one database. A run of a
+# variant names it on the command line, and each run is named as the sign-off configuration names it
+PRODUCT_RUNS := $(if $(KIT_DIR),$(TOP),$(SIGNOFF_VARIANTS))
+variant_option = $$([ -n "$(KIT_DIR)" ] || echo "-D variant=$(1)")
+lib014_run = $(if $(KIT_DIR),$(TOP)_lib014,pauridia_spc_lib014-$(1))
+
+# Release bars of every database of the product, on databases that make signoff has built
 signoff-release:
-	@mkdir -p $(OWN_DIR); status=0; for variant in $(SIGNOFF_VARIANTS); do \
-		{ $(call signoff_verdict,run $(SIGNOFF_CONFIG) -D variant=$$variant --release --out $(SIGNOFF_DIR)/release-$$variant,$(OWN_DIR)/release_$$variant.log,"SIGNOFF PASS "*,release $$variant) \
+	@mkdir -p $(OWN_DIR); status=0; for variant in $(PRODUCT_RUNS); do \
+		{ $(call signoff_verdict,run $(SIGNOFF_CONFIG) $(call variant_option,$$variant) --release --out $(SIGNOFF_DIR)/release-$$variant,$(OWN_DIR)/release_$$variant.log,"SIGNOFF PASS "*,release $$variant) \
 			> $(OWN_DIR)/release_$$variant.out 2>&1; echo $$? > $(OWN_DIR)/release_$$variant.status; } & \
 	done; wait; \
-	for variant in $(SIGNOFF_VARIANTS); do grep -qx 0 $(OWN_DIR)/release_$$variant.status || status=1; \
+	for variant in $(PRODUCT_RUNS); do grep -qx 0 $(OWN_DIR)/release_$$variant.status || status=1; \
 		echo "release $$variant: $$(grep '^SIGNOFF ' $(OWN_DIR)/release_$$variant.log | tail -n 1)"; done; \
 	exit $$status
 
-# Timing and power of both databases with the kit's own Liberty (cells of revision 0.1.4, the kit's SRAM views),
-# side by side, on databases that make signoff has built. The goals need the area of placement and the bench's
-# figures beside the power
+# Timing and power of every database of the product with the kit's own Liberty (cells of revision 0.1.4, the
+# kit's SRAM views), side by side, on databases that make signoff has built. The goals need the area of
+# placement and the bench's figures beside the power
 SIGNOFF_LIB014_CHECKS := timing,power,placement,bench,goals
 signoff-lib014:
-	@mkdir -p $(OWN_DIR); status=0; for variant in $(SIGNOFF_VARIANTS); do \
-		{ $(call signoff_verdict,run $(SIGNOFF_CONFIG) -D variant=$$variant -D liberty=kit --only $(SIGNOFF_LIB014_CHECKS) --out $(SIGNOFF_DIR)/pauridia_spc_lib014-$$variant,$(OWN_DIR)/signoff_lib014_$$variant.log,"SIGNOFF PARTIAL "*,signoff lib014 $$variant) \
+	@mkdir -p $(OWN_DIR); status=0; for variant in $(PRODUCT_RUNS); do \
+		{ $(call signoff_verdict,run $(SIGNOFF_CONFIG) $(call variant_option,$$variant) -D liberty=kit --only $(SIGNOFF_LIB014_CHECKS) --out $(SIGNOFF_DIR)/$(call lib014_run,$$variant),$(OWN_DIR)/signoff_lib014_$$variant.log,"SIGNOFF PARTIAL "*,signoff lib014 $$variant) \
 			> $(OWN_DIR)/signoff_lib014_$$variant.out 2>&1; echo $$? > $(OWN_DIR)/signoff_lib014_$$variant.status; } & \
 	done; wait; \
-	for variant in $(SIGNOFF_VARIANTS); do grep -qx 0 $(OWN_DIR)/signoff_lib014_$$variant.status || status=1; \
+	for variant in $(PRODUCT_RUNS); do grep -qx 0 $(OWN_DIR)/signoff_lib014_$$variant.status || status=1; \
 		echo "signoff lib014 $$variant: $$(grep '^SIGNOFF ' $(OWN_DIR)/signoff_lib014_$$variant.log | tail -n 1)"; done; \
 	exit $$status
 
 # Both variants' runs side by side, each on part of the cores
 SIGNOFF_VARIANT_JOBS ?= 5
-signoff signoff-release signoff-lib014: SIGNOFF_JOBS = $(SIGNOFF_VARIANT_JOBS)
+signoff signoff-derivative signoff-release signoff-lib014: SIGNOFF_JOBS = $(SIGNOFF_VARIANT_JOBS)
 
 # The kit's extra DRC rules on one database's GDS, split over SIGNOFF_JOBS parts: 43 minutes on six (run d1)
 drc-extra: | $(OWN_DIR)
@@ -312,7 +398,7 @@ KIT_LEFS := $(KIT_REF)/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
 TECH_LEF := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
 
 # Scan shift of the routed netlist: chain 0 on pclk, the others on clk_dsp
-SCAN_SHIFT = python3 scripts/scan_shift.py --liberty $(KIT_LIB_TYP) $(addprefix --model ,$(SRAM_MODELS)) \
+SCAN_SHIFT = python3 scripts/scan_shift.py --top $(TOP) --liberty $(KIT_LIB_TYP) $(addprefix --model ,$(SRAM_MODELS)) \
 	--clock 0=pclk --clock '*=clk_dsp' --hold test_mode=1 --hold rst_dsp_n=1 --hold presetn=1
 
 $(CHECK_DIR)/final.v: $(LAYOUT_DIR)/7_finish.odb scripts/write_netlist.tcl | $(CHECK_DIR)
@@ -333,7 +419,7 @@ scan-shift-bad: $(CHECK_DIR)/final.v scripts/scan_shift.py scripts/netlist.py sc
 
 # Four-state reset check of the RTL
 reset-x: | $(OWN_DIR)
-	$(call run_reset_x,$(OWN_DIR)/reset_x.log,$(RTL_FILES))
+	$(call run_reset_x,$(OWN_DIR)/reset_x.log,$(RTL_DEFINES) $(RTL_FILES))
 
 reset-x-bad: tests/cases/reset_x_bad.sv | $(OWN_DIR)
 	@if $(call run_reset_x,$(OWN_DIR)/reset_x_bad.log,$<); then echo "reset-x passed the bad design"; exit 1; fi
@@ -358,8 +444,8 @@ barred-cells-bad: scripts/barred_cells.py | $(OWN_DIR)
 	@echo "barred-cells refused the bad case"
 
 # Current density of the supply grid, from the full sign-off run's drop analysis
-IR_DIR ?= $(SIGNOFF_DIR)/pauridia_spc-$(VARIANT)/ir
-LAYOUT_TECH_LEF := $(if $(filter eco,$(VARIANT)),$(KIT_ECO_DIR)/sg13g2_tech.lef,$(TECH_LEF))
+IR_DIR ?= $(SIGNOFF_DIR)/$(SIGNOFF_RUN_NAME)/ir
+LAYOUT_TECH_LEF = $(if $(UPDATED_KIT),$(KIT_ECO_DIR)/sg13g2_tech.lef,$(TECH_LEF))
 CURRENT_DENSITY = python3 scripts/current_density.py --tech-lef $(LAYOUT_TECH_LEF) $(addprefix --lef ,$(KIT_LEFS))
 
 current-density: $(LAYOUT_DIR)/7_finish.odb scripts/current_density.py | $(CHECK_DIR)
@@ -413,11 +499,11 @@ scan-enable-bad: $(LAYOUT_DIR)/7_finish.odb scripts/scan_enable.tcl | $(OWN_DIR)
 	@echo "scan-enable refused the tight budget"
 
 # Setup margin of the whole sign-off run of one database: 5% of the period on the base, for the kit update, and
-# 0.10 ns on the eco, for a later metal-only change
-SETUP_MARGIN_MIN = $(if $(filter eco,$(VARIANT)),0.10,0.357)
+# 0.10 ns on the eco, for a later metal-only change, and on the derivative, for which no kit update is planned
+SETUP_MARGIN_MIN = $(if $(UPDATED_KIT),0.10,0.357)
 
 setup-margin: scripts/setup_margin.py
-	python3 scripts/setup_margin.py --report $(SIGNOFF_DIR)/pauridia_spc-$(VARIANT)/report.json --min $(SETUP_MARGIN_MIN)
+	python3 scripts/setup_margin.py --report $(SIGNOFF_DIR)/$(SIGNOFF_RUN_NAME)/report.json --min $(SETUP_MARGIN_MIN)
 
 setup-margin-bad: scripts/setup_margin.py tests/cases/setup_margin_bad/report.json | $(OWN_DIR)
 	@if python3 scripts/setup_margin.py --report tests/cases/setup_margin_bad/report.json --min 0.357 \
@@ -427,7 +513,7 @@ setup-margin-bad: scripts/setup_margin.py tests/cases/setup_margin_bad/report.js
 	@echo "setup-margin refused a report of 0.30 ns"
 
 # Spare groups of the routed layout: mix, ties, open outputs, clock, reset and scan of the flops, and reach
-SPARE_CHECK = python3 scripts/spare_check.py $(addprefix --lef ,$(KIT_LEFS)) --settings flow/settings.tcl \
+SPARE_CHECK = python3 scripts/spare_check.py $(addprefix --lef ,$(KIT_LEFS)) --settings flow/settings.tcl $(addprefix --settings ,$(FLOW_SETTINGS)) \
 	--barred 'sg13g2_dlygate*' $(KIT_UPDATE_BARRED)
 
 spare-check: $(LAYOUT_DIR)/7_finish.odb scripts/spare_check.py | $(CHECK_DIR)

@@ -9,30 +9,37 @@ RELEASE_BENCH_BAD := select_source_bad:select_source retune_merged_bad:retune_me
 
 # The runs of design.json that take the tests must pass on an unbroken copy. Each broken copy must then
 # build and fail those runs with a failure of its own test, since a test that follows a host run reports
-# under its own name.
-release-bench-bad:
-	@status=0; dir=$(RELEASE_BENCH_DIR)/bad/unbroken; rm -rf $$dir; mkdir -p $$dir; cp -r rtl $$dir/rtl; \
-	tests=""; for entry in $(RELEASE_BENCH_BAD); do tests="$$tests $${entry#*:}"; done; \
+# under its own name. Each copy is a target of its own, so that make -j builds and runs them side by side
+RELEASE_BENCH_TESTS := $(foreach entry,$(RELEASE_BENCH_BAD),$(lastword $(subst :, ,$(entry))))
+RELEASE_BENCH_COPIES := $(foreach entry,$(RELEASE_BENCH_BAD),$(patsubst $(RELEASE_BENCH_CASES)/%.patch,%,\
+	$(wildcard $(RELEASE_BENCH_CASES)/$(firstword $(subst :, ,$(entry)))/*.patch)))
+release_bench_test = $(lastword $(subst :, ,$(filter $(1):%,$(RELEASE_BENCH_BAD))))
+
+release-bench-bad: $(RELEASE_BENCH_DIR)/bad/unbroken.result $(addprefix $(RELEASE_BENCH_DIR)/bad/,$(addsuffix .result,$(RELEASE_BENCH_COPIES)))
+	@status=0; test -n "$(RELEASE_BENCH_COPIES)" || { echo "release-bench: no broken copies found"; exit 1; }; \
+	for result in $^; do cat $$result; grep -q "^release-bench: .*\(passed the runs\|refused\)" $$result || status=1; done; \
+	for entry in $(RELEASE_BENCH_BAD); do ls $(RELEASE_BENCH_CASES)/$${entry%%:*}/*.patch > /dev/null 2>&1 \
+		|| { echo "release-bench: no broken copies in $(RELEASE_BENCH_CASES)/$${entry%%:*}"; status=1; }; done; \
+	exit $$status
+
+# Always rebuilt: a result stands for one run of the bench on the copy
+$(RELEASE_BENCH_DIR)/bad/unbroken.result: FORCE
+	@dir=$(RELEASE_BENCH_DIR)/bad/unbroken; rm -rf $$dir; mkdir -p $$dir; cp -r rtl $$dir/rtl; \
 	echo "release-bench: unbroken copy"; \
-	if RUNS_OF="$$tests" RTL_DIR=$$dir/rtl BUILD_DIR=$$dir/bench tb/run.sh > $$dir/bench.log 2>&1; then \
-		echo "release-bench: unbroken copy passed the runs that take$$tests"; grep "^test=" $$dir/bench.log; \
-	else echo "release-bench: the unbroken copy failed"; tail -n 10 $$dir/bench.log; exit 1; fi; \
-	for entry in $(RELEASE_BENCH_BAD); do \
-		folder=$${entry%%:*}; test=$${entry#*:}; \
-		patches=$$(ls $(RELEASE_BENCH_CASES)/$$folder/*.patch 2>/dev/null); \
-		test -n "$$patches" || { echo "release-bench: no broken copies in $(RELEASE_BENCH_CASES)/$$folder"; status=1; continue; }; \
-		for patch in $$patches; do \
-			name=$$(basename $$patch .patch); dir=$(RELEASE_BENCH_DIR)/bad/$$(basename $$folder)/$$name; \
-			rm -rf $$dir; mkdir -p $$dir; cp -r rtl $$dir/rtl; \
-			echo "release-bench: broken copy $$folder/$$name against $$test"; \
-			patch -d $$dir -p1 --no-backup-if-mismatch -F0 -s < $$patch \
-				|| { echo "release-bench: $$name does not apply"; status=1; continue; }; \
-			RUNS_OF=$$test RTL_DIR=$$dir/rtl BUILD_DIR=$$dir/bench tb/run.sh > $$dir/bench.log 2>&1; result=$$?; \
-			failure=$$(cat $$dir/bench/*.log 2>/dev/null | grep -m 1 "^BENCH FAIL $$test "); \
-			if [ ! -x $$dir/bench/obj/Vspc_tb ]; then \
-				echo "release-bench: $$name did not build"; tail -n 10 $$dir/bench.log; status=1; \
-			elif [ $$result -eq 1 ] && [ -n "$$failure" ]; then \
-				echo "release-bench: $$name refused: $$failure"; \
-			else echo "release-bench: $$name passed $$test (exit $$result)"; tail -n 3 $$dir/bench.log; status=1; fi; \
-		done; \
-	done; exit $$status
+	if RUNS_OF="$(RELEASE_BENCH_TESTS)" RTL_DIR=$$dir/rtl BUILD_DIR=$$dir/bench tb/run.sh > $$dir/bench.log 2>&1; then \
+		{ echo "release-bench: unbroken copy passed the runs that take $(RELEASE_BENCH_TESTS)"; grep "^test=" $$dir/bench.log; } > $@; \
+	else { echo "release-bench: the unbroken copy failed"; tail -n 10 $$dir/bench.log; } > $@; fi
+
+$(RELEASE_BENCH_DIR)/bad/%.result: FORCE
+	@folder=$(patsubst %/,%,$(dir $*)); name=$(notdir $*); test=$(call release_bench_test,$(patsubst %/,%,$(dir $*))); \
+	dir=$(RELEASE_BENCH_DIR)/bad/$*; rm -rf $$dir; mkdir -p $$dir; cp -r rtl $$dir/rtl; \
+	echo "release-bench: broken copy $* against $$test"; \
+	if ! patch -d $$dir -p1 --no-backup-if-mismatch -F0 -s < $(RELEASE_BENCH_CASES)/$*.patch; then \
+		echo "release-bench: $$name does not apply" > $@; exit 0; fi; \
+	RUNS_OF=$$test RTL_DIR=$$dir/rtl BUILD_DIR=$$dir/bench tb/run.sh > $$dir/bench.log 2>&1; result=$$?; \
+	failure=$$(cat $$dir/bench/*.log 2>/dev/null | grep -m 1 "^BENCH FAIL $$test "); \
+	if [ ! -x $$dir/bench/obj/Vspc_tb ]; then \
+		{ echo "release-bench: $$name did not build"; tail -n 10 $$dir/bench.log; } > $@; \
+	elif [ $$result -eq 1 ] && [ -n "$$failure" ]; then \
+		echo "release-bench: $$name refused: $$failure" > $@; \
+	else { echo "release-bench: $$name passed $$test (exit $$result)"; tail -n 3 $$dir/bench.log; } > $@; fi

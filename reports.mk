@@ -1,6 +1,6 @@
 # Pauridia-SPC reports: worst paths, cells by unit and the placement picture by unit
 
-REPORTS_DIR := $(BUILD)/reports
+REPORTS_DIR := $(PRODUCT_DIR)/reports
 REPORTS_PYTHON ?= $(or $(PYTHON_EXE),python3)
 VARIANT ?= base
 REPORT_MACROS := RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist
@@ -20,12 +20,12 @@ $(REPORTS_DIR)/bad:
 # Worst setup paths at the slow corner and hold paths at the fast one, of one database (VARIANT), from the
 # sign-off run's parasitics. The databases are read as they stand and never rebuilt here
 WORST_PATHS_DB ?= $(LAYOUT_DIR)/7_finish.odb
-WORST_PATHS_LAYER_RC = $(if $(filter eco,$(VARIANT)),$(KIT_ECO_DIR),$(PLATFORM_DIR))/setRC.tcl
+WORST_PATHS_LAYER_RC = $(if $(UPDATED_KIT),$(KIT_ECO_DIR),$(PLATFORM_DIR))/setRC.tcl
 # Read only where WORST_PATHS_DB names a DEF
-WORST_PATHS_LEFS = $(if $(filter eco,$(VARIANT)),$(KIT_ECO_DIR),$(PLATFORM_DIR)/lef)/sg13g2_tech.lef $(REPORT_LEFS)
+WORST_PATHS_LEFS = $(if $(UPDATED_KIT),$(KIT_ECO_DIR),$(PLATFORM_DIR)/lef)/sg13g2_tech.lef $(REPORT_LEFS)
 # Liberty of the sign-off run read: the platform's (platform) or the kit's own (kit)
 LIBERTY ?= platform
-SIGNOFF_RUN = $(if $(filter kit,$(LIBERTY)),pauridia_spc_lib014,pauridia_spc)-$(VARIANT)
+SIGNOFF_RUN = $(if $(filter kit,$(LIBERTY)),$(TOP)_lib014,$(TOP))$(if $(KIT_DIR),,-$(VARIANT))
 SIGNOFF_PARASITICS ?= $(SIGNOFF_DIR)/$(SIGNOFF_RUN)/parasitics
 SPEF_SLOW ?= $(SIGNOFF_PARASITICS)/slow_1p08V_125C.spef
 SPEF_FAST ?= $(SIGNOFF_PARASITICS)/fast_1p32V_m40C.spef
@@ -104,12 +104,15 @@ layout-picture: scripts/layout_image.tcl
 # since the GDS writer stamps each library and cell with the time of the run
 LAYOUT_SUMS_FILES = $(NETLIST) $(FLOW_DIR)/7_finish.def $(ECO_DIR)/7_finish.def
 LAYOUT_SUMS_GDS = $(FLOW_DIR)/7_finish.gds $(ECO_DIR)/7_finish.gds
+# The two-lane block must keep release 2.0.1's layout while the derivative is added beside it
+LAYOUT_SUMS_RELEASE := runs/release_2.0.1.sums
 
 layout-sums: scripts/gds_digest.py
 	@mkdir -p $(REPORTS_DIR); for file in $(LAYOUT_SUMS_FILES) $(LAYOUT_SUMS_GDS); do test -f $$file || { echo "layout sums: FAIL $$file does not exist"; exit 1; }; done
 	@{ sha256sum $(LAYOUT_SUMS_FILES) && python3 scripts/gds_digest.py $(LAYOUT_SUMS_GDS); } > $(REPORTS_DIR)/layout_sums.txt \
 		|| { cat $(REPORTS_DIR)/layout_sums.txt; exit 1; }
 	@cat $(REPORTS_DIR)/layout_sums.txt
+	python3 scripts/layout_sums_check.py --reference $(LAYOUT_SUMS_RELEASE) --sums $(REPORTS_DIR)/layout_sums.txt --build $(BUILD)
 
 # A GDS cut short must be refused
 layout-sums-bad: scripts/gds_digest.py | $(REPORTS_DIR)/bad
@@ -120,3 +123,13 @@ layout-sums-bad: scripts/gds_digest.py | $(REPORTS_DIR)/bad
 	@grep -q "^gds digest: FAIL .* runs past the end" $(REPORTS_DIR)/bad/gds_digest.log \
 		|| { cat $(REPORTS_DIR)/bad/gds_digest.log; echo "layout-sums failed the cut GDS for another reason"; exit 1; }
 	@echo "layout-sums refused the GDS cut short"
+	@test -f $(FLOW_DIR)/7_finish.def || { echo "layout-sums-bad: $(FLOW_DIR)/7_finish.def does not exist"; exit 1; }
+	@{ cat $(FLOW_DIR)/7_finish.def; echo "# one line more"; } > $(REPORTS_DIR)/bad/7_finish.def
+	@digest=$$(sha256sum < $(REPORTS_DIR)/bad/7_finish.def | cut -c1-64); \
+		sed "s|^[0-9a-f]*  \(build/flow/7_finish.def\)$$|$$digest  \1|" $(LAYOUT_SUMS_RELEASE) > $(REPORTS_DIR)/bad/changed.sums; \
+		grep -q "^$$digest  build/flow/7_finish.def$$" $(REPORTS_DIR)/bad/changed.sums || { echo "layout-sums-bad: no DEF sum to change"; exit 1; }
+	@if python3 scripts/layout_sums_check.py --reference $(LAYOUT_SUMS_RELEASE) --sums $(REPORTS_DIR)/bad/changed.sums \
+		> $(REPORTS_DIR)/bad/layout_sums_check.log; then echo "layout-sums passed a changed base DEF"; exit 1; fi
+	@grep -q "^layout sums: FAIL build/flow/7_finish.def is " $(REPORTS_DIR)/bad/layout_sums_check.log \
+		|| { cat $(REPORTS_DIR)/bad/layout_sums_check.log; echo "layout-sums failed the changed DEF for another reason"; exit 1; }
+	@echo "layout-sums refused a base DEF changed by one line, whose sum differs from release 2.0.1's"

@@ -1,7 +1,8 @@
 # Pauridia-SPC hand-off views
 
-VIEWS_DIR := $(BUILD)/views
-VIEW_DBS := base eco
+VIEWS_DIR := $(PRODUCT_DIR)/views
+# The two-lane block's base and ECO databases, or the derivative's one database
+VIEW_DBS := $(if $(KIT_DIR),spc3,base eco)
 VIEW_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 VIEW_MODES := func shift
 VIEW_SHIFT_CORNERS := slow_1p08V_125C fast_1p32V_m40C
@@ -41,6 +42,15 @@ VIEW_RULES_eco := $(KIT_ECO_DIR)/IHP_rcx_patterns.rules
 VIEW_RULES_NAME_eco := IHP_rcx_patterns.rules of the kit update, wire capacitance of Metal1 to TopMetal1 times 1.12
 # The ECO's SPEFs must carry the kit update's wire capacitance over the base's, within 3%
 VIEW_WIRE_SCALE_eco := 1.12
+# The derivative, built on the kit update
+VIEW_LAYOUT_spc3 := $(FLOW_DIR)
+VIEW_TECH_LEF_spc3 := $(KIT_ECO_DIR)/sg13g2_tech.lef
+VIEW_RULES_spc3 := $(KIT_ECO_DIR)/IHP_rcx_patterns.rules
+VIEW_RULES_NAME_spc3 := $(VIEW_RULES_NAME_eco)
+# Sign-off run of each database, whose worst slacks the plain SDCs must give
+VIEW_SIGNOFF_RUN_base := $(TOP)-base
+VIEW_SIGNOFF_RUN_eco := $(TOP)-eco
+VIEW_SIGNOFF_RUN_spc3 := $(TOP)
 # The abstract obstructs Metal1 to Metal5 whole, and on the two top metals only what the layout draws
 VIEW_FOLLOW_LAYERS := TopMetal1 TopMetal2
 
@@ -146,7 +156,7 @@ $(foreach db,$(VIEW_DBS),$(foreach corner,$(VIEW_SHIFT_CORNERS),$(eval $(call vi
 VIEW_CHECK = python3 scripts/view_check.py --top $(TOP) --corners "$(VIEW_CORNERS)" --session "$(VIEW_SESSION)" \
 	--timing-session "$(STA_SESSION)" --shift-corners "$(VIEW_SHIFT_CORNERS)" --libs '$(VIEW_LIBS_PATTERN)' \
 	--klayout-python $(or $(PYTHON_EXE),python3) --timing-warnings "$(VIEW_TIMING_WARNINGS)" --jobs $(VIEW_JOBS)
-view_check = $(VIEW_CHECK) --views $(2) --tech-lef $(VIEW_TECH_LEF_$(1)) --signoff-report $(SIGNOFF_DIR)/$(TOP)-$(1)/report.json \
+view_check = $(VIEW_CHECK) --views $(2) --tech-lef $(VIEW_TECH_LEF_$(1)) --signoff-report $(SIGNOFF_DIR)/$(VIEW_SIGNOFF_RUN_$(1))/report.json \
 	$(if $(VIEW_WIRE_SCALE_$(1)),--against $(VIEWS_DIR)/base --wire-scale $(VIEW_WIRE_SCALE_$(1)))
 
 VIEW_CHECK_SCRIPTS := scripts/view_check.py scripts/plain_sdc.py scripts/view_abstract.tcl scripts/view_timing.tcl \

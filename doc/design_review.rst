@@ -16,7 +16,8 @@ their ``+test`` argument, and cases of the merge flag testbench
 patched copy) by the name in their progress lines. The layout plan of release
 2.0 (clock trees, reset and scan-enable trees, repair) was read the same way,
 with the requirements, the specification and the layout scripts, and gave
-cases R33 onward.
+cases R33 onward. The three-lane derivative ``pauridia_spc3`` was read once
+against the requirements and the whole plan, and gave cases D1 to D6.
 
 .. list-table::
    :header-rows: 1
@@ -432,3 +433,67 @@ cases R33 onward.
      - Corrected in the specification (Clock structure, Repair, Budgets) and
        in the tools' notes.
      - None needed.
+   * - D1
+     - A fix for the derivative in shared logic rebuilds the two-lane block:
+       one more register in ``spc_cancel`` makes ``P`` 13 and ``L`` 1,037 at
+       two lanes too, so the signed-off base, its ECO and the receiver's
+       calibrated latency change. The same holds for a floorplan script edited
+       to place a third table.
+     - serious
+     - Every difference of the derivative is behind ``LANES`` (the two-lane
+       value gives the released logic) or behind its own settings (its design
+       description, ``flow/settings_spc3.tcl`` and the updated kit's files,
+       selected by ``PRODUCT=pauridia_spc3``). The two-lane netlist, routed
+       DEFs and GDS digests keep release 2.0.1's SHA-256 sums.
+     - ``make layout-sums`` in ``make signoff`` against the release's sums,
+       and ``make layout-sums-bad``, which changes the base DEF by one line
+       and must be refused.
+   * - D2
+     - At the 5, 5, 6 issue pattern RLS stages of different spurs fall in one
+       cycle (gaps of 5, 6, 10, 11, 16, 21 and 22 cycles, against multiples of
+       8 at two lanes), so a binding free of conflicts modulo 8 can claim one
+       multiplier or state port twice.
+     - serious
+     - The specification gives the reservation table of the multipliers, the
+       reciprocal units and the state ports over the 16-cycle period of three
+       issues, and the engine holds an assertion that fails on a second claim
+       in one cycle at either lane count.
+     - Every bench run at both lane counts; ``make rls-schedule-bad`` (a
+       broken schedule must fail the three-lane workload on the assertion);
+       ``workload`` at three lanes against the model with 12 updates a block.
+   * - D3
+     - The Floorplan section put the third table in the south row with a
+       300 um pin window, while the derivative section puts five macros in the
+       north row.
+     - minor
+     - The derivative has a floorplan of its own in the specification, five
+       macros in the north row.
+     - ``make PRODUCT=pauridia_spc3 check-floorplan`` in CI: macro places,
+       orientation, pin sides, chains and layers.
+   * - D4
+     - The reading took the timing on the kit's cell Liberty (revision 0.1.4)
+       for a home-made copy of the sign-off's setup check.
+     - minor
+     - Not adopted as a fault: the timing on revision 0.1.4 is the sign-off
+       command itself, run by a configuration that reads that Liberty.
+     - ``make PRODUCT=pauridia_spc3 signoff-lib014``, run by
+       ``make signoff``.
+   * - D5
+     - The cell estimate mixed two baselines: 1.39 times the first
+       synthesis's 67,393 cells is 93,676, and 13,400 registers is 1.43 times,
+       not 1.39.
+     - minor
+     - One basis, 1.39 times the instances and 1.35 times the registers
+       applied to 66,058 cells and 9,391 registers, gives about 92,000 cells
+       and 12,700 registers.
+     - The derivative's first synthesis, recorded with its count by unit
+       (release 3.0 record).
+   * - D6
+     - A second product may read as a second design in a repository that
+       holds one.
+     - minor
+     - The derivative is the same RTL at the other accepted lane count, set
+       by its own design description with no unit copied, and a product of
+       its own.
+     - The README and the release table name it as a derivative with its own
+       database.

@@ -4,6 +4,7 @@ set top $::env(TOP)
 set flow_dir $::env(FLOW_DIR)
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 source flow/settings.tcl
+if {[info exists ::env(FLOW_SETTINGS)] && $::env(FLOW_SETTINGS) ne ""} { source $::env(FLOW_SETTINGS) }
 source flow/via_resistance.tcl
 source flow/spares.tcl
 
@@ -19,6 +20,14 @@ foreach master $macro_masters {
 }
 set dont_use_cells [split $::env(DONT_USE_CELLS)]
 set rcx_rules $::env(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
+set wire_values $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+
+# Take the updated kit's technology LEF, extraction rules and layer RC for a product built on it
+if {[info exists ::env(KIT_DIR)] && $::env(KIT_DIR) ne ""} {
+    set tech_lef $::env(KIT_DIR)/sg13g2_tech.lef
+    set rcx_rules $::env(KIT_DIR)/IHP_rcx_patterns.rules
+    set wire_values $::env(KIT_DIR)/setRC.tcl
+}
 
 proc read_libraries {} {
     global tech_lef cell_lef kit macro_masters slow_libs fast_libs
@@ -62,7 +71,7 @@ proc read_constraints {} {
 }
 
 proc set_wire_values {} {
-    source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+    source $::wire_values
 }
 
 proc load_stage {name {tree 0}} {

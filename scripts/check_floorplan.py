@@ -434,13 +434,16 @@ def read_sizes(paths):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_file", required=True)
-    parser.add_argument("--settings", required=True)
+    parser.add_argument("--settings", action="append", required=True,
+                        help="layout settings, a later file over an earlier one")
     parser.add_argument("--lef", action="append", required=True, help="cell and macro LEF files")
     args = parser.parse_args()
-    print(f"checking {args.def_file} against {args.settings}")
+    print(f"checking {args.def_file} against {' and '.join(args.settings)}")
     try:
         layout = Def(args.def_file)
-        settings = read_settings(args.settings)
+        settings = {}
+        for path in args.settings:
+            settings.update(read_settings(path))
         checker = Checker(layout, settings, read_pin_directions(args.lef))
         passed = checker.run(read_sizes(args.lef))
     except (OSError, ValueError, KeyError) as error:

@@ -19,7 +19,10 @@ module reset_x_tb;
   logic        apb_pready, apb_pslverr;
   logic [7:0]  scan_out;
 
-  pauridia_spc dut (.*);
+`ifndef SPC_TOP
+`define SPC_TOP pauridia_spc
+`endif
+  `SPC_TOP dut (.*);
 
   always #3.571 clk_dsp = ~clk_dsp;
   always #10 pclk = ~pclk;

@@ -150,13 +150,16 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_file", required=True, help="routed DEF")
     parser.add_argument("--lef", action="append", required=True, help="cell and macro LEFs")
-    parser.add_argument("--settings", required=True, help="layout settings with the spare mix and reach")
+    parser.add_argument("--settings", action="append", required=True,
+                        help="layout settings with the spare mix and reach, a later file over an earlier one")
     parser.add_argument("--barred", nargs="*", default=[], help="cell patterns that no spare may be")
     parser.add_argument("--json", help="figures out")
     args = parser.parse_args()
 
     sizes, directions = read_lef(args.lef)
-    settings = read_settings(args.settings)
+    settings = {}
+    for path in args.settings:
+        settings.update(read_settings(path))
     reach = float(settings["spare_reach"][0])
     allowed = set(settings["spare_cells"] + settings["spare_dense_cells"] + settings["spare_tie"])
     tie_master = settings["spare_tie"][0]
