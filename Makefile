@@ -235,7 +235,7 @@ equiv-place: equiv-synth $(OWN_DIR)/place.v scripts/drop_ports.py
 # netlist, early sign-off) run side by side, each into a log of its own that is printed when it ends
 CI_JOBS ?= 4
 CI_LOG_DIR := $(BUILD)/ci
-CI_PRODUCT_CHECKS = $(if $(KIT_DIR),kit-eco) bench bench-quality $(if $(KIT_DIR),check-floorplan reset-x,ci-flow merge-flag-bench) equiv-place early
+CI_PRODUCT_CHECKS = $(if $(KIT_DIR),kit-eco) bench bench-quality $(if $(KIT_DIR),bench-prehop check-floorplan reset-x,ci-flow merge-flag-bench) equiv-place early
 ci:
 	@echo "ci: [1/4] tools"; $(MAKE) --no-print-directory check-tools
 	@echo "ci: [2/4] reference model"; python3 model/test_model.py

@@ -43,3 +43,11 @@ $(RELEASE_BENCH_DIR)/bad/%.result: FORCE
 	elif [ $$result -eq 1 ] && [ -n "$$failure" ]; then \
 		echo "release-bench: $$name refused: $$failure" > $@; \
 	else { echo "release-bench: $$name passed $$test (exit $$result)"; tail -n 3 $$dir/bench.log; } > $@; fi
+
+# The three-lane prehop run, which the sign-off's cap of twelve runs leaves out of the derivative's bench
+.PHONY: bench-prehop
+bench-prehop:
+	@test -n "$(KIT_DIR)" || { echo "bench-prehop: run it with PRODUCT=pauridia_spc3"; exit 1; }
+	DESIGN_JSON=$(DESIGN_JSON) BUILD_DIR=$(PRODUCT_DIR)/bench_prehop tb/run.sh +test=prehop > $(PRODUCT_DIR)/bench_prehop.log 2>&1 \
+		|| { tail -n 20 $(PRODUCT_DIR)/bench_prehop.log; exit 1; }
+	@grep -h "^BENCH PASS" $(PRODUCT_DIR)/bench_prehop/*.log || { echo "bench-prehop: no BENCH PASS"; exit 1; }

@@ -58,10 +58,10 @@
       "+test=converge",
       "+test=retune_queue",
       "+test=retune_phase",
-      "+test=prehop",
       "+test=overlap",
       "+test=restart_staged",
       "+test=sat_angle",
+      "+test=lane_toggle",
       "+test=reset_dsp +seed=3",
       "+test=reset_apb +seed=5 +then=retune_merged",
       "+test=reset_both +seed=7 +then=select_source",
@@ -90,7 +90,6 @@
     "documents": []
   },
   "defines": {
-    "SPC_TOP": "pauridia_spc3",
-    "SPC_LANES": "3"
+    "SPC_THREE_LANES": "1"
   }
 }

@@ -1,16 +1,22 @@
 // Pauridia-SPC top level
 
-// Top cell name and lane count, which a derivative's design description sets
-`ifndef SPC_TOP
-`define SPC_TOP pauridia_spc
-`endif
-`ifndef SPC_LANES
-`define SPC_LANES 2
-`endif
-
-module `SPC_TOP #(
-  parameter int LANES = `SPC_LANES
+// Top cell and lane count of each product
+// The three-lane derivative's design description defines SPC_THREE_LANES. Each
+// header names its module in full, because the sign-off's mutant check finds
+// the top by its name in the source.
+`ifdef SPC_THREE_LANES
+`define SPC_TOP pauridia_spc3
+`define SPC_LANES 3
+module pauridia_spc3 #(
+  parameter int LANES = 3
 ) (
+`else
+`define SPC_TOP pauridia_spc
+`define SPC_LANES 2
+module pauridia_spc #(
+  parameter int LANES = 2
+) (
+`endif
   input  logic        clk_dsp,
   input  logic        rst_dsp_n,
   input  logic        l1_in_valid,

@@ -9,6 +9,18 @@ BUILD_DIR=${BUILD_DIR:-build/tb}
 SEED=${SEED:-1}
 PERIOD_NS=${PERIOD_NS:-7.142}
 TESTS=${*:-"workload converge retune_queue retune_phase prehop overlap restart_staged sat_angle reset_dsp reset_apb reset_both regs"}
+DESIGN_JSON=${DESIGN_JSON:-design.json}
+
+# Take the lane count and top cell from the defines of the design description
+DEFINES=$(python3 -c '
+import json, sys
+design = json.load(open(sys.argv[1]))
+defines = dict(design.get("defines") or {})
+defines.update(design["bench"].get("defines") or {})
+for name, value in defines.items():
+    print("-D%s=%s" % (name, value))
+' "$DESIGN_JSON")
+[ -z "$DEFINES" ] || echo "defines of $DESIGN_JSON:" $DEFINES
 
 # Take the design from RTL_DIR in place of rtl/ when it is given
 if [ -n "${RTL_DIR:-}" ]; then
@@ -31,23 +43,25 @@ mkdir -p "$BUILD_DIR"
 echo "building in $BUILD_DIR"
 verilator --binary --timing -j 4 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
   -Wno-INITIALDLY -Wno-ZERODLY -Wno-MULTIDRIVEN \
+  $DEFINES \
   -f tb/files.f --top-module spc_tb -Mdir "$BUILD_DIR/obj" \
   > "$BUILD_DIR/build.log" 2>&1 || { tail -40 "$BUILD_DIR/build.log"; exit 1; }
 
 # Run whole plusargs entries as the sign-off does: design.json's when no test
 # is named, else the arguments when they start with +. RUNS_OF keeps the
 # entries of design.json that take one of its tests, alone or with +then.
+# DESIGN_JSON takes the entries of another design description.
 if [ $# -eq 0 ] || [ "${1#+}" != "$1" ]; then
   if [ $# -eq 0 ]; then
-    python3 - "${RUNS_OF:-}" > "$BUILD_DIR/runs.txt" <<'EOF'
+    python3 - "${RUNS_OF:-}" "$DESIGN_JSON" > "$BUILD_DIR/runs.txt" <<'EOF'
 import json, sys
 names = sys.argv[1].split()
-for entry in json.load(open("design.json"))["bench"]["plusargs"]:
+for entry in json.load(open(sys.argv[2]))["bench"]["plusargs"]:
     words = entry.split()
     if not names or any("+test=" + name in words or "+then=" + name in words for name in names):
         print(entry)
 EOF
-    [ -s "$BUILD_DIR/runs.txt" ] || { echo "no run of design.json takes ${RUNS_OF:-}"; exit 1; }
+    [ -s "$BUILD_DIR/runs.txt" ] || { echo "no run of $DESIGN_JSON takes ${RUNS_OF:-}"; exit 1; }
   else
     printf '%s\n' "$@" > "$BUILD_DIR/runs.txt"
   fi

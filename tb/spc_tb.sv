@@ -2,6 +2,10 @@
 
 `timescale 1ns / 1ps
 
+`ifndef SPC_TOP
+`define SPC_TOP pauridia_spc
+`endif
+
 module spc_tb;
   import spc_tb_pkg::*;
 
@@ -57,7 +61,7 @@ module spc_tb;
   wire apb_pslverr;
   wire [7:0] scan_out;
 
-  pauridia_spc dut (
+  `SPC_TOP dut (
     .clk_dsp(clk_dsp),
     .rst_dsp_n(rst_dsp_n),
     .l1_in_valid(l1_in_valid),
@@ -1012,7 +1016,7 @@ module spc_tb;
   task automatic load_case(string name, output bit ok);
     string dir;
     int n, waits;
-    dir = {"tests/cases/", name, "/"};
+    dir = {"tests/cases/", name, CASE_SUFFIX, "/"};
     ok = 1'b1;
     foreach (setup_mem[k]) setup_mem[k] = 32'hBAD0_BAD0;
     foreach (frame_mem[k]) frame_mem[k] = 32'hBAD0_BAD0;
@@ -1086,6 +1090,8 @@ module spc_tb;
       fail($sformatf("setup.hex or final.hex of %s has no end marker", name));
       return;
     end
+    load_writes(dir, name, ok);
+    if (!ok) return;
     watchdog_cycles = 2 * (waits + 60 * setup_words + 4 * vector_frames) + 40000;
     $display("BENCH %s: case %s has %0d setup commands and %0d frames", test_name, name, setup_words, vector_frames);
   endtask
@@ -1105,6 +1111,82 @@ module spc_tb;
       end else begin
         fail($sformatf("setup.hex: unknown command %h", addr));
       end
+    end
+  endtask
+
+  // Writes in mid-run, from the case's writes.hex when it has one: input
+  // frame, address and data, three words a write
+  localparam int MAX_WRITES = 64;
+  localparam longint WRITE_MARGIN_PS = 100;
+
+  logic [31:0] write_mem [0:3*MAX_WRITES+2];
+  int write_count = 0;
+
+  task automatic load_writes(string dir, string name, output bit ok);
+    int fd, n;
+    ok = 1'b1;
+    write_count = 0;
+    fd = $fopen({dir, "writes.hex"}, "r");
+    if (fd == 0) return;
+    $fclose(fd);
+    foreach (write_mem[k]) write_mem[k] = 32'hBAD0_BAD0;
+    $readmemh({dir, "writes.hex"}, write_mem);
+    for (n = 0; n < MAX_WRITES && write_mem[3 * n] !== 32'hF_FFFF; n++) begin
+      if ($isunknown({write_mem[3 * n], write_mem[3 * n + 1], write_mem[3 * n + 2]}) ||
+          write_mem[3 * n] === 32'hBAD0_BAD0 || int'(write_mem[3 * n]) >= vector_frames ||
+          write_mem[3 * n + 1] >= 32'hFF0 || (n > 0 && write_mem[3 * n] <= write_mem[3 * n - 3])) begin
+        fail($sformatf("writes.hex of %s: write %0d is malformed or out of order", name, n));
+        ok = 1'b0;
+        return;
+      end
+    end
+    if (n == MAX_WRITES || n == 0) begin
+      fail($sformatf("writes.hex of %s has no end marker or no write", name));
+      ok = 1'b0;
+      return;
+    end
+    write_count = n;
+    $display("BENCH %s: case %s has %0d writes in mid-run", test_name, name, write_count);
+  endtask
+
+  // The lanes sample CTRL once a frame, at their commit. A write that the
+  // model takes at the output of input frame F must execute 14 to 17 cycles
+  // before that output leaves the east port. One cycle later it reaches the
+  // next frame's output, and one cycle earlier the frame before.
+  localparam int WRITE_LEAD = 14;
+
+  // Aim each write at its four cycles. The request rises at a pclk rising
+  // edge, and the command executes two clk_dsp edges after the first edge
+  // that follows it. Edges closer than WRITE_MARGIN_PS are skipped.
+  task automatic run_writes(int t0);
+    longint half, period, raise, offset;
+    int first, last, exec_cycle, frame;
+    apb_result_t r;
+    half = longint'($floor(half_ns * 1000.0 + 0.5));
+    period = 2 * half;
+    offset = longint'($floor(pclk_offset * 1000.0 + 0.5));
+    for (int n = 0; n < write_count; n++) begin
+      frame = int'(write_mem[3 * n]);
+      last = t0 + 4 * frame + LATENCY - WRITE_LEAD;
+      first = last - 3;
+      raise = offset + ((now_ps() + 2 * PCLK_PERIOD_PS - offset) / PCLK_PERIOD_PS + 1) * PCLK_PERIOD_PS;
+      exec_cycle = 0;
+      while (exec_cycle <= last) begin
+        exec_cycle = int'((raise - half) / period) + 4;
+        if (exec_cycle >= first && exec_cycle <= last && (raise - half) % period >= WRITE_MARGIN_PS &&
+            (raise - half) % period <= period - WRITE_MARGIN_PS)
+          break;
+        raise += PCLK_PERIOD_PS;
+      end
+      if (exec_cycle > last) begin
+        fail($sformatf("stimulus: write %0d of frame %0d cannot execute in cycles %0d to %0d", n, frame, first, last));
+        continue;
+      end
+      wait_until_ps(raise - PCLK_PERIOD_PS / 2);
+      apb_xfer(1'b1, int'(write_mem[3 * n + 1]), write_mem[3 * n + 2], r, 1'b1);
+      if (r.err || r.aborted) fail($sformatf("write %0d of frame %0d ended with apb_pslverr", n, frame));
+      $display("BENCH %s: write of %h to %s for the output of frame %0d executed in cycle %0d",
+               test_name, write_mem[3 * n + 2], reg_name(int'(write_mem[3 * n + 1])), frame, exec_cycle);
     end
   endtask
 
@@ -1145,6 +1227,7 @@ module spc_tb;
   // cycle of the block span, and only start edges that keep every pclk edge
   // of the crossing clear of clk_dsp edges are used, so both reads sample
   // the counter at the same point of the schedule.
+  // At three lanes the issues come 5 or 6 cycles apart, and the same holds.
   task automatic measure_updates(int t0);
     int first, length, start_frame, end_frame, blocks, span, pairs, total;
     real best, delta, lo, hi, t, first_edge, f;
@@ -1236,6 +1319,80 @@ module spc_tb;
     if (worst != 4.0) fail($sformatf("%0.3f cycles between east valids, expected 4", worst));
   endtask
 
+  // Depth of every slot's tone at the ports, over the window of the case's
+  // figures.txt, with the phase counted from the window's first output.
+  // This holds each slot to the bar on its own, beside the match with the
+  // model.
+  localparam real SLOT_DEPTH_DB = 40.0;
+
+  task automatic check_slot_depths(string name);
+    string line, key, text;
+    int fd, first, blocks, count, frame, band;
+    longint unsigned freq [SLOTS];
+    bit have [SLOTS];
+    real angle, c, s, xr, xi, yr, yi, in_re, in_im, out_re, out_im, power_in, power_out, depth, worst;
+    first = -1;
+    blocks = -1;
+    foreach (have[id]) have[id] = 1'b0;
+    fd = $fopen({"tests/cases/", name, CASE_SUFFIX, "/figures.txt"}, "r");
+    if (fd == 0) begin
+      fail($sformatf("figures.txt of case %s is missing", name));
+      return;
+    end
+    while ($fgets(line, fd) > 0) begin
+      if ($sscanf(line, "%s %s", key, text) != 2) continue;
+      if (key == "window_first_output") void'($sscanf(text, "%d", first));
+      if (key == "window_blocks") void'($sscanf(text, "%d", blocks));
+      for (int id = 0; id < SLOTS; id++)
+        if (key == $sformatf("slot%0d_tone_freq", id)) have[id] = ($sscanf(text, "%d", freq[id]) == 1);
+    end
+    $fclose(fd);
+    if (first < 0 || blocks <= 0 || have.sum() with (int'(item)) != SLOTS) begin
+      fail($sformatf("figures.txt of case %s lacks the window or a slot's tone frequency", name));
+      return;
+    end
+
+    // Rotate each band's inputs and outputs by the slot's tone and average
+    count = blocks * BLOCK;
+    worst = 1000.0;
+    for (int id = 0; id < SLOTS; id++) begin
+      band = (id >> 1) & 1;
+      in_re = 0.0;
+      in_im = 0.0;
+      out_re = 0.0;
+      out_im = 0.0;
+      for (int n = 0; n < count; n++) begin
+        frame = first + n;
+        angle = -2.0 * 3.14159265358979323846 * real'((freq[id] * longint'(n)) % 64'h1_0000_0000) / 4294967296.0;
+        c = $cos(angle);
+        s = $sin(angle);
+        if (band == 0 ? !east_data_l1.exists(frame) : !east_data_l5.exists(frame)) begin
+          fail($sformatf("slot %0d: no %s output of frame %0d in the window", id, band_name(band), frame));
+          return;
+        end
+        if (band == 0 ? west_data_l1.exists(frame) : west_data_l5.exists(frame)) begin
+          xr = $itor($signed(band == 0 ? west_data_l1[frame][15:0] : west_data_l5[frame][15:0]));
+          xi = $itor($signed(band == 0 ? west_data_l1[frame][31:16] : west_data_l5[frame][31:16]));
+          in_re += xr * c - xi * s;
+          in_im += xr * s + xi * c;
+        end
+        yr = $itor($signed(band == 0 ? east_data_l1[frame][15:0] : east_data_l5[frame][15:0]));
+        yi = $itor($signed(band == 0 ? east_data_l1[frame][31:16] : east_data_l5[frame][31:16]));
+        out_re += yr * c - yi * s;
+        out_im += yr * s + yi * c;
+      end
+      power_in = (in_re * in_re + in_im * in_im) / (count * count);
+      power_out = (out_re * out_re + out_im * out_im) / (count * count);
+      depth = 10.0 * $log10(power_in / (power_out > 1.0e-3 ? power_out : 1.0e-3));
+      if (depth < worst) worst = depth;
+      $display("BENCH %s: slot %0d (%s) tone %0.1f dB below its input over outputs %0d to %0d",
+               test_name, id, band_name(band), depth, first, first + count - 1);
+      if (depth < SLOT_DEPTH_DB)
+        fail($sformatf("slot %0d removed %0.1f dB of its tone, expected at least %0.1f", id, depth, SLOT_DEPTH_DB));
+    end
+    $display("BENCH %s: shallowest slot tone %0.1f dB", test_name, worst);
+  endtask
+
   task automatic run_vectors(string name);
     bit ok;
     int t0, valid1, valid5;
@@ -1255,6 +1412,7 @@ module spc_tb;
     traffic_on = 1'b1;
     fork
       if (name == "workload") measure_updates(t0);
+      if (write_count > 0) run_writes(t0);
       begin
         for (int m = 1024; m < vector_frames + RING; m += 1024) begin
           wait_until_cycle(t0 + 4 * m);
@@ -1275,6 +1433,7 @@ module spc_tb;
       fail($sformatf("%0d L1 and %0d L5 outputs matched, the case has %0d and %0d samples",
                      matched[0], matched[1], valid1, valid5));
     if (name == "workload") cycles_per_sample();
+    if (LANES > 2 && name == "converge") check_slot_depths(name);
 
     phase("final registers");
     wait_cycles(512);
@@ -1339,7 +1498,7 @@ module spc_tb;
       begin
         wait (rst_dsp_n === 1'b0);
         #0.5;
-        apb_xfer(1'b1, A_CTRL, 32'h0000_0003, r, 1'b1);
+        apb_xfer(1'b1, A_CTRL, ALL_LANES, r, 1'b1);
       end
     join
     if (r.aborted || !r.err) fail("a write started while rst_dsp_n was low ended without apb_pslverr");
@@ -1376,7 +1535,7 @@ module spc_tb;
     apb_write(A_L1_HALF_BW, khz_to_freq(10000));
     write40(A_L5_CENTER, khz_to_freq(1176450));
     apb_write(A_L5_HALF_BW, khz_to_freq(10000));
-    apb_write(A_CTRL, 32'h0000_0103);
+    apb_write(A_CTRL, 32'h0000_0100 | ALL_LANES);
     apb_write(A_COMMIT, 32'h1);
     apb_write(A_CAPT_CTRL, 32'h0000_0003);
     stop = 1'b0;
@@ -1460,6 +1619,12 @@ module spc_tb;
     apb_write(A_L1_HALF_BW, khz_to_freq(10000));
     write40(A_L5_CENTER, khz_to_freq(1176450));
     apb_write(A_L5_HALF_BW, khz_to_freq(10000));
+
+    // Widen the L1 harmonics of source 2 so that the third lane's L1 slots get candidates too
+    if (LANES > 2) begin
+      apb_write(A_SRC_ORDER + 8, 32'h8000_9F9C);
+      apb_write(A_L1_HALF_BW, khz_to_freq(20000));
+    end
     apb_write(A_COMMIT, 32'h1);
     wait_sets_idle("pass after the reset");
     expect_reg(A_CAND_COUNT, model_candidate_count, 32'hFFFF_FFFF, "pass after the reset");
@@ -1477,7 +1642,7 @@ module spc_tb;
     int arm_start, arm_end, first;
     seen_t captured [256];
     phase("reset during a capture and spur updates");
-    apb_write(A_CTRL, 32'h0000_0003);
+    apb_write(A_CTRL, ALL_LANES);
     wait_cycles(LATENCY + 64);
     apb_read(A_UPDATE_COUNT, got);
     $display("BENCH %s: %0d hand-offs counted before the reset", test_name, got);
@@ -1783,7 +1948,7 @@ module spc_tb;
     int addr, m, m1, m2, m3, first, arm_start, arm_end, diffs, exact_before;
     seen_t captured [256];
     int unmapped [12] = '{12'h02C, 12'h030, 12'h03C, 12'h07C, 12'h08C, 12'h0B0, 12'h0FC,
-                          12'h120, 12'h13C, 12'h160, 12'h200, 12'h3FC};
+                          A_SLOT + 4 * SLOTS, 12'h13C, A_SLOT_FREQ + 4 * SLOTS, 12'h200, 12'h3FC};
     int picks [24] = '{0, 1, 2, 3, 4, 5, 6, 7, 8, 9, 10, 11, 12, 100, 117, 118, 127, 128,
                        240, 245, 250, 253, 254, 255};
     real power_in, power_out, x, y;
@@ -2081,7 +2246,7 @@ module spc_tb;
     check_slots("after the tone");
 
     phase("reconfiguration while running");
-    apb_write(A_CTRL, 32'h0000_0003);
+    apb_write(A_CTRL, ALL_LANES);
     wait_cycles(200);
     apb_write(A_CTRL, 32'h0000_0102);
     wait_cycles(150);
@@ -2098,6 +2263,7 @@ module spc_tb;
     if (exact_count - exact_before < 300) fail("too few outputs checked with every lane disabled");
 
     lane_one_replay();
+    if (LANES > 2) lane_two_replay();
     drain();
   endtask
 
@@ -2204,6 +2370,121 @@ module spc_tb;
     tone_base = '{-1, -1, -1};
     tone_band = 0;
     check_slots("after the lane 1 tones");
+  endtask
+
+  // Two L5 spurs on the third lane, behind the four that source 0 keeps on
+  // lanes 0 and 1. They are replayed after a restart on noise and after the
+  // lane alone was disabled and enabled again in mid-traffic. While it is
+  // disabled every output must equal its input shifted by 4.
+  task automatic lane_two_replay();
+    logic [31:0] word_a, word_b, lane_bit;
+    logic [23:0] retune_a, retune_b;
+    int spur_a, spur_b, m, m1, m2, m3, m4, diffs, exact_before;
+    int replay [3];
+    real angle_a, angle_b, power_in, power_out, x, y;
+    spur_a = SLOTS - 2;
+    spur_b = SLOTS - 1;
+    lane_bit = 32'(1) << (LANES - 1);
+
+    phase("two spurs on lane 2");
+    write40(A_SRC_FREQ + 8, khz_to_freq(5002));
+    apb_write(A_SRC_ORDER + 4, 32'h8000_EDEC);
+    apb_write(A_COMMIT, 32'h1);
+    wait_sets_idle("two spurs on lane 2");
+    check_slots("two spurs on lane 2");
+    if (!model_enable[spur_a] || !model_enable[spur_b] || model_source[spur_a] != 1 || model_source[spur_b] != 1 ||
+        model_order[spur_a] != 236 || model_order[spur_b] != 237 || !model_enable[2] || !model_enable[3] ||
+        !model_enable[6] || !model_enable[7] || model_source[2] != 0 || model_source[7] != 0)
+      fail("stimulus: the third lane's L5 slots do not hold source 1 behind source 0");
+    for (int id = 0; id < SLOTS; id++)
+      if (((id >> 1) & 1) == 0 && model_enable[id]) fail($sformatf("stimulus: L1 spur %0d is enabled", id));
+    apb_write(A_CTRL, lane_bit);
+
+    // Table writes are refused while the third lane alone is enabled
+    for (int j = 0; j < 2; j++)
+      expect_error(1'b1, A_SINCOS + 4 * ((91 + 67 * j) % 256), ~sincos_word((91 + 67 * j) % 256, AMPLITUDE),
+                   "sine table write with lane 2 enabled");
+
+    // Build the tone pair on the words of the two spurs
+    retune_a = {2'd1, 22'd5000};
+    retune_b = {2'd1, 22'd5004};
+    word_a = 32'(candidate_word(1, 236, 1, khz_to_freq(5000), model_work_center[1], model_work_half_bw[1]));
+    word_b = 32'(candidate_word(1, 237, 1, khz_to_freq(5000), model_work_center[1], model_work_half_bw[1]));
+    for (int k = 0; k < TONE_FRAMES; k++) begin
+      angle_a = 2.0 * 3.14159265358979323846 * real'(64'(word_a) * k % 64'h1_0000_0000) / 4294967296.0 + 0.7;
+      angle_b = 2.0 * 3.14159265358979323846 * real'(64'(word_b) * k % 64'h1_0000_0000) / 4294967296.0 + 2.6;
+      tone_mem[k] = {12'($rtoi($floor(600.0 * ($sin(angle_a) + $sin(angle_b)) + 0.5))),
+                     12'($rtoi($floor(600.0 * ($cos(angle_a) + $cos(angle_b)) + 0.5)))};
+    end
+    tone_band = 1;
+    tone_len = TONE_FRAMES;
+
+    // Restart on the tone, move away on noise, restart on the tone again
+    m1 = frame_now() + 8;
+    m2 = m1 + TONE_FRAMES;
+    m3 = m2 + 128;
+    tone_base[0] = m1;
+    tone_base[1] = m3;
+    retune_at(frame_cycle(m1, 2), retune_a);
+    retune_at(frame_cycle(m2, 2), retune_b);
+    retune_at(frame_cycle(m3, 2), retune_a);
+    m = m3 + TONE_FRAMES + 8;
+    retune_at(frame_cycle(m, 2), retune_b);
+    wait_until_cycle(frame_cycle(m + 16, 0) + LATENCY);
+
+    phase("lane 2 disabled and enabled again");
+    apb_write(A_CTRL, 32'h0000_0000);
+    exact_before = exact_count;
+    wait_cycles(LATENCY + 400);
+    $display("BENCH %s: %0d outputs equal to the input shifted by 4 with lane 2 disabled",
+             test_name, exact_count - exact_before);
+    if (exact_count - exact_before < 300) fail("too few outputs checked with lane 2 disabled");
+    apb_write(A_CTRL, lane_bit);
+    m4 = frame_now() + 8;
+    m4 += (m1 - m4) & 15;
+    tone_base[2] = m4;
+    retune_at(frame_cycle(m4, 2), retune_a);
+    wait_until_cycle(frame_cycle(m4 + TONE_FRAMES, 0) + LATENCY + 4);
+
+    // Compare the replays, then measure the last
+    replay = '{m1, m3, m4};
+    for (int r = 1; r < 3; r++) begin
+      for (int k = 0; k < TONE_FRAMES; k++) begin
+        if (!east_data_l5.exists(replay[0] + k) || !east_data_l5.exists(replay[r] + k)) begin
+          fail($sformatf("lane 2 tone output of frame %0d or %0d missing", replay[0] + k, replay[r] + k));
+          break;
+        end
+        if (east_data_l5[replay[0] + k] !== east_data_l5[replay[r] + k]) begin
+          fail($sformatf("lane 2 replay %0d differs at step %0d: %h after the first restart, %h now",
+                         r + 1, k, east_data_l5[replay[0] + k], east_data_l5[replay[r] + k]));
+          break;
+        end
+      end
+    end
+    diffs = 0;
+    power_in = 0.0;
+    power_out = 0.0;
+    for (int k = 0; k < TONE_FRAMES; k++) begin
+      if (!east_data_l5.exists(m4 + k) || !west_data_l5.exists(m4 + k)) break;
+      if (east_data_l5[m4 + k] !== west_data_l5[m4 + k]) diffs++;
+      if (k >= TONE_FRAMES - 48) begin
+        x = $itor($signed(west_data_l5[m4 + k][15:0]));
+        y = $itor($signed(west_data_l5[m4 + k][31:16]));
+        power_in += x * x + y * y;
+        x = $itor($signed(east_data_l5[m4 + k][15:0]));
+        y = $itor($signed(east_data_l5[m4 + k][31:16]));
+        power_out += x * x + y * y;
+      end
+    end
+    $display("BENCH %s: lane 2 changed %0d of %0d tone outputs, residual %0.1f dB below the tones",
+             test_name, diffs, TONE_FRAMES, 10.0 * $log10(power_in / (power_out + 1.0)));
+    if (diffs < TONE_FRAMES / 2) fail($sformatf("lane 2 changed only %0d of %0d tone outputs", diffs, TONE_FRAMES));
+    if (power_out * 10.0 > power_in) fail("lane 2 removed less than 10 dB of the tones");
+
+    apb_write(A_CTRL, 32'h0000_0000);
+    tone_base = '{-1, -1, -1};
+    tone_band = 0;
+    check_slots("after the lane 2 tones");
   endtask
 
   // Selection entries with odd sources
@@ -2963,6 +3244,7 @@ module spc_tb;
   bit started = 1'b0;
 
   function automatic bit is_vector_case(string name);
+    if (LANES > 2 && name == "lane_toggle") return 1'b1;
     return name == "workload" || name == "converge" || name == "retune_queue" || name == "retune_phase" ||
            name == "prehop" || name == "overlap" || name == "restart_staged" || name == "sat_angle";
   endfunction

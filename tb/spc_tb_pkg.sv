@@ -1,13 +1,21 @@
 // Pauridia-SPC testbench definitions
 
+`ifndef SPC_LANES
+`define SPC_LANES 2
+`endif
+
 package spc_tb_pkg;
 
-  localparam int LANES = 2;
+  localparam int LANES = `SPC_LANES;
   localparam int SLOTS = 4 * LANES;
+  localparam logic [31:0] ALL_LANES = 32'((1 << LANES) - 1);
   localparam int LATENCY = 1036;
   localparam int RING = 256;
   localparam int BLOCK = 16;
   localparam int AMPLITUDE = 30000;
+
+  // Vector cases of the three-lane derivative sit in folders of their own
+  localparam string CASE_SUFFIX = (LANES == 3) ? "_lanes3" : "";
 
   // Register map
   localparam int A_ID = 12'h000;
@@ -51,7 +59,7 @@ package spc_tb_pkg;
   localparam logic [31:0] RLS_P0_RESET = 32'd65536;
 
   // Registers with their reset values and read masks
-  localparam int NREGS = 53;
+  localparam int NREGS = 37 + 2 * SLOTS;
 
   function automatic int reg_addr(int n);
     if (n < 11) return 4 * n;
@@ -59,8 +67,8 @@ package spc_tb_pkg;
     if (n < 26) return A_L1_CENTER + 4 * (n - 23);
     if (n < 29) return A_L5_CENTER + 4 * (n - 26);
     if (n < 37) return A_WORK_FREQ + 4 * (n - 29);
-    if (n < 45) return A_SLOT + 4 * (n - 37);
-    return A_SLOT_FREQ + 4 * (n - 45);
+    if (n < 37 + SLOTS) return A_SLOT + 4 * (n - 37);
+    return A_SLOT_FREQ + 4 * (n - 37 - SLOTS);
   endfunction
 
   function automatic logic [31:0] reg_reset(int addr);
@@ -75,7 +83,7 @@ package spc_tb_pkg;
 
   // Writable bits of the RW registers, 0 for the others
   function automatic logic [31:0] rw_mask(int addr);
-    if (addr == A_CTRL) return 32'h0000_0103;
+    if (addr == A_CTRL) return 32'h0000_0100 | ALL_LANES;
     if (addr == A_RLS_CFG) return 32'h0000_1F1F;
     if (addr == A_RLS_ENERGY || addr == A_RLS_P0) return 32'h0001_FFFF;
     if (addr == A_CAPT_CTRL) return 32'h0000_0006;
