@@ -240,9 +240,9 @@ ci:
 	@echo "ci: [1/4] tools"; $(MAKE) --no-print-directory check-tools
 	@echo "ci: [2/4] reference model"; python3 model/test_model.py
 	@echo "ci: [3/4] own checks that need no layout"; \
-		$(MAKE) --no-print-directory reset-x reset-x-bad barred-cells-bad current-density-bad eco-check-bad rls-schedule-bad
+		$(MAKE) --no-print-directory reset-x reset-x-bad barred-cells-bad current-density-bad eco-check-bad
 	@echo "ci: [4/4] broken copies of the RTL, and each product's chain, side by side"; mkdir -p $(CI_LOG_DIR); status=0; \
-	{ $(MAKE) --no-print-directory -j $(CI_JOBS) release-bench-bad merge-flag-bench-bad > $(CI_LOG_DIR)/broken_copies.log 2>&1; \
+	{ $(MAKE) --no-print-directory -j $(CI_JOBS) release-bench-bad merge-flag-bench-bad rls-schedule-bad > $(CI_LOG_DIR)/broken_copies.log 2>&1; \
 		echo $$? > $(CI_LOG_DIR)/broken_copies.status; } & \
 	{ $(MAKE) --no-print-directory ci-product > $(CI_LOG_DIR)/pauridia_spc.log 2>&1; echo $$? > $(CI_LOG_DIR)/pauridia_spc.status; } & \
 	{ $(MAKE) --no-print-directory PRODUCT=pauridia_spc3 ci-product > $(CI_LOG_DIR)/pauridia_spc3.log 2>&1; \
@@ -374,7 +374,7 @@ signoff signoff-derivative signoff-release signoff-lib014: SIGNOFF_JOBS = $(SIGN
 
 # The kit's extra DRC rules on one database's GDS, split over SIGNOFF_JOBS parts: 43 minutes on six (run d1)
 drc-extra: | $(OWN_DIR)
-	@$(call signoff_verdict,run $(SIGNOFF_CONFIG) -D variant=$(VARIANT) -D decks=extra --only drc --out $(SIGNOFF_DIR)/drc-extra-$(VARIANT),$(OWN_DIR)/drc_extra_$(VARIANT).log,"SIGNOFF PARTIAL "*,drc-extra $(VARIANT))
+	@$(call signoff_verdict,run $(SIGNOFF_CONFIG) $(call variant_option,$(VARIANT)) -D decks=extra --only drc --out $(SIGNOFF_DIR)/drc-extra-$(VARIANT),$(OWN_DIR)/drc_extra_$(VARIANT).log,"SIGNOFF PARTIAL "*,drc-extra $(VARIANT))
 
 # The project's own checks of one database (VARIANT), all run before any failure counts
 LAYOUT_CHECKS := scan-shift scan-enable barred-cells current-density clock-slew
@@ -598,3 +598,4 @@ include reports.mk
 include measure.mk
 include bench.mk
 include liberty.mk
+include rls.mk

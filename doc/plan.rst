@@ -252,11 +252,103 @@ them as a staged update. An invalid hand-off changes nothing and stages
 nothing.
 
 The engine issues the ``4*LANES`` updates of a block at fixed cycles after the
-hand-off: spur ``id`` at cycle ``8*id`` (at ``LANES = 3``, twelve issues on a
-5, 5, 6 cycle pattern). A slot's state is read at its issue and written back
-before its next issue. Each of the three multipliers takes registered operands,
-selected one cycle earlier, and has two pipeline stages. The reciprocal unit
-accepts an operand at every issue.
+hand-off: spur ``id`` at cycle ``8*id`` (at ``LANES = 3``, at cycle
+``floor(64*id/12)``, twelve issues on a 5, 5, 6 cycle pattern). A slot's state
+is read at its issue and written back before its next issue. Each of the three
+multipliers takes registered operands, selected one cycle earlier, and has two
+pipeline stages. Two reciprocal units take alternate issues, unit ``id mod 2``
+serving spur ``id``.
+
+Reservation table
+~~~~~~~~~~~~~~~~~
+
+The cycles of the schedule count from phase 1 of the third frame of a block,
+where the hand-off of spur 0 is complete. Every stage of an update falls at a
+fixed offset from its issue and claims the resources below. A multiplier is
+claimed in the cycle in which its operands are selected. The operand registers
+load at the end of that cycle, the two multiplier stages follow, and the
+product is read three cycles after the claim.
+
+==============  ======  ==============================================================
+Stage           Offset  Claims
+==============  ======  ==============================================================
+Deliver         -6      c read, for the result of the update issued in the block before
+Issue           0       Multipliers 0, 1 and 2 (steps 1 and 7), p read, w read
+Reciprocal      3       Reciprocal unit ``id mod 2``, loaded here and stepping through
+                        offset 11
+Gain            12      Multiplier 2 (step 4), p read, the quotient of the unit
+Update          15      Multipliers 0 and 1 (step 8), p write
+Weight          18      Multipliers 0 and 1 (step 10), w read, w write
+Write           22      c read, c write
+==============  ======  ==============================================================
+
+Multipliers 0 and 1 take three products of each update and multiplier 2 takes
+two, eight in all. Step 10 takes the high 18 bits of ``dw`` on the multipliers
+and forms the products of its low three bits apart. At three lanes a multiplier
+has room for at most 5 products of each update (15 in all), and at two lanes
+for 8. The deliver stage reads ``w_e`` through a multiplexer of its own, so it
+does not claim the w read.
+
+The table below gives the claims of each cycle at three lanes over the 16
+cycles from cycle 32, which holds the issues of spurs 6, 7 and 8. Each entry
+names the stage and its spur, and a reciprocal entry also names the unit. The
+pattern repeats every 16 cycles with the spur numbers advanced by 3 (modulo
+12), and the reciprocal units change places.
+
+=====  ================  ============  ==============  =======  ========  ==========  ========  ========  =======
+Cycle  Multipliers 0, 1  Multiplier 2  Reciprocal      p read   w read    c read      p write   w write   c write
+=====  ================  ============  ==============  =======  ========  ==========  ========  ========  =======
+32     issue 6           issue 6                       issue 6  issue 6   write 2                         write 2
+33                       gain 4        read 4, unit 0  gain 4
+34     weight 3                                                 weight 3                        weight 3
+35                                     load 6, unit 0
+36     update 4                                                           deliver 8   update 4
+37     issue 7           issue 7                       issue 7  issue 7
+38                       gain 5        read 5, unit 1  gain 5             write 3                         write 3
+39     weight 4                                                 weight 4                        weight 4
+40                                     load 7, unit 1
+41     update 5                                                                       update 5
+42     issue 8           issue 8                       issue 8  issue 8   deliver 9
+43                                                                        write 4                         write 4
+44     weight 5          gain 6        read 6, unit 0  gain 6   weight 5                        weight 5
+45                                     load 8, unit 0
+46
+47     update 6                                                           deliver 10  update 6
+=====  ================  ============  ==============  =======  ========  ==========  ========  ========  =======
+
+At two lanes the claims repeat every 8 cycles. From cycle 32, which holds the
+issue of spur 4, they are:
+
+=====  ================  ============  ==============  =======  ========  =========  ========  ========  =======
+Cycle  Multipliers 0, 1  Multiplier 2  Reciprocal      p read   w read    c read     p write   w write   c write
+=====  ================  ============  ==============  =======  ========  =========  ========  ========  =======
+32     issue 4           issue 4                       issue 4  issue 4
+33
+34     weight 2                                                 weight 2  deliver 5            weight 2
+35                                     load 4, unit 0
+36                       gain 3        read 3, unit 1  gain 3
+37
+38                                                                        write 2                        write 2
+39     update 3                                                                      update 3
+=====  ================  ============  ==============  =======  ========  =========  ========  ========  =======
+
+Two stages that share a resource meet in one cycle when their offsets differ by
+the distance between two issues, modulo 64. At two lanes every such distance is
+a multiple of 8. At three lanes the issues fall at 0, 5 and 10 of every 16
+cycles, and the distances are 0, 5, 6, 10 or 11 modulo 16. The offsets of the
+stages that share a resource differ by 3, 15 and 18 on multipliers 0 and 1, by
+12 on multiplier 2 and the p read, by 18 on the w read and by 28 on the c read.
+None of these is 0 modulo 8, or 0, 5, 6, 10 or 11 modulo 16, so the table
+holds no double claim at either lane count. Each field is written by one stage
+alone, and its write can be claimed twice only by two issues in one cycle. A
+reciprocal unit steps for nine cycles after its load and is read at offset 12,
+and two issues of one unit are at least 10 cycles apart at three lanes and 16 at
+two. A new offset must keep to these rules at both lane counts.
+
+Assertions in the engine check every cycle after the frame is aligned that no
+multiplier, state port or reciprocal unit is claimed twice, and stop the
+simulation with ``RLS schedule conflict`` when one is. ``make
+rls-schedule-bad`` shows them failing on broken copies of the schedule.
 
 Generations
 -----------

@@ -515,4 +515,47 @@ module spc_rls #(
     wb_c   <= c_read;
   end
 
+  // Check the schedule for double claims
+  // A resource's claims add up the spurs at each stage that uses it, so two
+  // spurs at one stage count as well as two stages in one cycle. The checks
+  // read only the schedule, so a fault shows within a block of alignment.
+  function automatic int spurs_at(input int offset);
+    int count;
+    count = 0;
+    for (int id = 0; id < NS; id++) begin
+      if (block_cycle - 6'(offset) == 6'(issue_offset(id)))
+        count++;
+    end
+    return count;
+  endfunction
+
+  // Hold a unit from its load to the cycle before the gain reads it, since the
+  // next load may fall in the cycle of the read
+  function automatic int recip_holders(input int unit);
+    int count;
+    count = 0;
+    for (int id = 0; id < NS; id++) begin
+      if (id % 2 == unit && 6'(block_cycle - 6'(S_RECIP) - 6'(issue_offset(id))) < 6'(S_GAIN - S_RECIP))
+        count++;
+    end
+    return count;
+  endfunction
+
+  always @(posedge clk) begin
+    if (rst_n && frame_aligned) begin
+      assert (spurs_at(S_ISSUE) + spurs_at(S_UPDATE) + spurs_at(S_WEIGHT) <= 1)
+        else $error("RLS schedule conflict: multipliers 0 and 1 claimed twice at block cycle %0d", block_cycle);
+      assert (spurs_at(S_ISSUE) + spurs_at(S_GAIN) <= 1)
+        else $error("RLS schedule conflict: multiplier 2 and the p read claimed twice at block cycle %0d", block_cycle);
+      assert (spurs_at(S_ISSUE) + spurs_at(S_WEIGHT) <= 1)
+        else $error("RLS schedule conflict: w read claimed twice at block cycle %0d", block_cycle);
+      assert (spurs_at(S_DELIVER) + spurs_at(S_WRITE) <= 1)
+        else $error("RLS schedule conflict: c read claimed twice at block cycle %0d", block_cycle);
+      assert (spurs_at(S_UPDATE) <= 1 && spurs_at(S_WEIGHT) <= 1 && spurs_at(S_WRITE) <= 1)
+        else $error("RLS schedule conflict: a field write claimed twice at block cycle %0d", block_cycle);
+      assert (recip_holders(0) <= 1 && recip_holders(1) <= 1)
+        else $error("RLS schedule conflict: a reciprocal unit claimed twice at block cycle %0d", block_cycle);
+    end
+  end
+
 endmodule
