@@ -618,6 +618,8 @@ and repair the cells and macros fill 57.6% of the core. The first synthesis,
 at an earlier RTL, is recorded in runs/. The core lies 10.08 um inside the die on the west and east and
 11.34 um on the north and south, so that sites and rows stay on the track grid.
 The north macro row needs 1846.56 um, so the width is set by utilization alone.
+The three-lane derivative has an outline and a north row of its own (Three-lane
+derivative).
 
 ==========================  ===========================================================
 Region                      Contents
@@ -898,6 +900,110 @@ a spare cell is missing or sized, if its output gained a load or if an input
 left its tie. The names are ``spare_NNN_<cell>_<k>`` for the gates,
 ``spare_NNN_flop_<k>`` for the flops, ``spare_NNN_tie`` and ``spare_NNN_low``
 for the tie and its net, where ``NNN`` numbers the group.
+
+Three-lane derivative
+---------------------
+
+``pauridia_spc3`` is this design at ``LANES`` = 3, for receivers that must
+cancel six spurs in each band. It is a product of its own beside the two-lane
+block, with its own database, and it replaces nothing. Its RTL is the two-lane
+block's RTL. Its design description (``designs/pauridia_spc3.json``) sets the
+defines ``SPC_TOP`` to ``pauridia_spc3`` and ``SPC_LANES`` to 3, and with no
+define the same files give ``pauridia_spc`` at two lanes. No unit is copied.
+Every difference between the two products is behind ``LANES``, as a generate
+branch or a parameter whose two-lane value gives the released logic, or behind
+the derivative's own settings, so that the two-lane block's netlist and routed
+databases keep release 2.0.1's SHA-256 sums.
+
+==============================  ==============================  ==============================
+Item                            ``pauridia_spc``                ``pauridia_spc3``
+==============================  ==============================  ==============================
+Lanes, spur slots               2, 8 (4 a band)                 3, 12 (6 a band)
+``ID``                          ``0x5350_0002``                 ``0x5350_0003``
+``CTRL`` lane enable            bits 1:0                        bits 2:0
+RLS issues a block              8, every 8 cycles               12, on a 5, 5, 6 pattern
+Latency ``L``                   1,036 cycles (``P`` = 12)       1,036 cycles (``P`` = 12)
+SRAMs                           6                               7
+Kit                             as shipped, then the update     the update, from synthesis on
+                                by ECO
+Setup margin at sign-off        5% of the period (base)         0.10 ns
+==============================  ==============================  ==============================
+
+Lane 2 is the instance ``g_lane2.u_lane2``, because it sits in the generate
+branch that only three lanes build, and its table is
+``g_lane2.u_lane2.u_sincos``. It serves L1 and L5 spurs 8 and 9 (slots 8 to
+11). The spur sum of each band has three lane terms, and the third term costs
+no pipeline stage, so ``P`` stays 12 and the latency is the two-lane block's.
+Ports, their widths, clocks, resets, modes and port budgets are the two-lane
+block's. The RLS engine issues the twelve updates of a block on the 5, 5, 6
+pattern, and the reservation table under RLS update shows that no multiplier,
+reciprocal unit or state port is claimed twice in a cycle, which an assertion
+in the engine checks in every simulation.
+
+Size and outline
+~~~~~~~~~~~~~~~~
+
+The first synthesis of the derivative, on the updated kit with the five banned
+cells barred, gives 93,289 standard cells, 12,633 of them registers, and seven
+SRAMs. That is 1.41 times the two-lane block's 66,058 cells and 1.35 times its
+9,391 registers, against the plan's estimate of about 92,000 and 12,700.
+
+=====================  ==========  =========  =====  =======
+Unit                   Logic       Registers  SRAMs  Share
+=====================  ==========  =========  =====  =======
+``g_lane2.u_lane2``    17,147      2,095      1      20.5%
+``u_lane1``            16,977      2,095      1      20.4%
+``u_lane0``            16,936      2,095      1      20.3%
+``u_rls``              13,895      1,638      0      16.6%
+``u_pred``             10,811      3,454      1      15.2%
+``u_apb``              2,459       676        0      3.3%
+``u_cancel``           1,314       133        0      1.5%
+``u_la_l1``            127         205        1      0.4%
+``u_capt``             150         81         1      0.2%
+``u_la_l5``            90          97         1      0.2%
+``u_frame``            23          62         0      0.1%
+Top level              1,155       2          0      1.2%
+Total                  81,084      12,633     7      93,724
+=====================  ==========  =========  =====  =======
+
+The table comes from a second synthesis that keeps every module apart
+(``make PRODUCT=pauridia_spc3 unit-cells``), which counts 0.47% more cells
+than the flat one.
+
+The outline follows from that netlist. With every flop counted at the area of
+its scan flop, the cells take 1,575,904 um2, and the seven macros 390,112 um2.
+At 53% utilization the core needs 3,709,465 um2, which in a 2:1 rectangle is
+about 2,724 by 1,362 um. The core is 359 rows of 5,707 sites, 2739.36 by
+1357.02 um (52.9%), 10.08 um inside the die on the west and east and 11.34 um
+on the north and south, so the die is 2759.52 by 1379.70 um (3,807,310 um2,
+aspect 2.000). The outline is fixed at the derivative's RTL freeze and stands
+as a goal on the die area in its sign-off configuration. The floorplan stage
+stops if the cells, counted the same way, would need more than 53% of it.
+
+Floorplan
+~~~~~~~~~
+
+The north row holds five macros, flush with the core top, pins facing south,
+west to east ``u_la_l1``, ``u_la_l5``, ``u_lane0.u_sincos``,
+``u_lane1.u_sincos`` and ``g_lane2.u_lane2.u_sincos``, with 60 um channels:
+2,323 um of the 2,739 um core width. Every lane sits under its own table. The
+south row, the halos, the pin sides and order, the layers, the grid and its
+pitches, the clock structure, the scan chains (8, chain 0 on ``pclk``), the
+spare cells and the reset and scan-enable trees are the two-lane block's, built
+by the same scripts, which find their objects by query. The derivative's
+outline and macro row are its own settings (``flow/settings_spc3.tcl``), read
+over the two-lane block's.
+
+Kit
+~~~
+
+The derivative is built on the kit update from synthesis on. Synthesis and
+layout never use the five banned cells, hold repair included. Synthesis
+estimates wires from the updated technology LEF, and the layout flow and the
+sign-off extract with the updated rules and layer RC (wire capacitance of
+Metal1 to Metal5 and TopMetal1 times 1.12). There is one database and no ECO.
+The setup margin at sign-off is 0.10 ns at the slow corner, since no later kit
+update is planned.
 
 Internal interfaces
 -------------------
