@@ -1,9 +1,13 @@
 # Release testbench runs on broken copies of the RTL
 
-RELEASE_BENCH_DIR := $(BUILD)/bench_rel
+RELEASE_BENCH_DIR := $(PRODUCT_DIR)/bench_rel
 RELEASE_BENCH_CASES := tests/cases
-# Each folder of broken copies and the test that must refuse them
+# Each folder of broken copies and the test that must refuse them, for each product's bench
+ifdef KIT_DIR
+RELEASE_BENCH_BAD := mutant17_bad:regs
+else
 RELEASE_BENCH_BAD := select_source_bad:select_source retune_merged_bad:retune_merged
+endif
 
 .PHONY: release-bench-bad
 
@@ -26,7 +30,7 @@ release-bench-bad: $(RELEASE_BENCH_DIR)/bad/unbroken.result $(addprefix $(RELEAS
 $(RELEASE_BENCH_DIR)/bad/unbroken.result: FORCE
 	@dir=$(RELEASE_BENCH_DIR)/bad/unbroken; rm -rf $$dir; mkdir -p $$dir; cp -r rtl $$dir/rtl; \
 	echo "release-bench: unbroken copy"; \
-	if RUNS_OF="$(RELEASE_BENCH_TESTS)" RTL_DIR=$$dir/rtl BUILD_DIR=$$dir/bench tb/run.sh > $$dir/bench.log 2>&1; then \
+	if RUNS_OF="$(RELEASE_BENCH_TESTS)" RTL_DIR=$$dir/rtl BUILD_DIR=$$dir/bench DESIGN_JSON=$(DESIGN_JSON) tb/run.sh > $$dir/bench.log 2>&1; then \
 		{ echo "release-bench: unbroken copy passed the runs that take $(RELEASE_BENCH_TESTS)"; grep "^test=" $$dir/bench.log; } > $@; \
 	else { echo "release-bench: the unbroken copy failed"; tail -n 10 $$dir/bench.log; } > $@; fi
 
@@ -36,7 +40,7 @@ $(RELEASE_BENCH_DIR)/bad/%.result: FORCE
 	echo "release-bench: broken copy $* against $$test"; \
 	if ! patch -d $$dir -p1 --no-backup-if-mismatch -F0 -s < $(RELEASE_BENCH_CASES)/$*.patch; then \
 		echo "release-bench: $$name does not apply" > $@; exit 0; fi; \
-	RUNS_OF=$$test RTL_DIR=$$dir/rtl BUILD_DIR=$$dir/bench tb/run.sh > $$dir/bench.log 2>&1; result=$$?; \
+	RUNS_OF=$$test RTL_DIR=$$dir/rtl BUILD_DIR=$$dir/bench DESIGN_JSON=$(DESIGN_JSON) tb/run.sh > $$dir/bench.log 2>&1; result=$$?; \
 	failure=$$(cat $$dir/bench/*.log 2>/dev/null | grep -m 1 "^BENCH FAIL $$test "); \
 	if [ ! -x $$dir/bench/obj/Vspc_tb ]; then \
 		{ echo "release-bench: $$name did not build"; tail -n 10 $$dir/bench.log; } > $@; \

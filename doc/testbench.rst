@@ -286,7 +286,9 @@ run reads its case from ``tests/cases/NAME_lanes3``, which ``model/gen_cases.py
   that source 0 keeps on lanes 0 and 1. It replays their tones after a restart
   on noise and after lane 2 alone was disabled and enabled in mid-traffic. With
   lane 2 disabled every output must equal its input shifted by 4, and a table
-  write with lane 2 alone enabled must end with ``apb_pslverr``.
+  write with lane 2 alone enabled must end with ``apb_pslverr``. It then
+  narrows source 0 so that L5 slots 2 to 5 are kept in place while slots 0
+  and 1 are emptied (see Mutant 17).
 - ``converge`` measures each slot's tone at the ports over the window that the
   case's ``figures.txt`` gives, and every slot must be at least 40 dB below its
   input. This holds each slot to the bar on its own, beside the match with the
@@ -302,44 +304,48 @@ CONFIG --only lock,design,bench``), coverage and mutants at three lanes, the
 two-lane comparison below and the broken copies. Both bench checks ended
 ``SIGNOFF PARTIAL`` with the bench passing, the three-lane one with 12 updates
 per block, 4 cycles per sample and a latency of 1036 cycles with a spread of
-0.
+0. Run b5 made the same bench checks, and coverage and mutants at three lanes,
+after the check for mutant 17 was added to ``regs``. Both bench checks again
+ended ``SIGNOFF PARTIAL`` with the bench passing and the same figures.
 
 The twelve entries of the ``bench`` ``plusargs`` of
 ``designs/pauridia_spc3.json`` are these. The seconds are the simulator's wall
-time for each run in the bench check of run b3, 11.5 s for the twelve runs
-against the guide of 40 s. The check took 40 s with the build.
+time for each run in the bench check of run b5, 9.9 s for the twelve runs
+against the guide of 40 s. The check took 67 s with the build, on a shared
+machine.
 
 ==================================================  =======================================================  =====================================  =======
 Run                                                 What it checks                                           Data                                   Seconds
 ==================================================  =======================================================  =====================================  =======
-``+test=workload``                                  3000 frames of twelve spurs with two hops and gaps,      ``tests/cases/workload_lanes3``        1.00
+``+test=workload``                                  3000 frames of twelve spurs with two hops and gaps,      ``tests/cases/workload_lanes3``        0.70
                                                     against the model; 12 updates per block and 4 cycles
                                                     per sample
-``+test=converge``                                  4000 frames with a spur in each of the six slots of      ``tests/cases/converge_lanes3``        0.79
+``+test=converge``                                  4000 frames with a spur in each of the six slots of      ``tests/cases/converge_lanes3``        1.01
                                                     both bands and the phase loop on, six of them offset
                                                     in frequency; each slot's tone 40 dB down
-``+test=retune_queue``                              Two sources in a frame, one source twice, the queue      ``tests/cases/retune_queue_lanes3``    0.54
+``+test=retune_queue``                              Two sources in a frame, one source twice, the queue      ``tests/cases/retune_queue_lanes3``    0.42
                                                     of two sets and a dropped third; the queued sets
                                                     restart every slot of lane 2
-``+test=retune_phase``                              Twelve hops that restart slots 9, 10 and 11 in the       ``tests/cases/retune_phase_lanes3``    0.62
+``+test=retune_phase``                              Twelve hops that restart slots 9, 10 and 11 in the       ``tests/cases/retune_phase_lanes3``    0.54
                                                     frames of the twelve issue cycles, each with an update
                                                     in flight
-``+test=overlap``                                   A second hop matched against the first set's slots 10    ``tests/cases/overlap_lanes3``         0.48
+``+test=overlap``                                   A second hop matched against the first set's slots 10    ``tests/cases/overlap_lanes3``         0.40
                                                     and 11
-``+test=restart_staged``                            Hops that restart slots 9 to 11 and others, each         ``tests/cases/restart_staged_lanes3``  0.60
+``+test=restart_staged``                            Hops that restart slots 9 to 11 and others, each         ``tests/cases/restart_staged_lanes3``  0.43
                                                     holding two staged updates
-``+test=sat_angle``                                 Saturation, a slow spur in slot 9 through all four       ``tests/cases/sat_angle_lanes3``       0.74
+``+test=sat_angle``                                 Saturation, a slow spur in slot 9 through all four       ``tests/cases/sat_angle_lanes3``       0.53
                                                     quadrants and a spur in slot 10 whose phase flips
-``+test=lane_toggle``                               Lane 2 disabled while its updates are issued and         ``tests/cases/lane_toggle_lanes3``     0.80
+``+test=lane_toggle``                               Lane 2 disabled while its updates are issued and         ``tests/cases/lane_toggle_lanes3``     0.44
                                                     enabled after a set restarted its slots, then
                                                     disabled and enabled within one block, with lanes 0
                                                     and 1 on
-``+test=reset_dsp +seed=3``                         As at two lanes, with every lane enabled and a pass      none                                   0.91
+``+test=reset_dsp +seed=3``                         As at two lanes, with every lane enabled and a pass      none                                   0.97
                                                     that fills all twelve slots
-``+test=reset_apb +seed=5 +then=retune_merged``     As at two lanes                                          none                                   1.76
-``+test=reset_both +seed=7 +then=select_source``    As at two lanes, with ``SLOT4`` to ``SLOT11`` empty      none                                   0.64
-``+test=regs``                                      As at two lanes over 61 registers, then the two spurs    none                                   2.63
-                                                    on lane 2
+``+test=reset_apb +seed=5 +then=retune_merged``     As at two lanes                                          none                                   1.29
+``+test=reset_both +seed=7 +then=select_source``    As at two lanes, with ``SLOT4`` to ``SLOT11`` empty      none                                   0.65
+``+test=regs``                                      As at two lanes over 61 registers, then the two spurs    none                                   2.49
+                                                    on lane 2, then L5 slots 2 to 5 kept in place while
+                                                    slots 0 and 1 are emptied
 ==================================================  =======================================================  =====================================  =======
 
 A vector run passes only if every output equals the model's, so lane 2's
@@ -392,6 +398,8 @@ Spur sum of lane 2 left out of the subtraction         ``converge`` and ``worklo
 Every write one frame late                             ``lane_toggle``: output of frame 507 differs from the model
 Wrong tone frequency for slot 10 in ``figures.txt``    ``converge``: slot 10 removed 23.7 dB of its tone
 Tone frequency of slot 11 missing                      ``converge``: the window or a slot's tone frequency is missing
+Bit 2 of the first L5 selection entry's match flags    ``regs``: ``SLOT2`` reads ``cec00002`` after source 0 was narrowed,
+held at 0 (``mutant17_bad/sel_match_stuck``)           expected ``00000001``
 =====================================================  ==================================================================
 
 Two-lane runs
@@ -402,240 +410,12 @@ twelve runs of ``design.json`` were made with the bench of release 2.0.1
 (commit d1900fb) and with this bench, on the same RTL, and
 their ``BENCH`` and ``FIGURE`` lines were equal line for line (312 lines).
 Only the simulator's own closing lines differ, in the source line of
-``$finish`` and the wall time. Against d1900fb, ``tb/`` only adds lines, except
-for these, each of which now follows the lane count and gives the same value
-at two lanes:
-
-==================  ==========================================================  ==============================================================
-File                Was                                                         Is now
-==================  ==========================================================  ==============================================================
-``spc_tb_pkg.sv``   ``LANES = 2``                                               ``LANES = `SPC_LANES``
-``spc_tb_pkg.sv``   ``NREGS = 53``                                              ``NREGS = 37 + 2 * SLOTS``
-``spc_tb_pkg.sv``   ``if (n < 45) return A_SLOT + 4 * (n - 37)``                ``if (n < 37 + SLOTS) ...``
-``spc_tb_pkg.sv``   ``return A_SLOT_FREQ + 4 * (n - 45)``                       ``return A_SLOT_FREQ + 4 * (n - 37 - SLOTS)``
-``spc_tb_pkg.sv``   ``CTRL`` write mask ``32'h0000_0103``                       ``32'h0000_0100 | ALL_LANES``
-``spc_tb.sv``       ``pauridia_spc dut``                                        ```SPC_TOP dut``
-``spc_tb.sv``       Case folder ``tests/cases/NAME/``                           ``tests/cases/NAME`` followed by ``CASE_SUFFIX``
-``spc_tb.sv``       ``reset_dsp``: refused ``CTRL`` write ``32'h0000_0003``     ``ALL_LANES``
-``spc_tb.sv``       ``reset_dsp``: ``CTRL`` write ``32'h0000_0103``             ``32'h0000_0100 | ALL_LANES``
-``spc_tb.sv``       ``reset_dsp``: ``CTRL`` write ``32'h0000_0003`` before the  ``ALL_LANES``
-                    capture
-``spc_tb.sv``       ``regs``: unmapped addresses ``12'h120`` and ``12'h160``    ``A_SLOT + 4 * SLOTS`` and ``A_SLOT_FREQ + 4 * SLOTS``
-``spc_tb.sv``       ``regs``: ``CTRL`` write ``32'h0000_0003`` at the           ``ALL_LANES``
-                    reconfiguration
-``run.sh``          Entries read from ``design.json``                           Read from ``$DESIGN_JSON`` (default ``design.json``), two lines
-``run.sh``          ``no run of design.json takes``                             ``no run of $DESIGN_JSON takes``
-==================  ==========================================================  ==============================================================
-
-Coverage and mutants at three lanes
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-The figures are those of ``make PRODUCT=pauridia_spc3 bench-quality``
-(``signoff run signoff/pauridia_spc3.toml --only coverage,mutants``) in run b4,
-on the twelve runs above. Run b3 had measured no mutant, because the top level
-then named its module through a macro, which the mutant check cannot find, so
-its bench build kept the unmutated design; the top level now names each
-product's module in full.
-
-========================================  ==========================================  ======
-Measure                                   Result                                      Run
-========================================  ==========================================  ======
-Lines of the RTL reached                  98.8%, 1207 of 1222                         b3
-Branches of the RTL reached               98.6%, 509 of 516                           b3
-Mutants caught, 30 drawn over all logic   26 of 30                                    b4
-Mutants caught, 20 drawn in control       19 of 20                                    b4
-========================================  ==========================================  ======
-
-The coverage bars are 90% of lines and of branches. The seven branches not
-reached are two ``case`` defaults (``spc_apb.sv`` line 512 and
-``spc_predictor.sv`` line 446) and five arms of ``if`` statements, in the APB
-crossing (``spc_apb.sv`` lines 240 and 244), the capture unit
-(``spc_capture.sv`` line 100) and the predictor (``spc_predictor.sv`` lines 174
-and 206).
-
-The mutant bars are 26 of 30 and 14 of 20. Four of the five survivors at
-three lanes are the two-lane survivors of run b2 under other numbers, with the
-same reasons (see the table of the release bench above). One is new.
-
-========  ======================================================  ========================================================
-Survivor  Mutant                                                  Why no port shows it
-========  ======================================================  ========================================================
-4         ``value > 32767`` becomes ``> 32766`` in the L1 Q        Survivor 3 at two lanes
-          saturation
-15        Lane 1 ``drain`` bit 3 inverted in its clock enable     Survivor 14 at two lanes
-17        ``u_pred.sel_match`` bit 32 stuck at 0, bit 2 of the    Not traced yet
-          match flags of the first band's sixth selection
-20        Lane 0 ``hand_valid`` not reset                         Survivor 18 at two lanes
-105       RLS ``flight_gen`` condition inverted                   Survivor 101 at two lanes
-========  ======================================================  ========================================================
-
-No proof finished on any survivor, and none has been answered with a new test
-yet. The release bench is the only bench
-of the sign-off, so these are also the figures of a release. Two mutants were
-caught by a follow-on test after its host test had passed. Mutant 7 (the frame
-alignment term ``frame_phase != 2'd0`` stuck at 0) failed ``retune_merged``
-where ``slot_error`` is set beside the flag, and mutant 31 (bit 0 of
-``sel_src[6]`` stuck at 0) failed ``select_source`` at the ``SLOT2`` read after
-the commit. The draw over all logic replaced two mutants that were
-proved equivalent and two that the sign-off's rules set aside, and the control
-draw two that were proved equivalent. Five mutants survive. By a reading of the
-RTL, none of them can change a port, but no proof of that finished.
-
-========  ====================================================  ========================================================
-Survivor  Mutant                                                Why no port shows it
-========  ====================================================  ========================================================
-3         ``value > 32767`` becomes ``> 32766`` in the L1 Q     A value of exactly 32767 gives 0x7FFF either way
-          saturation
-9         Capture write address not reset                       Every arm loads address 0 before the first write, and
-                                                                no write happens while the capture is idle
-14        Lane 1 ``drain`` bit 3 inverted in its clock enable   Changes the gated clock only while the lane is
-                                                                disabled, when its weights are 0, and in the restart
-                                                                block after the next enable, whose hand-off is dropped
-18        Lane 0 ``hand_valid`` not reset                       Each bit is rewritten in frame 2 of a block, before the
-                                                                first issue of its spur after alignment
-101       RLS ``flight_gen`` condition inverted for spur 3      The spur's hand-off generation changes only in frame 2
-                                                                of a block, never between its issue and its write-back
-========  ====================================================  ========================================================
-
-Three lanes
------------
-
-``pauridia_spc3`` is the same RTL at ``LANES = 3``, with twelve spur slots,
-six in each band, a 3-bit lane enable and ``ID`` reading 0x53500003. The
-engine issues the twelve updates of a block at cycles 0, 5, 10, 16, 21, 26, 32,
-37, 42, 48, 53 and 58 after the hand-off. Its design description,
-``designs/pauridia_spc3.json``, sets the define ``SPC_THREE_LANES``, which the
-sign-off passes to the bench build as well, and from which the top level's
-source defines ``SPC_TOP`` as ``pauridia_spc3`` and ``SPC_LANES`` as 3.
-
-At three lanes the bench takes its slot count, lane enable masks, ``ID``
-value, issue count and register list (61 registers) from ``LANES``. A vector
-run reads its case from ``tests/cases/NAME_lanes3``, which ``model/gen_cases.py
---lanes 3`` writes. Three checks run only at three lanes:
-
-- ``regs`` ends with two L5 spurs on lane 2 (slots 10 and 11), behind four
-  that source 0 keeps on lanes 0 and 1. It replays their tones after a restart
-  on noise and after lane 2 alone was disabled and enabled in mid-traffic. With
-  lane 2 disabled every output must equal its input shifted by 4, and a table
-  write with lane 2 alone enabled must end with ``apb_pslverr``.
-- ``converge`` measures each slot's tone at the ports over the window that the
-  case's ``figures.txt`` gives, and every slot must be at least 40 dB below its
-  input. This holds each slot to the bar on its own, beside the match with the
-  model.
-- ``lane_toggle`` makes the ``CTRL`` writes of its case's ``writes.hex`` in
-  mid-run (see Writes in mid-run).
-
-Runs at three lanes
-~~~~~~~~~~~~~~~~~~~
-
-Run b3 made the sign-off's bench check at both lane counts (``signoff run
-CONFIG --only lock,design,bench``), coverage and mutants at three lanes, the
-two-lane comparison below and the broken copies. Both bench checks ended
-``SIGNOFF PARTIAL`` with the bench passing, the three-lane one with 12 updates
-per block, 4 cycles per sample and a latency of 1036 cycles with a spread of
-0.
-
-The twelve entries of the ``bench`` ``plusargs`` of
-``designs/pauridia_spc3.json`` are these. The seconds are the simulator's wall
-time for each run in the bench check of run b3, 11.5 s for the twelve runs
-against the guide of 40 s. The check took 40 s with the build.
-
-==================================================  =======================================================  =====================================  =======
-Run                                                 What it checks                                           Data                                   Seconds
-==================================================  =======================================================  =====================================  =======
-``+test=workload``                                  3000 frames of twelve spurs with two hops and gaps,      ``tests/cases/workload_lanes3``        1.00
-                                                    against the model; 12 updates per block and 4 cycles
-                                                    per sample
-``+test=converge``                                  4000 frames with a spur in each of the six slots of      ``tests/cases/converge_lanes3``        0.79
-                                                    both bands and the phase loop on, six of them offset
-                                                    in frequency; each slot's tone 40 dB down
-``+test=retune_queue``                              Two sources in a frame, one source twice, the queue      ``tests/cases/retune_queue_lanes3``    0.54
-                                                    of two sets and a dropped third; the queued sets
-                                                    restart every slot of lane 2
-``+test=retune_phase``                              Twelve hops that restart slots 9, 10 and 11 in the       ``tests/cases/retune_phase_lanes3``    0.62
-                                                    frames of the twelve issue cycles, each with an update
-                                                    in flight
-``+test=overlap``                                   A second hop matched against the first set's slots 10    ``tests/cases/overlap_lanes3``         0.48
-                                                    and 11
-``+test=restart_staged``                            Hops that restart slots 9 to 11 and others, each         ``tests/cases/restart_staged_lanes3``  0.60
-                                                    holding two staged updates
-``+test=sat_angle``                                 Saturation, a slow spur in slot 9 through all four       ``tests/cases/sat_angle_lanes3``       0.74
-                                                    quadrants and a spur in slot 10 whose phase flips
-``+test=lane_toggle``                               Lane 2 disabled while its updates are issued and         ``tests/cases/lane_toggle_lanes3``     0.80
-                                                    enabled after a set restarted its slots, then
-                                                    disabled and enabled within one block, with lanes 0
-                                                    and 1 on
-``+test=reset_dsp +seed=3``                         As at two lanes, with every lane enabled and a pass      none                                   0.91
-                                                    that fills all twelve slots
-``+test=reset_apb +seed=5 +then=retune_merged``     As at two lanes                                          none                                   1.76
-``+test=reset_both +seed=7 +then=select_source``    As at two lanes, with ``SLOT4`` to ``SLOT11`` empty      none                                   0.64
-``+test=regs``                                      As at two lanes over 61 registers, then the two spurs    none                                   2.63
-                                                    on lane 2
-==================================================  =======================================================  =====================================  =======
-
-A vector run passes only if every output equals the model's, so lane 2's
-spurs also show that the sine table of the third lane was loaded by the APB
-writes of the case's setup. The sign-off takes at most twelve runs, so the case
-``prehop_lanes3`` is not among them. Its retunes before alignment are also
-made by ``select_source`` and ``retune_merged``, and it passes when you run
-it by hand (``DESIGN_JSON=designs/pauridia_spc3.json tb/run.sh prehop``).
-
-Writes in mid-run
-~~~~~~~~~~~~~~~~~
-
-A case folder can hold ``writes.hex``, with one write a line: the input frame,
-the address and the data, and the end marker ``FFFFF FFF 00000000``. The model
-takes each write at the output of that frame. The lanes sample ``CTRL`` once a
-frame, at their commit, so the bench aims each write at a ``clk_dsp`` cycle 14
-to 17 cycles before that output leaves the east port. It picks the ``pclk``
-rising edge at which the request rises, counts two ``clk_dsp`` edges after the
-first edge that follows it and skips edges closer than 100 ps to a ``clk_dsp``
-edge. A write that cannot be aimed, a line out of order and a missing end
-marker each fail the run.
-
-The four cycles were found on ``lane_toggle`` with twelve seeds, whose
-``pclk`` phases put the writes at different cycles. Writes 14, 15 and 17
-cycles ahead of the output matched the model. At 12 and 13 cycles ahead a
-write reached the next frame's output, and at 18 cycles ahead the frame
-before, and each failed the match. Since the lanes sample ``CTRL`` once in four
-cycles, 16 cycles ahead lies in the same window. Two writes four frames apart
-could not both be aimed, because a write takes six ``pclk`` cycles (about 17
-``clk_dsp`` cycles) before the next can start, so the writes of a case must be
-at least eight frames apart.
-
-Checks seen to fail
-~~~~~~~~~~~~~~~~~~~
-
-Each new check was seen to fail once, on a broken copy of the RTL built with
-``RTL_DIR`` or on a broken copy of a case.
-
-=====================================================  ==================================================================
-Broken input                                           First failure
-=====================================================  ==================================================================
-Lane 2 takes lane 1's enable bit                       ``lane_toggle``: output of frame 507 differs from the model;
-                                                       ``regs``: lane 2 changed 0 of 256 tone outputs
-Table writes refused only while lane 0 or 1 is         ``regs``: sine table write with lane 2 enabled ended without
-enabled                                                ``apb_pslverr``
-``ID`` reads 0x53500002                                ``regs``: ``ID`` after reset
-Spur sum of lane 2 left out of the subtraction         ``converge`` and ``workload``: output of frame 48
-``writes.hex`` with a write out of order               ``lane_toggle``: write 2 is malformed or out of order
-``writes.hex`` without its end marker                  ``lane_toggle``: write 4 is malformed or out of order
-Every write one frame late                             ``lane_toggle``: output of frame 507 differs from the model
-Wrong tone frequency for slot 10 in ``figures.txt``    ``converge``: slot 10 removed 23.7 dB of its tone
-Tone frequency of slot 11 missing                      ``converge``: the window or a slot's tone frequency is missing
-=====================================================  ==================================================================
-
-Two-lane runs
-~~~~~~~~~~~~~
-
-Built without the defines, the bench makes every two-lane run as before. The
-twelve runs of ``design.json`` were made with the bench of release 2.0.1
-(commit d1900fb) and with this bench, on the same RTL, and
-their ``BENCH`` and ``FIGURE`` lines were equal line for line (312 lines).
-Only the simulator's own closing lines differ, in the source line of
-``$finish`` and the wall time. Against d1900fb, ``tb/`` only adds lines, except
-for these, each of which now follows the lane count and gives the same value
-at two lanes:
+``$finish`` and the wall time. In run b5 the bench with the check for mutant
+17 was compared in the same way with the bench of commit 254b654, and the 310
+``BENCH`` and ``FIGURE`` lines of the twelve two-lane runs were again equal,
+those of the sign-off's two-lane bench check among them. Against d1900fb,
+``tb/`` only adds lines, except for these, each of which now follows the lane
+count and gives the same value at two lanes:
 
 ==================  ==========================================================  ==============================================================
 File                Was                                                         Is now
@@ -662,15 +442,20 @@ Coverage and mutants at three lanes
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The figures are those of ``signoff run signoff/pauridia_spc3.toml --only
-coverage,mutants`` in run b3, on the twelve runs above.
+lock,design,bench,coverage,mutants`` in run b5, on the twelve runs above, which
+makes the checks of ``make PRODUCT=pauridia_spc3 bench-quality`` after the
+bench check. Run b3 had measured no mutant, because the top level then named
+its module through a macro, which the mutant check cannot find, so its bench
+build kept the unmutated design. The top level now names each product's module
+in full, and run b4 was the first to measure mutants at three lanes.
 
 ========================================  ==========================================  ======
 Measure                                   Result                                      Run
 ========================================  ==========================================  ======
-Lines of the RTL reached                  98.8%, 1207 of 1222                         b3
-Branches of the RTL reached               98.6%, 509 of 516                           b3
-Mutants caught, 30 drawn over all logic   0 of 30, not measured (see below)           b3
-Mutants caught, 20 drawn in control       0 of 20, not measured (see below)           b3
+Lines of the RTL reached                  98.8%, 1207 of 1222                         b5
+Branches of the RTL reached               98.6%, 509 of 516                           b5
+Mutants caught, 30 drawn over all logic   27 of 30 (90%)                              b5
+Mutants caught, 20 drawn in control       19 of 20 (95%)                              b5
 ========================================  ==========================================  ======
 
 The coverage bars are 90% of lines and of branches. The seven branches not
@@ -680,13 +465,67 @@ crossing (``spc_apb.sv`` lines 240 and 244), the capture unit
 (``spc_capture.sv`` line 100) and the predictor (``spc_predictor.sv`` lines 174
 and 206).
 
-The mutant check ran but measured nothing. Its bench build compiles
-``rtl/pauridia_spc.sv`` ahead of the mutated netlist, both declare
-``pauridia_spc3``, and the simulator keeps the first declaration. The built
-bench held none of the mutated netlist, and every run of every mutant passed.
-Mutant 93 shows it plainly. It stops every sine table write, which every
-vector run would catch, and yet it passed. A two-lane mutant run of run b3,
-stopped after its first 14 mutants, passed every one of them as well, where
-the release bench caught 26 of 30 in run b2. So the mutant figures at three
-lanes are open, and no survivor has been answered with a test yet. The bars
-are 26 of 30 and 14 of 20.
+The mutant bars are 26 of 30 and 14 of 20. Run b4 caught 26 of 30 and 19 of 20
+and left five survivors. Four of them are the two-lane survivors of run b2
+under other numbers, with the same reasons (see the table of the release bench
+above), and they still survive in run b5. Mutant 17 was new at three lanes,
+and ``regs`` catches it from run b5 on. No proof finished on the four that
+survive.
+
+========  ======================================================  ========================================================
+Mutant    Change                                                  Why no port shows it
+========  ======================================================  ========================================================
+4         ``value > 32767`` becomes ``> 32766`` in the L1 Q        Survivor 3 at two lanes
+          saturation
+15        Lane 1 ``drain`` bit 3 inverted in its clock enable     Survivor 14 at two lanes
+17        ``u_pred.sel_match`` bit 32 of 72 stuck at 0, which is  A port shows it. Caught by ``regs`` in run b5 (see
+          bit 2 of the match flags of the first L5 selection      Mutant 17)
+          entry
+20        Lane 0 ``hand_valid`` not reset                         Survivor 18 at two lanes
+105       RLS ``flight_gen`` condition inverted                   Survivor 101 at two lanes
+========  ======================================================  ========================================================
+
+Mutant 17
+~~~~~~~~~
+
+The mutant check names a flop of an unpacked array by its bit in the
+flattened array, so ``u_pred.sel_match[32]`` is bit 2 of ``sel_match[1][0]``,
+the first L5 selection entry. Bit ``s`` of an entry is set when the candidate
+equals the newest assignment of slot ``s`` of its band in source, order and
+frequency word, and that slot then keeps the candidate with all its state
+(Harmonic predictor in the specification). With bit 2 held at 0, a first L5
+candidate that L5 slot 2 holds counts as new. It fills the lowest free slot of
+the band and restarts there, and slot 2 is disabled. The ``SLOT`` and
+``SLOT_FREQ`` registers show the move as soon as the pass ends, and the
+restart changes the L5 output while the lane is enabled.
+
+No run of the bench of run b4 made a pass whose first in-band L5 candidate was
+the one held in slot 2, and the broken copy below passed all twelve of its
+runs. ``regs`` now ends, at three lanes only, by narrowing source 0 to orders
+236 and 237 behind the lane 2 spurs. The four L5 candidates of that pass match
+slots 2 to 5, which must keep their generations, and slots 0 and 1 are emptied.
+Every ``SLOT`` and ``SLOT_FREQ`` register is compared with the bench's model of
+the selection, and the run fails if that model does not show the first
+candidate kept in slot 2.
+
+The broken copy ``tests/cases/mutant17_bad/sel_match_stuck.patch`` holds the
+bit at 0. ``make release-bench-bad`` does not run it, because that target
+builds the two-lane bench. You run it with::
+
+    mkdir -p build/sel_match_bad && cp -r rtl build/sel_match_bad/rtl
+    patch -d build/sel_match_bad -p1 -F0 < tests/cases/mutant17_bad/sel_match_stuck.patch
+    RTL_DIR=build/sel_match_bad/rtl BUILD_DIR=build/sel_match_bad/bench \
+      DESIGN_JSON=designs/pauridia_spc3.json tb/run.sh
+
+In run b5 it passed eleven of the twelve runs and failed ``regs`` with::
+
+    BENCH FAIL regs cycle 82660: L5 slots kept behind emptied ones, SLOT2: 0x108 reads cec00002, expected 00000001 (mask ffffffff)
+
+The entry had restarted in L5 slot 0 (spur 2) with generation 2, and ``SLOT6``
+read disabled. The unbroken RTL passed all twelve runs.
+
+The same copy built at two lanes passed all twelve two-lane runs in run b5,
+because the check runs at three lanes only, so that every two-lane run stays
+as it was. The two-lane draw holds another flag of the same array (bit 2 of
+the third L5 entry, which ``overlap`` catches) and not this one, so the
+two-lane figures do not show the gap.

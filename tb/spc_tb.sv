@@ -2264,6 +2264,7 @@ module spc_tb;
 
     lane_one_replay();
     if (LANES > 2) lane_two_replay();
+    if (LANES > 2) slots_kept_in_place();
     drain();
   endtask
 
@@ -2485,6 +2486,36 @@ module spc_tb;
     tone_base = '{-1, -1, -1};
     tone_band = 0;
     check_slots("after the lane 2 tones");
+  endtask
+
+  // Narrow source 0 to orders 236 and 237 behind the lane 2 spurs. The first
+  // L5 candidate then matches L5 slot 2 and the next three match slots 3 to 5,
+  // so each must keep its slot and generation while slots 0 and 1 are emptied.
+  task automatic slots_kept_in_place();
+    int kept [4] = '{6, 7, 10, 11};
+    int generation [SLOTS];
+    bit ok;
+
+    phase("L5 slots kept behind emptied ones");
+    for (int id = 0; id < SLOTS; id++) generation[id] = model_generation[id];
+
+    // Commit the narrower range and read every slot
+    apb_write(A_SRC_ORDER, 32'h8000_EDEC);
+    apb_write(A_COMMIT, 32'h1);
+    wait_sets_idle("L5 slots kept behind emptied ones");
+    check_slots("L5 slots kept behind emptied ones");
+
+    // Hold the model to the selection rule
+    ok = !model_enable[2] && !model_enable[3] && model_source[6] == 0 && model_order[6] == 236;
+    foreach (kept[k])
+      ok &= model_enable[kept[k]] && model_generation[kept[k]] == generation[kept[k]];
+    for (int k = 0; k < model_candidate_count; k++) begin
+      if (model_candidate[k][63] && model_candidate[k][62]) begin
+        ok &= model_candidate[k][61:60] == 2'd0 && model_candidate[k][59:52] == 8'd236;
+        break;
+      end
+    end
+    if (!ok) fail("stimulus: the first L5 candidate is not in slot 2, or the model did not keep slots 2 to 5");
   endtask
 
   // Selection entries with odd sources
