@@ -182,7 +182,7 @@ signoff_verdict = ( { signoff $(1) -j $(SIGNOFF_JOBS) 2>&1; echo "signoff exit $
 	grep -q '^signoff exit 0$$' $(2) || { echo "$(4) FAIL: $${verdict:-no verdict}"; exit 1; }; \
 	case "$$verdict" in $(3)) echo "$(4): $$verdict";; *) echo "$(4) FAIL: $${verdict:-no verdict}"; exit 1;; esac )
 
-.PHONY: ci-product signoff-derivative views bench bench-quality merge-flag-bench merge-flag-bench-bad early equiv-place ci signoff signoff-release signoff-lib014 drc-extra signoff-own signoff-own-bad scan-shift scan-shift-bad \
+.PHONY: ci-product signoff-checks signoff-derivative views bench bench-quality merge-flag-bench merge-flag-bench-bad early equiv-place ci signoff signoff-release signoff-lib014 drc-extra signoff-own signoff-own-bad scan-shift scan-shift-bad \
 	reset-x reset-x-bad barred-cells barred-cells-bad current-density current-density-bad clock-slew clock-slew-bad \
 	spare-check spare-check-bad scan-enable scan-enable-bad setup-margin setup-margin-bad
 
@@ -235,7 +235,8 @@ equiv-place: equiv-synth $(OWN_DIR)/place.v scripts/drop_ports.py
 # netlist, early sign-off) run side by side, each into a log of its own that is printed when it ends
 CI_JOBS ?= 4
 CI_LOG_DIR := $(BUILD)/ci
-CI_PRODUCT_CHECKS = $(if $(KIT_DIR),kit-eco) bench bench-quality $(if $(KIT_DIR),bench-prehop check-floorplan reset-x,ci-flow merge-flag-bench) equiv-place early
+CI_PRODUCT_CHECKS = $(if $(KIT_DIR),kit-eco) bench bench-quality $(if $(KIT_DIR),bench-prehop release-bench-bad check-floorplan reset-x,ci-flow merge-flag-bench) \
+	equiv-place early
 ci:
 	@echo "ci: [1/4] tools"; $(MAKE) --no-print-directory check-tools
 	@echo "ci: [2/4] reference model"; python3 model/test_model.py
@@ -272,12 +273,12 @@ DERIVATIVE_OWN_DIR := $(BUILD)/spc3/own
 VIEW_BUILD_JOBS := 6
 SIGNOFF_SUMMARY := $(OWN_DIR)/signoff_summary.txt
 BAD_CASES := signoff-own-bad eco-check-bad masks-bad release-bench-bad merge-flag-bench-bad views-check-bad worst-paths-bad \
-	unit-cells-bad unit-picture-bad layout-sums-bad
+	unit-cells-bad unit-picture-bad layout-sums-bad rls-schedule-bad
 signoff:
 	$(MAKE) --no-print-directory gds
 	$(MAKE) --no-print-directory eco
 	$(DERIVATIVE_MAKE) gds
-	@mkdir -p $(OWN_DIR) $(DERIVATIVE_OWN_DIR); rm -f $(SIGNOFF_SUMMARY); status=0; \
+	@mkdir -p $(OWN_DIR) $(DERIVATIVE_OWN_DIR); rm -f $(SIGNOFF_SUMMARY) $(SIGNOFF_SUMMARY).*; status=0; \
 	for variant in $(SIGNOFF_VARIANTS); do \
 		{ $(call signoff_verdict,run $(SIGNOFF_CONFIG) -D variant=$$variant --out $(SIGNOFF_DIR)/pauridia_spc-$$variant,$(OWN_DIR)/signoff_$$variant.log,"SIGNOFF PASS "*|"SIGNOFF OPEN "*,signoff $$variant) \
 			> $(OWN_DIR)/signoff_$$variant.out 2>&1; echo $$? > $(OWN_DIR)/signoff_$$variant.status; } & \
@@ -290,48 +291,53 @@ signoff:
 	done; \
 	tail -n 1 $(DERIVATIVE_OWN_DIR)/signoff.out; grep -qx 0 $(DERIVATIVE_OWN_DIR)/signoff.status || status=1; \
 	echo "signoff $(DERIVATIVE): $$(grep '^SIGNOFF ' $(DERIVATIVE_OWN_DIR)/signoff.log | tail -n 1)" >> $(SIGNOFF_SUMMARY); \
-	{ $(MAKE) --no-print-directory signoff-lib014 > $(OWN_DIR)/signoff_lib014.log 2>&1; echo $$? > $(OWN_DIR)/signoff_lib014.status; } & \
-	{ $(DERIVATIVE_MAKE) signoff-lib014 > $(DERIVATIVE_OWN_DIR)/signoff_lib014.out 2>&1; echo $$? > $(DERIVATIVE_OWN_DIR)/signoff_lib014.status; } & \
+	{ $(MAKE) --no-print-directory signoff-checks SIGNOFF_PART=$(SIGNOFF_SUMMARY).two_lane > $(OWN_DIR)/signoff_checks.log 2>&1; \
+		echo $$? > $(OWN_DIR)/signoff_checks.status; } & \
+	{ $(DERIVATIVE_MAKE) signoff-checks SIGNOFF_PART=$(SIGNOFF_SUMMARY).derivative > $(DERIVATIVE_OWN_DIR)/signoff_checks.log 2>&1; \
+		echo $$? > $(DERIVATIVE_OWN_DIR)/signoff_checks.status; } & \
 	wait; \
-	grep -qx 0 $(OWN_DIR)/signoff_lib014.status || { status=1; tail -n 15 $(OWN_DIR)/signoff_lib014.log; }; \
-	grep -qx 0 $(DERIVATIVE_OWN_DIR)/signoff_lib014.status || { status=1; tail -n 15 $(DERIVATIVE_OWN_DIR)/signoff_lib014.out; }; \
-	for variant in $(SIGNOFF_VARIANTS); do \
-		echo "signoff $$variant, Liberty 0.1.4, $(SIGNOFF_LIB014_CHECKS): $$(grep '^SIGNOFF ' $(OWN_DIR)/signoff_lib014_$$variant.log | tail -n 1)" >> $(SIGNOFF_SUMMARY); \
-	done; \
-	echo "signoff $(DERIVATIVE), Liberty 0.1.4, $(SIGNOFF_LIB014_CHECKS): $$(grep '^SIGNOFF ' $(DERIVATIVE_OWN_DIR)/signoff_lib014_$(DERIVATIVE).log | tail -n 1)" >> $(SIGNOFF_SUMMARY); \
-	for variant in $(SIGNOFF_VARIANTS) $(DERIVATIVE); do checks="$(LAYOUT_CHECKS) spare-check setup-margin"; [ $$variant = eco ] && checks="$$checks eco-check"; \
-		for check in $$checks; do \
-		if [ $$variant = $(DERIVATIVE) ]; then run="$(DERIVATIVE_MAKE) $$check"; dir=$(DERIVATIVE_OWN_DIR)/base; \
-		else run="$(MAKE) --no-print-directory VARIANT=$$variant $$check"; dir=$(OWN_DIR)/$$variant; fi; \
-		mkdir -p $$dir; echo "signoff: $$check of $$variant"; \
-		if $$run > $$dir/$$check.log 2>&1; then result=PASS; \
-		else result=FAIL; status=1; tail -n 15 $$dir/$$check.log; fi; \
-		echo "check $$check $$variant: $$result" >> $(SIGNOFF_SUMMARY); done; done; \
-	if $(MAKE) --no-print-directory reset-x > $(OWN_DIR)/reset-x.log 2>&1; then result=PASS; else result=FAIL; status=1; fi; \
-	echo "check reset-x rtl: $$result" >> $(SIGNOFF_SUMMARY); \
-	if $(DERIVATIVE_MAKE) reset-x > $(DERIVATIVE_OWN_DIR)/reset-x.log 2>&1; then result=PASS; else result=FAIL; status=1; fi; \
-	echo "check reset-x rtl $(DERIVATIVE): $$result" >> $(SIGNOFF_SUMMARY); \
-	if $(MAKE) --no-print-directory -j $(VIEW_BUILD_JOBS) views > $(OWN_DIR)/views.log 2>&1 \
-		&& $(MAKE) --no-print-directory views-check >> $(OWN_DIR)/views.log 2>&1; then result=PASS; \
-	else result=FAIL; status=1; tail -n 15 $(OWN_DIR)/views.log; fi; \
-	echo "views $(VIEW_DBS): $$result" >> $(SIGNOFF_SUMMARY); \
-	if $(DERIVATIVE_MAKE) -j $(VIEW_BUILD_JOBS) views > $(DERIVATIVE_OWN_DIR)/views.log 2>&1 \
-		&& $(DERIVATIVE_MAKE) views-check >> $(DERIVATIVE_OWN_DIR)/views.log 2>&1; then result=PASS; \
-	else result=FAIL; status=1; tail -n 15 $(DERIVATIVE_OWN_DIR)/views.log; fi; \
-	echo "views $(DERIVATIVE): $$result" >> $(SIGNOFF_SUMMARY); \
-	for report in "worst-paths VARIANT=base" "worst-paths VARIANT=eco" "worst-paths VARIANT=base LIBERTY=kit" \
-		"worst-paths VARIANT=eco LIBERTY=kit" views-compare clock-insertion unit-cells layout-sums \
-		"PRODUCT=$(DERIVATIVE) worst-paths" "PRODUCT=$(DERIVATIVE) worst-paths LIBERTY=kit" \
-		"PRODUCT=$(DERIVATIVE) views-compare" "PRODUCT=$(DERIVATIVE) clock-insertion" "PRODUCT=$(DERIVATIVE) unit-cells"; do \
-		log=$(OWN_DIR)/$$(echo $$report | tr ' =' '__').log; \
-		if $(MAKE) --no-print-directory $$report > $$log 2>&1; then result=PASS; else result=FAIL; status=1; tail -n 15 $$log; fi; \
-		echo "report $$report: $$result" >> $(SIGNOFF_SUMMARY); done; \
-	if $(MAKE) --no-print-directory $(BAD_CASES) > $(OWN_DIR)/bad_cases.log 2>&1; then result=PASS; \
-	else result=FAIL; status=1; tail -n 15 $(OWN_DIR)/bad_cases.log; fi; \
-	echo "bad cases refused by every check: $$result" >> $(SIGNOFF_SUMMARY); \
+	for part in $(OWN_DIR)/signoff_checks $(DERIVATIVE_OWN_DIR)/signoff_checks; do \
+		grep -qx 0 $$part.status || { status=1; grep -A 15 "FAIL" $$part.log | head -n 40; }; done; \
+	cat $(SIGNOFF_SUMMARY).two_lane $(SIGNOFF_SUMMARY).derivative >> $(SIGNOFF_SUMMARY) || status=1; \
 	verdict=PASS; grep -q "SIGNOFF OPEN" $(SIGNOFF_SUMMARY) && verdict="OPEN, items on the pending lists"; \
 	echo "signoff: $$([ $$status = 0 ] && echo $$verdict || echo FAIL)" >> $(SIGNOFF_SUMMARY); \
 	echo; cat $(SIGNOFF_SUMMARY); exit $$status
+
+# Everything after the sign-off runs, for one product (the two-lane block, or PRODUCT=pauridia_spc3): the
+# sign-off on the kit's own cell Liberty, the project's checks of each database, the four-state reset check,
+# the views and their load-back, the reports and the bad cases. Each line goes into SIGNOFF_PART
+SIGNOFF_PART ?= $(OWN_DIR)/signoff_part.txt
+PRODUCT_REPORTS = $(if $(KIT_DIR),worst-paths "worst-paths LIBERTY=kit" views-compare clock-insertion unit-cells,\
+	"worst-paths VARIANT=base" "worst-paths VARIANT=eco" "worst-paths VARIANT=base LIBERTY=kit" \
+	"worst-paths VARIANT=eco LIBERTY=kit" views-compare clock-insertion unit-cells layout-sums)
+PRODUCT_BAD_CASES = $(if $(KIT_DIR),release-bench-bad,$(BAD_CASES))
+signoff-checks:
+	@mkdir -p $(OWN_DIR); rm -f $(SIGNOFF_PART); status=0; \
+	if $(MAKE) --no-print-directory signoff-lib014 > $(OWN_DIR)/signoff_lib014.log 2>&1; then :; else status=1; echo "FAIL signoff-lib014"; tail -n 15 $(OWN_DIR)/signoff_lib014.log; fi; \
+	for variant in $(PRODUCT_RUNS); do \
+		echo "signoff $$variant, Liberty 0.1.4, $(SIGNOFF_LIB014_CHECKS): $$(grep '^SIGNOFF ' $(OWN_DIR)/signoff_lib014_$$variant.log | tail -n 1)" >> $(SIGNOFF_PART); \
+	done; \
+	for variant in $(PRODUCT_RUNS); do checks="$(LAYOUT_CHECKS) spare-check setup-margin"; [ $$variant = eco ] && checks="$$checks eco-check"; \
+		option=$$([ -n "$(KIT_DIR)" ] || echo "VARIANT=$$variant"); dir=$(OWN_DIR)/$$([ -n "$(KIT_DIR)" ] && echo base || echo $$variant); \
+		for check in $$checks; do \
+		mkdir -p $$dir; echo "signoff: $$check of $$variant"; \
+		if $(MAKE) --no-print-directory $$option $$check > $$dir/$$check.log 2>&1; then result=PASS; \
+		else result=FAIL; status=1; echo "FAIL $$check of $$variant"; tail -n 15 $$dir/$$check.log; fi; \
+		echo "check $$check $$variant: $$result" >> $(SIGNOFF_PART); done; done; \
+	if $(MAKE) --no-print-directory reset-x > $(OWN_DIR)/reset-x.log 2>&1; then result=PASS; else result=FAIL; status=1; echo "FAIL reset-x"; fi; \
+	echo "check reset-x rtl $(TOP): $$result" >> $(SIGNOFF_PART); \
+	if $(MAKE) --no-print-directory -j $(VIEW_BUILD_JOBS) views > $(OWN_DIR)/views.log 2>&1 \
+		&& $(MAKE) --no-print-directory views-check >> $(OWN_DIR)/views.log 2>&1; then result=PASS; \
+	else result=FAIL; status=1; echo "FAIL views"; tail -n 15 $(OWN_DIR)/views.log; fi; \
+	echo "views $(VIEW_DBS): $$result" >> $(SIGNOFF_PART); \
+	for report in $(PRODUCT_REPORTS); do \
+		log=$(OWN_DIR)/$$(echo $$report | tr ' =' '__').log; \
+		if $(MAKE) --no-print-directory $$report > $$log 2>&1; then result=PASS; else result=FAIL; status=1; echo "FAIL $$report"; tail -n 15 $$log; fi; \
+		echo "report $(TOP) $$report: $$result" >> $(SIGNOFF_PART); done; \
+	if $(MAKE) --no-print-directory $(PRODUCT_BAD_CASES) > $(OWN_DIR)/bad_cases.log 2>&1; then result=PASS; \
+	else result=FAIL; status=1; echo "FAIL bad cases"; tail -n 15 $(OWN_DIR)/bad_cases.log; fi; \
+	echo "bad cases of $(TOP) refused by every check: $$result" >> $(SIGNOFF_PART); \
+	exit $$status
 
 # The derivative's one database, signed off with PRODUCT=pauridia_spc3 on a layout that make gds has built
 signoff-derivative:
@@ -370,7 +376,7 @@ signoff-lib014:
 
 # Both variants' runs side by side, each on part of the cores
 SIGNOFF_VARIANT_JOBS ?= 5
-signoff signoff-derivative signoff-release signoff-lib014: SIGNOFF_JOBS = $(SIGNOFF_VARIANT_JOBS)
+signoff signoff-derivative signoff-checks signoff-release signoff-lib014: SIGNOFF_JOBS = $(SIGNOFF_VARIANT_JOBS)
 
 # The kit's extra DRC rules on one database's GDS, split over SIGNOFF_JOBS parts: 43 minutes on six (run d1)
 drc-extra: | $(OWN_DIR)

@@ -88,7 +88,7 @@ unit-picture-bad: scripts/unit_picture.py scripts/unit_cells.py | $(REPORTS_DIR)
 # Layout picture of the routed base database, committed in runs/. OpenROAD draws it, since the layout tool's
 # own save_image draws nothing (see the tools' notes)
 LAYOUT_PICTURE_DEF ?= $(FLOW_DIR)/7_finish.def
-LAYOUT_PICTURE ?= runs/layout.png
+LAYOUT_PICTURE ?= runs/layout$(if $(KIT_DIR),_spc3).png
 
 layout-picture: scripts/layout_image.tcl
 	@test -f $(LAYOUT_PICTURE_DEF) || { echo "layout-picture: FAIL $(LAYOUT_PICTURE_DEF) does not exist"; exit 1; }

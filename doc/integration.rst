@@ -486,3 +486,121 @@ database (runs d3 and d3-eco, ``make drc-extra VARIANT=base`` and
 marker** on either database. Release 2.0.1's layouts are the same (the release
 2.0.1 record gives the sums). The SRAMs are black boxes there, and density was
 not part of it (see above).
+
+The three-lane derivative ``pauridia_spc3``
+-------------------------------------------
+
+``pauridia_spc3`` is the same design at three lanes, for receivers that must
+cancel six spurs in each band. It is a cell of its own, so both products can
+stand in one library, and it is handed over as one database, built and signed
+off on the kit update from synthesis on. The figures below come from run t2,
+the sign-off of the derivative's database, and run t2-k, the same database on
+the kit's own cell Liberty; runs v3 and c3 are its views and their reports. The
+release 3.0 record lists them.
+
+==============================  ==============================================================
+Item                            ``pauridia_spc3``
+==============================  ==============================================================
+Cell name                       ``pauridia_spc3``
+Outline                         2759.52 by 1379.70 um (3.81 mm2), core 2739.36 by 1357.02 um
+Ports                           Those of ``pauridia_spc``, with the same widths, clocks,
+                                resets, modes and port budgets
+Pin order                       The two-lane block's order on the same edges (west samples,
+                                clocks, resets and scan inputs; east outputs and scan
+                                outputs; south retune, ``pclk``, ``presetn`` and APB), in
+                                ``pauridia_spc3.pins.txt``
+Latency west to east            1,036 cycles (``P`` = 12), spread 0, as the two-lane block
+``ID`` register                 ``0x5350_0003``
+``CTRL`` lane enable            Bits 2:0, one a lane; slots 8 to 11 belong to lane 2
+Spur slots                      12, six in each band; 12 RLS updates a block
+SRAMs                           7: the two-lane block's six and lane 2's sine/cosine table
+Kit                             The kit update: its technology LEF, extraction rules and
+                                layer RC, and none of the five banned cells
+==============================  ==============================================================
+
+Timing and power of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The derivative is timed as the two-lane databases are, flat at three corners
+and two modes with 5% OCV and the specified uncertainty, on the layout
+platform's cell Liberty (revision 0.1.3) and again on the kit's own (revision
+0.1.4). Its setup margin at sign-off is 0.10 ns at the slow corner, since no
+later kit update is planned.
+
+=================================  ==================  ==================
+Figure                             0.1.3 (run t2)      0.1.4 (run t2-k)
+=================================  ==================  ==================
+Setup, slow corner                 +0.193 ns           +0.146 ns
+Setup, typical corner              +2.392 ns           +2.391 ns
+Setup, fast corner                 +2.890 ns           +2.850 ns
+Setup, shift mode, slow corner     +27.481 ns          +27.442 ns
+Hold, slow corner                  +0.189 ns           +0.169 ns
+Hold, typical corner               +0.109 ns           +0.094 ns
+Hold, fast corner                  +0.059 ns           +0.047 ns
+Port budgets, slew, capacitance    met                 met
+Clock skew at the registers        0.203 ns            0.202 ns
+Power at the workload              82.73 mW            84.39 mW
+Internal, switching, leakage       54.78, 27.93,       54.77, 29.60,
+                                   0.023 mW            0.023 mW
+Clock network                      12.16 mW            12.38 mW
+SRAMs                              11.88 mW            11.88 mW
+=================================  ==================  ==================
+
+The workload is the three-lane ``workload`` bench (12 spurs, 151.4 us, typical
+corner, activity without cell delays). The worst setup path at the slow corner
+is the capture buffer's SRAM read into its read data register on revision
+0.1.3, and the predictor's selection count into a pending set's frequency
+register on revision 0.1.4. The worst hold ends are the write data pins of the
+lanes' sine and cosine SRAMs. The static drop with ideal supplies at the
+TopMetal2 pins is 0.080% (0.96 mV) on ``VDD`` and 0.053% on ``VSS``, against
+the 3% limit.
+
+Clock insertion of the derivative, rising edge, late arrivals with each
+corner's plain functional SDC (``make PRODUCT=pauridia_spc3 clock-insertion``):
+
+================  ===============  =======================
+Clock, sinks      Corner           Mean (min to max), ns
+================  ===============  =======================
+``clk_dsp``,      slow_1p08V_125C  2.364 (2.253 to 2.466)
+12,697 registers  typ_1p20V_25C    1.519 (1.443 to 1.586)
+                  fast_1p32V_m40C  1.031 (0.978 to 1.087)
+``clk_dsp``,      slow_1p08V_125C  1.512 (1.276 to 1.712)
+7 SRAMs           typ_1p20V_25C    0.984 (0.837 to 1.110)
+                  fast_1p32V_m40C  0.686 (0.589 to 0.767)
+``pclk``,         slow_1p08V_125C  0.594 (0.589 to 0.602)
+97 registers      typ_1p20V_25C    0.378 (0.373 to 0.383)
+                  fast_1p32V_m40C  0.255 (0.250 to 0.258)
+================  ===============  =======================
+
+The worst clock-path transition is 0.250 ns at the slow corner, against the
+0.30 ns limit (clock-slew check at every corner and mode).
+
+Supply pins of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The grid is the two-lane block's at the same pitches over the larger outline.
+``VDD`` and ``VSS`` are TopMetal2 straps, 8 um wide at a 100 um pitch, running
+west to east and ending 10.08 um inside the west and east edges: 13 ``VDD``
+straps at y = 82.34 + 100k um (k = 0 to 12) and 14 ``VSS`` straps at
+y = 32.34 + 100k um (k = 0 to 13), lower edges. Join them as for the two-lane
+block (Supply pins and routing over the block). The abstract obstructs
+Metal1 to Metal5 whole and TopMetal1 where the layout draws, grown by its
+spacing (474 rectangles, 19.4% of the outline), and nothing on TopMetal2
+beyond the supply pins.
+
+What differs from the two-lane block
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The cell name, the outline, the third lane with its SRAM in the north row,
+  ``ID`` and the width of the lane enable field, as above.
+- The derivative is built on the kit update from synthesis on, with one
+  database and no ECO, so there is no ``base`` on the kit as shipped.
+- Power at the workload is about 45% higher (82.73 against 56.87 mW on the
+  two-lane base), from the third lane and twelve RLS updates a block.
+- The scan chains are the same eight, chain 0 on ``pclk``, and hold 12,794
+  flops (97 on ``pclk``). Spare groups, reset and scan-enable trees are built
+  as for the two-lane block.
+
+The view set lies under ``build/spc3/views/spc3`` with the file names of the
+two-lane set, ``pauridia_spc3`` in place of ``pauridia_spc``, and loads back
+as the two-lane sets do (18 of 18 checks, run v3).

@@ -56,3 +56,22 @@ pauridia_spc-meco,setup_slack_ns,0.276928
 pauridia_spc-meco,synth_cells,66058
 pauridia_spc-meco,timed_endpoints,51041
 pauridia_spc-meco,wire_length_um,4.28353e+06
+pauridia_spc3,bench_cycles,21193
+pauridia_spc3,bench_cycles_per_sample,4
+pauridia_spc3,bench_latency_cycles,1036
+pauridia_spc3,bench_latency_spread_cycles,0
+pauridia_spc3,bench_updates_per_block,12
+pauridia_spc3,cell_area_um2,1.75101e+06
+pauridia_spc3,core_area_um2,3.71737e+06
+pauridia_spc3,die_area_um2,3.80731e+06
+pauridia_spc3,excepted_endpoints,16876
+pauridia_spc3,exceptions,16
+pauridia_spc3,hold_slack_ns,0.058975
+pauridia_spc3,latency_cycles_spread,0
+pauridia_spc3,max_delays_ns,47.142
+pauridia_spc3,period_ns,7.142
+pauridia_spc3,power_mw,82.7265
+pauridia_spc3,setup_slack_ns,0.19321
+pauridia_spc3,synth_cells,93282
+pauridia_spc3,timed_endpoints,68519
+pauridia_spc3,wire_length_um,5.75089e+06
