@@ -120,6 +120,12 @@ schedules:
 First synthesis (run s3)
 ------------------------
 
+Runs s3, p3, f3 and t1 were made in the working tree while the bench and the
+engine's assertion were being written, and the runs table names the commit
+whose netlist they had: every synthesis of the derivative from then on gave
+the same netlist (SHA-256 ``b15aadaa9f33bd9b...``), as the assertion and the
+module names change no gate.
+
 ``make PRODUCT=pauridia_spc3 synth``, on the updated kit's technology LEF with
 the five banned cells barred, gives 93,289 cells, 12,633 of them registers,
 and seven SRAMs, with no banned cell (``make PRODUCT=pauridia_spc3
