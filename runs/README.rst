@@ -79,6 +79,12 @@ rs1     4c2e589     RLS schedule     --          --          --          --     
 t2      28a3d19     sign-off PASS    +0.193      0           +0.059      0         0       1,751,008    ``release_3.0.rst``, derivative, ``--record``
 t2-k    28a3d19     kit Liberty      +0.146      0           +0.047      --        --      1,751,008    derivative on revision 0.1.4, all passed
 v3      28a3d19     views (3L)       --          --          --          --        --      --           18 of 18 loaded back, 60 model rows
+r11     ceb0717     make signoff     +0.433      0           +0.061      0         0       1,237,969    ``release_3.0.rst``, fresh clone, OPEN, sums of 2.0.1
+r11-e   ceb0717     make signoff     +0.246      0           +0.064      0         0       1,239,079    ``release_3.0.rst``, OPEN, goals alone
+r11-3   ceb0717     make signoff     +0.193      0           +0.059      0         0       1,751,008    ``release_3.0.rst``, derivative, PASS
+r11-3k  ceb0717     kit Liberty      +0.146      0           +0.047      --        --      1,751,008    derivative on revision 0.1.4, all passed
+rel4    ceb0717     release PASS     +0.193      0           +0.059      0         0       1,751,008    ``release_3.0.rst``, derivative, 30 checks
+ci3     5cdb231     CI PASS          --          --          --          --        --      --           fresh clone, 2,400 s beside r11, niced
 ======  ==========  ===============  ==========  ==========  ==========  ========  ======  ===========  =====================================
 
 (+) One Metal1 spacing marker of the router's checker; the DRC deck did not

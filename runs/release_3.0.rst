@@ -231,6 +231,47 @@ PRODUCT=pauridia_spc3 views views-check``) load back 18 of 18, the model
 comparison holds 60 rows within 1 ps and the clock insertion is in the
 integration notes.
 
+The clean-checkout run (r11)
+----------------------------
+
+Run r11 is ``make signoff`` of a fresh clone of commit ceb0717, the commit on
+which release 3.0 is declared. It built the two-lane base and eco and the
+derivative, signed off the three databases side by side and then ran each
+product's checks side by side:
+
+.. code-block:: text
+
+   signoff base: SIGNOFF OPEN pauridia_spc-base (not signed off): 28 passed; open: goals; not applicable: lock, frozen, rebuilt, levels, faults
+   signoff eco: SIGNOFF OPEN pauridia_spc-eco (not signed off): 29 passed; open: goals; not applicable: lock, rebuilt, levels, faults
+   signoff pauridia_spc3: SIGNOFF PASS pauridia_spc3: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+   signoff pauridia_spc3, Liberty 0.1.4, timing,power,placement,bench,goals: SIGNOFF PARTIAL pauridia_spc3_lib014 (not signed off): 12 passed; ...
+   report pauridia_spc layout-sums: PASS
+
+The derivative's record check held all 19 figures of run t2, and its netlist
+and routed DEF are those of runs t2 and t2-k byte for byte (SHA-256
+``b15aadaa...`` and ``912d631b...``). The two-lane netlist, DEFs and GDS
+digests are release 2.0.1's (``make layout-sums``), and the two-lane
+databases end SIGNOFF OPEN on the goals alone, as in run r10. Every project check of the three
+databases, both view sets with their load-back, every report and every bad
+case passed, and the run ended ``signoff: OPEN, items on the pending lists``
+on the two-lane goals alone. It took 178 minutes (10,670 s) on 15 cores, with
+run rel4, an extra-DRC run and CI run ci3 beside it for part of that time.
+With the three sign-off runs side by side its memory in use came close to the
+machine's 47 GB.
+
+Run rel4 is ``make PRODUCT=pauridia_spc3 signoff-release`` on the
+derivative's database (that of runs t2 and r11, SHA-256 ``912d631b...``),
+made in the working tree beside run r11:
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF PASS pauridia_spc3: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+An earlier attempt beside the start of run r11 was stopped by the machine's
+memory limit and is not counted.
+
 Worst paths
 -----------
 

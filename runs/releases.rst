@@ -20,6 +20,12 @@ third:
   release 2.0.1 keeps byte for byte. Build commit d1900fb (release 2.0.1) for
   it.
 
+Release 3.0 adds the three-lane derivative ``pauridia_spc3``, a product with
+its own database and mask set, and rebuilds the two-lane block's release 2.0.1
+layout byte for byte beside it. Build commit ceb0717 (release 3.0) for the
+derivative; for the two-lane block's next mask set it gives the same layout as
+commit d1900fb.
+
 Releases 1.3 and 1.0.1 must stay buildable. ``make signoff`` of a fresh clone
 of commit 0b78b9b rebuilds release 1.3, and of commit 3a3e4bf release 1.0.1.
 Release 2.0 takes the patched copy and its ``meco`` database out of the tree,
@@ -50,6 +56,12 @@ Release  Commit       What changed                            Mask set          
                       bench with the merge flag, timing on                        r10), same goals
                       the kit's own Liberty, integration                          open, power goal
                       notes of its databases                                      on both with 0.1.4
+3.0      ceb0717      The three-lane derivative               Two-lane: next      Two-lane: SIGNOFF     ``release_3.0.rst``
+                      ``pauridia_spc3`` on the kit update     (unchanged);        OPEN (run r11), as
+                      beside the two-lane block, whose        derivative: its     2.0.1; derivative:
+                      layout stays 2.0.1's byte for byte      own                 SIGNOFF PASS (r11),
+                                                                                  also under the
+                                                                                  release bars (rel4)
 =======  ===========  ======================================  ==================  ====================  ======================
 
 The runs named here are listed in ``README.rst`` beside this file. Release
