@@ -2,12 +2,13 @@ Pauridia-SPC integration notes
 ==============================
 
 These notes are for the chip team that places ``pauridia_spc`` in the receiver.
-They describe release 2.0.1, whose databases are those of release 2.0 byte for
-byte. The ports, registers and their timing are in the interface document
+They describe release 3.0, in which the two-lane block's databases are those of
+releases 2.0 and 2.0.1 byte for byte, and which adds the three-lane derivative
+``pauridia_spc3`` (its own section at the end). The ports, registers and their timing are in the interface document
 (Pauridia-SPC interface), and the arithmetic, floorplan and budgets in the
-specification (Pauridia-SPC specification). Every figure below comes from run
-r10, the ``make signoff`` of a fresh clone of release 2.0.1, unless it names
-another run. The runs are listed in the runs table (``runs/README.rst``), and
+specification (Pauridia-SPC specification). Every figure of the two-lane block below comes from
+run r10, the ``make signoff`` of a fresh clone of release 2.0.1, unless it
+names another run; run r11 of release 3.0 rebuilt the same databases. The runs are listed in the runs table (``runs/README.rst``), and
 the notes of earlier releases are kept in their records.
 
 Which database to integrate
@@ -35,6 +36,8 @@ Current                    0b78b9b      release 1.2's base layers with release 1
                                         ``meco`` metal on the kit update
 Next (release 2.0.1)       d1900fb      ``eco`` on the kit update, ``base`` on the kit as
                                         shipped
+``pauridia_spc3``          ceb0717      The derivative's one database, on the kit update
+(release 3.0)
 =========================  ===========  ===================================================
 
 Release 2.0.1 keeps the layout of release 2.0 (commit 46591d1), so its GDS is
