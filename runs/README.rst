@@ -85,6 +85,7 @@ r11-3   ceb0717     make signoff     +0.193      0           +0.059      0      
 r11-3k  ceb0717     kit Liberty      +0.146      0           +0.047      --        --      1,751,008    derivative on revision 0.1.4, all passed
 rel4    ceb0717     release PASS     +0.193      0           +0.059      0         0       1,751,008    ``release_3.0.rst``, derivative, 30 checks
 ci3     5cdb231     CI PASS          --          --          --          --        --      --           fresh clone, 2,400 s beside r11, niced
+dx3     ceb0717     extra DRC        --          --          --          --        0       --           derivative, 862 rules, 97 min; ``release_3.0.rst``
 ======  ==========  ===============  ==========  ==========  ==========  ========  ======  ===========  =====================================
 
 (+) One Metal1 spacing marker of the router's checker; the DRC deck did not

@@ -272,6 +272,16 @@ made in the working tree beside run r11:
 An earlier attempt beside the start of run r11 was stopped by the machine's
 memory limit and is not counted.
 
+Run dx3 is ``make PRODUCT=pauridia_spc3 drc-extra`` on the same GDS: the kit's
+main and extra DRC rules, 862 rules, with no marker, in 97 minutes (5,838 s) on
+four jobs, partly at low priority beside run r11. An earlier attempt was
+stopped by the memory limit as well.
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 5838 s
+   deck ran 862 KLayout rules; markers in build/spc3/signoff/drc-extra-base/drc
+
 Worst paths
 -----------
 
