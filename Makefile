@@ -213,7 +213,7 @@ $(MERGE_FLAG_DIR)/bad/%.result: FORCE
 	echo "merge-flag-bench: broken copy $*"; \
 	if ! patch -d $$dir -p1 --no-backup-if-mismatch -F0 -s < tests/cases/retune_merged_bad/$*.patch; then \
 		echo "merge-flag-bench: $* does not apply" > $@; exit 0; fi; \
-	RTL_DIR=$$dir/rtl $(MERGE_FLAG_BENCH) $$dir/bench > $$dir/bench.log 2>&1; result=$$?; \
+	$(call timed,broken copy: merge flag $*) RTL_DIR=$$dir/rtl $(MERGE_FLAG_BENCH) $$dir/bench > $$dir/bench.log 2>&1; result=$$?; \
 	case $$result in \
 	1) echo "merge-flag-bench: $* refused: $$(grep -m 1 'BENCH FAIL' $$dir/bench.log)" > $@;; \
 	0) echo "merge-flag-bench: $* passed the bench" > $@;; \
@@ -235,30 +235,36 @@ equiv-place: equiv-synth $(OWN_DIR)/place.v scripts/drop_ports.py
 # netlist, early sign-off) run side by side, each into a log of its own that is printed when it ends
 CI_JOBS ?= 4
 CI_LOG_DIR := $(BUILD)/ci
+# Table of each part's wall and CPU time, which make ci fills and prints; no table outside make ci
+CI_TIMES ?=
+timed = $(if $(CI_TIMES),scripts/timed.sh $(CI_TIMES) "$(1)" env)
+ci: export CI_TIMES := $(CI_LOG_DIR)/times.tsv
 CI_PRODUCT_CHECKS = $(if $(KIT_DIR),kit-eco) bench bench-quality $(if $(KIT_DIR),bench-prehop release-bench-bad check-floorplan reset-x,ci-flow merge-flag-bench) \
 	equiv-place early
 ci:
-	@echo "ci: [1/4] tools"; $(MAKE) --no-print-directory check-tools
-	@echo "ci: [2/4] reference model"; python3 model/test_model.py
+	@mkdir -p $(CI_LOG_DIR); rm -f $(CI_TIMES)
+	@echo "ci: [1/4] tools"; $(call timed,tools) $(MAKE) --no-print-directory check-tools
+	@echo "ci: [2/4] reference model"; $(call timed,reference model) python3 model/test_model.py
 	@echo "ci: [3/4] own checks that need no layout"; \
-		$(MAKE) --no-print-directory reset-x reset-x-bad barred-cells-bad current-density-bad eco-check-bad
-	@echo "ci: [4/4] broken copies of the RTL, and each product's chain, side by side"; mkdir -p $(CI_LOG_DIR); status=0; \
-	{ $(MAKE) --no-print-directory -j $(CI_JOBS) release-bench-bad merge-flag-bench-bad rls-schedule-bad > $(CI_LOG_DIR)/broken_copies.log 2>&1; \
+		$(call timed,own checks without layout) $(MAKE) --no-print-directory reset-x reset-x-bad barred-cells-bad current-density-bad eco-check-bad
+	@echo "ci: [4/4] broken copies of the RTL, and each product's chain, side by side"; status=0; \
+	{ $(call timed,broken copies: all) $(MAKE) --no-print-directory -j $(CI_JOBS) release-bench-bad merge-flag-bench-bad rls-schedule-bad > $(CI_LOG_DIR)/broken_copies.log 2>&1; \
 		echo $$? > $(CI_LOG_DIR)/broken_copies.status; } & \
-	{ $(MAKE) --no-print-directory ci-product > $(CI_LOG_DIR)/pauridia_spc.log 2>&1; echo $$? > $(CI_LOG_DIR)/pauridia_spc.status; } & \
-	{ $(MAKE) --no-print-directory PRODUCT=pauridia_spc3 ci-product > $(CI_LOG_DIR)/pauridia_spc3.log 2>&1; \
+	{ $(call timed,pauridia_spc: all) $(MAKE) --no-print-directory ci-product > $(CI_LOG_DIR)/pauridia_spc.log 2>&1; echo $$? > $(CI_LOG_DIR)/pauridia_spc.status; } & \
+	{ $(call timed,pauridia_spc3: all) $(MAKE) --no-print-directory PRODUCT=pauridia_spc3 ci-product > $(CI_LOG_DIR)/pauridia_spc3.log 2>&1; \
 		echo $$? > $(CI_LOG_DIR)/pauridia_spc3.status; } & \
 	wait; \
 	for part in broken_copies pauridia_spc pauridia_spc3; do \
 		echo "ci: --- $$part"; cat $(CI_LOG_DIR)/$$part.log; \
 		if grep -qx 0 $(CI_LOG_DIR)/$$part.status; then echo "ci: $$part PASS"; else echo "ci: $$part FAIL"; status=1; fi; \
 	done; \
+	echo "ci: time of each part (wall s, CPU s, exit)"; sort $(CI_TIMES) | awk -F '\t' '{ printf "ci-time: %-52s %8s %9s %4s\n", $$1, $$2, $$3, $$4 }' || status=1; \
 	[ $$status = 0 ] && echo "ci: PASS" || { echo "ci: FAIL"; exit 1; }
 
 # One product's chain, every check run before any failure counts
 ci-product:
 	@failed=""; for check in $(CI_PRODUCT_CHECKS); do echo "ci-product: $(PRODUCT) $$check"; \
-		$(MAKE) --no-print-directory $$check || failed="$$failed $$check"; done; \
+		$(call timed,$(PRODUCT): $$check) $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; done; \
 	if [ -n "$$failed" ]; then echo "ci-product: $(PRODUCT) FAIL:$$failed"; exit 1; fi; echo "ci-product: $(PRODUCT) PASS"
 
 # Whole sign-off: build the two-lane base to GDS, take the kit update by ECO, build the three-lane derivative

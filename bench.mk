@@ -30,7 +30,7 @@ release-bench-bad: $(RELEASE_BENCH_DIR)/bad/unbroken.result $(addprefix $(RELEAS
 $(RELEASE_BENCH_DIR)/bad/unbroken.result: FORCE
 	@dir=$(RELEASE_BENCH_DIR)/bad/unbroken; rm -rf $$dir; mkdir -p $$dir; cp -r rtl $$dir/rtl; \
 	echo "release-bench: unbroken copy"; \
-	if RUNS_OF="$(RELEASE_BENCH_TESTS)" RTL_DIR=$$dir/rtl BUILD_DIR=$$dir/bench DESIGN_JSON=$(DESIGN_JSON) tb/run.sh > $$dir/bench.log 2>&1; then \
+	if $(call timed,broken copy: $(PRODUCT) unbroken) RUNS_OF="$(RELEASE_BENCH_TESTS)" RTL_DIR=$$dir/rtl BUILD_DIR=$$dir/bench DESIGN_JSON=$(DESIGN_JSON) tb/run.sh > $$dir/bench.log 2>&1; then \
 		{ echo "release-bench: unbroken copy passed the runs that take $(RELEASE_BENCH_TESTS)"; grep "^test=" $$dir/bench.log; } > $@; \
 	else { echo "release-bench: the unbroken copy failed"; tail -n 10 $$dir/bench.log; } > $@; fi
 
@@ -40,7 +40,7 @@ $(RELEASE_BENCH_DIR)/bad/%.result: FORCE
 	echo "release-bench: broken copy $* against $$test"; \
 	if ! patch -d $$dir -p1 --no-backup-if-mismatch -F0 -s < $(RELEASE_BENCH_CASES)/$*.patch; then \
 		echo "release-bench: $$name does not apply" > $@; exit 0; fi; \
-	RUNS_OF=$$test RTL_DIR=$$dir/rtl BUILD_DIR=$$dir/bench DESIGN_JSON=$(DESIGN_JSON) tb/run.sh > $$dir/bench.log 2>&1; result=$$?; \
+	$(call timed,broken copy: $(PRODUCT) $*) RUNS_OF=$$test RTL_DIR=$$dir/rtl BUILD_DIR=$$dir/bench DESIGN_JSON=$(DESIGN_JSON) tb/run.sh > $$dir/bench.log 2>&1; result=$$?; \
 	failure=$$(cat $$dir/bench/*.log 2>/dev/null | grep -m 1 "^BENCH FAIL $$test "); \
 	if [ ! -x $$dir/bench/obj/Vspc_tb ]; then \
 		{ echo "release-bench: $$name did not build"; tail -n 10 $$dir/bench.log; } > $@; \

@@ -18,7 +18,7 @@ rls-schedule-bad:
 		lanes=$${entry%%:*}; design=$${entry#*:}; dir=$(RLS_SCHEDULE_DIR)/unbroken_lanes$$lanes; \
 		rm -rf $$dir; mkdir -p $$dir; cp -r rtl $$dir/rtl; \
 		echo "rls-schedule: unbroken copy at $$lanes lanes"; \
-		RTL_DIR=$$dir/rtl BUILD_DIR=$$dir/bench DESIGN_JSON=$$design tb/run.sh "$(RLS_SCHEDULE_RUN)" > $$dir/bench.log 2>&1; result=$$?; \
+		$(call timed,broken copy: rls unbroken at $$lanes lanes) RTL_DIR=$$dir/rtl BUILD_DIR=$$dir/bench DESIGN_JSON=$$design tb/run.sh "$(RLS_SCHEDULE_RUN)" > $$dir/bench.log 2>&1; result=$$?; \
 		if [ $$result -eq 0 ] && ! grep -q "%Error" $$dir/bench/test=*.log; then \
 			echo "rls-schedule: unbroken copy passed at $$lanes lanes: $$(grep '^test=' $$dir/bench.log)"; \
 		else echo "rls-schedule: the unbroken copy failed at $$lanes lanes"; tail -n 5 $$dir/bench.log; exit 1; fi; \
@@ -34,7 +34,7 @@ rls-schedule-bad:
 			echo "rls-schedule: broken copy $$name at $$lanes lanes"; \
 			patch -d $$dir -p1 --no-backup-if-mismatch -F0 -s < $$patch \
 				|| { echo "rls-schedule: $$name does not apply"; status=1; continue; }; \
-			RTL_DIR=$$dir/rtl BUILD_DIR=$$dir/bench DESIGN_JSON=$$design tb/run.sh "$(RLS_SCHEDULE_RUN)" > $$dir/bench.log 2>&1; result=$$?; \
+			$(call timed,broken copy: rls $$name at $$lanes lanes) RTL_DIR=$$dir/rtl BUILD_DIR=$$dir/bench DESIGN_JSON=$$design tb/run.sh "$(RLS_SCHEDULE_RUN)" > $$dir/bench.log 2>&1; result=$$?; \
 			failure=$$(cat $$dir/bench/test=*.log 2>/dev/null | grep -m 1 "RLS schedule conflict: $$expect"); \
 			if [ ! -x $$dir/bench/obj/Vspc_tb ]; then \
 				echo "rls-schedule: $$name did not build"; tail -n 10 $$dir/bench.log; status=1; \
