@@ -93,3 +93,8 @@ max = 4.0
 [[goal]]
 figure = "bench_updates_per_block"
 min = 12
+
+# Outline fixed at the derivative's RTL freeze: 53% starting utilization in a 2:1 die of 2759.52 x 1379.70 um
+[[goal]]
+figure = "die_area_um2"
+max = 3807310

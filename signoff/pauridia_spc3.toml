@@ -18,12 +18,7 @@ gds = "build/spc3/flow/7_finish.gds"
 [platform]
 lef = ["build/kit_eco/sg13g2_tech.lef", "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef"]
 
-# Outline fixed at the derivative's RTL freeze: 53% starting utilization with every flop a scan flop, and the
-# seven macros, in a 2:1 die of 2759.52 x 1379.70 um
-[[goal]]
-figure = "die_area_um2"
-max = 3807310
-
+# The outline's goal, fixed at the derivative's RTL freeze, stands in the locked limits
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]
