@@ -269,7 +269,7 @@ ci-product:
 
 # Whole sign-off: build the two-lane base to GDS, take the kit update by ECO, build the three-lane derivative
 # on the updated kit, and sign off the three databases side by side; then run every project check on each,
-# write the views, and hold the two-lane layout to release 2.0.1's sums. Every step runs before any failure
+# write the views, and hold the two-lane layout to release 2.0.1's sums and the derivative's to release 3.0's. Every step runs before any failure
 # counts. A database whose only failures stand on the pending lists ends SIGNOFF OPEN, which is reported as
 # such and not as signed off
 SIGNOFF_VARIANTS := base eco
@@ -313,10 +313,10 @@ signoff:
 # sign-off on the kit's own cell Liberty, the project's checks of each database, the four-state reset check,
 # the views and their load-back, the reports and the bad cases. Each line goes into SIGNOFF_PART
 SIGNOFF_PART ?= $(OWN_DIR)/signoff_part.txt
-PRODUCT_REPORTS = $(if $(KIT_DIR),worst-paths "worst-paths LIBERTY=kit" views-compare clock-insertion unit-cells,\
+PRODUCT_REPORTS = $(if $(KIT_DIR),worst-paths "worst-paths LIBERTY=kit" views-compare clock-insertion unit-cells layout-sums,\
 	"worst-paths VARIANT=base" "worst-paths VARIANT=eco" "worst-paths VARIANT=base LIBERTY=kit" \
 	"worst-paths VARIANT=eco LIBERTY=kit" views-compare clock-insertion unit-cells layout-sums)
-PRODUCT_BAD_CASES = $(if $(KIT_DIR),release-bench-bad,$(BAD_CASES))
+PRODUCT_BAD_CASES = $(if $(KIT_DIR),release-bench-bad layout-sums-bad,$(BAD_CASES))
 signoff-checks:
 	@mkdir -p $(OWN_DIR); rm -f $(SIGNOFF_PART); status=0; \
 	if $(MAKE) --no-print-directory signoff-lib014 > $(OWN_DIR)/signoff_lib014.log 2>&1; then :; else status=1; echo "FAIL signoff-lib014"; tail -n 15 $(OWN_DIR)/signoff_lib014.log; fi; \
