@@ -182,7 +182,7 @@ signoff_verdict = ( { signoff $(1) -j $(SIGNOFF_JOBS) 2>&1; echo "signoff exit $
 	grep -q '^signoff exit 0$$' $(2) || { echo "$(4) FAIL: $${verdict:-no verdict}"; exit 1; }; \
 	case "$$verdict" in $(3)) echo "$(4): $$verdict";; *) echo "$(4) FAIL: $${verdict:-no verdict}"; exit 1;; esac )
 
-.PHONY: ci-product signoff-checks signoff-derivative views bench bench-quality merge-flag-bench merge-flag-bench-bad early equiv-place ci signoff signoff-release signoff-lib014 drc-extra signoff-own signoff-own-bad scan-shift scan-shift-bad \
+.PHONY: ci-chain signoff-checks signoff-derivative views bench bench-quality merge-flag-bench merge-flag-bench-bad early equiv-place ci signoff signoff-release signoff-lib014 drc-extra signoff-own signoff-own-bad scan-shift scan-shift-bad \
 	reset-x reset-x-bad barred-cells barred-cells-bad current-density current-density-bad clock-slew clock-slew-bad \
 	spare-check spare-check-bad scan-enable scan-enable-bad setup-margin setup-margin-bad
 
@@ -230,42 +230,58 @@ $(OWN_DIR)/place.v: $(FLOW_DIR)/4_place.odb scripts/write_netlist.tcl | $(OWN_DI
 equiv-place: equiv-synth $(OWN_DIR)/place.v scripts/drop_ports.py
 	$(call run_equiv_place,$(OWN_DIR)/place.v,$(OWN_DIR)/equiv_place)
 
-# Continuous integration, cheapest checks first. The broken copies of the RTL and the two products' chains
-# (testbench, coverage and mutants, synthesis to placement with the floorplan checks, equivalence of the placed
-# netlist, early sign-off) run side by side, each into a log of its own that is printed when it ends
-CI_JOBS ?= 4
+# Continuous integration, cheapest checks first, then four parts side by side on the 15 cores, each on a
+# fixed number of threads: each product's testbench with coverage and mutants, the flows of both products to
+# placement with the floorplan checks, equivalence of the placed netlist and early sign-off, and the broken
+# copies of the RTL. A part's entry is PRODUCT:TARGET:JOBS:BUILD_JOBS, with make's jobs and the bench build's
+# threads; each part prints its log when it ends
 CI_LOG_DIR := $(BUILD)/ci
 # Table of each part's wall and CPU time, which make ci fills and prints; no table outside make ci
 CI_TIMES ?=
 timed = $(if $(CI_TIMES),scripts/timed.sh $(CI_TIMES) "$(1)" env)
 ci: export CI_TIMES := $(CI_LOG_DIR)/times.tsv
-CI_PRODUCT_CHECKS = $(if $(KIT_DIR),kit-eco) bench bench-quality $(if $(KIT_DIR),bench-prehop release-bench-bad check-floorplan reset-x,ci-flow merge-flag-bench) \
-	equiv-place early
+CI_PART_BENCH2 := pauridia_spc:bench pauridia_spc:bench-quality pauridia_spc:merge-flag-bench:1:4 pauridia_spc:merge-flag-bench-bad:4:1
+CI_PART_BENCH3 := pauridia_spc3:bench pauridia_spc3:bench-quality pauridia_spc3:bench-prehop:1:4 pauridia_spc3:release-bench-bad:2:2
+CI_PART_FLOWS := pauridia_spc:ci-flow pauridia_spc:equiv-place pauridia_spc:early \
+	pauridia_spc3:kit-eco pauridia_spc3:check-floorplan pauridia_spc3:reset-x pauridia_spc3:equiv-place pauridia_spc3:early
+CI_PART_COPIES := pauridia_spc:release-bench-bad:4:1 pauridia_spc:rls-schedule-bad:1:4
+# Threads of each part: 4 + 4 + 3 + 4 = 15
+CI_THREADS_BENCH := SIGNOFF_JOBS=4
+CI_THREADS_FLOWS := SIGNOFF_JOBS=3 PNR_THREADS=3 SYNTH_THREADS=3 EQUIV_THREADS=3 SIM_THREADS=3
+CI_PARTS := bench2 bench3 flows copies
+ci_part = { $(call timed,part $(1): all) $(MAKE) --no-print-directory ci-chain CI_CHAIN="$(2)" $(3) > $(CI_LOG_DIR)/$(1).log 2>&1; \
+	echo $$? > $(CI_LOG_DIR)/$(1).status; } &
 ci:
 	@mkdir -p $(CI_LOG_DIR); rm -f $(CI_TIMES)
 	@echo "ci: [1/4] tools"; $(call timed,tools) $(MAKE) --no-print-directory check-tools
 	@echo "ci: [2/4] reference model"; $(call timed,reference model) python3 model/test_model.py
 	@echo "ci: [3/4] own checks that need no layout"; \
 		$(call timed,own checks without layout) $(MAKE) --no-print-directory reset-x reset-x-bad barred-cells-bad current-density-bad eco-check-bad
-	@echo "ci: [4/4] broken copies of the RTL, and each product's chain, side by side"; status=0; \
-	{ $(call timed,broken copies: all) $(MAKE) --no-print-directory -j $(CI_JOBS) release-bench-bad merge-flag-bench-bad rls-schedule-bad > $(CI_LOG_DIR)/broken_copies.log 2>&1; \
-		echo $$? > $(CI_LOG_DIR)/broken_copies.status; } & \
-	{ $(call timed,pauridia_spc: all) $(MAKE) --no-print-directory ci-product > $(CI_LOG_DIR)/pauridia_spc.log 2>&1; echo $$? > $(CI_LOG_DIR)/pauridia_spc.status; } & \
-	{ $(call timed,pauridia_spc3: all) $(MAKE) --no-print-directory PRODUCT=pauridia_spc3 ci-product > $(CI_LOG_DIR)/pauridia_spc3.log 2>&1; \
-		echo $$? > $(CI_LOG_DIR)/pauridia_spc3.status; } & \
+	@echo "ci: [4/4] $(CI_PARTS) side by side"; status=0; \
+	$(call ci_part,bench2,$(CI_PART_BENCH2),$(CI_THREADS_BENCH)) \
+	$(call ci_part,bench3,$(CI_PART_BENCH3),$(CI_THREADS_BENCH)) \
+	$(call ci_part,flows,$(CI_PART_FLOWS),$(CI_THREADS_FLOWS)) \
+	$(call ci_part,copies,$(CI_PART_COPIES),) \
 	wait; \
-	for part in broken_copies pauridia_spc pauridia_spc3; do \
+	for part in $(CI_PARTS); do \
 		echo "ci: --- $$part"; cat $(CI_LOG_DIR)/$$part.log; \
 		if grep -qx 0 $(CI_LOG_DIR)/$$part.status; then echo "ci: $$part PASS"; else echo "ci: $$part FAIL"; status=1; fi; \
 	done; \
-	echo "ci: time of each part (wall s, CPU s, exit)"; sort $(CI_TIMES) | awk -F '\t' '{ printf "ci-time: %-52s %8s %9s %4s\n", $$1, $$2, $$3, $$4 }' || status=1; \
+	echo "ci: time of each part (wall s, CPU s, exit)"; sort $(CI_TIMES) | awk -F '\t' '{ printf "ci-time: %-60s %8s %9s %4s\n", $$1, $$2, $$3, $$4 }' || status=1; \
 	[ $$status = 0 ] && echo "ci: PASS" || { echo "ci: FAIL"; exit 1; }
 
-# One product's chain, every check run before any failure counts
-ci-product:
-	@failed=""; for check in $(CI_PRODUCT_CHECKS); do echo "ci-product: $(PRODUCT) $$check"; \
-		$(call timed,$(PRODUCT): $$check) $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; done; \
-	if [ -n "$$failed" ]; then echo "ci-product: $(PRODUCT) FAIL:$$failed"; exit 1; fi; echo "ci-product: $(PRODUCT) PASS"
+# One part's checks in order, every check run before any failure counts
+CI_CHAIN ?=
+ci-chain:
+	@test -n "$(CI_CHAIN)" || { echo "ci-chain: no checks named"; exit 1; }; failed=""; \
+	for entry in $(CI_CHAIN); do \
+		product=$$(echo $$entry | cut -d: -f1); check=$$(echo $$entry | cut -d: -f2); \
+		jobs=$$(echo $$entry | cut -d: -f3); build_jobs=$$(echo $$entry | cut -d: -f4); \
+		echo "ci-chain: $$product $$check"; \
+		$(call timed,$$product: $$check) $(MAKE) --no-print-directory PRODUCT=$$product -j $${jobs:-1} BENCH_BUILD_JOBS=$${build_jobs:-1} $$check \
+			|| failed="$$failed $$product:$$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "ci-chain: FAIL:$$failed"; exit 1; fi; echo "ci-chain: PASS"
 
 # Whole sign-off: build the two-lane base to GDS, take the kit update by ECO, build the three-lane derivative
 # on the updated kit, and sign off the three databases side by side; then run every project check on each,

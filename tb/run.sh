@@ -7,6 +7,7 @@ cd "$(dirname "$0")/.."
 
 BUILD_DIR=${BUILD_DIR:-build/tb}
 SEED=${SEED:-1}
+BENCH_BUILD_JOBS=${BENCH_BUILD_JOBS:-4}
 PERIOD_NS=${PERIOD_NS:-7.142}
 TESTS=${*:-"workload converge retune_queue retune_phase prehop overlap restart_staged sat_angle reset_dsp reset_apb reset_both regs"}
 DESIGN_JSON=${DESIGN_JSON:-design.json}
@@ -41,7 +42,8 @@ fi
 # Build the bench with the kit's SRAM and clock gate models
 mkdir -p "$BUILD_DIR"
 echo "building in $BUILD_DIR"
-verilator --binary --timing -j 4 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+# Compile at -O1 as the sign-off does, since the runs are short and the compile dominates
+verilator --binary --timing -j "$BENCH_BUILD_JOBS" -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
   -Wno-INITIALDLY -Wno-ZERODLY -Wno-MULTIDRIVEN \
   $DEFINES \
   -f tb/files.f --top-module spc_tb -Mdir "$BUILD_DIR/obj" \

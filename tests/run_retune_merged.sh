@@ -9,6 +9,7 @@ if [ $# -lt 1 ]; then
 fi
 
 BUILD_DIR=$(mkdir -p "$1" && cd "$1" && pwd)
+BENCH_BUILD_JOBS=${BENCH_BUILD_JOBS:-4}
 RTL_DIR=${RTL_DIR:+$(cd "$RTL_DIR" && pwd)}
 shift
 TOP=retune_merged_tb
@@ -27,7 +28,8 @@ fi
 
 # Build the bench with the kit's SRAM and clock gate models
 echo "building $TOP in $BUILD_DIR${RTL_DIR:+ from $RTL_DIR}"
-verilator --binary --timing -j 4 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+# Compile at -O1 as the sign-off does, since the runs are short and the compile dominates
+verilator --binary --timing -j "$BENCH_BUILD_JOBS" -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
   -Wno-INITIALDLY -Wno-ZERODLY -Wno-MULTIDRIVEN \
   ${BENCH_DEFINES:-} -f tb/kit.f $files tb/spc_tb_pkg.sv "tests/$TOP.sv" --top-module "$TOP" -Mdir "$BUILD_DIR/obj" \
   > "$BUILD_DIR/build.log" 2>&1 || { tail -40 "$BUILD_DIR/build.log"; exit 2; }
