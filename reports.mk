@@ -61,15 +61,20 @@ $(UNIT_SYNTH_DIR)/synth.v: $(RTL_FILES) $(DESIGN_JSON) $(SDC_FILE) $(SYNTH_SCRIP
 	DONT_USE_CELLS='$(SYNTH_DONT_USE)' $(call run_synth_units,$(UNIT_SYNTH_DIR))
 
 unit-cells: $(UNIT_SYNTH_DIR)/synth.v scripts/unit_cells.py
-	$(UNIT_CELLS) --hierarchical $< --flat $(NETLIST) --out $(REPORTS_DIR)
+	$(UNIT_CELLS) --hierarchical $< --flat $(NETLIST) --part 'u_rls.g_recip[0]' --part 'u_rls.g_recip[1]' --out $(REPORTS_DIR)
 
-# The flat netlist in place of the hierarchical one must be refused
-unit-cells-bad: scripts/unit_cells.py | $(REPORTS_DIR)/bad
+# The flat netlist in place of the hierarchical one, and a part that matches no register, must be refused
+unit-cells-bad: scripts/unit_cells.py $(UNIT_SYNTH_DIR)/synth.v | $(REPORTS_DIR)/bad
 	@if $(UNIT_CELLS) --hierarchical $(NETLIST) --flat $(NETLIST) --out $(REPORTS_DIR)/bad > $(REPORTS_DIR)/bad/unit_cells.log; then \
 		echo "unit-cells passed a flat netlist as the hierarchical one"; exit 1; fi
 	@grep -q "^unit cells: FAIL .* so the netlist keeps no hierarchy" $(REPORTS_DIR)/bad/unit_cells.log \
 		|| { cat $(REPORTS_DIR)/bad/unit_cells.log; echo "unit-cells failed the flat netlist for another reason"; exit 1; }
 	@echo "unit-cells refused the flat netlist"
+	@if $(UNIT_CELLS) --hierarchical $(UNIT_SYNTH_DIR)/synth.v --flat $(NETLIST) --part 'u_rls.g_recip[2]' --out $(REPORTS_DIR)/bad \
+		> $(REPORTS_DIR)/bad/unit_cells_part.log; then echo "unit-cells passed a part that matches no register"; exit 1; fi
+	@grep -q "^unit cells: FAIL part u_rls.g_recip\[2\] matches no register" $(REPORTS_DIR)/bad/unit_cells_part.log \
+		|| { cat $(REPORTS_DIR)/bad/unit_cells_part.log; echo "unit-cells failed the missing part for another reason"; exit 1; }
+	@echo "unit-cells refused a part that matches no register"
 
 # Placement picture of the base database by unit, committed in doc/
 UNIT_PICTURE = $(REPORTS_PYTHON) scripts/unit_picture.py --def $(FLOW_DIR)/7_finish.def $(addprefix --liberty ,$(REPORT_LIBERTY)) \

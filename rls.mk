@@ -44,3 +44,56 @@ rls-schedule-bad:
 				tail -n 3 $$dir/bench.log; status=1; fi; \
 		done; \
 	done; exit $$status
+
+# Reservation table from the engine's stage decode, at both lane counts
+RLS_TABLE_DIR := $(BUILD)/rls/table
+RLS_TABLE_BAD_DIR := $(BUILD)/rls/table_bad
+RLS_TABLE_SOURCES := scripts/rls_table.sh scripts/rls_table.py tests/rls_table/rls_decode_tb.sv
+
+.PHONY: rls-table rls-table-bad
+
+rls-table: $(RLS_TABLE_SOURCES)
+	@status=0; for entry in $(RLS_SCHEDULE_DESIGNS); do \
+		lanes=$${entry%%:*}; design=$${entry#*:}; \
+		echo "rls-table: $$lanes lanes"; \
+		BUILD_DIR=$(RLS_TABLE_DIR)/lanes$$lanes DESIGN_JSON=$$design scripts/rls_table.sh || status=1; \
+	done; \
+	if [ $$status -eq 0 ]; then echo "rls-table: tables written to $(RLS_TABLE_DIR)/lanes*/table.rst"; \
+	else echo "rls-table: FAIL"; fi; exit $$status
+
+# An unbroken copy of the RTL must pass at both lane counts, and each broken copy of the schedule checks must
+# fail at the lane counts that its patch names, on a double claim. Dumps cut short, emptied or with a
+# line changed must fail as well
+rls-table-bad: $(RLS_TABLE_SOURCES)
+	@status=0; patches=$$(ls $(RLS_SCHEDULE_CASES)/*.patch 2>/dev/null); \
+	test -n "$$patches" || { echo "rls-table-bad: no broken copies in $(RLS_SCHEDULE_CASES)"; exit 1; }; \
+	for entry in $(RLS_SCHEDULE_DESIGNS); do \
+		lanes=$${entry%%:*}; design=$${entry#*:}; dir=$(RLS_TABLE_BAD_DIR)/unbroken_lanes$$lanes; \
+		rm -rf $$dir; mkdir -p $$dir; cp -r rtl $$dir/rtl; \
+		if RTL_DIR=$$dir/rtl BUILD_DIR=$$dir/table DESIGN_JSON=$$design scripts/rls_table.sh > $$dir/table.log 2>&1; then \
+			echo "rls-table-bad: unbroken copy passed at $$lanes lanes"; \
+		else tail -n 5 $$dir/table.log; echo "rls-table-bad: the unbroken copy failed at $$lanes lanes"; exit 1; fi; \
+	done; \
+	for patch in $$patches; do \
+		name=$$(basename $$patch .patch); lanes_list=$$(sed -n 's/^Lanes: //p' $$patch); \
+		test -n "$$lanes_list" || { echo "rls-table-bad: $$name names no lane count"; status=1; continue; }; \
+		for lanes in $$lanes_list; do \
+			design=$$(echo "$(RLS_SCHEDULE_DESIGNS)" | tr ' ' '\n' | sed -n "s/^$$lanes://p"); \
+			dir=$(RLS_TABLE_BAD_DIR)/$$name/lanes$$lanes; rm -rf $$dir; mkdir -p $$dir; cp -r rtl $$dir/rtl; \
+			patch -d $$dir -p1 --no-backup-if-mismatch -F0 -s < $$patch \
+				|| { echo "rls-table-bad: $$name does not apply"; status=1; continue; }; \
+			RTL_DIR=$$dir/rtl BUILD_DIR=$$dir/table DESIGN_JSON=$$design scripts/rls_table.sh > $$dir/table.log 2>&1; result=$$?; \
+			failure=$$(grep -m 1 "^rls table: FAIL .*claimed twice" $$dir/table.log); \
+			if [ $$result -eq 1 ] && [ -n "$$failure" ]; then echo "rls-table-bad: $$name refused at $$lanes lanes: $$failure"; \
+			else tail -n 5 $$dir/table.log; echo "rls-table-bad: $$name passed at $$lanes lanes or failed for another reason"; status=1; fi; \
+		done; \
+	done; \
+	dump=$(RLS_TABLE_BAD_DIR)/unbroken_lanes2/table/decode.txt; dir=$(RLS_TABLE_BAD_DIR)/dumps; rm -rf $$dir; mkdir -p $$dir; \
+	head -n 41 $$dump > $$dir/short.txt; : > $$dir/empty.txt; sed '20s/ read=[01]$$//' $$dump > $$dir/changed.txt; \
+	for case in "short:block cycles .* missing" "empty:is empty" "changed:cannot read"; do \
+		name=$${case%%:*}; expect=$${case#*:}; \
+		python3 scripts/rls_table.py --dump $$dir/$$name.txt --table $$dir/$$name.rst --block $$dir/$$name.txt.block > $$dir/$$name.log 2>&1; result=$$?; \
+		failure=$$(grep -m 1 "^rls table: FAIL .*$$expect" $$dir/$$name.log); \
+		if [ $$result -eq 1 ] && [ -n "$$failure" ]; then echo "rls-table-bad: $$name dump refused: $$failure"; \
+		else cat $$dir/$$name.log; echo "rls-table-bad: $$name dump passed or failed for another reason"; status=1; fi; \
+	done; exit $$status

@@ -28,7 +28,7 @@ Look-ahead line (per band)  ``spc_lookahead``     One 256x32 SRAM, one read and 
 Harmonic predictor          ``spc_predictor``     Candidate table (256x64 SRAM), set queue, selection, slots
 Reconstruction lane         ``spc_lane``          Four NCOs, sine/cosine table (256x32 SRAM), correction,
                                                   rotation, correlators, staged weights
-RLS engine                  ``spc_rls``           Three two-stage 18x18 multipliers, reciprocal unit,
+RLS engine                  ``spc_rls``           Three two-stage 18x18 multipliers, two reciprocal units,
                                                   spur state, issue schedule
 Cancellation                ``spc_cancel``        Spur sum per band, subtractors, saturation, east registers
 Capture buffer              ``spc_capture``       256x32 SRAM of residual samples, trigger
@@ -256,8 +256,30 @@ hand-off: spur ``id`` at cycle ``8*id`` (at ``LANES = 3``, at cycle
 ``floor(64*id/12)``, twelve issues on a 5, 5, 6 cycle pattern). A slot's state
 is read at its issue and written back before its next issue. Each of the three
 multipliers takes registered operands, selected one cycle earlier, and has two
-pipeline stages. Two reciprocal units take alternate issues, unit ``id mod 2``
-serving spur ``id``.
+pipeline stages.
+
+The reciprocal of step 3 is formed by two restoring dividers behind one
+interface. Both take the denominator and the first division step from one
+shared path, and the gain stage reads the quotient through one multiplexer.
+Unit ``id mod 2`` serves spur ``id``. A unit forms the first quotient bit as it
+loads and two bits in each of the next eight cycles, so it is held for nine
+cycles and its 17-bit quotient is read in the cycle after. One divider would
+not serve, because the issues come 8 cycles apart at two lanes and 5 or 6
+cycles apart at three (the 5, 5, 6 pattern), and each is shorter than the nine
+cycles that a division holds the unit. With alternate issues a unit is loaded
+every 16 cycles at two lanes and every 10 or 11 cycles at three.
+
+In run u1 (``make unit-cells`` for both products) the units count as follows.
+Each has 63 flops (divisor, remainder and quotient) and a clock gate. The
+logic is given to the divider's registers by connection, and the shared path
+is counted with unit 0.
+
+===========  ==============  ==============  ==========================
+Lanes        Unit 0 (cells)  Unit 1 (cells)  Share of the RLS engine
+===========  ==============  ==============  ==========================
+2            594             521             8.6% of 12,944 cells
+3            586             530             7.2% of 15,533 cells
+===========  ==============  ==============  ==========================
 
 Reservation table
 ~~~~~~~~~~~~~~~~~
@@ -289,7 +311,10 @@ has room for at most 5 products of each update (15 in all), and at two lanes
 for 8. The deliver stage reads ``w_e`` through a multiplexer of its own, so it
 does not claim the w read.
 
-The table below gives the claims of each cycle at three lanes over the 16
+The two tables below are printed by ``make rls-table``. It simulates the block
+at both lane counts, reads the spur that each stage holds in every cycle of a
+block from the engine's own stage decode, and fails if a resource is claimed
+twice in a cycle. The first table gives the claims at three lanes over the 16
 cycles from cycle 32, which holds the issues of spurs 6, 7 and 8. Each entry
 names the stage and its spur, and a reciprocal entry also names the unit. The
 pattern repeats every 16 cycles with the spur numbers advanced by 3 (modulo
@@ -316,8 +341,9 @@ Cycle  Multipliers 0, 1  Multiplier 2  Reciprocal      p read   w read    c read
 47     update 6                                                           deliver 10  update 6
 =====  ================  ============  ==============  =======  ========  ==========  ========  ========  =======
 
-At two lanes the claims repeat every 8 cycles. From cycle 32, which holds the
-issue of spur 4, they are:
+At two lanes the claims repeat every 8 cycles with the spur numbers advanced
+by 1 (modulo 8), and the reciprocal units again change places. From cycle 32,
+which holds the issue of spur 4, they are:
 
 =====  ================  ============  ==============  =======  ========  =========  ========  ========  =======
 Cycle  Multipliers 0, 1  Multiplier 2  Reciprocal      p read   w read    c read     p write   w write   c write
@@ -341,14 +367,16 @@ stages that share a resource differ by 3, 15 and 18 on multipliers 0 and 1, by
 None of these is 0 modulo 8, or 0, 5, 6, 10 or 11 modulo 16, so the table
 holds no double claim at either lane count. Each field is written by one stage
 alone, and its write can be claimed twice only by two issues in one cycle. A
-reciprocal unit steps for nine cycles after its load and is read at offset 12,
-and two issues of one unit are at least 10 cycles apart at three lanes and 16 at
-two. A new offset must keep to these rules at both lane counts.
+reciprocal unit is held for nine cycles from its load at offset 3 and is read
+at offset 12, and two issues of one unit are at least 10 cycles apart at three
+lanes and 16 at two. A new offset must keep to these rules at both lane counts.
 
-Assertions in the engine check every cycle after the frame is aligned that no
-multiplier, state port or reciprocal unit is claimed twice, and stop the
-simulation with ``RLS schedule conflict`` when one is. ``make
-rls-schedule-bad`` shows them failing on broken copies of the schedule.
+Assertions in the engine check the same schedule in every testbench run. In
+every cycle after the frame is aligned they check that no multiplier, state
+port or reciprocal unit is claimed twice, and stop the simulation with ``RLS
+schedule conflict`` when one is. ``make rls-schedule-bad`` shows them failing
+on broken copies of the schedule, and ``make rls-table-bad`` shows the table's
+own check failing on the same copies.
 
 Generations
 -----------
@@ -944,8 +972,9 @@ Size and outline
 ~~~~~~~~~~~~~~~~
 
 The first synthesis of the derivative, on the updated kit with the five banned
-cells barred, gives 93,289 standard cells, 12,633 of them registers, and seven
-SRAMs. That is 1.41 times the two-lane block's 66,058 cells and 1.35 times its
+cells barred, gives 93,282 standard cells, 12,633 of them registers, and seven
+SRAMs (93,289 cells in the synthesis report, which counts the SRAMs with the
+cells). That is 1.41 times the two-lane block's 66,058 cells and 1.35 times its
 9,391 registers, against the plan's estimate of about 92,000 and 12,700.
 
 =====================  ==========  =========  =====  =======

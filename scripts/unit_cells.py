@@ -172,7 +172,44 @@ def count_by_unit(units, masters, library, macros):
     return counts
 
 
-def table(rows, columns, rst):
+def part_of(name, parts):
+    for part in parts:
+        if name.startswith(part + "."):
+            return part
+    return None
+
+
+def count_parts(parts, units, truth, hier_cells, hier_masters, flat_cells, flat_masters, library, macros):
+    """Cells of each part by kind, in the hierarchical netlist and by connection in the flat one"""
+    counts = defaultdict(lambda: (Counter(), Counter()))
+    faults = []
+    for part in parts:
+        if part.split(".", 1)[0] not in units or "." not in part:
+            faults.append(f"part {part} does not name a part of one of the units {', '.join(sorted(units))}")
+
+    # Label the parts' own cells and keep every other known cell in its unit
+    for column, (cells, masters) in enumerate([(hier_cells, hier_masters), (flat_cells, flat_masters)]):
+        known = {}
+        for name in cells:
+            if is_made_up(name):
+                continue
+            known[name] = part_of(name, parts) or unit_of_name(name, units) or TOP
+        labels = attribute(cells, known)
+        for name, (label, how) in labels.items():
+            if label not in parts:
+                continue
+            # Skip gates that the hierarchy places in another unit
+            if column == 0 and how != "name" and truth[name] != label.split(".", 1)[0]:
+                continue
+            counts[label][column][kind_of(masters[name], library, macros)] += 1
+        netlist = "hierarchical" if column == 0 else "flat"
+        for part in parts:
+            if counts[part][column]["registers"] == 0:
+                faults.append(f"part {part} matches no register of the {netlist} netlist")
+    return counts, faults
+
+
+def table(rows, columns, rst, total=True):
     widths = [max(len(str(row[index])) for row in [columns] + rows) for index in range(len(columns))]
     def line(row):
         return "  ".join(str(value).rjust(width) if index else str(value).ljust(width)
@@ -181,6 +218,8 @@ def table(rows, columns, rst):
         rule = "  ".join("=" * width for width in widths)
         return "\n".join([rule, line(columns), rule] + [line(row) for row in rows] + [rule])
     rule = "  ".join("-" * width for width in widths)
+    if not total:
+        return "\n".join([line(columns), rule] + [line(row) for row in rows])
     return "\n".join([line(columns), rule] + [line(row) for row in rows[:-1]] + [rule, line(rows[-1])])
 
 
@@ -191,6 +230,8 @@ def main():
     parser.add_argument("--liberty", action="append", required=True, help="Liberty of the cells and macros")
     parser.add_argument("--macro", action="append", required=True, help="macro master name")
     parser.add_argument("--tolerance", type=float, default=2.0, help="largest difference of the totals, percent")
+    parser.add_argument("--part", action="append", default=[],
+                        help="named part of a unit, such as a generate block (u_rls.g_recip[0]), given rows of its own")
     parser.add_argument("--out", required=True, help="folder of unit_cells.txt and .rst")
     args = parser.parse_args()
 
@@ -249,6 +290,20 @@ def main():
     if abs(difference) > args.tolerance:
         faults.append(f"the totals differ by {difference:+.2f}%, over {args.tolerance:g}%")
 
+    # Count the named parts of units by their registers and the logic that feeds them
+    part_rows = []
+    if args.part:
+        print(f"unit cells: counting the parts {', '.join(args.part)}", flush=True)
+        part_counts, part_faults = count_parts(args.part, units, truth, hier_cells, hier_masters,
+                                               flat_cells, flat_masters, library, macros)
+        faults += part_faults
+        for part in args.part:
+            count, estimate = part_counts.get(part, (Counter(), Counter()))
+            unit_total = sum(counts[part.split(".", 1)[0]].values())
+            total, flat_count = sum(count.values()), sum(estimate.values())
+            part_rows.append([part, count["logic"], count["registers"], total,
+                              f"{100.0 * total / max(unit_total, 1):.1f}", flat_count, f"{flat_count - total:+d}"])
+
     if faults:
         for fault in faults:
             print(f"unit cells: FAIL {fault}")
@@ -279,6 +334,19 @@ def main():
     text = "\n".join([table(rows, columns, False), "", method, ""])
     rst_rows = [[f"``{row[0]}``" if row[0].startswith("u_") else row[0]] + row[1:] for row in rows]
     rst = "\n".join(["Cells by unit", "=============", "", method, "", table(rst_rows, columns, True), ""])
+    if part_rows:
+        part_columns = ["part", "logic", "registers", "total", "share of unit %", "flat, by connection", "difference"]
+        part_method = ("A part of a unit is counted by its registers, those whose names begin with the part's name, "
+                       "in both netlists. Its logic is the unit's synthesized gates that the attribution above gives "
+                       "to those registers, with the part's registers taken as known in place of their unit: a gate "
+                       "goes to the nearest register or macro it feeds, or failing that the one it is fed by, and a "
+                       "gate that feeds two parts at the same distance goes to the one whose name sorts first. Named "
+                       "cells of the part that are not registers, such as its clock gates, count as its logic. No "
+                       "synthesis keeps a part apart, so the part's logic is an estimate in both columns.")
+        text += "\n".join(["", table(part_rows, part_columns, False, total=False), "", part_method, ""])
+        rst_part_rows = [[f"``{row[0]}``"] + row[1:] for row in part_rows]
+        rst += "\n".join(["", "Parts of units", "--------------", "", part_method, "",
+                           table(rst_part_rows, part_columns, True), ""])
     os.makedirs(args.out, exist_ok=True)
     with open(os.path.join(args.out, "unit_cells.txt"), "w") as handle:
         handle.write(text)
