@@ -240,11 +240,16 @@ CI_LOG_DIR := $(BUILD)/ci
 CI_TIMES ?=
 timed = $(if $(CI_TIMES),scripts/timed.sh $(CI_TIMES) "$(1)" env)
 ci: export CI_TIMES := $(CI_LOG_DIR)/times.tsv
+# Table of each part's peak memory, which make signoff fills and prints, with each part's samples in a trace
+# file of its own; no table outside make signoff
+SIGNOFF_MEMORY ?=
+measured = $(if $(SIGNOFF_MEMORY),python3 scripts/mem_peak.py --interval 5 --trace $(dir $(SIGNOFF_MEMORY))traces/$(2).tsv \
+	$(SIGNOFF_MEMORY) "$(1)" --)
 CI_PART_BENCH2 := pauridia_spc:bench pauridia_spc:bench-quality pauridia_spc:merge-flag-bench:1:4 pauridia_spc:merge-flag-bench-bad:4:1
 CI_PART_BENCH3 := pauridia_spc3:bench pauridia_spc3:bench-quality pauridia_spc3:bench-prehop:1:4 pauridia_spc3:release-bench-bad:2:2
 CI_PART_FLOWS := pauridia_spc:ci-flow pauridia_spc:equiv-place pauridia_spc:early \
 	pauridia_spc3:kit-eco pauridia_spc3:check-floorplan pauridia_spc3:reset-x pauridia_spc3:equiv-place pauridia_spc3:early
-CI_PART_COPIES := pauridia_spc:release-bench-bad:4:1 pauridia_spc:rls-schedule-bad:1:4
+CI_PART_COPIES := pauridia_spc:release-bench-bad:4:1 pauridia_spc:rls-schedule-bad:1:4 pauridia_spc:rls-table-bad:1:4
 # Threads of each part: 4 + 4 + 3 + 4 = 15
 CI_THREADS_BENCH := SIGNOFF_JOBS=4
 CI_THREADS_FLOWS := SIGNOFF_JOBS=3 PNR_THREADS=3 SYNTH_THREADS=3 EQUIV_THREADS=3 SIM_THREADS=3
@@ -284,10 +289,10 @@ ci-chain:
 	if [ -n "$$failed" ]; then echo "ci-chain: FAIL:$$failed"; exit 1; fi; echo "ci-chain: PASS"
 
 # Whole sign-off: build the two-lane base to GDS, take the kit update by ECO, build the three-lane derivative
-# on the updated kit, and sign off the three databases side by side; then run every project check on each,
-# write the views, and hold the two-lane layout to release 2.0.1's sums and the derivative's to release 3.0's. Every step runs before any failure
-# counts. A database whose only failures stand on the pending lists ends SIGNOFF OPEN, which is reported as
-# such and not as signed off
+# on the updated kit, and sign off the three databases; then run every project check on each, write the views,
+# and hold the two-lane layout to release 2.0.1's sums and the derivative's to release 3.0's. Every step runs
+# before any failure counts. A database whose only failures stand on the pending lists ends SIGNOFF OPEN,
+# which is reported as such and not as signed off
 SIGNOFF_VARIANTS := base eco
 DERIVATIVE := pauridia_spc3
 DERIVATIVE_MAKE = $(MAKE) --no-print-directory PRODUCT=$(DERIVATIVE)
@@ -295,29 +300,35 @@ DERIVATIVE_OWN_DIR := $(BUILD)/spc3/own
 VIEW_BUILD_JOBS := 6
 SIGNOFF_SUMMARY := $(OWN_DIR)/signoff_summary.txt
 BAD_CASES := signoff-own-bad eco-check-bad masks-bad release-bench-bad merge-flag-bench-bad views-check-bad worst-paths-bad \
-	unit-cells-bad unit-picture-bad layout-sums-bad rls-schedule-bad
+	unit-cells-bad unit-picture-bad layout-sums-bad rls-schedule-bad rls-table-bad
+# Peak memory of every part, and of the machine over the whole run
+SIGNOFF_MEMORY_DIR := $(BUILD)/own/memory
+signoff: export SIGNOFF_MEMORY := $(SIGNOFF_MEMORY_DIR)/peaks.tsv
 signoff:
+	@rm -rf $(SIGNOFF_MEMORY_DIR); mkdir -p $(SIGNOFF_MEMORY_DIR)
+	@python3 scripts/mem_peak.py --system --interval 5 --trace $(SIGNOFF_MEMORY_DIR)/traces/machine.tsv $(SIGNOFF_MEMORY) \
+		"make signoff: machine's memory in use" -- $(MAKE) --no-print-directory signoff-steps; status=$$?; \
+	echo; echo "Peak memory of each part in GiB (proportional set size of its processes), wall time in s"; \
+	sort -t "$$(printf '\t')" -k2,2 -g -r $(SIGNOFF_MEMORY) | awk -F '\t' '{ printf "memory: %-64s %7s %7s\n", $$1, $$2, $$3 }' \
+		| tee $(SIGNOFF_MEMORY_DIR)/peaks.txt || status=1; \
+	exit $$status
+
+# The parts of the sign-off, SIGNOFF_PARTS of them side by side in the order listed: each product's runs and
+# then its checks. Two parts keep the peak within the memory budget (release 3.0.1's record)
+SIGNOFF_PARTS := 2
+signoff-steps:
 	$(MAKE) --no-print-directory gds
 	$(MAKE) --no-print-directory eco
 	$(DERIVATIVE_MAKE) gds
-	@mkdir -p $(OWN_DIR) $(DERIVATIVE_OWN_DIR); rm -f $(SIGNOFF_SUMMARY) $(SIGNOFF_SUMMARY).*; status=0; \
-	for variant in $(SIGNOFF_VARIANTS); do \
-		{ $(call signoff_verdict,run $(SIGNOFF_CONFIG) -D variant=$$variant --out $(SIGNOFF_DIR)/pauridia_spc-$$variant,$(OWN_DIR)/signoff_$$variant.log,"SIGNOFF PASS "*|"SIGNOFF OPEN "*,signoff $$variant) \
-			> $(OWN_DIR)/signoff_$$variant.out 2>&1; echo $$? > $(OWN_DIR)/signoff_$$variant.status; } & \
-	done; \
-	{ $(DERIVATIVE_MAKE) signoff-derivative > $(DERIVATIVE_OWN_DIR)/signoff.out 2>&1; echo $$? > $(DERIVATIVE_OWN_DIR)/signoff.status; } & \
-	wait; \
+	@mkdir -p $(OWN_DIR) $(DERIVATIVE_OWN_DIR); rm -f $(SIGNOFF_SUMMARY) $(SIGNOFF_SUMMARY).* $(OWN_DIR)/signoff_*.status \
+		$(DERIVATIVE_OWN_DIR)/signoff*.status
+	@$(MAKE) --no-print-directory -j $(SIGNOFF_PARTS) signoff-checks-derivative signoff-checks-two-lane; status=0; \
 	for variant in $(SIGNOFF_VARIANTS); do \
 		tail -n 1 $(OWN_DIR)/signoff_$$variant.out; grep -qx 0 $(OWN_DIR)/signoff_$$variant.status || status=1; \
 		echo "signoff $$variant: $$(grep '^SIGNOFF ' $(OWN_DIR)/signoff_$$variant.log | tail -n 1)" >> $(SIGNOFF_SUMMARY); \
 	done; \
 	tail -n 1 $(DERIVATIVE_OWN_DIR)/signoff.out; grep -qx 0 $(DERIVATIVE_OWN_DIR)/signoff.status || status=1; \
 	echo "signoff $(DERIVATIVE): $$(grep '^SIGNOFF ' $(DERIVATIVE_OWN_DIR)/signoff.log | tail -n 1)" >> $(SIGNOFF_SUMMARY); \
-	{ $(MAKE) --no-print-directory signoff-checks SIGNOFF_PART=$(SIGNOFF_SUMMARY).two_lane > $(OWN_DIR)/signoff_checks.log 2>&1; \
-		echo $$? > $(OWN_DIR)/signoff_checks.status; } & \
-	{ $(DERIVATIVE_MAKE) signoff-checks SIGNOFF_PART=$(SIGNOFF_SUMMARY).derivative > $(DERIVATIVE_OWN_DIR)/signoff_checks.log 2>&1; \
-		echo $$? > $(DERIVATIVE_OWN_DIR)/signoff_checks.status; } & \
-	wait; \
 	for part in $(OWN_DIR)/signoff_checks $(DERIVATIVE_OWN_DIR)/signoff_checks; do \
 		grep -qx 0 $$part.status || { status=1; grep -A 15 "FAIL" $$part.log | head -n 40; }; done; \
 	cat $(SIGNOFF_SUMMARY).two_lane $(SIGNOFF_SUMMARY).derivative >> $(SIGNOFF_SUMMARY) || status=1; \
@@ -325,17 +336,39 @@ signoff:
 	echo "signoff: $$([ $$status = 0 ] && echo $$verdict || echo FAIL)" >> $(SIGNOFF_SUMMARY); \
 	echo; cat $(SIGNOFF_SUMMARY); exit $$status
 
+# Each part keeps its exit status in a file and always succeeds, so that every part runs
+.PHONY: signoff-steps signoff-run-derivative signoff-run-base signoff-run-eco signoff-checks-derivative signoff-checks-two-lane signoff-variant
+signoff-run-derivative:
+	@$(call measured,$(DERIVATIVE): sign-off run,$(DERIVATIVE)_signoff) $(DERIVATIVE_MAKE) signoff-derivative \
+		> $(DERIVATIVE_OWN_DIR)/signoff.out 2>&1; echo $$? > $(DERIVATIVE_OWN_DIR)/signoff.status
+
+signoff-run-base signoff-run-eco: signoff-run-%:
+	@$(call measured,$(TOP): sign-off run of $*,$(TOP)_signoff_$*) $(MAKE) --no-print-directory signoff-variant VARIANT=$* \
+		> $(OWN_DIR)/signoff_$*.out 2>&1; echo $$? > $(OWN_DIR)/signoff_$*.status
+
+signoff-variant:
+	@$(call signoff_verdict,run $(SIGNOFF_CONFIG) -D variant=$(VARIANT) --out $(SIGNOFF_DIR)/pauridia_spc-$(VARIANT),$(OWN_DIR)/signoff_$(VARIANT).log,"SIGNOFF PASS "*|"SIGNOFF OPEN "*,signoff $(VARIANT))
+
+signoff-checks-derivative: signoff-run-derivative
+	@$(DERIVATIVE_MAKE) signoff-checks SIGNOFF_PART=$(SIGNOFF_SUMMARY).derivative > $(DERIVATIVE_OWN_DIR)/signoff_checks.log 2>&1; \
+		echo $$? > $(DERIVATIVE_OWN_DIR)/signoff_checks.status
+
+signoff-checks-two-lane: signoff-run-base signoff-run-eco
+	@$(MAKE) --no-print-directory signoff-checks SIGNOFF_PART=$(SIGNOFF_SUMMARY).two_lane > $(OWN_DIR)/signoff_checks.log 2>&1; \
+		echo $$? > $(OWN_DIR)/signoff_checks.status
+
 # Everything after the sign-off runs, for one product (the two-lane block, or PRODUCT=pauridia_spc3): the
 # sign-off on the kit's own cell Liberty, the project's checks of each database, the four-state reset check,
 # the views and their load-back, the reports and the bad cases. Each line goes into SIGNOFF_PART
 SIGNOFF_PART ?= $(OWN_DIR)/signoff_part.txt
+BAD_CASE_JOBS := 4
 PRODUCT_REPORTS = $(if $(KIT_DIR),worst-paths "worst-paths LIBERTY=kit" views-compare clock-insertion unit-cells layout-sums,\
 	"worst-paths VARIANT=base" "worst-paths VARIANT=eco" "worst-paths VARIANT=base LIBERTY=kit" \
 	"worst-paths VARIANT=eco LIBERTY=kit" views-compare clock-insertion unit-cells layout-sums)
 PRODUCT_BAD_CASES = $(if $(KIT_DIR),release-bench-bad layout-sums-bad,$(BAD_CASES))
 signoff-checks:
 	@mkdir -p $(OWN_DIR); rm -f $(SIGNOFF_PART); status=0; \
-	if $(MAKE) --no-print-directory signoff-lib014 > $(OWN_DIR)/signoff_lib014.log 2>&1; then :; else status=1; echo "FAIL signoff-lib014"; tail -n 15 $(OWN_DIR)/signoff_lib014.log; fi; \
+	if $(call measured,$(TOP): runs on Liberty 0.1.4,$(TOP)_lib014) $(MAKE) --no-print-directory signoff-lib014 > $(OWN_DIR)/signoff_lib014.log 2>&1; then :; else status=1; echo "FAIL signoff-lib014"; tail -n 15 $(OWN_DIR)/signoff_lib014.log; fi; \
 	for variant in $(PRODUCT_RUNS); do \
 		echo "signoff $$variant, Liberty 0.1.4, $(SIGNOFF_LIB014_CHECKS): $$(grep '^SIGNOFF ' $(OWN_DIR)/signoff_lib014_$$variant.log | tail -n 1)" >> $(SIGNOFF_PART); \
 	done; \
@@ -343,20 +376,21 @@ signoff-checks:
 		option=$$([ -n "$(KIT_DIR)" ] || echo "VARIANT=$$variant"); dir=$(OWN_DIR)/$$([ -n "$(KIT_DIR)" ] && echo base || echo $$variant); \
 		for check in $$checks; do \
 		mkdir -p $$dir; echo "signoff: $$check of $$variant"; \
-		if $(MAKE) --no-print-directory $$option $$check > $$dir/$$check.log 2>&1; then result=PASS; \
+		if $(call measured,$(TOP): $$check of $$variant,$(TOP)_$${check}_$${variant}) $(MAKE) --no-print-directory $$option $$check > $$dir/$$check.log 2>&1; then result=PASS; \
 		else result=FAIL; status=1; echo "FAIL $$check of $$variant"; tail -n 15 $$dir/$$check.log; fi; \
 		echo "check $$check $$variant: $$result" >> $(SIGNOFF_PART); done; done; \
-	if $(MAKE) --no-print-directory reset-x > $(OWN_DIR)/reset-x.log 2>&1; then result=PASS; else result=FAIL; status=1; echo "FAIL reset-x"; fi; \
+	if $(call measured,$(TOP): reset-x,$(TOP)_reset_x) $(MAKE) --no-print-directory reset-x > $(OWN_DIR)/reset-x.log 2>&1; then result=PASS; else result=FAIL; status=1; echo "FAIL reset-x"; fi; \
 	echo "check reset-x rtl $(TOP): $$result" >> $(SIGNOFF_PART); \
-	if $(MAKE) --no-print-directory -j $(VIEW_BUILD_JOBS) views > $(OWN_DIR)/views.log 2>&1 \
-		&& $(MAKE) --no-print-directory views-check >> $(OWN_DIR)/views.log 2>&1; then result=PASS; \
+	if $(call measured,$(TOP): views$(comma) $(VIEW_BUILD_JOBS) side by side,$(TOP)_views) $(MAKE) --no-print-directory -j $(VIEW_BUILD_JOBS) views > $(OWN_DIR)/views.log 2>&1 \
+		&& $(call measured,$(TOP): views load-back,$(TOP)_views_check) $(MAKE) --no-print-directory views-check >> $(OWN_DIR)/views.log 2>&1; then result=PASS; \
 	else result=FAIL; status=1; echo "FAIL views"; tail -n 15 $(OWN_DIR)/views.log; fi; \
 	echo "views $(VIEW_DBS): $$result" >> $(SIGNOFF_PART); \
 	for report in $(PRODUCT_REPORTS); do \
 		log=$(OWN_DIR)/$$(echo $$report | tr ' =' '__').log; \
-		if $(MAKE) --no-print-directory $$report > $$log 2>&1; then result=PASS; else result=FAIL; status=1; echo "FAIL $$report"; tail -n 15 $$log; fi; \
+		if $(call measured,$(TOP): report $$report,$(TOP)_$$(echo $$report | tr ' =' '__')) $(MAKE) --no-print-directory $$report > $$log 2>&1; then result=PASS; else result=FAIL; status=1; echo "FAIL $$report"; tail -n 15 $$log; fi; \
 		echo "report $(TOP) $$report: $$result" >> $(SIGNOFF_PART); done; \
-	if $(MAKE) --no-print-directory $(PRODUCT_BAD_CASES) > $(OWN_DIR)/bad_cases.log 2>&1; then result=PASS; \
+	if $(call measured,$(TOP): bad cases$(comma) $(BAD_CASE_JOBS) side by side,$(TOP)_bad_cases) $(MAKE) --no-print-directory -j $(BAD_CASE_JOBS) BENCH_BUILD_JOBS=1 \
+		$(PRODUCT_BAD_CASES) > $(OWN_DIR)/bad_cases.log 2>&1; then result=PASS; \
 	else result=FAIL; status=1; echo "FAIL bad cases"; tail -n 15 $(OWN_DIR)/bad_cases.log; fi; \
 	echo "bad cases of $(TOP) refused by every check: $$result" >> $(SIGNOFF_PART); \
 	exit $$status
@@ -398,7 +432,7 @@ signoff-lib014:
 
 # Both variants' runs side by side, each on part of the cores
 SIGNOFF_VARIANT_JOBS ?= 5
-signoff signoff-derivative signoff-checks signoff-release signoff-lib014: SIGNOFF_JOBS = $(SIGNOFF_VARIANT_JOBS)
+signoff signoff-variant signoff-derivative signoff-checks signoff-release signoff-lib014: SIGNOFF_JOBS = $(SIGNOFF_VARIANT_JOBS)
 
 # The kit's extra DRC rules on one database's GDS, split over SIGNOFF_JOBS parts: 43 minutes on six (run d1)
 drc-extra: | $(OWN_DIR)

@@ -206,6 +206,27 @@ apply, a copy that does not build, a folder without a patch or a test that no
 entry takes fails the target. In run b2 each of the ten copies was refused at
 the check in the table.
 
+Where the broken copies run
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every set of broken copies runs on every landing in ``make ci`` and again in
+the bad cases of ``make signoff``. In CI each copy builds the bench on one
+thread at ``-O1`` (``BENCH_BUILD_JOBS``), and the sets are spread over the
+parts so that the 15 cores are never oversubscribed.
+
+============================================  ======================================  ===============================  ==========================
+Copies                                        Target                                  CI part (make jobs)              ``make signoff``
+============================================  ======================================  ===============================  ==========================
+``select_source_bad`` (1),                    ``make release-bench-bad``              ``copies`` (4)                   two-lane bad cases
+``retune_merged_bad`` (9), unbroken copy
+``retune_merged_bad`` (9) on the merge flag   ``make merge-flag-bench-bad``           ``bench2``, after the bench (4)  two-lane bad cases
+bench
+``mutant17_bad`` (1), unbroken copy           ``make PRODUCT=pauridia_spc3            ``bench3``, after the bench (2)  derivative's bad cases
+                                              release-bench-bad``
+``rls_schedule_bad`` (4, three at three       ``make rls-schedule-bad``               ``copies``, after the above      two-lane bad cases
+lanes, one at two), unbroken copy at each
+============================================  ======================================  ===============================  ==========================
+
 Other benches
 -------------
 
@@ -509,13 +530,9 @@ the selection, and the run fails if that model does not show the first
 candidate kept in slot 2.
 
 The broken copy ``tests/cases/mutant17_bad/sel_match_stuck.patch`` holds the
-bit at 0. ``make release-bench-bad`` does not run it, because that target
-builds the two-lane bench. You run it with::
+bit at 0. You run it, beside an unbroken copy, with::
 
-    mkdir -p build/sel_match_bad && cp -r rtl build/sel_match_bad/rtl
-    patch -d build/sel_match_bad -p1 -F0 < tests/cases/mutant17_bad/sel_match_stuck.patch
-    RTL_DIR=build/sel_match_bad/rtl BUILD_DIR=build/sel_match_bad/bench \
-      DESIGN_JSON=designs/pauridia_spc3.json tb/run.sh
+    make PRODUCT=pauridia_spc3 release-bench-bad
 
 In run b5 it passed eleven of the twelve runs and failed ``regs`` with::
 
