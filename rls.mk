@@ -48,7 +48,7 @@ rls-schedule-bad:
 # Reservation table from the engine's stage decode, at both lane counts
 RLS_TABLE_DIR := $(BUILD)/rls/table
 RLS_TABLE_BAD_DIR := $(BUILD)/rls/table_bad
-RLS_TABLE_SOURCES := scripts/rls_table.sh scripts/rls_table.py tests/rls_table/rls_decode_tb.sv
+RLS_TABLE_SOURCES := scripts/rls_table.sh scripts/rls_table.py scripts/rls_early_read.awk tests/rls_table/rls_decode_tb.sv
 
 .PHONY: rls-table rls-table-bad
 
@@ -62,8 +62,8 @@ rls-table: $(RLS_TABLE_SOURCES)
 	else echo "rls-table: FAIL"; fi; exit $$status
 
 # An unbroken copy of the RTL must pass at both lane counts, and each broken copy of the schedule checks must
-# fail at the lane counts that its patch names, on a double claim. Dumps cut short, emptied or with a
-# line changed must fail as well
+# fail at the lane counts that its patch names, on a double claim. Dumps cut short, emptied, with a line
+# changed or with a quotient read a cycle early must fail as well
 rls-table-bad: $(RLS_TABLE_SOURCES)
 	@status=0; patches=$$(ls $(RLS_SCHEDULE_CASES)/*.patch 2>/dev/null); \
 	test -n "$$patches" || { echo "rls-table-bad: no broken copies in $(RLS_SCHEDULE_CASES)"; exit 1; }; \
@@ -90,7 +90,8 @@ rls-table-bad: $(RLS_TABLE_SOURCES)
 	done; \
 	dump=$(RLS_TABLE_BAD_DIR)/unbroken_lanes2/table/decode.txt; dir=$(RLS_TABLE_BAD_DIR)/dumps; rm -rf $$dir; mkdir -p $$dir; \
 	head -n 41 $$dump > $$dir/short.txt; : > $$dir/empty.txt; sed '20s/ read=[01]$$//' $$dump > $$dir/changed.txt; \
-	for case in "short:block cycles .* missing" "empty:is empty" "changed:cannot read"; do \
+	awk -f scripts/rls_early_read.awk $$dump $$dump > $$dir/early.txt; \
+	for case in "short:block cycles .* missing" "empty:is empty" "changed:cannot read" "early:before its 9-cycle division ends"; do \
 		name=$${case%%:*}; expect=$${case#*:}; \
 		python3 scripts/rls_table.py --dump $$dir/$$name.txt --table $$dir/$$name.rst --block $$dir/$$name.txt.block > $$dir/$$name.log 2>&1; result=$$?; \
 		failure=$$(grep -m 1 "^rls table: FAIL .*$$expect" $$dir/$$name.log); \

@@ -17,7 +17,9 @@ patched copy) by the name in their progress lines. The layout plan of release
 2.0 (clock trees, reset and scan-enable trees, repair) was read the same way,
 with the requirements, the specification and the layout scripts, and gave
 cases R33 onward. The three-lane derivative ``pauridia_spc3`` was read once
-against the requirements and the whole plan, and gave cases D1 to D6.
+against the requirements and the whole plan, and gave cases D1 to D6. The
+measurements of release 3.0.1 (CI by part, the sign-off's memory by part) and
+the reservation table's generator gave cases D7 to D11.
 
 .. list-table::
    :header-rows: 1
@@ -497,3 +499,45 @@ against the requirements and the whole plan, and gave cases D1 to D6.
        its own.
      - The README and the release table name it as a derivative with its own
        database.
+   * - D7
+     - The derivative's synthesized count, 93,289, held its seven SRAMs,
+       while the two-lane block's 66,058 holds none.
+     - minor
+     - The specification, the README and the records give 93,282 standard
+       cells and seven SRAMs. The ratio to the two-lane block stays 1.41.
+     - The sign-off's ``synth_cells`` figure, 93,282 (run t2, recorded in
+       ``runs/signoff.csv``).
+   * - D8
+     - ``make signoff`` ran the three sign-off runs side by side. Their peaks
+       (16.8, 12.8 and 12.8 GB, run m3) add up to more than 80% of the
+       machine's 47 GB, and runs started beside it were stopped by the memory
+       limit.
+     - serious
+     - Two parts side by side, the derivative's runs and checks beside the
+       two-lane block's, with the peak memory of every part recorded.
+     - The memory table of ``make signoff`` (run r12).
+   * - D9
+     - CI ran up to 32 threads on 15 cores: four broken copies each building
+       on four threads beside two sign-off runs of eight jobs. The copies set
+       its length (1,033 s, run ci4).
+     - minor
+     - Four parts on pinned threads, 15 in all, with the copies built on one
+       thread at ``-O1``.
+     - The ``ci-time`` lines of ``make ci`` (runs ci6 and ci7).
+   * - D10
+     - The reservation table was written from the RTL's offsets with a
+       harness outside the repository.
+     - minor
+     - ``make rls-table`` prints the table from the engine's stage decode.
+     - ``make rls-table-bad`` in CI: the four broken schedules and four bad
+       dumps refused.
+   * - D11
+     - Neither the engine's assertion nor the table checked that a quotient
+       is complete when the gain stage reads it. The one broken schedule that
+       reads it early is refused only because it also claims multiplier 2
+       twice.
+     - minor
+     - The table's check refuses a read less than nine cycles after the load.
+       The engine's assertion still does not check it.
+     - ``make rls-table-bad``: a dump with one read moved a cycle early is
+       refused.

@@ -314,7 +314,8 @@ does not claim the w read.
 The two tables below are printed by ``make rls-table``. It simulates the block
 at both lane counts, reads the spur that each stage holds in every cycle of a
 block from the engine's own stage decode, and fails if a resource is claimed
-twice in a cycle. The first table gives the claims at three lanes over the 16
+twice in a cycle or if the gain stage reads a quotient less than nine cycles
+after its load. The first table gives the claims at three lanes over the 16
 cycles from cycle 32, which holds the issues of spurs 6, 7 and 8. Each entry
 names the stage and its spur, and a reciprocal entry also names the unit. The
 pattern repeats every 16 cycles with the spur numbers advanced by 3 (modulo

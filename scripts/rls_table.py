@@ -101,7 +101,7 @@ def claims_of(block, decode):
     return claims
 
 
-def follow_reciprocal(block, decode, claims):
+def follow_reciprocal(block, decode, claims, latency):
     """Loads and reads of the two units over two laps of the block, and the faults of the second lap"""
     faults, holds = [], []
     holder = {0: None, 1: None}
@@ -118,7 +118,11 @@ def follow_reciprocal(block, decode, claims):
                     faults.append(f"reciprocal unit {unit} claimed twice: the gain of spur {spur} reads it at cycle "
                                   f"{cycle} while it holds {held}")
                 if lap and holder[unit] is not None:
-                    holds.append((cycle - holder[unit][1]) % block)
+                    hold = (cycle - holder[unit][1]) % block
+                    holds.append(hold)
+                    if hold < latency:
+                        faults.append(f"reciprocal unit {unit} read by the gain of spur {spur} at cycle {cycle}, "
+                                      f"{hold} cycles after its load, before its {latency}-cycle division ends")
                 holder[unit] = None
                 entries.append(("read", spur, unit))
 
@@ -206,6 +210,7 @@ def main():
     parser.add_argument("--first", type=int, default=32, help="first block cycle of the printed table")
     parser.add_argument("--table", required=True, help="reStructuredText table of one period")
     parser.add_argument("--block", required=True, help="text table of the whole block")
+    parser.add_argument("--latency", type=int, default=9, help="cycles from a divider's load to its quotient")
     args = parser.parse_args()
 
     try:
@@ -230,7 +235,7 @@ def main():
     # Check the stages and the resources for double claims
     claims = claims_of(block, decode)
     faults = stage_faults(spurs, block, decode)
-    recip_faults, holds = follow_reciprocal(block, decode, claims)
+    recip_faults, holds = follow_reciprocal(block, decode, claims, args.latency)
     faults += recip_faults + resource_faults(block, claims)
     if holds:
         print(f"rls table: a reciprocal unit is held {min(holds)} to {max(holds)} cycles from its load to its read")
