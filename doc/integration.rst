@@ -36,8 +36,8 @@ Current                    0b78b9b      release 1.2's base layers with release 1
                                         ``meco`` metal on the kit update
 Next (release 2.0.1)       d1900fb      ``eco`` on the kit update, ``base`` on the kit as
                                         shipped
-``pauridia_spc3``          ceb0717      The derivative's one database, on the kit update
-(release 3.0)
+Derivative (release 3.0)   ceb0717      ``pauridia_spc3``, its one database on the kit
+                                        update
 =========================  ===========  ===================================================
 
 Release 2.0.1 keeps the layout of release 2.0 (commit 46591d1), so its GDS is
@@ -397,14 +397,13 @@ settle within 2.73 ns (base) and 2.94 ns (eco) of the port at the slow corner,
 with edges of 1.29 and 1.41 ns at most (``make scan-enable``, run r10). There
 are 8 chains, none of which mixes clocks:
 
-=========  ============  ==========  ========================================
-Chain      Clock         Flops       Ports
-=========  ============  ==========  ========================================
-0          ``pclk``      95          ``scan_in[0]`` to ``scan_out[0]``
-1, 3, 5    ``clk_dsp``   1,344 each  ``scan_in[n]`` to ``scan_out[n]``
-2, 4, 6,   ``clk_dsp``   1,345 each  ``scan_in[n]`` to ``scan_out[n]``
-7
-=========  ============  ==========  ========================================
+==========  ============  ==========  ========================================
+Chain       Clock         Flops       Ports
+==========  ============  ==========  ========================================
+0           ``pclk``      95          ``scan_in[0]`` to ``scan_out[0]``
+1, 3, 5     ``clk_dsp``   1,344 each  ``scan_in[n]`` to ``scan_out[n]``
+2, 4, 6, 7  ``clk_dsp``   1,345 each  ``scan_in[n]`` to ``scan_out[n]``
+==========  ============  ==========  ========================================
 
 All 9,507 flops are on a chain, the 116 spare flops among them. A full load
 takes 1,345 shift cycles, 54 us at 25 MHz.
@@ -489,6 +488,29 @@ database (runs d3 and d3-eco, ``make drc-extra VARIANT=base`` and
 marker** on either database. Release 2.0.1's layouts are the same (the release
 2.0.1 record gives the sums). The SRAMs are black boxes there, and density was
 not part of it (see above).
+
+Known weaknesses of the hand-off
+--------------------------------
+
+Note these limits of the hand-off when you integrate either database:
+
+- The block is signed off and modelled on the layout platform's cell Liberty
+  (revision 0.1.3). With the kit's own (revision 0.1.4) its setup slack at
+  the slow corner is smaller, because revision 0.1.4 gives every input pin a
+  larger capacitance range, not slower tables (Timing and power).
+- The fast model joins the cells' -40 C view with the SRAMs' -55 C view, the
+  only fast one the kit has.
+- The shift models were compared with the routed databases on the scan ports
+  only.
+- The project's own constraints need the sign-off command's port-budget
+  procedures. The plain SDCs of the views do not, so time the block with those.
+- The reset tree's deepest pin is 14 buffers down on the base and 15 on the
+  eco (``make measure-m2`` on run r9's databases, release 2.0 record), because
+  the repair's cures of nets that neighbours could disturb add buffers on it.
+  No check analyses crosstalk glitches.
+- Power is estimated without cell delays, so glitch power is left out.
+- The SRAMs are black boxes inside DRC and LVS, and the density rules were not
+  run on the block (Metal fill and density).
 
 The three-lane derivative ``pauridia_spc3``
 -------------------------------------------

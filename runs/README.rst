@@ -69,7 +69,7 @@ r10-ke  d1900fb     kit Liberty      +0.103      0           +0.050      --     
 rel3    d1900fb     release FAIL     +0.433      0           +0.061      0         0       1,237,969    ``release_2.0.1.rst``, goals alone
 rel3-e  d1900fb     release FAIL     +0.246      0           +0.064      0         0       1,239,079    ``release_2.0.1.rst``, goals alone
 g6      83aa5f1     two-lane build   +0.433      0           +0.061      0         0       1,237,969    ``release_3.0.rst``, sums of release 2.0.1
-s3      4c2e589     synthesis (3L)   --          --          --          --        --      1,392,534    ``release_3.0.rst``, 93,289 cells, derivative
+s3      4c2e589     synthesis (3L)   --          --          --          --        --      1,392,534    ``release_3.0.rst``, 93,282 cells, 7 SRAMs
 p3      4c2e589     placement (3L)   -0.283      -16.28      --          --        --      --           before repair; ``release_3.0.rst``
 f3      4c2e589     routed (3L)      +0.100      0           +0.051      0         0       --           the flow's extraction; ``release_3.0.rst``
 t1      4c2e589     sign-off (3L)    +0.193      0           +0.059      0         0       1,751,008    layout, logic, timing and decks only

@@ -2,7 +2,8 @@ Release 2.0.1: the release bench, timing on the kit's Liberty, runs g5, lg1, b2,
 =====================================================================================================
 
 Release 2.0.1 keeps the RTL, constraints, layout flow and databases of release
-2.0 and changes what checks and describes them. The release bench now carries
+2.0, the new revision of every layer for the chip's next mask set, and changes
+what checks and describes them. The release bench now carries
 the checks of the merge flag ``STATUS[10]`` ``retune_merged`` and of the first
 L5 selection entry's source, both databases are signed off a second time on
 the kit's own cell Liberty (revision 0.1.4), the flow's setup gap to the

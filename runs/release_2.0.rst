@@ -8,7 +8,8 @@ the latency, throughput, outline, pin order and macro placement. The layout
 flow changes in four places that run m2 found to stand out in release 1.3:
 the clock trees, the repair that no limit asks for, the hold cells, and the
 scan-enable and reset trees. Standard-cell area falls from 1,303,690 to
-1,237,969 um2 on the base and power at the workload from 61.1 to 56.9 mW.
+1,237,969 um2 on the base and power at the workload from 61.1 to 56.9 mW, by
+5% and 7%.
 The base meets the power goal of release 1.1 and both databases stay 1.3% and
 1.4% over its area goal, and the eco stays 0.2% over the power goal.
 

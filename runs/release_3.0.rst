@@ -127,9 +127,10 @@ the same netlist (SHA-256 ``b15aadaa9f33bd9b...``), as the assertion and the
 module names change no gate.
 
 ``make PRODUCT=pauridia_spc3 synth``, on the updated kit's technology LEF with
-the five banned cells barred, gives 93,289 cells, 12,633 of them registers,
-and seven SRAMs, with no banned cell (``make PRODUCT=pauridia_spc3
-count-cells``). That is 1.41 times the two-lane block's 66,058 cells and 1.35
+the five banned cells barred, gives 93,282 standard cells, 12,633 of them
+registers, and seven SRAMs, with no banned cell (``make PRODUCT=pauridia_spc3
+count-cells``; its total of 93,289, which this record gave until release
+3.0.1, counts the SRAMs with the cells). That is 1.41 times the two-lane block's 66,058 cells and 1.35
 times its 9,391 registers, against the plan's estimate of about 92,000 and
 12,700. The count by unit (``make PRODUCT=pauridia_spc3 unit-cells``) is in
 the specification: the three lanes take 61% of the cells, the RLS engine 17%
