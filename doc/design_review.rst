@@ -515,7 +515,7 @@ the reservation table's generator gave cases D7 to D11.
      - serious
      - Two parts side by side, the derivative's runs and checks beside the
        two-lane block's, with the peak memory of every part recorded.
-     - The memory table of ``make signoff`` (run r12).
+     - The memory table of ``make signoff``: 27.05 GiB at most in run r12.
    * - D9
      - CI ran up to 32 threads on 15 cores: four broken copies each building
        on four threads beside two sign-off runs of eight jobs. The copies set

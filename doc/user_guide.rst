@@ -42,7 +42,7 @@ comparison) need KLayout's Python module. They run the Python that
 says which tool is missing.
 
 Outputs go under ``build/``, which can be a link to a roomy disk (the three
-databases of run r8 took 12 GB). ``BUILD=`` names another build folder, which
+databases of run r12 took 21 GB). ``BUILD=`` names another build folder, which
 is how a second build of the same tree is kept apart.
 
 Make targets
@@ -182,14 +182,17 @@ clock-insertion, size and layout-sums reports, and run every check's bad case,
 four at a time. Each sign-off run takes ``SIGNOFF_VARIANT_JOBS`` threads (5 by
 default).
 
-Two parts and no more keep the machine's memory in use under 38 GB, 80% of its
-47 GB. Measured in run m3, a sign-off run of the derivative peaks at 16.8 GB
-and one of the two-lane block at 12.8 GB, so the three side by side, as release
+Two parts and no more keep the machine's memory in use under 38 GiB, 80% of
+its 47 GiB. Measured in run m3, a sign-off run of the derivative peaks at 16.8 GiB
+and one of the two-lane block at 12.8 GiB, so the three side by side, as release
 3.0 ran them, could pass the budget. ``make signoff`` records the peak memory
 (the proportional set size of its processes) and the wall time of every part,
 and the machine's memory in use over the whole run, under
 ``build/own/memory``, and prints them at the end. Run nothing else large beside
-it. Release 3.0.1's record gives the figures of its clean-checkout run.
+it. Run r12, the clean-checkout run of release 3.0.1, took 129 minutes (7,753
+s) alone on the machine, with at most 27.05 GiB in use, when the derivative's
+and the ``base`` sign-off runs ran side by side. Its build took 21 GB of disk.
+The release 3.0.1 record gives the peak of every part.
 
 ``make layout-sums`` holds the two-lane netlist, routed DEFs and GDS digests to
 release 2.0.1's sums (``runs/release_2.0.1.sums``), and with
@@ -292,7 +295,9 @@ First mask set                              3a3e4bf     1.0.1
 ==========================================  ==========  =========
 
 Commit ceb0717 also rebuilds the two-lane block's next mask set, with the
-layout of d1900fb byte for byte. The newest release is 3.0.
+layout of d1900fb byte for byte. The newest release is 3.0.1, commit 59b0715,
+which rebuilds both products' layouts byte for byte (run r12) and changes only
+how they are tested, signed off and described.
 
 Only the sign-off's verdict SIGNOFF PASS counts as signed off. Releases 1.0
 and 1.0.1 are signed off: both databases passed in runs r4 and r5, the ``make
@@ -300,5 +305,5 @@ signoff`` of a fresh clone at 2a66880 and at 3a3e4bf, and under the release
 bars in run rel1. Releases 1.1 to 1.3 end SIGNOFF OPEN (runs r6, r7 and r8) on
 every database, because the area and power goals of release 1.1 are missed.
 Releases 2.0 and 2.0.1 end SIGNOFF OPEN on both databases (runs r9 and r10)
-on the same goals. The derivative of release 3.0 is signed off (runs t2 and
-r11, and rel4 under the release bars).
+on the same goals. The derivative of release 3.0 is signed off (runs t2, r11 and r12, and rel4
+and rel5 under the release bars).

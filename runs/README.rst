@@ -86,6 +86,18 @@ r11-3k  ceb0717     kit Liberty      +0.146      0           +0.047      --     
 rel4    ceb0717     release PASS     +0.193      0           +0.059      0         0       1,751,008    ``release_3.0.rst``, derivative, 30 checks
 ci3     5cdb231     CI PASS          --          --          --          --        --      --           fresh clone, 2,400 s beside r11, niced
 dx3     ceb0717     extra DRC        --          --          --          --        0       --           derivative, 862 rules, 97 min; ``release_3.0.rst``
+ci4     2883f07     CI PASS          --          --          --          --        --      --           ``release_3.0.1.rst``, alone, 1,033 s
+ls1     3f1b98b     layout sums      --          --          --          --        --      --           derivative's sums from r11's build, bad case refused
+rt1     c035e27     RLS table        --          --          --          --        --      --           ``release_3.0.1.rst``, tables as specified
+u1      c035e27     unit cells       --          --          --          --        --      --           dividers 594 + 521 (2L), 586 + 530 (3L)
+ci5     cffb64f     CI PASS          --          --          --          --        --      --           1,205 s beside m3, not a measure of time
+m3      ceb0717     sign-off memory  --          --          --          --        --      --           ``release_3.0.1.rst``, 16.8 and 12.8 GiB
+ci6     fe5207f     CI PASS          --          --          --          --        --      --           ``release_3.0.1.rst``, alone, 839 s
+r12     59b0715     make signoff     +0.433      0           +0.061      0         0       1,237,969    ``release_3.0.1.rst``, fresh clone, OPEN, 27.05 GiB
+r12-e   59b0715     make signoff     +0.246      0           +0.064      0         0       1,239,079    ``release_3.0.1.rst``, OPEN, goals alone
+r12-3   59b0715     make signoff     +0.193      0           +0.059      0         0       1,751,008    ``release_3.0.1.rst``, derivative, PASS
+rel5    59b0715     release PASS     +0.193      0           +0.059      0         0       1,751,008    ``release_3.0.1.rst``, derivative
+ci7     FINAL       CI PASS          --          --          --          --        --      --           ``release_3.0.1.rst``, alone, TBD
 ======  ==========  ===============  ==========  ==========  ==========  ========  ======  ===========  =====================================
 
 (+) One Metal1 spacing marker of the router's checker; the DRC deck did not

@@ -101,7 +101,9 @@ the two reciprocal units and the state ports over the 16-cycle period of
 three issues (RLS update, Reservation table), derived from the RTL's stage
 offsets. A throwaway harness around the engine, not kept in the repository,
 dumped its stage decode over 64 cycles at both lane counts and matched the
-table. No stage pair that shares a resource is an issue distance apart,
+table. In this release the table was written from the RTL's offsets, and the
+assertion below is what checks it. Release 3.0.1 commits a generator, ``make
+rls-table``, whose output is the table. No stage pair that shares a resource is an issue distance apart,
 so the RTL has no conflict and needed no change. An assertion in the engine,
 active in every simulation at both lane counts, fails on a second claim of a
 multiplier, a reciprocal unit or a state port in one cycle. ``make

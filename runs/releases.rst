@@ -62,6 +62,10 @@ Release  Commit       What changed                            Mask set          
                       layout stays 2.0.1's byte for byte      own                 SIGNOFF PASS (r11),
                                                                                   also under the
                                                                                   release bars (rel4)
+3.0.1    59b0715      No layout change; CI in four parts      Unchanged           As 3.0 (run r12);     ``release_3.0.1.rst``
+                      (839 s), ``make signoff`` within the                        derivative also
+                      memory budget, a short README, the                          under the release
+                      testbench of 3.0 locked                                     bars (rel5)
 =======  ===========  ======================================  ==================  ====================  ======================
 
 The runs named here are listed in ``README.rst`` beside this file. Release
@@ -153,3 +157,15 @@ limit holds, the eco keeps +0.103 ns of setup, and the power goal is missed on
 both. Run rel3, ``make signoff-release`` on run r10's databases, failed both
 databases on the goals alone, with the mutants passing on the release bench
 alone.
+
+Release 3.0.1
+-------------
+
+Release 3.0.1 is the design of commit 59b0715, and the commits after it change
+only documents and ``runs/``. It changes no layout: run r12, the ``make
+signoff`` of a fresh clone of 59b0715, rebuilt release 2.0.1's two-lane
+databases and release 3.0's derivative with their sums, ended SIGNOFF OPEN on
+the two-lane block's goals alone and SIGNOFF PASS on the derivative, and kept
+the machine's memory in use under 27.1 GiB. CI runs in four parts on pinned
+threads, the testbench of release 3.0 and the derivative's outline goal are
+locked, and the README is short.
