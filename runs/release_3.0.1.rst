@@ -42,7 +42,7 @@ broken copy stays in CI as well, and the reservation table's bad cases joined
 them. Run ci6, on a fresh clone of commit fe5207f alone on the machine, passed
 in 839 s. The ``copies`` part ends last, at 833 s, and the others end within
 90 s of it, so the cores are busy for most of the run (9,019 CPU seconds in
-839 s, 72% of the machine). TBD_CI7
+839 s, 72% of the machine).
 
 The wall and CPU time of each check, from the ``ci-time`` lines of runs ci4 and
 ci6. In ci4 the checks of each product ran one after the other beside the
@@ -251,7 +251,17 @@ so the targets table of the README stands with run r12 as its source. The
 ``signoff lock`` in the home tree passed (0 of 90 locked files missing or
 changed).
 
-TBD_REL5
+Run rel5 is ``make PRODUCT=pauridia_spc3 signoff-release
+SIGNOFF_VARIANT_JOBS=10`` on run r12's database of the derivative, alone on
+the machine after r12 (1,648 s, at most 23.63 GiB in use). It passed the
+release bars. The ``lock`` check is not applicable in the clone, so 29 checks
+passed against run rel4's 30:
+
+.. code-block:: text
+
+   PASS  goals        6 of 6 items passed, 0 s
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF PASS pauridia_spc3: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
 
 Open
 ----
@@ -264,4 +274,4 @@ Open
 - Four mutant survivors of the derivative (4, 15, 20 and 105) and the two-lane
   block's are unproved.
 - No check analyses crosstalk glitches.
-- CI measured alone: TBD_CI7_OPEN
+- CI measured alone:_OPEN
