@@ -274,4 +274,5 @@ Open
 - Four mutant survivors of the derivative (4, 15, 20 and 105) and the two-lane
   block's are unproved.
 - No check analyses crosstalk glitches.
-- CI measured alone:_OPEN
+- CI's time was measured alone on commits 2883f07 and fe5207f (runs ci4 and
+  ci6). It has no memory figure yet.
