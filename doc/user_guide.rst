@@ -158,8 +158,9 @@ the wall and CPU time of every check (``ci-time`` lines).
 The testbench document says where each set of broken copies runs. The release
 3.0.1 record gives the time of every part before and after this arrangement.
 On a fresh clone with an empty home folder and nothing else on the machine,
-CI passed in 839 s (run ci6, commit fe5207f), against 1,033 s before (run
-ci4). The ``copies`` part ends last.
+CI passed in 839 s (run ci6, commit fe5207f) and in 732 s with at most 7.3 GiB
+of memory in use (run ci7, commit 17c0da1), against 1,033 s before (run ci4).
+The four parts end within about a minute of each other.
 
 Signing off
 -----------

@@ -97,6 +97,7 @@ r12     59b0715     make signoff     +0.433      0           +0.061      0      
 r12-e   59b0715     make signoff     +0.246      0           +0.064      0         0       1,239,079    ``release_3.0.1.rst``, OPEN, goals alone
 r12-3   59b0715     make signoff     +0.193      0           +0.059      0         0       1,751,008    ``release_3.0.1.rst``, derivative, PASS
 rel5    59b0715     release PASS     +0.193      0           +0.059      0         0       1,751,008    ``release_3.0.1.rst``, derivative
+ci7     17c0da1     CI PASS          --          --          --          --        --      --           ``release_3.0.1.rst``, alone, 732 s, 7.3 GiB
 ======  ==========  ===============  ==========  ==========  ==========  ========  ======  ===========  =====================================
 
 (+) One Metal1 spacing marker of the router's checker; the DRC deck did not

@@ -42,7 +42,12 @@ broken copy stays in CI as well, and the reservation table's bad cases joined
 them. Run ci6, on a fresh clone of commit fe5207f alone on the machine, passed
 in 839 s. The ``copies`` part ends last, at 833 s, and the others end within
 90 s of it, so the cores are busy for most of the run (9,019 CPU seconds in
-839 s, 72% of the machine).
+839 s, 72% of the machine). Run ci7, ``.ci/run`` alone on a fresh clone of
+commit 17c0da1 (the final code and this record but for these lines) with an
+empty home folder, passed in 732 s with at most 7.30 GiB of memory in use on
+the machine. Its parts ended at 666 s (``bench2``), 665 s (``bench3``), 728 s
+(``flows``) and 714 s (``copies``), so the flows to placement now set its
+length.
 
 The wall and CPU time of each check, from the ``ci-time`` lines of runs ci4 and
 ci6. In ci4 the checks of each product ran one after the other beside the
@@ -274,5 +279,5 @@ Open
 - Four mutant survivors of the derivative (4, 15, 20 and 105) and the two-lane
   block's are unproved.
 - No check analyses crosstalk glitches.
-- CI's time was measured alone on commits 2883f07 and fe5207f (runs ci4 and
-  ci6). It has no memory figure yet.
+- CI ran alone in 839 s (ci6) and 732 s (ci7), so the time of one run varies
+  by about 15% with the machine's state. Both are under the 1,200 s target.

@@ -63,7 +63,7 @@ Release  Commit       What changed                            Mask set          
                                                                                   also under the
                                                                                   release bars (rel4)
 3.0.1    59b0715      No layout change; CI in four parts      Unchanged           As 3.0 (run r12);     ``release_3.0.1.rst``
-                      (839 s), ``make signoff`` within the                        derivative also
+                      (732 s), ``make signoff`` within the                        derivative also
                       memory budget, a short README, the                          under the release
                       testbench of 3.0 locked                                     bars (rel5)
 =======  ===========  ======================================  ==================  ====================  ======================
