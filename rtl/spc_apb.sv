@@ -110,6 +110,7 @@ module spc_apb #(
 
   pstate_t     pstate;
   logic        prst_n;
+  logic        dsp_alive_held;
   logic        dsp_alive;
   logic        dsp_level;
   logic        dsp_down;
@@ -144,8 +145,18 @@ module spc_apb #(
     .clk       (pclk),
     .rst_n     (rst_dsp_n),
     .test_mode (test_mode),
-    .rst_out_n (dsp_alive)
+    .rst_out_n (dsp_alive_held)
   );
+
+  // Sample the alive flag once
+  // Its synchronizer falls at once with rst_dsp_n. Taken as data by several
+  // flops, that fall could split the transfer state from the request near a
+  // pclk edge, so the state machine sees it only through this flop, one edge
+  // late, with most of a cycle to settle. No reset, so that it keeps watching
+  // while presetn is low.
+  always_ff @(posedge pclk) begin
+    dsp_alive <= dsp_alive_held;
+  end
 
   spc_sync u_ack_sync (
     .clk   (pclk),
@@ -532,19 +543,23 @@ module spc_apb #(
 
   always_ff @(posedge clk_dsp or negedge rst_n) begin
     if (!rst_n) begin
-      sincos_we <= 1'b0;
       capt_rd_req <= 1'b0;
       cand_rd_req <= 1'b0;
     end else begin
-      sincos_we <= 1'b0;
       capt_rd_req <= 1'b0;
       cand_rd_req <= 1'b0;
       if (dstate == D_EXEC) begin
-        sincos_we <= exec_sincos;
         capt_rd_req <= exec_mem & in_capture;
         cand_rd_req <= exec_mem & in_cand;
       end
     end
+  end
+
+  // Strobe a table write
+  // No reset, so that a write whose execution cycle has ended still reaches
+  // the table when rst_dsp_n falls. It reads 0 from the first edge in reset.
+  always_ff @(posedge clk_dsp) begin
+    sincos_we <= (dstate == D_EXEC) & exec_sincos;
   end
 
   assign sincos_addr = cmd_addr[7:0];

@@ -383,14 +383,9 @@ module spc_lane #(
   logic [31:0] table_wdata;
   logic [31:0] table_rdata;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n)
-      table_we <= 1'b0;
-    else
-      table_we <= sincos_we;
-  end
-
+  // Keep a table write through rst_dsp_n, as the strobe before it does
   always_ff @(posedge clk) begin
+    table_we    <= sincos_we;
     table_addr  <= sincos_we ? sincos_addr : phi_now[31:24];
     table_wdata <= sincos_wdata;
   end

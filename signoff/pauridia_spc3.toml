@@ -59,8 +59,14 @@ reason = "the pclk side samples the clk_dsp reset as a level, to end a transfer 
 [[crossing]]
 scheme = "reset"
 from = ["rst_dsp_n"]
-to = ["u_apb.u_dsp_alive.stage", "u_rst_dsp.stage"]
-reason = "rst_dsp_n is asserted asynchronously and released through a synchronizer in each domain that it clears"
+to = ["u_rst_dsp.stage"]
+reason = "rst_dsp_n is asserted asynchronously and released through a synchronizer in the clk_dsp domain that it clears"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_dsp_n"]
+to = ["u_apb.u_dsp_alive.stage"]
+reason = "the pclk side holds the clk_dsp reset in a reset synchronizer that clears no register, and its state machine takes that flag only through one flop, u_apb.dsp_alive, sampled at each pclk edge"
 
 [[crossing]]
 scheme = "qualified"
