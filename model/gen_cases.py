@@ -55,6 +55,7 @@ class Config:
         self.p0 = spc.RESET_RLS_P0
         self.lane_enable = (1 << lanes) - 1
         self.pll_enable = 0
+        self.write_rls = True
 
     def source(self, index, freq, order_min, order_max):
         self.src_freq[index] = freq
@@ -93,10 +94,11 @@ def setup_commands(config, prehop=()):
         commands.append((base + 8, config.half_bw[band]))
 
     # Program the engine and lanes, then commit
-    commands.append((spc.ADDR_RLS_CFG,
-                     config.lambda_shift | (config.pll_shift << 8)))
-    commands.append((spc.ADDR_RLS_ENERGY, config.energy))
-    commands.append((spc.ADDR_RLS_P0, config.p0))
+    if config.write_rls:
+        commands.append((spc.ADDR_RLS_CFG,
+                         config.lambda_shift | (config.pll_shift << 8)))
+        commands.append((spc.ADDR_RLS_ENERGY, config.energy))
+        commands.append((spc.ADDR_RLS_P0, config.p0))
     commands.append((spc.ADDR_CTRL, config.ctrl_word()))
     commands.append((spc.ADDR_COMMIT, 1))
     commands.append((CMD_WAIT, SETUP_WAIT))
@@ -210,6 +212,7 @@ class Case:
         self.gaps = {}
         self.tone_options = {}
         self.window = None
+        self.final_reads = []
         self.checks = []
 
     def retune(self, frame, cycle, source, kilohertz):
@@ -238,6 +241,7 @@ class Result:
         self.weights = []
         self.estimates = []
         self.keys = []
+        self.corrections = []
         self.model = None
 
 
@@ -293,6 +297,7 @@ def run_case(case, log):
                                   slot.phase) for slot in model.slots])
         result.keys.append([(slot.source, slot.order, slot.band, slot.freq)
                             for slot in model.slots])
+        result.corrections.append([slot.c for slot in model.slots])
         if frame % 1000 == 999:
             log("  frame %d of %d" % (frame + 1, total))
 
@@ -310,6 +315,7 @@ def run_case(case, log):
     # The locked two-lane cases end without ID and CTRL
     if case.lanes != spc.LANES:
         addresses += [spc.ADDR_ID, spc.ADDR_CTRL]
+    addresses += case.final_reads
     result.final = [(address, model.apb_read(address))
                     for address in addresses]
     return result
@@ -446,6 +452,22 @@ def base_config(with_source1=False):
     return config
 
 
+def grid_config(lanes=spc.LANES):
+    """Spurs on a grid a whole number of cycles a block apart.
+
+    Two lanes take four 6.5625 MHz harmonics a band. Three lanes add a
+    15.3125 MHz and a 785.3125 MHz source for six a band on a 2.1875 MHz
+    grid.
+    """
+    config = Config(lanes)
+    config.half_bw = [khz(13000), khz(13000)]
+    config.source(2, 3 << 28, 178, 242)
+    if lanes > spc.LANES:
+        config.source(1, 359 << 28, 2, 2)
+        config.source(3, 7 << 28, 76, 103)
+    return config
+
+
 def final_slots(result):
     return list(result.model.newest)
 
@@ -483,12 +505,9 @@ def case_workload():
 
 
 def case_converge():
-    # Spurs on a 6.5625 MHz grid, a whole number of cycles a block apart
-    config = Config()
-    config.source(2, 3 << 28, 178, 242)
-    config.half_bw = [khz(13000), khz(13000)]
+    config = grid_config()
     config.pll_enable = 1
-    config.pll_shift = 10
+    config.pll_shift = 16
     case = Case("converge", 202, 4000, config, amplitude=(300.0, 800.0),
                 noise=8.0)
     offsets = {(2, 178, spc.L5): 2000, (2, 180, spc.L5): -3000,
@@ -677,7 +696,7 @@ def case_restart_staged():
 def case_sat_angle():
     config = base_config()
     config.pll_enable = 1
-    config.pll_shift = 8
+    config.pll_shift = 14
 
     # Source 1 puts a slow spur 20 kHz below the L1 centre
     slow = (khz(L1_CENTER_KHZ) - khz(20)) // 3
@@ -859,16 +878,11 @@ def tone_bin_powers(result, start, blocks, freqs):
 
 
 def case_converge_lanes3():
-    # Spurs on a 2.1875 MHz grid, a whole number of cycles a block apart.
-    # The 6.5625 MHz source gives four spurs a band, the 15.3125 MHz source
-    # one in L1 and two in L5, and the 785.3125 MHz source one in L1.
-    config = Config(LANES3)
-    config.source(1, 359 << 28, 2, 2)
-    config.source(2, 3 << 28, 178, 242)
-    config.source(3, 7 << 28, 76, 103)
-    config.half_bw = [khz(13000), khz(13000)]
+    # The 15.3125 MHz source gives one spur in L1 and two in L5, and the
+    # 785.3125 MHz source one in L1
+    config = grid_config(LANES3)
     config.pll_enable = 1
-    config.pll_shift = 10
+    config.pll_shift = 16
     case = Case("converge_lanes3", 212, 4000, config,
                 amplitude=(300.0, 800.0), noise=8.0)
     offsets = {(2, 178, spc.L5): 2000, (2, 180, spc.L5): -3000,
@@ -1138,7 +1152,7 @@ def case_sat_angle_lanes3():
     config = Config(LANES3)
     config.half_bw = [khz(WIDE_HALF_BW_KHZ), khz(WIDE_HALF_BW_KHZ)]
     config.pll_enable = 1
-    config.pll_shift = 8
+    config.pll_shift = 14
     config.source(0, khz(392700), 3, 4)
     config.source(1, khz(27000), 43, 44)
     config.source(2, khz(10000), 116, 159)
@@ -1269,14 +1283,130 @@ def case_lane_toggle_lanes3():
     return case
 
 
+# Phase loop at the RLS reset values. While the RLS converges, an 80 LSB
+# tone moves its correction by up to about 240 units at the reset shift.
+PLL_HOLD_BOUND = 250
+PLL_HOLD_DRIFT = 60
+PLL_PULL_ERROR = 20000
+
+
+def case_name(name, lanes):
+    return name if lanes == spc.LANES else "%s_lanes%d" % (name, lanes)
+
+
+def correction_peaks(result):
+    return [max(abs(row[spur]) for row in result.corrections)
+            for spur in range(result.model.slot_count)]
+
+
+def make_pll_hold(lanes):
+    config = base_config() if lanes == spc.LANES else wide_config()
+    config.pll_enable = 1
+    config.write_rls = False
+    case = Case(case_name("pll_hold", lanes), 121 + lanes, 8000, config,
+                amplitude=(40.0, 80.0), noise=12.0)
+    case.final_reads = [spc.ADDR_RLS_CFG]
+
+    def check(result):
+        model = result.model
+        require(model.apb_read(spc.ADDR_RLS_CFG) == spc.RESET_RLS_CFG,
+                "RLS_CFG at its reset value")
+        require(all(entry.enable for entry in final_slots(result)),
+                "a spur in every slot")
+        peaks = correction_peaks(result)
+        require(max(peaks) > 0, "the phase loop stepped")
+
+        # Tones at the NCO frequency leave the corrections near 0
+        middle = result.corrections[spc.RING + case.frames // 2]
+        end = result.corrections[-1]
+        figures = [("rls_cfg", "0x%08X" % spc.RESET_RLS_CFG)]
+        for spur in range(model.slot_count):
+            drift = end[spur] - middle[spur]
+            require(peaks[spur] <= PLL_HOLD_BOUND,
+                    "slot %d correction reaches %d" % (spur, peaks[spur]))
+            require(abs(drift) <= PLL_HOLD_DRIFT,
+                    "slot %d correction moves %d in the second half"
+                    % (spur, drift))
+            figures += [("slot%d_correction" % spur, end[spur]),
+                        ("slot%d_correction_peak" % spur, peaks[spur]),
+                        ("slot%d_late_drift" % spur, drift)]
+        return figures
+
+    case.checks.append(check)
+    return case
+
+
+def make_pll_pull(lanes):
+    config = grid_config(lanes)
+    config.pll_enable = 1
+    config.write_rls = False
+    case = Case(case_name("pll_pull", lanes), 131 + lanes, 8000, config,
+                amplitude=(600.0, 900.0), noise=12.0)
+    case.final_reads = [spc.ADDR_RLS_CFG]
+
+    # Offset every tone, the sign alternating in table order
+    offsets = {}
+    for number, (source, order, band, _) in enumerate(
+            Signal(None, config, None, 0.0).harmonics()):
+        offset = PLL_PULL_ERROR if number % 2 == 0 else -PLL_PULL_ERROR
+        offsets[source, order, band] = offset
+        case.tone_options[source, order, band] = {"offset": offset}
+
+    def check(result):
+        model = result.model
+        require(model.apb_read(spc.ADDR_RLS_CFG) == spc.RESET_RLS_CFG,
+                "RLS_CFG at its reset value")
+        require(all(entry.enable for entry in final_slots(result)),
+                "a spur in every slot")
+        require("sat_c" not in model.coverage, "no correction saturates")
+        middle = result.corrections[spc.RING + case.frames // 2]
+        end = result.corrections[-1]
+        peaks = correction_peaks(result)
+        figures = []
+        for spur, slot in enumerate(model.slots):
+            offset = offsets[slot.source, slot.order, slot.band]
+            share = end[spur] / offset
+            require(share >= 0.15, "slot %d correction %d toward offset %d"
+                    % (spur, end[spur], offset))
+            require(abs(offset - end[spur]) < abs(offset - middle[spur]),
+                    "slot %d still closing on its offset" % spur)
+            require(peaks[spur] <= abs(offset),
+                    "slot %d overshoots to %d" % (spur, peaks[spur]))
+            figures += [("slot%d_offset" % spur, offset),
+                        ("slot%d_correction" % spur, end[spur]),
+                        ("slot%d_pulled_in" % spur, "%.2f" % share)]
+        return figures
+
+    case.checks.append(check)
+    return case
+
+
+def case_pll_hold():
+    return make_pll_hold(spc.LANES)
+
+
+def case_pll_pull():
+    return make_pll_pull(spc.LANES)
+
+
+def case_pll_hold_lanes3():
+    return make_pll_hold(LANES3)
+
+
+def case_pll_pull_lanes3():
+    return make_pll_pull(LANES3)
+
+
 CASES = [case_workload, case_converge, case_retune_queue, case_retune_phase,
-         case_prehop, case_overlap, case_restart_staged, case_sat_angle]
+         case_prehop, case_overlap, case_restart_staged, case_sat_angle,
+         case_pll_hold, case_pll_pull]
 
 CASES_LANES3 = [case_workload_lanes3, case_converge_lanes3,
                 case_retune_queue_lanes3, case_retune_phase_lanes3,
                 case_prehop_lanes3, case_overlap_lanes3,
                 case_restart_staged_lanes3, case_sat_angle_lanes3,
-                case_lane_toggle_lanes3]
+                case_lane_toggle_lanes3, case_pll_hold_lanes3,
+                case_pll_pull_lanes3]
 
 
 def build(case, log):

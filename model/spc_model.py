@@ -22,6 +22,10 @@ RECIPROCAL_MAX = (1 << 17) - 1
 
 RESET_RLS_CFG = 0x00001405
 RESET_RLS_ENERGY = 109863
+
+# The phase error is scaled by 2^6 before its shift, so that the reset shift
+# of 20 gives a loop gain of 2^-14
+PLL_SCALE = 6
 RESET_RLS_P0 = 65536
 
 MASK32 = (1 << 32) - 1
@@ -67,6 +71,12 @@ L5 = 1
 def sat(value, bits):
     high = (1 << (bits - 1)) - 1
     return max(-high - 1, min(high, value))
+
+
+def round_shift(value, shift):
+    # Round half up: shift one place short, add one and halve. A plain floor
+    # would bias the phase loop downward under noise.
+    return (((value << 1) >> shift) + 1) >> 1
 
 
 def sext(value, bits):
@@ -196,7 +206,8 @@ def rls_update(state, ci, cq, w_used, energy, lambda_shift, pll_shift,
     # Steps 10 and 11, phase loop
     err = dw_q * w_ei - dw_i * w_eq
     if pll_enable:
-        step = clip(err >> pll_shift, 12, coverage, "sat_err")
+        step = clip(round_shift(err << PLL_SCALE, pll_shift), 12, coverage,
+                    "sat_err")
         c_new = clip(c_e + step, 16, coverage, "sat_c")
     else:
         c_new = c_e

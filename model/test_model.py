@@ -3,6 +3,7 @@
 
 import cmath
 import math
+import random
 import sys
 import traceback
 from pathlib import Path
@@ -154,6 +155,86 @@ def rls_first_update_by_hand():
     assert c == 0
     gain = 4.0 / (1 + 4.0 * 109863 / 65536)
     assert abs(8505 / 16384 - gain) < 1 / 16384
+
+
+@test
+def phase_step_rounds_half_up():
+    # Weight 1000 + 0j and g = 8505: err is 1000 * floor(8505 * cq / 2^14),
+    # and the step at shift 20 is err * 2^6 / 2^20
+    state = (1000, 0, 65536, 0)
+    for cq, c in ((-1, 0), (1, 0), (-2000, -63), (2000, 63)):
+        result = spc.rls_update(state, 0, cq, (1000, 0), 109863, 5, 20, 1)
+        assert result[3] == c, (cq, result)
+
+    assert [spc.round_shift(v, 2) for v in (-6, -5, -2, -1, 1, 2, 5, 6)] == [
+        -1, -1, 0, 0, 0, 1, 1, 2]
+    assert spc.round_shift(-8193, 14) == -1 and spc.round_shift(8192, 14) == 1
+    assert spc.round_shift(-8192, 14) == 0 and spc.round_shift(8191, 14) == 0
+    assert spc.round_shift(-7, 0) == -7
+
+
+def phase_loop_run(config, blocks, amplitude, noise, tone_options=None):
+    """Run tones and noise; return the model and each block's corrections."""
+    model = configured_model(config)
+    signal = gen_cases.Signal(random.Random(1), config, amplitude, noise,
+                              tone_options)
+    history = []
+    for frame in range(spc.RING + blocks * spc.BLOCK):
+        (l1, l5), _ = signal.sample(frame)
+        model.step(l1, l5)
+        if frame % spc.BLOCK == 0:
+            history.append([slot.c for slot in model.slots])
+    return model, history
+
+
+@test_lanes
+def phase_loop_holds_at_reset(lanes):
+    # Tones of 40 to 80 LSB at the NCO frequencies. The weight's phase
+    # swings by up to 0.5 rad while the RLS converges, which moves the
+    # correction by |w|^2 * 0.5 / 2^14 at the reset shift, at most 239 units
+    # for 80 LSB.
+    if lanes == spc.LANES:
+        config = gen_cases.base_config()
+    else:
+        config = gen_cases.wide_config()
+    config.pll_enable = 1
+    config.write_rls = False
+    model, history = phase_loop_run(config, 5000, (40.0, 80.0), 12.0)
+    assert model.apb_read(spc.ADDR_RLS_CFG) == spc.RESET_RLS_CFG
+    peaks = [max(abs(row[spur]) for row in history)
+             for spur in range(model.slot_count)]
+    print("    largest correction by slot %s" % peaks)
+    assert max(peaks) > 0, "the loop never stepped"
+    assert max(peaks) < 250, peaks
+
+
+@test_lanes
+def phase_loop_pulls_in_at_reset(lanes):
+    # 500 to 800 LSB tones offset by +-1500 units; the loop gain at reset
+    # is 4.4e-4 to 1.1e-3 a block
+    config = gen_cases.grid_config(lanes)
+    config.pll_enable = 1
+    config.write_rls = False
+    options = {}
+    offsets = {}
+    for number, (source, order, band, _) in enumerate(
+            gen_cases.Signal(None, config, None, 0.0).harmonics()):
+        offset = 1500 if number % 2 == 0 else -1500
+        options[source, order, band] = {"offset": offset}
+        offsets[source, order, band] = offset
+    model, history = phase_loop_run(config, 8000, (500.0, 800.0), 12.0,
+                                    options)
+    wanted = [offsets[slot.source, slot.order, slot.band]
+              for slot in model.slots]
+    assert all(slot.enable for slot in model.slots)
+
+    # Within a third of the offset over the last 1000 blocks
+    worst = max(abs(row[spur] - wanted[spur]) for row in history[-1000:]
+                for spur in range(model.slot_count))
+    print("    offsets %s" % wanted)
+    print("    final corrections %s, worst error in the last 1000 blocks "
+          "%d" % (history[-1], worst))
+    assert worst < 500, worst
 
 
 @test_lanes
@@ -424,6 +505,19 @@ def three_lane_case_checks_refuse_bad_cases():
     # A workload with lane 2 off hands off eight updates a block
     case = gen_cases.case_workload_lanes3()
     case.config.lane_enable = 0x3
+    expect_case_failure(case)
+
+
+@test
+def phase_loop_case_checks_refuse_bad_cases():
+    # A loop that is off pulls nothing in
+    case = gen_cases.case_pll_pull()
+    case.config.pll_enable = 0
+    expect_case_failure(case)
+
+    # Tones of 300 to 800 LSB kick the corrections past the hold bound
+    case = gen_cases.case_pll_hold_lanes3()
+    case.amplitude = (300.0, 800.0)
     expect_case_failure(case)
 
 

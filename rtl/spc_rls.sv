@@ -307,11 +307,19 @@ module spc_rls #(
   // products fit the 18x18 multipliers.
   logic [22:0]        err_low;
   logic [39:0]        err;
-  logic signed [39:0] err_shifted;
+  logic signed [46:0] err_shifted;
+  logic [12:0]        err_twice;
+  logic [13:0]        err_round;
   logic [11:0]        err_step;
   logic [15:0]        c_new;
-  assign err_shifted = $signed(err) >>> pll_shift;
-  assign err_step    = sat12(err_shifted);
+
+  // Scale by 2^6 and round half up, so that noise adds no drift
+  // The shift stops one place short, and the rounding bit is added after the
+  // saturation to 13 bits, which keeps the adder narrow.
+  assign err_shifted = $signed({err, 7'd0}) >>> pll_shift;
+  assign err_twice   = (err_shifted > 47'sd4095) ? 13'h0fff : (err_shifted < -47'sd4096) ? 13'h1000 : err_shifted[12:0];
+  assign err_round   = 14'($signed(err_twice)) + 14'd1;
+  assign err_step    = sat12(40'($signed(err_round[13:1])));
   assign c_new       = pll_enable ? sat16(40'($signed(c_read)) + 40'($signed(err_step))) : c_read;
 
   // Select the multiplier operands
