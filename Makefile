@@ -245,11 +245,14 @@ ci: export CI_TIMES := $(CI_LOG_DIR)/times.tsv
 SIGNOFF_MEMORY ?=
 measured = $(if $(SIGNOFF_MEMORY),python3 scripts/mem_peak.py --interval 5 --trace $(dir $(SIGNOFF_MEMORY))traces/$(2).tsv \
 	$(SIGNOFF_MEMORY) "$(1)" --)
-CI_PART_BENCH2 := pauridia_spc:bench pauridia_spc:bench-quality pauridia_spc:merge-flag-bench:1:4 pauridia_spc:merge-flag-bench-bad:4:1
-CI_PART_BENCH3 := pauridia_spc3:bench pauridia_spc3:bench-quality pauridia_spc3:bench-prehop:1:4 pauridia_spc3:release-bench-bad:2:2
+CI_PART_BENCH2 := pauridia_spc:bench pauridia_spc:bench-quality pauridia_spc:merge-flag-bench:1:4 pauridia_spc:merge-flag-bench-bad:4:1 \
+	pauridia_spc:fault-benches:1:4
+CI_PART_BENCH3 := pauridia_spc3:bench pauridia_spc3:bench-quality pauridia_spc3:bench-prehop:1:4 pauridia_spc3:release-bench-bad:2:2 \
+	pauridia_spc3:fault-benches:1:4 pauridia_spc3:fault-benches-bad:2:2
 CI_PART_FLOWS := pauridia_spc:ci-flow pauridia_spc:equiv-place pauridia_spc:early \
 	pauridia_spc3:kit-eco pauridia_spc3:check-floorplan pauridia_spc3:reset-x pauridia_spc3:equiv-place pauridia_spc3:early
-CI_PART_COPIES := pauridia_spc:release-bench-bad:4:1 pauridia_spc:rls-schedule-bad:1:4 pauridia_spc:rls-table-bad:1:4
+CI_PART_COPIES := pauridia_spc:release-bench-bad:4:1 pauridia_spc:rls-schedule-bad:1:4 pauridia_spc:rls-table-bad:1:4 \
+	pauridia_spc:fault-benches-bad:3:1
 # Threads of each part: 4 + 4 + 3 + 4 = 15
 CI_THREADS_BENCH := SIGNOFF_JOBS=4
 CI_THREADS_FLOWS := SIGNOFF_JOBS=3 PNR_THREADS=3 SYNTH_THREADS=3 EQUIV_THREADS=3 SIM_THREADS=3
@@ -300,7 +303,7 @@ DERIVATIVE_OWN_DIR := $(BUILD)/spc3/own
 VIEW_BUILD_JOBS := 6
 SIGNOFF_SUMMARY := $(OWN_DIR)/signoff_summary.txt
 BAD_CASES := signoff-own-bad eco-check-bad masks-bad release-bench-bad merge-flag-bench-bad views-check-bad worst-paths-bad \
-	unit-cells-bad unit-picture-bad layout-sums-bad rls-schedule-bad rls-table-bad
+	unit-cells-bad unit-picture-bad layout-sums-bad rls-schedule-bad rls-table-bad fault-benches-bad
 # Peak memory of every part, and of the machine over the whole run
 SIGNOFF_MEMORY_DIR := $(BUILD)/own/memory
 signoff: export SIGNOFF_MEMORY := $(SIGNOFF_MEMORY_DIR)/peaks.tsv
@@ -365,7 +368,7 @@ BAD_CASE_JOBS := 4
 PRODUCT_REPORTS = $(if $(KIT_DIR),worst-paths "worst-paths LIBERTY=kit" views-compare clock-insertion unit-cells layout-sums,\
 	"worst-paths VARIANT=base" "worst-paths VARIANT=eco" "worst-paths VARIANT=base LIBERTY=kit" \
 	"worst-paths VARIANT=eco LIBERTY=kit" views-compare clock-insertion unit-cells layout-sums)
-PRODUCT_BAD_CASES = $(if $(KIT_DIR),release-bench-bad layout-sums-bad,$(BAD_CASES))
+PRODUCT_BAD_CASES = $(if $(KIT_DIR),release-bench-bad layout-sums-bad fault-benches-bad,$(BAD_CASES))
 signoff-checks:
 	@mkdir -p $(OWN_DIR); rm -f $(SIGNOFF_PART); status=0; \
 	if $(call measured,$(TOP): runs on Liberty 0.1.4,$(TOP)_lib014) $(MAKE) --no-print-directory signoff-lib014 > $(OWN_DIR)/signoff_lib014.log 2>&1; then :; else status=1; echo "FAIL signoff-lib014"; tail -n 15 $(OWN_DIR)/signoff_lib014.log; fi; \
@@ -381,6 +384,9 @@ signoff-checks:
 		echo "check $$check $$variant: $$result" >> $(SIGNOFF_PART); done; done; \
 	if $(call measured,$(TOP): reset-x,$(TOP)_reset_x) $(MAKE) --no-print-directory reset-x > $(OWN_DIR)/reset-x.log 2>&1; then result=PASS; else result=FAIL; status=1; echo "FAIL reset-x"; fi; \
 	echo "check reset-x rtl $(TOP): $$result" >> $(SIGNOFF_PART); \
+	if $(call measured,$(TOP): fault-benches,$(TOP)_fault_benches) $(MAKE) --no-print-directory fault-benches > $(OWN_DIR)/fault-benches.log 2>&1; then result=PASS; \
+	else result=FAIL; status=1; echo "FAIL fault-benches"; tail -n 15 $(OWN_DIR)/fault-benches.log; fi; \
+	echo "check fault-benches rtl $(TOP): $$result" >> $(SIGNOFF_PART); \
 	if $(call measured,$(TOP): views$(comma) $(VIEW_BUILD_JOBS) side by side,$(TOP)_views) $(MAKE) --no-print-directory -j $(VIEW_BUILD_JOBS) views > $(OWN_DIR)/views.log 2>&1 \
 		&& $(call measured,$(TOP): views load-back,$(TOP)_views_check) $(MAKE) --no-print-directory views-check >> $(OWN_DIR)/views.log 2>&1; then result=PASS; \
 	else result=FAIL; status=1; echo "FAIL views"; tail -n 15 $(OWN_DIR)/views.log; fi; \
@@ -661,3 +667,4 @@ include measure.mk
 include bench.mk
 include liberty.mk
 include rls.mk
+include faults.mk
