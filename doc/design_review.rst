@@ -19,7 +19,9 @@ with the requirements, the specification and the layout scripts, and gave
 cases R33 onward. The three-lane derivative ``pauridia_spc3`` was read once
 against the requirements and the whole plan, and gave cases D1 to D6. The
 measurements of release 3.0.1 (CI by part, the sign-off's memory by part) and
-the reservation table's generator gave cases D7 to D11.
+the reservation table's generator gave cases D7 to D11. Faults found in the
+RTL of release 3.0.1 and a firmware procedure that did not hold gave cases D12
+to D15, which release 3.1 closes.
 
 .. list-table::
    :header-rows: 1
@@ -264,10 +266,11 @@ the reservation table's generator gave cases D7 to D11.
        broken copy ``read_ahead``.
    * - R26
      - A merge between the firmware's ``STATUS`` read and its clear is lost,
-       in a window of about 12 ``clk_dsp`` cycles or more.
+       in a window of 19 ``clk_dsp`` cycles or more.
      - gap
-     - The interface says so and tells you to clear bit 10 first and then
-       read the working frequencies that you act on. The ECO is not changed,
+     - The interface says so and tells you to clear bit 10 first and then,
+       after the wait that D15 adds, read the working frequencies that you
+       act on. The ECO is not changed,
        because the other W1C flags behave the same way.
      - "clear after a set" (a merge one cycle before the clear is cleared).
    * - R27
@@ -541,3 +544,45 @@ the reservation table's generator gave cases D7 to D11.
        The engine's assertion still does not check it.
      - ``make rls-table-bad``: a dump with one read moved a cycle early is
        refused.
+   * - D12
+     - A sine/cosine table write that had executed in E1+2 was lost when
+       ``rst_dsp_n`` fell in E1+3 or E1+4, because ``sincos_we`` and each
+       lane's ``table_we`` took the reset.
+     - serious
+     - Both strobes have no reset. The interface and the specification state
+       that a write whose execution cycle has ended when the reset falls has
+       taken effect.
+     - ``make reset-benches`` (``reset_write_tb``: resets from E1+1 to E1+12
+       at four entries, every lane's table read back), in CI and
+       ``make signoff``; broken copy ``table_we_reset``.
+   * - D13
+     - The phase loop's floor shift in step 11 stepped -1 for every small
+       negative error, so under noise every correction walked down by half a
+       unit a block, and at ``pll_shift`` 20 no frequency error was pulled in.
+     - serious
+     - Step 11 scales the error by ``2^6`` and rounds half up, so the reset
+       shift of 20 locks the loop.
+     - Model tests ``phase_loop_holds_at_reset`` and
+       ``phase_loop_pulls_in_at_reset``; vector cases ``pll_hold`` and
+       ``pll_pull`` on the RTL (``make pll-cases``); broken copy
+       ``pll_floor``.
+   * - D14
+     - The raw-reset synchronizer ``u_dsp_alive`` fed several ``pclk`` flops
+       as data, so a fall of ``rst_dsp_n`` near a ``pclk`` edge could leave
+       the request high in ``P_WAKE`` and hang every later transfer.
+     - serious
+     - The state machine takes the flag through one ``pclk`` flop, so its
+       flops see one value.
+     - ``make reset-benches`` (``apb_split_tb``: every mix of the machine's
+       flop values from a reset just before and just after three edges);
+       broken copy ``alive_direct``.
+   * - D15
+     - R26's procedure (clear bit 10, then read ``WORK``) read a working
+       frequency before the merged set's pass had written it, and waiting for
+       one read of ``STATUS.pass_busy`` at 0 could land in the one idle cycle
+       between two passes.
+     - error
+     - The interface asks for two reads in a row with ``pass_busy`` at 0
+       before ``WORK`` is read.
+     - A scratch testbench outside the repository: 21 stale reads in 480
+       trials with one read, none with two; not in the project's benches.

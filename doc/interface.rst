@@ -47,11 +47,13 @@ Samples
 -------
 
 A sample is taken when ``l1_in_valid`` (or ``l5_in_valid``) is high at a rising
-edge of ``clk_dsp``. The first ``l1_in_valid`` after ``rst_dsp_n`` ends aligns
-the frame, and later valids must come in multiples of four cycles after it. A
-valid in any other cycle is dropped and sets ``STATUS.slot_error``. No
-backpressure exists. The residual of each sample leaves ``L = 1036`` cycles after
-it entered, on the same band's east port, with its valid high for one cycle.
+edge of ``clk_dsp``. The first ``l1_in_valid`` sampled at the third ``clk_dsp``
+edge after ``rst_dsp_n`` rises, or later, aligns the frame, and later valids must
+come in multiples of four cycles after it. Valids and retunes at the first two
+edges are ignored, because the domain is still in reset. A valid in any other
+cycle is dropped and sets ``STATUS.slot_error``. No backpressure exists. The
+residual of each sample leaves ``L = 1036`` cycles after it entered, on the same
+band's east port, with its valid high for one cycle.
 
 Retune events
 -------------
@@ -69,9 +71,9 @@ Every transfer crosses into ``clk_dsp`` and takes several ``pclk`` cycles:
 ``apb_pready`` stays low in the access phase until the ``clk_dsp`` side has
 acknowledged. Reads and writes are 32 bits wide. ``apb_pslverr`` is set for an
 unmapped address, a write to a read-only window, an access to a memory window
-while its memory is busy, any transfer while ``rst_dsp_n`` is low, and any
-transfer during which the ``clk_dsp`` domain was reset. Writes to read-only
-registers are ignored without error, and reserved bits read 0.
+while its memory is busy, and a transfer that meets a low ``rst_dsp_n`` (section
+Requests that meet). Writes to read-only registers are ignored without error,
+and reserved bits read 0.
 
 Registers
 ---------
@@ -134,17 +136,21 @@ does not set the flag. The flag stays set until you write 1 to bit 10.
 A transfer raises its request at the ``pclk`` edge that ends its setup phase,
 or later if the acknowledge of the previous transfer is still seen or the
 ``clk_dsp`` domain has just left reset. If E1 is the first ``clk_dsp`` edge
-after that ``pclk`` edge, a write of 1 to bit 10 executes in the cycle from
-E1+2 and bit 10 reads 0 from E1+3. A read executes in the cycle from E1+2 of
-its own crossing as well, so it does not yet see a merge in that cycle. A ``STATUS`` read
-started after the clear's ``apb_pready`` returns 0 in bit 10 unless a merge
-came in between.
+after that ``pclk`` edge, the transfer executes in the cycle from E1+2. A write
+takes effect from the cycle after its execution cycle (E1+3). A ``COMMIT`` joins
+the set of the frame that holds that cycle (a held ``COMMIT``, of the frame in
+which a set becomes free), and a lane enable restarts its slots at the frame
+after that one. So after a write of 1 to bit 10, bit 10 reads 0 from E1+3, and a
+read does not yet see a merge in its own execution cycle. A ``STATUS`` read
+started after the clear's ``apb_pready`` returns 0 in bit 10 unless a merge came
+in between.
 
 A merge that comes between your ``STATUS`` read and your clear is lost, because
-the clear removes it. With back-to-back transfers this window is about 12
+the clear removes it. With back-to-back transfers this window is 19 to 23
 ``clk_dsp`` cycles, and longer with anything between them. So when bit 10 reads
-1, write 1 to bit 10 first and then read the working frequencies
-(``WORK0_FREQ`` to ``WORK3_FREQ``) that you act on. A merge after the clear sets
+1, write 1 to bit 10 first, then read ``STATUS`` until ``pass_busy`` reads 0 in
+two reads in a row, and then read the working frequencies (``WORK0_FREQ`` to
+``WORK3_FREQ``) that you act on. A merge after the clear sets
 the flag again and is seen at your next read.
 
 Release 1.3 added the bit by a metal-only ECO, and from release 2.0 it is
@@ -172,7 +178,8 @@ Look-ahead read and write              Fixed cycles of each frame; they never me
 Sine table write while a lane is       The write is refused with ``apb_pslverr`` and no table changes
 enabled
 Sine table read                        ``apb_pslverr``; the window is write-only
-Candidate read during a pass           ``apb_pslverr``; the pass is not disturbed
+Candidate read during a pass           ``apb_pslverr``; the pass is not disturbed and ``CAND_HIGH``
+                                       keeps its value
 Capture read while ``capt_busy``       ``apb_pslverr``; the capture is not disturbed
 Write to a memory window that is RO    ``apb_pslverr``
 Retune while a pass runs               Queued as the second pending set
@@ -197,10 +204,23 @@ Configuration write after ``COMMIT``   The pass takes the programmed values at i
 before its pass starts                 that lands before ``STATUS.pass_busy`` rises is included
 Set applied while an update of the     The restart wins; the update is discarded in the engine and in
 same slot is in flight                 the lane
-Transfer while ``rst_dsp_n`` is low    Completes at once with ``apb_pslverr``
-``rst_dsp_n`` during a transfer        Completes with ``apb_pslverr``; a write that ``clk_dsp`` sampled
-                                       took effect before the reset, which then clears the register
+``RLS_CFG``, ``RLS_ENERGY``,           Each step reads its setting when it runs, so which update first
+``RLS_P0`` or ``CTRL.pll_enable``      uses the new value is not specified
+written while updates are in flight
+Transfer while ``rst_dsp_n`` is low    Completes with ``apb_pslverr`` in its third access cycle, without
+                                       the ``clk_dsp`` handshake
+``rst_dsp_n`` during a transfer        The transfer ends with ``apb_pslverr`` if ``rst_dsp_n`` is low at
+                                       any time from the ``pclk`` edge that ends its setup phase to the
+                                       ``pclk`` edge that raises ``apb_pready``. A reset that ended
+                                       before the first of these edges, or falls after the second,
+                                       leaves the transfer served normally. Within two ``pclk`` cycles
+                                       of either edge the outcome may be either. A write whose
+                                       execution cycle (E1+2) has ended when ``rst_dsp_n`` falls has
+                                       taken effect, completely, and the reset then clears the
+                                       register (a sine/cosine table entry keeps it). A write that the
+                                       reset meets earlier does not take effect
 ``presetn`` during a transfer          The transfer is abandoned; a write takes effect if and only if
                                        ``clk_dsp`` sampled its request, and then completely
-First access after either reset        Served normally
+First access after either reset        Served normally, after ``presetn`` once a held ``COMMIT`` has
+                                       been taken
 =====================================  ===================================================================

@@ -60,7 +60,8 @@ then increments every four cycles until the next reset, whether or not samples
 arrive. ``l5_in_valid`` must be asserted in the same cycle as ``l1_in_valid``.
 A valid of either band in any other cycle of the frame sets
 ``STATUS.slot_error`` and the sample is dropped. Before alignment the block
-accepts no sample, its NCOs do not advance and the ring is not written.
+accepts no sample, its NCOs do not advance, the ring is not written and a valid
+of either band sets no flag.
 
 A block is 16 frames (64 cycles). Block ``b`` holds frames ``16b`` to
 ``16b+15``. The block boundary ``B(b)`` is the start of frame ``16b``.
@@ -223,24 +224,32 @@ bits, 16 fraction bits; reset value 109863, which is
 arithmetic. For a valid hand-off ``(c, w_used)`` of block ``b`` the engine
 computes, in this order and bit for bit:
 
-======  ===============================================================  ===================================
-Step    Operation                                                        Note
-======  ===============================================================  ===================================
-1       ``t = p * E``                                                    36 bits, 30 fraction bits
-2       ``d = (2^30 + t) >> 12``                                         18 fraction bits
-3       ``r = min(floor(2^35 / d), 131071)``                             reciprocal, 17 fraction bits
-4       ``g = (p * r) >> 17``                                            gain, 14 fraction bits
-5       ``p' = min(g + (g >> lambda_shift), 131071)``                    forgetting factor
-6       ``v = sat18(w_e - w_used)``                                      each of I and Q
-7       ``k = c - ((E * v) >>> 16)``, then ``sat18``                     pending-weight correction
-8       ``dw = (g * k) >>> 14``                                          each of I and Q
-9       ``w_e' = sat18(w_e + dw)``                                       each of I and Q
-10      ``err = dw_q*w_e_i - dw_i*w_e_q``                                uses ``w_e`` before step 9
-11      ``c_e' = sat16(c_e + sat12(err >>> pll_shift))``                 only when ``CTRL.pll_enable``
-======  ===============================================================  ===================================
+======  ==================================================================  =============================
+Step    Operation                                                           Note
+======  ==================================================================  =============================
+1       ``t = p * E``                                                       36 bits, 30 fraction bits
+2       ``d = (2^30 + t) >> 12``                                            18 fraction bits
+3       ``r = min(floor(2^35 / d), 131071)``                                reciprocal, 17 fraction bits
+4       ``g = (p * r) >> 17``                                               gain, 14 fraction bits
+5       ``p' = min(g + (g >> lambda_shift), 131071)``                       forgetting factor
+6       ``v = sat18(w_e - w_used)``                                         each of I and Q
+7       ``k = c - ((E * v) >>> 16)``, then ``sat18``                        pending-weight correction
+8       ``dw = (g * k) >>> 14``                                             each of I and Q
+9       ``w_e' = sat18(w_e + dw)``                                          each of I and Q
+10      ``err = dw_q*w_e_i - dw_i*w_e_q``                                   uses ``w_e`` before step 9
+11      ``c_e' = sat16(c_e + sat12(((err*2^7 >>> pll_shift) + 1) >>> 1))``  only when ``CTRL.pll_enable``
+======  ==================================================================  =============================
 
 ``sat18`` and ``sat16`` and ``sat12`` saturate a two's-complement value to that
-many bits. Step 7 removes from the correlation the part that the weight change
+many bits. Step 11 scales the phase error by ``2^6`` and rounds it half up
+after the shift, since a plain arithmetic shift would step -1 for every small
+negative ``err`` and 0 for every small positive one, and noise would then drive
+the correction down by about half a unit a block. The loop gain per block is
+about ``|w|^2 * 2*pi*16 / 2^(26 + pll_shift)``, so at the reset shift a spur of
+600 LSB at the west port (``|w|`` about 21,000) pulls its correction in with a
+time constant of about 1,600 blocks. A smaller shift pulls in faster and lets
+noise and the weight's settling after a restart move the correction further.
+Step 7 removes from the correlation the part that the weight change
 still pending at measurement would have cancelled (``c - E*(w_e - w_used)``):
 the correlation was measured against ``w_used``, while the engine already holds
 a newer ``w_e``.
@@ -451,19 +460,30 @@ working frequency of its source by
 ``F = (khz * 31414618) >> 8``
 
 (``2^32 * 1000 / 35e6``, scaled by ``2^8``). The events and the commit of one
-frame are merged into one set. Within a set a commit is taken first, then the
-retunes in the order they arrived, so for one source the later retune wins. A
-commit copies the programmed order ranges, enables and band settings into the
-working configuration when its pass starts, and the programmed frequency of each
-source whose ``SRC_FREQ`` registers were written since the previous commit. A
-source that was only retuned keeps its retuned frequency.
+frame are merged into one set. A register write executes in the ``clk_dsp``
+cycle from E1+2, where E1 is the edge at which the first flop of the request
+synchronizer takes the request, and takes effect from the cycle after its
+execution cycle (E1+3). A ``COMMIT`` joins the set of the frame that holds that
+cycle (a held ``COMMIT``, of the frame in which a set becomes free), and a lane
+enable restarts its slots at the frame after that one.
 
-A set is allocated at the end of its frame. A set applied in a frame is
-released before that frame's retunes are merged, so they can take it. After alignment its index is
+Within a set a commit is taken first, then the retunes in the order they
+arrived, so for one source the later retune wins. A commit copies the
+programmed order ranges, enables and band settings into the working
+configuration when its pass starts, and the programmed frequency of each source
+whose ``SRC_FREQ`` registers were written since the pass of the previous commit
+started. A source that was only retuned keeps its retuned frequency. A set's
+commit and retunes reach the working frequencies (``WORK``) within 40 cycles
+after its pass starts (``STATUS.pass_busy`` rises), not when the retune
+arrives.
+
+A set is allocated at the end of its frame. After alignment its index is
 written with a mark into the entry of that frame's sample, and the set is
 applied where that sample meets the subtractor, about ``L`` cycles after the
-event. Its storage is released when it is applied. Passes run in the order the
-sets were allocated, one at a time.
+event. A set made in frame ``m``, and marked on that frame's sample, frees its
+storage at the start of frame ``m+255``, so the retunes of frame ``m+255`` can
+take it. ``STATUS.sets_pending`` falls in that cycle. Passes run in the order
+the sets were allocated, one at a time.
 
 From release 1.3, ``STATUS.retune_merged`` (bit 10, W1C) tells firmware that
 an earlier retuned frequency never took effect. Here a merge is the entry of a
@@ -478,13 +498,12 @@ counts. The flag is set as well when the frame's retunes are then dropped.
 Before alignment every retune makes a set of its own, so no merge happens
 there.
 
-You clear the flag by writing 1 to bit 10. The write takes effect in the cycle
-in which the ``clk_dsp`` side executes it, two ``clk_dsp`` edges after the edge
-at which the first flop of the request synchronizer takes the request. A merge
-in that same cycle wins, as it does for the other W1C flags. ``rst_dsp_n``
-clears the flag and ``presetn`` leaves it as it is. A write cut by ``presetn``
-clears it if and only if that first flop took the request. The cycles at the
-ports are given in the interface (Pauridia-SPC interface, section Registers).
+You clear the flag by writing 1 to bit 10, which executes in the cycle from
+E1+2 like any register write. A merge in that same cycle wins, as it does for
+the other W1C flags. ``rst_dsp_n`` clears the flag and ``presetn`` leaves it as
+it is. A write cut by ``presetn`` clears it if and only if the first flop of the
+request synchronizer took the request. The cycles at the ports are given in the
+interface (Pauridia-SPC interface, section Registers).
 
 Release 1.3 built the flag by a metal-only ECO on spare cells of the
 kit-update database, so its logic is kept small, and release 2.0 takes the
@@ -512,12 +531,15 @@ the ``L``-cycle look-ahead, so a set is always ready before its mark is read.
 Capture
 -------
 
-``CAPT_CTRL.start`` arms the capture buffer, which then stores the next 256
-valid outputs of the band selected by ``CAPT_CTRL.band`` as
-``{q[15:0], i[15:0]}``, from address 0. With ``CAPT_CTRL.on_apply`` set, the
-capture starts at the first output at which a set is applied. ``STATUS.capt_busy``
-is high from the arm until the last word is written, then ``STATUS.capt_done`` is
-set.
+``CAPT_CTRL.start`` arms the capture buffer, which then stores the 256 valid
+outputs of the selected band that leave the east port from cycle E1+4 of the
+arming write on, as ``{q[15:0], i[15:0]}``, from address 0. With
+``CAPT_CTRL.on_apply`` set, the capture starts at the first output at which a
+set is applied. The band and ``on_apply`` are taken at the arm.
+``STATUS.capt_busy`` is high from the arm until the last word is written, then
+``STATUS.capt_done`` is set. A start while ``capt_busy`` is high arms the
+capture again from address 0, and a write without start does not change a
+running capture.
 
 Clocks and modes
 ----------------
@@ -550,21 +572,24 @@ Reset          Minimum length               What a reset of this domain alone do
                                             Datapath words whose value no output uses
                                             until they are written again (the lanes'
                                             reference delay and sums) keep theirs.
-                                            West ports are ignored, east valids are low,
-                                            and every APB transfer completes at once with
-                                            ``apb_pslverr``. A transfer during which the
-                                            ``clk_dsp`` domain was in reset at any time ends
-                                            with ``apb_pslverr``.
+                                            West ports are ignored, and east valids are
+                                            low. A transfer started while ``rst_dsp_n`` is
+                                            low completes with ``apb_pslverr`` in its third
+                                            access cycle, without the ``clk_dsp``
+                                            handshake. The other transfers that meet the
+                                            reset are given below.
 ``presetn``    4 cycles of ``pclk``         Clears the APB handshake. The ``clk_dsp`` logic
                                             keeps its configuration and runs on.
 =============  ===========================  ==============================================
 
 The minimum length of ``presetn`` covers the ``clk_dsp`` side seeing the request
 fall through its synchronizer (three ``clk_dsp`` cycles) and dropping its
-acknowledge, so that the handshake is idle when ``presetn`` ends. The
-``clk_dsp`` side, after its own reset, waits to see the request low before it
-takes a new one, so a request still held from before its reset is never
-executed. Both resets may overlap in any way.
+acknowledge, so that the handshake is idle when ``presetn`` ends. A ``COMMIT``
+held when ``presetn`` falls still takes effect once a set is free, and the first
+transfer after ``presetn`` waits for it. The ``clk_dsp`` side, after its own
+reset, waits to see the request low before it takes a new one, so a request
+still held from before its reset is never executed. Both resets may overlap in
+any way.
 
 APB register writes and reads cross through a four-phase request and
 acknowledge handshake, with the address and write data held stable in ``pclk``
@@ -573,6 +598,19 @@ have no reset. Only the request, acknowledge and state flops are reset, so that
 a reset in the capture window cannot tear a value. A write interrupted by
 ``presetn`` takes effect if and only if ``clk_dsp`` sampled its request, and then
 completely.
+
+A transfer ends with ``apb_pslverr`` if ``rst_dsp_n`` is low at any time from the
+``pclk`` edge that ends its setup phase to the ``pclk`` edge that raises
+``apb_pready``. A reset that ended before the first of these edges, or falls
+after the second, leaves the transfer served normally. The ``pclk`` state
+machine sees ``rst_dsp_n`` only through flops of its own clock (its reset
+synchronizer's output through one more flop, and the level through a two-flop
+synchronizer), so it sees a fall one or two ``pclk`` edges late, and within two
+``pclk`` cycles of either edge the outcome may be either. A write whose execution cycle (E1+2) has ended
+when ``rst_dsp_n`` falls has taken effect, completely, and the reset then clears
+the register. A write that the reset meets earlier does not take effect. The
+sine/cosine table is a memory that the reset does not clear, so a table write
+that has taken effect stays.
 
 Memories
 --------
