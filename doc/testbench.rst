@@ -225,6 +225,8 @@ bench
                                               release-bench-bad``
 ``rls_schedule_bad`` (4, three at three       ``make rls-schedule-bad``               ``copies``, after the above      two-lane bad cases
 lanes, one at two), unbroken copy at each
+``fault_bad`` (3) on the reset benches and    ``make fault-benches-bad``, and with    ``copies``, last (3), and        bad cases of each product
+the phase loop cases                          ``PRODUCT=pauridia_spc3``               ``bench3``, last (2)
 ============================================  ======================================  ===============================  ==========================
 
 Other benches
@@ -244,6 +246,34 @@ mutant runs flatten the design. You run it, with and without the probes, by
 ``make merge-flag-bench``, and its broken copies by ``make
 merge-flag-bench-bad``. It is no longer an extra bench of the sign-off,
 because its port checks are part of the release bench.
+
+Three benches stand beside the release bench for faults that it cannot show,
+at both lane counts. ``make fault-benches`` runs them, and ``make
+fault-benches-bad`` runs each on its broken copy in ``tests/cases/fault_bad``:
+
+==================================  ==========================================================  ==================
+Bench                               What it checks                                              Broken copy
+==================================  ==========================================================  ==================
+``reset_write_tb``                  A sine/cosine table write with ``rst_dsp_n`` falling in     ``table_we_reset``
+                                    the middle of E1+1 to E1+12: from E1+3 on every lane's
+                                    table holds the new word, before it the old one, and the
+                                    transfer ends with ``apb_pslverr`` unless the reset came
+                                    within two ``pclk`` cycles of its end
+``apb_split_tb``                    Every mix of the APB machine's flop values from
+                                    ``rst_dsp_n`` falling 1 ps before and 1 ps after three      ``alive_direct``
+                                    edges of an ``ID`` read, deposited after the edge: the
+                                    cut read and the next two reads end
+``pll_hold``, ``pll_pull`` (vector  The phase loop at the RLS reset values against the model,   ``pll_floor``
+cases, ``tests/run_pll_cases.sh``)  bit for bit, on the release bench built as the sign-off
+                                    builds it
+==================================  ==========================================================  ==================
+
+The release bench knows its vector cases by name, so ``tests/run_pll_cases.sh``
+links each phase loop case as ``sat_angle``, which adds no check of its own, in
+a run folder of its own. The reset benches read internal names (the APB
+machine's flops and the SRAM model's array), so they run on the RTL only, and
+``apb_split_tb`` covers one clock phase and ``rst_dsp_n`` alone, without
+``presetn``.
 
 Coverage and mutants
 --------------------

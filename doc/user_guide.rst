@@ -93,6 +93,10 @@ Target                                  What it makes
                                         copies with ``make merge-flag-bench-bad``
 ``make release-bench-bad``              The release bench's new runs on each broken copy
                                         of the RTL
+``make fault-benches``                  The table-write and APB reset benches
+                                        (``make reset-benches``) and the phase loop cases
+                                        (``make pll-cases``), with their broken copies by
+                                        ``make fault-benches-bad``
 ``make rls-schedule-bad``               The workload on four broken RLS schedules
 ``make rls-table``                      The specification's RLS reservation tables, from
                                         the engine's stage decode at both lane counts,
@@ -133,18 +137,19 @@ the machine's 15 cores and no more:
 Part         Threads  Checks, in order
 ===========  =======  ===================================================================
 ``bench2``   4        Two-lane block: the sign-off's lock, design and bench checks, its
-                      coverage and mutant checks, the merge flag bench, and the merge
-                      flag bench's nine broken copies, four at a time
-``bench3``   4        Derivative: the same sign-off checks, its ``prehop`` run, and its
-                      broken copy beside an unbroken one
+                      coverage and mutant checks, the merge flag bench, the merge flag
+                      bench's nine broken copies, four at a time, and the fault benches
+``bench3``   4        Derivative: the same sign-off checks, its ``prehop`` run, its
+                      broken copy beside an unbroken one, the fault benches and their
+                      broken copies
 ``flows``    3        Each product's flow through global placement with the floorplan
                       and scan check (the two-lane one also with the limit count's
                       planted violation), the equivalence of the placed netlist with the
                       RTL and the sign-off's early check, and the derivative's
                       four-state reset check
 ``copies``   4        The release bench's ten broken copies and an unbroken one, four at
-                      a time, then the RLS schedule's broken copies and the reservation
-                      table's bad cases
+                      a time, then the RLS schedule's broken copies, the reservation
+                      table's bad cases and the fault benches' broken copies
 ===========  =======  ===================================================================
 
 A broken copy builds the testbench on one thread at ``-O1``. The flow stops on

@@ -160,7 +160,7 @@ def rls_first_update_by_hand():
 @test
 def phase_step_rounds_half_up():
     # Weight 1000 + 0j and g = 8505: err is 1000 * floor(8505 * cq / 2^14),
-    # and the step at shift 20 is err * 2^6 / 2^20
+    # and the step at shift 20 is err * 2^6 / 2^20 rounded half up
     state = (1000, 0, 65536, 0)
     for cq, c in ((-1, 0), (1, 0), (-2000, -63), (2000, 63)):
         result = spc.rls_update(state, 0, cq, (1000, 0), 109863, 5, 20, 1)
