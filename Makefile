@@ -293,7 +293,7 @@ ci-chain:
 
 # Whole sign-off: build the two-lane base to GDS, take the kit update by ECO, build the three-lane derivative
 # on the updated kit, and sign off the three databases; then run every project check on each, write the views,
-# and hold the two-lane layout to release 2.0.1's sums and the derivative's to release 3.0's. Every step runs
+# and hold each product's layout to release 3.1's sums. Every step runs
 # before any failure counts. A database whose only failures stand on the pending lists ends SIGNOFF OPEN,
 # which is reported as such and not as signed off
 SIGNOFF_VARIANTS := base eco

@@ -108,18 +108,17 @@ layout-picture: scripts/layout_image.tcl
 
 # SHA-256 of the synthesized netlist and each database's DEF, and of its GDS with the write times cleared,
 # since the GDS writer stamps each library and cell with the time of the run
-# The two-lane block keeps release 2.0.1's layout and the derivative release 3.0's, each product's files in its
-# own sums file
+# Both products hold release 3.1's layout, each product's files in its own sums file
 ifdef KIT_DIR
 LAYOUT_SUMS_FILES = $(NETLIST) $(FLOW_DIR)/7_finish.def
 LAYOUT_SUMS_GDS = $(FLOW_DIR)/7_finish.gds
-LAYOUT_SUMS_RELEASE := runs/release_3.0.sums
-LAYOUT_SUMS_OF := release 3.0
+LAYOUT_SUMS_RELEASE := runs/release_3.1_spc3.sums
+LAYOUT_SUMS_OF := release 3.1
 else
 LAYOUT_SUMS_FILES = $(NETLIST) $(FLOW_DIR)/7_finish.def $(ECO_DIR)/7_finish.def
 LAYOUT_SUMS_GDS = $(FLOW_DIR)/7_finish.gds $(ECO_DIR)/7_finish.gds
-LAYOUT_SUMS_RELEASE := runs/release_2.0.1.sums
-LAYOUT_SUMS_OF := release 2.0.1
+LAYOUT_SUMS_RELEASE := runs/release_3.1.sums
+LAYOUT_SUMS_OF := release 3.1
 endif
 # The routed DEF's name in a sums file, where the build folder is always called build
 LAYOUT_SUMS_DEF := build/$(patsubst $(BUILD)/%,%,$(FLOW_DIR))/7_finish.def

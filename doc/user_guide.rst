@@ -24,12 +24,12 @@ Layout settings           ``flow/settings.tcl``             ``flow/settings_spc3
 Kit                       As shipped (``base``), kit        Kit update from synthesis on
                           update by ECO (``eco``)
 Build folder              ``build``                         ``build/spc3``
-Release sums              ``runs/release_2.0.1.sums``       ``runs/release_3.0.sums``
+Release sums              ``runs/release_3.1.sums``         ``runs/release_3.1_spc3.sums``
 ========================  ================================  ================================
 
 Every difference of the derivative lies behind the lane count or behind its own
-settings, so a build of the two-lane block gives release 2.0.1's netlist and
-databases byte for byte.
+settings, so a change made for the derivative leaves the two-lane block's
+netlist and databases as they are.
 
 Setting up
 ----------
@@ -201,11 +201,11 @@ and the ``base`` sign-off runs ran side by side. Its build took 21 GB of disk.
 The release 3.0.1 record gives the peak of every part.
 
 ``make layout-sums`` holds the two-lane netlist, routed DEFs and GDS digests to
-release 2.0.1's sums (``runs/release_2.0.1.sums``), and with
+release 3.1's sums (``runs/release_3.1.sums``), and with
 ``PRODUCT=pauridia_spc3`` the derivative's netlist, routed DEF and GDS digest
-to release 3.0's (``runs/release_3.0.sums``, which ``make PRODUCT=pauridia_spc3
-layout-sums-record SUMS_RUN=r11`` wrote from run r11's build). It fails on any
-difference, so ``make signoff`` fails when a change rebuilds either product's
+to release 3.1's (``runs/release_3.1_spc3.sums``). ``make layout-sums-record
+SUMS_RUN=l1``, with and without ``PRODUCT=pauridia_spc3``, wrote both from the
+build of run l1. It fails on any difference, so ``make signoff`` fails when a change rebuilds either product's
 release, and it runs each product's bad case, a routed DEF changed by one
 line.
 

@@ -4,39 +4,39 @@ pauridia_spc-base,bench_cycles_per_sample,4
 pauridia_spc-base,bench_latency_cycles,1036
 pauridia_spc-base,bench_latency_spread_cycles,0
 pauridia_spc-base,bench_updates_per_block,8
-pauridia_spc-base,cell_area_um2,1.23797e+06
+pauridia_spc-base,cell_area_um2,1.24625e+06
 pauridia_spc-base,core_area_um2,2.95704e+06
 pauridia_spc-base,die_area_um2,3.03732e+06
-pauridia_spc-base,excepted_endpoints,12642
+pauridia_spc-base,excepted_endpoints,12632
 pauridia_spc-base,exceptions,16
-pauridia_spc-base,hold_slack_ns,0.061391
+pauridia_spc-base,hold_slack_ns,0.057918
 pauridia_spc-base,latency_cycles_spread,0
 pauridia_spc-base,max_delays_ns,47.142
 pauridia_spc-base,period_ns,7.142
-pauridia_spc-base,power_mw,56.8683
-pauridia_spc-base,setup_slack_ns,0.432851
-pauridia_spc-base,synth_cells,66058
-pauridia_spc-base,timed_endpoints,51039
-pauridia_spc-base,wire_length_um,4.04197e+06
+pauridia_spc-base,power_mw,57.7827
+pauridia_spc-base,setup_slack_ns,0.517934
+pauridia_spc-base,synth_cells,66286
+pauridia_spc-base,timed_endpoints,51043
+pauridia_spc-base,wire_length_um,4.06817e+06
 pauridia_spc-eco,bench_cycles,20983
 pauridia_spc-eco,bench_cycles_per_sample,4
 pauridia_spc-eco,bench_latency_cycles,1036
 pauridia_spc-eco,bench_latency_spread_cycles,0
 pauridia_spc-eco,bench_updates_per_block,8
-pauridia_spc-eco,cell_area_um2,1.23908e+06
+pauridia_spc-eco,cell_area_um2,1.2464e+06
 pauridia_spc-eco,core_area_um2,2.95704e+06
 pauridia_spc-eco,die_area_um2,3.03732e+06
-pauridia_spc-eco,excepted_endpoints,12642
+pauridia_spc-eco,excepted_endpoints,12632
 pauridia_spc-eco,exceptions,16
-pauridia_spc-eco,hold_slack_ns,0.063891
+pauridia_spc-eco,hold_slack_ns,0.064088
 pauridia_spc-eco,latency_cycles_spread,0
 pauridia_spc-eco,max_delays_ns,47.142
 pauridia_spc-eco,period_ns,7.142
-pauridia_spc-eco,power_mw,57.9211
-pauridia_spc-eco,setup_slack_ns,0.246094
-pauridia_spc-eco,synth_cells,66058
-pauridia_spc-eco,timed_endpoints,51039
-pauridia_spc-eco,wire_length_um,4.04329e+06
+pauridia_spc-eco,power_mw,58.8223
+pauridia_spc-eco,setup_slack_ns,0.304238
+pauridia_spc-eco,synth_cells,66286
+pauridia_spc-eco,timed_endpoints,51043
+pauridia_spc-eco,wire_length_um,4.0688e+06
 pauridia_spc-meco,bench_cycles,20983
 pauridia_spc-meco,bench_cycles_per_sample,4
 pauridia_spc-meco,bench_latency_cycles,1036
@@ -61,17 +61,17 @@ pauridia_spc3,bench_cycles_per_sample,4
 pauridia_spc3,bench_latency_cycles,1036
 pauridia_spc3,bench_latency_spread_cycles,0
 pauridia_spc3,bench_updates_per_block,12
-pauridia_spc3,cell_area_um2,1.75101e+06
+pauridia_spc3,cell_area_um2,1.78129e+06
 pauridia_spc3,core_area_um2,3.71737e+06
 pauridia_spc3,die_area_um2,3.80731e+06
-pauridia_spc3,excepted_endpoints,16876
+pauridia_spc3,excepted_endpoints,16548
 pauridia_spc3,exceptions,16
-pauridia_spc3,hold_slack_ns,0.058975
+pauridia_spc3,hold_slack_ns,0.063563
 pauridia_spc3,latency_cycles_spread,0
 pauridia_spc3,max_delays_ns,47.142
 pauridia_spc3,period_ns,7.142
-pauridia_spc3,power_mw,82.7265
-pauridia_spc3,setup_slack_ns,0.19321
-pauridia_spc3,synth_cells,93282
-pauridia_spc3,timed_endpoints,68519
-pauridia_spc3,wire_length_um,5.75089e+06
+pauridia_spc3,power_mw,85.9331
+pauridia_spc3,setup_slack_ns,0.333912
+pauridia_spc3,synth_cells,93183
+pauridia_spc3,timed_endpoints,68197
+pauridia_spc3,wire_length_um,5.92399e+06
