@@ -136,6 +136,35 @@ for {set round 1} {$round <= 2} {incr round} {
     detailed_placement
     estimate_parasitics -placement
 }
+# Give each tree buffer that a clock gate drives the next smaller size where the gate's edges come within
+# clock_slew_guard of the target, since the gate has one size and cannot be grown
+set shrunk 0
+foreach inst [$block getInsts] {
+    if {![string match "*gcp*" [[$inst getMaster] getName]]} continue
+    set out [$inst findITerm GCLK]
+    if {$out eq "NULL" || [$out getNet] eq "NULL"} continue
+    set loads {}
+    set slow 0
+    foreach iterm [[$out getNet] getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set load [$iterm getInst]
+        set pin [get_pins [$load getName]/[[$iterm getMTerm] getName]]
+        if {[get_property $pin slew_max] > $clock_slew_target - $clock_slew_guard} { set slow 1 }
+        lappend loads $load
+    }
+    if {!$slow} continue
+    foreach load $loads {
+        set size [lsearch -exact $clock_buffers [[$load getMaster] getName]]
+        if {$size < 2} continue
+        $load swapMaster [[ord::get_db] findMaster [lindex $clock_buffers [expr {$size - 1}]]]
+        incr shrunk
+    }
+}
+puts "cts: $shrunk buffers behind clock gates shrunk"
+if {$shrunk} {
+    detailed_placement
+    estimate_parasitics -placement
+}
 foreach inst $macros {
     set pin [get_pins [$inst getName]/A_CLK]
     puts [format "cts: %s clock at %.3f ns" [$inst getName] [clock_arrival $pin]]

@@ -98,21 +98,50 @@ proc spare_place {inst x y reach} {
     return $best_cost
 }
 
-# Net that most registers of one clock take on a pin
+# Cell that drives a net, followed back through buffers
+proc spare_net_source {net} {
+    while {1} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver $iterm; break }
+        }
+        if {$driver eq ""} { return [list port [$net getName]] }
+        set inst [$driver getInst]
+        set master [[$inst getMaster] getName]
+        if {![string match "*_buf_*" $master]} { return [list [$inst getName] $master] }
+        set net [[$inst findITerm A] getNet]
+        if {$net eq "NULL"} { return [list [$inst getName] $master] }
+    }
+}
+
+# Net that most registers of one clock take on a pin, from the source that most of them reach
+# Repair splits a reset's net and a tie's into pieces of any size, so the source is counted before the net,
+# as the spare check counts it.
 proc spare_common_net {registers clock pin} {
-    set counts {}
+    set sources {}
+    set nets {}
+    set net_sources {}
     foreach register $registers {
         lassign $register inst x y root
         if {$root ne $clock} continue
         set net [[$inst findITerm $pin] getNet]
-        if {$net ne "NULL"} { dict incr counts [$net getName] }
+        if {$net eq "NULL"} continue
+        set name [$net getName]
+        if {![dict exists $nets $name]} { dict set net_sources $name [spare_net_source $net] }
+        dict incr sources [dict get $net_sources $name]
+        dict incr nets $name
     }
     set best ""
-    dict for {name count} $counts {
-        if {$best eq "" || $count > [dict get $counts $best]} { set best $name }
+    dict for {source count} $sources {
+        if {$best eq "" || $count > [dict get $sources $best]} { set best $source }
     }
     if {$best eq ""} { fail "no register on $clock has its $pin connected" }
-    return [[ord::get_db_block] findNet $best]
+    set best_net ""
+    dict for {name count} $nets {
+        if {[dict get $net_sources $name] ne $best} continue
+        if {$best_net eq "" || $count > [dict get $nets $best_net]} { set best_net $name }
+    }
+    return [[ord::get_db_block] findNet $best_net]
 }
 
 # Create one group at a point: its cells, its tie, the flops on their clock, reset and scan enable
