@@ -786,7 +786,9 @@ databases. The base is built to 0.27 ns at most at the slow corner, and the kit-
 to 0.285 ns, so that both keep room under the limit. After the SRAM feeds are
 added, each tree driver whose loads' edges come within 0.03 ns of 0.27 ns
 gets the next larger buffer, because the extracted wires come out a little
-slower than the tree's estimate. In release 1.2 the kit
+slower than the tree's estimate. A clock gate has one size, so where the edges
+at the tree buffers that a gate drives come within 0.03 ns of the target, those
+buffers take the next smaller size instead. In release 1.2 the kit
 update raised the worst clock-pin slew by 0.026 ns (0.272 to 0.298 ns). The
 finishing stage and the ECO stop on any clock-network pin over its target.
 
@@ -951,8 +953,9 @@ the whole core: a reach of 200 um over 2.96 mm2 needs a group in about every
 
 Every input of a spare gate and the flop's data input are tied to the group's
 own ``sg13g2_tielo``, and every output is left open. Each spare flop is
-connected to its clock port and to the reset that most registers of its domain
-take (the synchronized ``rst_dsp_n`` or ``presetn``) before the tree is built,
+connected to its clock port and to the reset source that most registers of its
+domain reach through buffers (the synchronized ``rst_dsp_n`` or ``presetn``)
+before the tree is built,
 so it gets a tree leaf within the skew of the others. Its scan enable is
 ``scan_en`` and the chains are stitched through it by place, so a spare flop
 that a change puts to use stays in scan. Its data input is tied low, so in
