@@ -2,13 +2,15 @@ Pauridia-SPC integration notes
 ==============================
 
 These notes are for the chip team that places ``pauridia_spc`` in the receiver.
-They describe release 3.0, in which the two-lane block's databases are those of
-releases 2.0 and 2.0.1 byte for byte, and which adds the three-lane derivative
-``pauridia_spc3`` (its own section at the end). The ports, registers and their timing are in the interface document
-(Pauridia-SPC interface), and the arithmetic, floorplan and budgets in the
-specification (Pauridia-SPC specification). Every figure of the two-lane block below comes from
-run r10, the ``make signoff`` of a fresh clone of release 2.0.1, unless it
-names another run; run r11 of release 3.0 rebuilt the same databases. The runs are listed in the runs table (``runs/README.rst``), and
+They describe release 3.1, which mends three faults of the RTL of both products
+and lays both out again from synthesis, so every database is new: the two-lane
+block's ``base`` and ``eco`` replace those of releases 2.0 and 2.0.1, and the
+three-lane derivative ``pauridia_spc3`` (its own section at the end) replaces
+that of release 3.0. The ports, registers and their timing are in the interface
+document (Pauridia-SPC interface), and the arithmetic, floorplan and budgets in
+the specification (Pauridia-SPC specification). Every figure below comes from
+run r14, the ``make signoff`` of a fresh clone of commit 500ae9b (release 3.1),
+unless it names another run. The runs are listed in the runs table (Runs), and
 the notes of earlier releases are kept in their records.
 
 Which database to integrate
@@ -34,17 +36,34 @@ Mask set                   Commit       Database
 First (release 1.0)        3a3e4bf      ``base`` or ``eco`` of release 1.0.1
 Current                    0b78b9b      release 1.2's base layers with release 1.3's
                                         ``meco`` metal on the kit update
-Next (release 2.0.1)       d1900fb      ``eco`` on the kit update, ``base`` on the kit as
+Next (release 3.1)         500ae9b      ``eco`` on the kit update, ``base`` on the kit as
                                         shipped
-Derivative (release 3.0)   ceb0717      ``pauridia_spc3``, its one database on the kit
+Derivative (release 3.1)   500ae9b      ``pauridia_spc3``, its one database on the kit
                                         update
 =========================  ===========  ===================================================
 
-Release 2.0.1 keeps the layout of release 2.0 (commit 46591d1), so its GDS is
-that of the next mask set. It adds a release bench that checks the merge flag
-``STATUS[10]`` ``retune_merged``, a sign-off of both databases on the kit's own
-cell Liberty, and these notes. Its function is release 1.3's, the merge flag
-included.
+Release 3.1 replaces release 2.0.1's databases (commit d1900fb) for the
+two-lane block's next mask set and release 3.0's ``pauridia_spc3`` (commit
+ceb0717) for the derivative's. The layouts of releases 2.0.1 and 3.0 hold the
+three faults described below, so do not take either of them to masks. Release
+3.1 is a new revision of every layer of both products. The two-lane block's
+function is release 1.3's, the merge flag ``STATUS[10]`` ``retune_merged``
+included, with the three faults mended.
+
+What the mended faults change at the ports
+------------------------------------------
+
+A sine/cosine table write whose execution cycle (E1+2) has ended when
+``rst_dsp_n`` falls has taken effect, and the entry keeps it through the reset.
+A transfer that meets a low ``rst_dsp_n`` ends with ``apb_pslverr`` and no
+longer hangs the bus, and within two ``pclk`` cycles of the edge that ends its
+setup phase or of the edge that raises ``apb_pready`` either outcome may occur
+(Pauridia-SPC interface, Requests that meet). The phase loop now locks at the
+reset value of ``RLS_CFG`` (0x00001405, unchanged), because step 11 scales the
+phase error by ``2^6`` and rounds it half up (Pauridia-SPC specification, RLS
+update). A ``pll_shift`` that firmware writes therefore gives the gain that a
+shift 6 smaller gave before. The benches of the three faults pass on release
+3.1's RTL at both lane counts (run r14).
 
 Timing and power
 ----------------
@@ -59,17 +78,17 @@ shipped:
 =================================  ==================  ==================  ==================  ==================
 Figure                             ``base``, 0.1.3     ``base``, 0.1.4     ``eco``, 0.1.3      ``eco``, 0.1.4
 =================================  ==================  ==================  ==================  ==================
-Setup, slow corner                 +0.433 ns           +0.167 ns           +0.246 ns           +0.103 ns
-Setup, typical corner              +2.444 ns           +2.404 ns           +2.395 ns           +2.354 ns
-Setup, fast corner                 +2.797 ns           +2.763 ns           +2.769 ns           +2.734 ns
-Setup, shift mode, slow corner     +27.000 ns          +26.906 ns          +26.882 ns          +26.787 ns
-Hold, slow corner                  +0.198 ns           +0.178 ns           +0.232 ns           +0.189 ns
-Hold, typical corner               +0.124 ns           +0.104 ns           +0.132 ns           +0.108 ns
-Hold, fast corner                  +0.061 ns           +0.046 ns           +0.064 ns           +0.050 ns
+Setup, slow corner                 +0.495 ns           +0.226 ns           +0.219 ns           +0.097 ns
+Setup, typical corner              +2.508 ns           +2.467 ns           +2.459 ns           +2.420 ns
+Setup, fast corner                 +2.809 ns           +2.774 ns           +2.928 ns           +2.900 ns
+Setup, shift mode, slow corner     +27.258 ns          +27.185 ns          +27.159 ns          +27.086 ns
+Hold, slow corner                  +0.167 ns           +0.146 ns           +0.190 ns           +0.127 ns
+Hold, typical corner               +0.108 ns           +0.091 ns           +0.114 ns           +0.065 ns
+Hold, fast corner                  +0.063 ns           +0.035 ns           +0.060 ns           +0.021 ns
 Port budgets, slew, capacitance    met                 met                 met                 met
-Clock skew at the registers        0.253 ns            0.254 ns            0.291 ns            0.290 ns
-Power at the workload              56.87 mW            57.98 mW            57.92 mW            59.04 mW
-Clock network power                8.17 mW             8.33 mW             8.47 mW             8.63 mW
+Clock skew at the registers        0.236 ns            0.237 ns            0.259 ns            0.259 ns
+Power at the workload              57.66 mW            58.79 mW            58.69 mW            59.82 mW
+Clock network power                8.72 mW             8.88 mW             9.03 mW             9.19 mW
 =================================  ==================  ==================  ==================  ==================
 
 Hold in shift mode equals hold in function mode within 1 ps. The 0.1.4 columns
@@ -77,29 +96,32 @@ come from the sign-off's timing, power, placement, bench and goals checks on
 the kit's Liberty (``signoff run signoff/pauridia_spc.toml -D liberty=kit``,
 which ``make signoff`` runs). Its timing and power checks passed on both
 databases, and its goals check leaves the area and power goals open. Every
-limit holds on both revisions, and the eco keeps +0.103 ns of setup on the
-kit's Liberty, against the 0.10 ns that the specification reserves for a later
-metal-only change.
+timing limit holds on both revisions. On revision 0.1.4, however, the eco keeps
+only +0.097 ns of setup at the slow corner, 3 ps under the 0.10 ns that the
+specification reserves for a later metal-only change. The setup-margin check
+holds that margin on revision 0.1.3 alone, where the eco has +0.219 ns, so time
+any metal-only change of the eco on revision 0.1.4 as well.
 
 The kit's cells of revision 0.1.4 have the delay and transition tables of
 revision 0.1.3 within 0.7%, but every input pin carries a capacitance range
 whose top lies about 10% above the old value (up to 65% on a few pins). The
 timer loads setup paths with the top of each range and hold paths with the
-bottom, so setup falls by 0.14 to 0.27 ns at the slow corner, hold by about
-0.015 ns at the fast one, and switching power rises by about 1.1 mW (run lg1
-and the release 2.0.1 record). Time the block with the revision that your chip signs
-off with, and note that the power goal of release 1.1 (57.8 mW) is missed on
-both databases with revision 0.1.4.
+bottom (run lg1 and the release 2.0.1 record). On release 3.1's databases
+setup at the slow corner falls by 0.270 ns on the base and 0.122 ns on the
+eco, hold at the fast corner by 0.028 and 0.038 ns, and switching power rises
+by 1.13 mW on each. Time the block with the revision that your chip signs off
+with, and note that the power goal of release 1.1 (57.8 mW) is missed on both
+databases with revision 0.1.4.
 
 The worst setup path of the base at the slow corner lies inside a
-reconstruction lane (``u_lane0``, 29 cells deep) on revision 0.1.3, and runs
-from the frame counter's alignment flag into the RLS engine's error term on
-revision 0.1.4. That of the eco runs from the APB interface's command address
-into its read data hold register on both revisions, 15 cells deep. The worst
-hold ends are the write data pins of the lanes' sine and cosine SRAMs, and on
-revision 0.1.4 also scan data pins fed from a neighbouring flop. The release
-2.0.1 record lists the five worst setup paths and three worst hold paths of
-each database on both revisions.
+reconstruction lane on both revisions, from ``u_lane0.corr_s_high`` into slot
+3's ``ci_value``, 34 cells deep. That of the eco runs from the APB interface's
+command address into its read data hold register on both revisions, 15 cells
+deep. The base's worst hold ends are the write data pins of lane 1's sine and
+cosine SRAM on revision 0.1.3, and on revision 0.1.4 a scan data pin fed from
+``scan_in[4]``. The eco's are the ``retune_data`` and ``retune_valid`` inputs
+on both revisions. ``make worst-paths`` (``LIBERTY=kit`` for revision 0.1.4)
+lists the ten worst setup paths and the five worst hold paths of each database.
 
 Hand-off views
 --------------
@@ -157,7 +179,7 @@ calls anything outside itself.
 The eco set is extracted with the kit update's rules (12% more wire
 capacitance on Metal1 to TopMetal1), and its GDS and LEF come from the eco
 database. ``make views-check`` loads each view back in a fresh session of the
-tool that reads it (run r10, both databases, 18 of 18 checks passed on each):
+tool that reads it (both databases, 18 of 18 checks passed on each):
 
 - LEF and each of the five Liberty models in the layout tool: a ``BLOCK`` of
   2464.800 by 1232.280 um, the ``VDD`` and ``VSS`` pins with 12 TopMetal2 shapes
@@ -185,21 +207,20 @@ Setup and hold worst slack of the plain SDCs, in ns, against the sign-off's:
 Database   Mode    slow_1p08V_125C    typ_1p20V_25C      fast_1p32V_m40C    Largest
                                                                             difference
 =========  ======  =================  =================  =================  ==========
-``base``   func    +0.433 / +0.198    +2.445 / +0.124    +2.798 / +0.061    0.32 ps
-``base``   shift   +27.000 / +0.198   +28.089 / +0.124   +28.718 / +0.061   0.001 ps
-``eco``    func    +0.246 / +0.232    +2.395 / +0.132    +2.769 / +0.064    0.37 ps
-``eco``    shift   +26.882 / +0.232   +28.022 / +0.132   +28.679 / +0.064   0.002 ps
+``base``   func    +0.495 / +0.167    +2.508 / +0.108    +2.809 / +0.063    0.445 ps
+``base``   shift   +27.258 / +0.167   +28.257 / +0.108   +28.840 / +0.063   0.002 ps
+``eco``    func    +0.219 / +0.189    +2.459 / +0.114    +2.928 / +0.059    0.645 ps
+``eco``    shift   +27.159 / +0.189   +28.203 / +0.114   +28.809 / +0.059   0.645 ps
 =========  ======  =================  =================  =================  ==========
 
-The largest differences come from the typical and fast corners' input paths,
-on which a written-out arrival and the sign-off's reference register meet in
-a slightly different clock path. With the kit's cell Liberty the plain
-functional SDC gives +0.167 ns (base) and +0.103 ns (eco) of setup slack at the
-slow corner, equal to the sign-off's on that revision. ``make
-views-check-bad`` shows that the load-back refuses a model without a pin, a
-GDS whose top cell is renamed and which holds one TopMetal2 shape between two
-straps, a missing SDC, and the project's own functional constraints in place
-of a plain SDC.
+The differences lie in setup at the typical and fast corners of both databases
+and, on the eco, in hold at every corner of both modes. With the kit's cell
+Liberty the plain functional SDC gives +0.226 ns (base) and +0.097 ns (eco) of
+setup slack at the slow corner, equal to the sign-off's on that revision.
+``make views-check-bad`` shows that the load-back refuses a model without a
+pin, a GDS whose top cell is renamed and which holds one TopMetal2 shape
+between two straps, a missing SDC, and the project's own functional constraints
+in place of a plain SDC.
 
 Timing model against the routed database
 ----------------------------------------
@@ -217,22 +238,22 @@ hold at the fast corner:
 Arc (worst bit)                                Corner  ``base`` model /      ``eco`` model /
                                                        routed (ns)           routed (ns)
 =============================================  ======  ====================  ====================
-Sample input setup                             slow    -0.710 / -0.710       -0.723 / -0.723
-Retune input setup                             slow    -0.541 / -0.541       -0.540 / -0.540
-APB write data setup                           slow    0.416 / 0.416         0.429 / 0.429
-APB address setup                              slow    0.398 / 0.398         0.410 / 0.410
-Sample output, clock to output                 slow    4.007 / 4.007         4.256 / 4.256
-APB read data, clock to output                 slow    1.450 / 1.449         1.512 / 1.511
-Sample input hold                              fast    0.644 / 0.644         0.673 / 0.673
-Retune input hold                              fast    0.635 / 0.635         0.663 / 0.663
-APB write data hold                            fast    -0.009 / -0.009       -0.006 / -0.006
-APB address hold                               fast    -0.026 / -0.026       -0.025 / -0.025
-Sample output, earliest clock to output        fast    1.067 / 1.067         1.111 / 1.111
-APB read data, earliest clock to output        fast    0.417 / 0.417         0.425 / 0.425
-Scan input setup (shift)                       slow    0.991 / 0.991         1.088 / 1.088
-Scan output, clock to output (shift)           slow    3.276 / 3.276         3.421 / 3.421
-Scan input hold (shift)                        fast    0.634 / 0.634         0.656 / 0.656
-Scan output, earliest clock to output (shift)  fast    0.514 / 0.514         0.532 / 0.532
+Sample input setup                             slow    -0.985 / -0.985       -1.016 / -1.016
+Retune input setup                             slow    -0.938 / -0.938       -1.386 / -1.386
+APB write data setup                           slow    0.637 / 0.637         0.678 / 0.678
+APB address setup                              slow    0.385 / 0.385         0.395 / 0.395
+Sample output, clock to output                 slow    3.890 / 3.890         4.113 / 4.112
+APB read data, clock to output                 slow    1.413 / 1.411         1.472 / 1.470
+Sample input hold                              fast    0.707 / 0.707         0.735 / 0.735
+Retune input hold                              fast    0.673 / 0.673         0.757 / 0.757
+APB write data hold                            fast    -0.033 / -0.033       -0.034 / -0.034
+APB address hold                               fast    -0.036 / -0.036       -0.037 / -0.037
+Sample output, earliest clock to output        fast    1.172 / 1.172         1.220 / 1.220
+APB read data, earliest clock to output        fast    0.386 / 0.386         0.392 / 0.392
+Scan input setup (shift)                       slow    0.695 / 0.695         0.754 / 0.754
+Scan output, clock to output (shift)           slow    4.188 / 4.188         4.365 / 4.365
+Scan input hold (shift)                        fast    0.718 / 0.718         0.752 / 0.752
+Scan output, earliest clock to output (shift)  fast    0.546 / 0.546         0.567 / 0.566
 =============================================  ======  ====================  ====================
 
 Setup here is the latest data arrival after the clock edge at the port that the
@@ -241,9 +262,11 @@ capturing register more than the path from the pin), and hold the earliest
 data change after that edge that the register still holds against (negative
 where the data may change before the edge), with the SDC's output load of
 0.020 pF and no clock uncertainty. At every corner of both databases and both
-modes, and again with 0.2 ns input transitions and 0.1 pF output loads, the
-model is within 1 ps of the routed database in all 120 rows, against a bar of
-3 ps. The full table is ``build/views/compare.txt``.
+modes the model is within 2 ps of the routed database for every bit compared,
+and within 3 ps again with 0.2 ns input transitions and 0.1 pF output loads
+(120 rows). The largest differences are on the clock-to-output arcs at the slow
+corner. The comparison reports the differences without a limit on them. The
+full table is ``build/views/compare.txt``.
 
 The model holds setup, hold and clock-to-output arcs of every port, with the
 clock insertion in them. What it leaves out, or what was not compared:
@@ -275,15 +298,15 @@ rising edge, with the SPEF of the corner (``make clock-insertion``):
 Clock, sinks      Corner           ``base`` mean (min to    ``eco`` mean (min to
                                    max), ns                 max), ns
 ================  ===============  =======================  =======================
-``clk_dsp``,      slow_1p08V_125C  2.039 (1.898 to 2.163)   2.123 (1.970 to 2.274)
-9,412 registers   typ_1p20V_25C    1.301 (1.218 to 1.379)   1.348 (1.262 to 1.433)
-                  fast_1p32V_m40C  0.872 (0.807 to 0.926)   0.905 (0.843 to 0.956)
-``clk_dsp``,      slow_1p08V_125C  1.187 (0.727 to 1.563)   1.240 (0.755 to 1.640)
-6 SRAMs           typ_1p20V_25C    0.758 (0.455 to 1.001)   0.788 (0.473 to 1.043)
-                  fast_1p32V_m40C  0.514 (0.302 to 0.676)   0.536 (0.312 to 0.708)
-``pclk``,         slow_1p08V_125C  0.525 (0.521 to 0.531)   0.542 (0.537 to 0.549)
-95 registers      typ_1p20V_25C    0.330 (0.328 to 0.332)   0.340 (0.338 to 0.342)
-                  fast_1p32V_m40C  0.221 (0.218 to 0.224)   0.227 (0.224 to 0.229)
+``clk_dsp``,      slow_1p08V_125C  2.238 (2.108 to 2.356)   2.329 (2.185 to 2.457)
+9,414 registers   typ_1p20V_25C    1.412 (1.332 to 1.491)   1.468 (1.387 to 1.550)
+                  fast_1p32V_m40C  0.937 (0.875 to 0.999)   0.968 (0.908 to 1.030)
+``clk_dsp``,      slow_1p08V_125C  1.152 (0.711 to 1.561)   1.202 (0.741 to 1.634)
+6 SRAMs           typ_1p20V_25C    0.728 (0.448 to 0.980)   0.759 (0.467 to 1.025)
+                  fast_1p32V_m40C  0.491 (0.300 to 0.652)   0.508 (0.311 to 0.677)
+``pclk``,         slow_1p08V_125C  0.523 (0.517 to 0.530)   0.539 (0.533 to 0.546)
+95 registers      typ_1p20V_25C    0.330 (0.326 to 0.335)   0.340 (0.336 to 0.345)
+                  fast_1p32V_m40C  0.222 (0.219 to 0.227)   0.228 (0.224 to 0.232)
 ================  ===============  =======================  =======================
 
 The register counts include the spare flops. These are late arrivals with each
@@ -291,17 +314,18 @@ corner's plain functional SDC (its ``sg13g2_buf_4`` port driver and its 5%
 late derate) and the Liberty that the sign-off reads. The mean early arrivals
 are in ``build/views/clock_insertion.txt``.
 
-The SRAM clock pins of ``clk_dsp`` are clocked 0.5 to 1.3 ns ahead of the
+The SRAM clock pins of ``clk_dsp`` are clocked 0.7 to 1.6 ns ahead of the
 registers' mean at the slow corner, on purpose (specification, Memories), and
 hold repair covers their inputs where the lead is short. The port budgets of
 the plain SDCs count from one reference register per clock, the one nearest
 the mean arrival, whose early and late arrivals each file names in its head.
 
-The worst clock-path transition is 0.229 ns on the base and 0.251 ns on the
-eco database, both at the slow corner at the clock pin of a lane's clock gate
-(``u_lane0.u_gate``), against the 0.30 ns limit (clock-slew check over 13,765
-clock-network pins a corner and mode, with the kit's cell Liberty of revision
-0.1.4). The sign-off's ``clocks`` check passed on both Liberty revisions.
+The worst clock-path transition is 0.205 ns on the base and 0.225 ns on the
+eco database, both at the slow corner at the input of a leaf buffer of the
+``clk_dsp`` tree (``clkbuf_leaf_9_clk_dsp``), against the 0.30 ns limit
+(clock-slew check over 13,623 clock-network pins a corner and mode, with the
+kit's cell Liberty of revision 0.1.4). The sign-off's ``clocks`` check passed
+on both Liberty revisions.
 
 Power
 -----
@@ -314,31 +338,31 @@ without cell delays, so glitch power is left out):
 Component              ``base``,       ``base``,       ``eco``,        ``eco``,
                        0.1.3           0.1.4           0.1.3           0.1.4
 =====================  ==============  ==============  ==============  ==============
-Total                  56.87 mW        57.98 mW        57.92 mW        59.04 mW
-Internal               38.59 mW        38.58 mW        38.61 mW        38.60 mW
-Switching              18.27 mW        19.38 mW        19.30 mW        20.42 mW
+Total                  57.66 mW        58.79 mW        58.69 mW        59.82 mW
+Internal               39.12 mW        39.12 mW        39.11 mW        39.11 mW
+Switching              18.53 mW        19.65 mW        19.56 mW        20.69 mW
 Leakage                0.016 mW        0.016 mW        0.016 mW        0.016 mW
-Clock network          8.17 mW         8.33 mW         8.47 mW         8.63 mW
+Clock network          8.72 mW         8.88 mW         9.03 mW         9.19 mW
 SRAMs                  8.25 mW         8.25 mW         8.25 mW         8.25 mW
 =====================  ==============  ==============  ==============  ==============
 
-The static drop with ideal supplies at the TopMetal2 pins is 0.058% (0.70 mV)
-on the base and 0.064% (0.76 mV) on the eco database, against the 3% limit.
+The static drop with ideal supplies at the TopMetal2 pins is 0.082% (0.99 mV)
+on the base and 0.086% (1.03 mV) on the eco database, both on ``VSS``, against
+the 3% limit. On ``VDD`` it is 0.077% and 0.081%.
 
 Supply pins and routing over the block
 --------------------------------------
 
 The outline is 2464.80 by 1232.28 um. ``VDD`` and ``VSS`` are the block's
 TopMetal2 straps, 8 um wide at a 100 um pitch, running west to east, 12 shapes
-each, and the LEF abstract carries every one of them as a pin shape. The block was
-sized for 0.5 W, and the worst grid segment carries under 20% of the
-technology's DC current limit, on Metal1 of ``VDD`` (current-density check
-from each database's own drop analysis: 15.7% on the base, 16.5% on the eco,
-run r10).
+each, and the LEF abstract carries every one of them as a pin shape. The block
+was sized for 0.5 W, and the worst grid segment carries under 25% of the
+technology's DC current limit, on Metal1 of ``VDD`` (current-density check from
+each database's own drop analysis: 22.8% on the base, 24.1% on the eco).
 
 Signals route on Metal1 to TopMetal1 inside the block, and nothing but the
 supply straps is drawn on TopMetal2. The abstract obstructs each layer as
-follows (run r10):
+follows:
 
 ==============  ===================================================================
 Layer           Obstruction in the LEF
@@ -347,8 +371,8 @@ Metal1 to       The whole outline. The block routes signals on all five, so no
 Metal5          chip wire may pass there.
 TopMetal1       Every drawn shape (the block's TopMetal1 grid straps, 4 um wide
                 at a 100 um pitch north to south, and its signal wires), merged
-                and grown by the layer's 1.64 um spacing: 277 rectangles on the
-                base, 293 on the eco, 17.6% and 17.9% of the outline.
+                and grown by the layer's 1.64 um spacing: 147 rectangles on the
+                base, 161 on the eco, 15.85% and 15.93% of the outline.
 TopMetal2       None beyond the 24 supply straps, which are pins.
 ==============  ===================================================================
 
@@ -392,53 +416,53 @@ Scan
 
 In scan shift hold ``scan_en`` and ``test_mode`` at 1 and run both clocks at 25
 MHz, and in function tie both to 0. When ``scan_en`` changes, hold it for 10 ns
-before the next edge of the shift clock or of ``clk_dsp``: its 9,680 pins
-settle within 2.73 ns (base) and 2.94 ns (eco) of the port at the slow corner,
-with edges of 1.29 and 1.41 ns at most (``make scan-enable``, run r10). There
+before the next edge of the shift clock or of ``clk_dsp``: its 9,682 pins
+settle within 2.854 ns (base) and 3.089 ns (eco) of the port at the slow
+corner, with edges of 1.137 and 1.245 ns at most (``make scan-enable``). There
 are 8 chains, none of which mixes clocks:
 
 ==========  ============  ==========  ========================================
 Chain       Clock         Flops       Ports
 ==========  ============  ==========  ========================================
 0           ``pclk``      95          ``scan_in[0]`` to ``scan_out[0]``
-1, 3, 5     ``clk_dsp``   1,344 each  ``scan_in[n]`` to ``scan_out[n]``
-2, 4, 6, 7  ``clk_dsp``   1,345 each  ``scan_in[n]`` to ``scan_out[n]``
+1           ``clk_dsp``   1,344       ``scan_in[1]`` to ``scan_out[1]``
+2 to 7      ``clk_dsp``   1,345 each  ``scan_in[n]`` to ``scan_out[n]``
 ==========  ============  ==========  ========================================
 
-All 9,507 flops are on a chain, the 116 spare flops among them. A full load
+All 9,509 flops are on a chain, the 117 spare flops among them. A full load
 takes 1,345 shift cycles, 54 us at 25 MHz.
 
 The scan-shift check traces each chain from the routed netlist of each
-database and shifts a pattern through it (run r10, both databases). No lockup latches are
-needed, since no chain changes clock. Time the scan ports at the top with the
-shift models and, for the block's inside, the plain shift SDCs.
+database and shifts a pattern through it, and it passed on both. No lockup
+latches are needed, since no chain changes clock. Time the scan ports at the
+top with the shift models and, for the block's inside, the plain shift SDCs.
 
 Spare cells
 -----------
 
-The block holds 94 spare groups, one in each tile of about 175 by 173 um of the
+The block holds 93 spare groups, one in each tile of about 175 by 173 um of the
 core that holds registers, at the point nearest to the tile's registers, so
-that every register has a group within 200 um (168.6 um at most, in
-``u_apb``). Each group holds an ``sg13g2_sdfrbpq_1``, an ``sg13g2_mux2_1``, an
+that every register has a group within 200 um (169.9 um at most, in
+``u_pred``). Each group holds an ``sg13g2_sdfrbpq_1``, an ``sg13g2_mux2_1``, an
 ``sg13g2_a21o_1``, an ``sg13g2_o21ai_1``, two ``sg13g2_nand2_1``, two
 ``sg13g2_nor2_1``, an ``sg13g2_nand3_1``, two ``sg13g2_inv_1``, an
-``sg13g2_buf_2`` and the ``sg13g2_tielo`` that ties all their inputs. Groups in
-dense tiles hold a second flop and multiplexer, and groups near the APB pins a
-``pclk`` flop: 1,263 cells and 17,603 um2 in all (specification, Spare cells).
-Every spare output is open, and every spare input is on its group's tie net.
-The 116 spare flops (113 on ``clk_dsp``, 3 on ``pclk``) are clocked, reset and
-scanned with their domain. A chip-level
-ECO may use them too: move a spare's inputs off its tie net and route only the
-nets touched. The spare check passed on both databases.
+``sg13g2_buf_2`` and the ``sg13g2_tielo`` that ties all their inputs. The 22
+groups in dense tiles hold a second flop and multiplexer, and the 2 groups near
+the APB pins a ``pclk`` flop: 1,255 cells and 17,616 um2 in all (the
+specification, Spare cells, gives the rules). Every spare output is open, and
+every spare input is on its group's tie net. The 117 spare flops (115 on
+``clk_dsp``, 2 on ``pclk``) are clocked, reset and scanned with their domain.
+A chip-level ECO may use them too: move a spare's inputs off its tie net and
+route only the nets touched. The spare check passed on both databases.
 
 The ECO onto the kit update
 ---------------------------
 
-The ECO took the barred delay cells of the base to buffers and repaired setup
-and hold on the updated kit. Of the base's 76,599 standard cells it kept
-76,304 (99.61%, the limit is 90%): 294 have another master, 1 moved, none was
-removed, and no barred cell is left (ECO check). Pins, pin order, outline and
-logic are unchanged (the sign-off's ``frozen`` check).
+The ECO took the base's 45 barred delay cells to buffers and repaired setup and
+hold on the updated kit. Of the base's 76,673 standard cells it kept 76,589
+(99.89%, the limit is 90%): 84 have another master, none was removed, and no
+barred cell is left (ECO check). Pins, pin order, outline and logic are
+unchanged (the sign-off's ``frozen`` check).
 
 Metal fill and density
 ----------------------
@@ -449,12 +473,12 @@ check density on a block ("density was not checked"), since the kit's density
 rules are chip rules, global or over 800 um windows that cross the block's
 edge.
 
-To show what the chip must bring, the kit's density rules were run on the
-eco database's GDS as it stands (run dn2, ``signoff run
-signoff/pauridia_spc.toml -D variant=eco -D decks=density --only drc``). As
-expected of a block without fill, it fails the minimum-density rules of Activ
-and of every metal (12 rules, 80 markers), and no maximum-density rule; the
-GatPoly rule passes:
+To show what the chip must bring, the kit's density rules were run on release
+2.0's eco GDS (run dn2, ``signoff run signoff/pauridia_spc.toml -D variant=eco
+-D decks=density --only drc``). They were not run again on release 3.1's
+layouts, which hold no fill either. As expected of a block without fill,
+release 2.0's eco failed the minimum-density rules of Activ and of every metal
+(12 rules, 80 markers), and no maximum-density rule; the GatPoly rule passed:
 
 =====================  ===============================================  =========
 Rule                   Limit                                            Markers
@@ -483,11 +507,13 @@ The kit's extra DRC rules
 
 The sign-off leaves the kit's extra DRC rules out of a design of over 10,000
 cells, also under the release bars. They were run on release 2.0's GDS of each
-database (runs d3 and d3-eco, ``make drc-extra VARIANT=base`` and
-``VARIANT=eco`` with six jobs each): 862 rules, main and extra, and **no
-marker** on either database. Release 2.0.1's layouts are the same (the release
-2.0.1 record gives the sums). The SRAMs are black boxes there, and density was
-not part of it (see above).
+two-lane database (runs d3 and d3-eco, ``make drc-extra VARIANT=base`` and
+``VARIANT=eco``) and on release 3.0's ``pauridia_spc3`` (run dx3): 862 rules,
+main and extra, and no marker on any of them. On release 3.1's layouts they
+were run on the eco database, the one that the next mask set takes (run x1,
+``make drc-extra VARIANT=eco``), and passed. They were not run on release 3.1's
+base or ``pauridia_spc3``. The SRAMs are black boxes there, and density was not
+part of it (see above).
 
 Known weaknesses of the hand-off
 --------------------------------
@@ -497,20 +523,33 @@ Note these limits of the hand-off when you integrate either database:
 - The block is signed off and modelled on the layout platform's cell Liberty
   (revision 0.1.3). With the kit's own (revision 0.1.4) its setup slack at
   the slow corner is smaller, because revision 0.1.4 gives every input pin a
-  larger capacitance range, not slower tables (Timing and power).
+  larger capacitance range, not slower tables (Timing and power). There the
+  eco keeps +0.097 ns, under the specification's 0.10 ns margin for a later
+  metal-only change, and no check holds that margin on revision 0.1.4.
+- The two-lane block is not signed off: both databases end SIGNOFF OPEN on the
+  goals of release 1.1 alone. The area goal is missed by 1.8% on both
+  (1,244,457 and 1,244,577 um2 against 1,222,000 um2) and the power goal by
+  1.5% on the eco (58.69 against 57.8 mW). With revision 0.1.4 the power goal
+  is missed on both. The derivative has no such goal and is signed off.
 - The fast model joins the cells' -40 C view with the SRAMs' -55 C view, the
   only fast one the kit has.
 - The shift models were compared with the routed databases on the scan ports
-  only.
+  only, and the model comparison holds no limit on its differences.
 - The project's own constraints need the sign-off command's port-budget
   procedures. The plain SDCs of the views do not, so time the block with those.
-- The reset tree's deepest pin is 14 buffers down on the base and 15 on the
-  eco (``make measure-m2`` on run r9's databases, release 2.0 record), because
-  the repair's cures of nets that neighbours could disturb add buffers on it.
-  No check analyses crosstalk glitches.
+- The benches of the three mended faults read internal names (the APB
+  machine's flops and the SRAM model's array), so they run on the RTL only, and
+  the one of the APB request covers one clock phase and ``rst_dsp_n`` without
+  ``presetn`` (Pauridia-SPC testbench, Other benches).
+- The reset tree's deepest pin was 14 buffers down on the base and 15 on the
+  eco in release 2.0's layouts (``make measure-m2`` on run r9's databases,
+  release 2.0 record), because the repair's cures of nets that neighbours
+  could disturb add buffers on it. It was not measured on release 3.1's
+  layouts. No check analyses crosstalk glitches.
 - Power is estimated without cell delays, so glitch power is left out.
-- The SRAMs are black boxes inside DRC and LVS, and the density rules were not
-  run on the block (Metal fill and density).
+- The SRAMs are black boxes inside DRC and LVS. The density rules were not run
+  on release 3.1's layouts, and the kit's extra DRC rules only on the eco
+  (Metal fill and density, The kit's extra DRC rules).
 
 The three-lane derivative ``pauridia_spc3``
 -------------------------------------------
@@ -518,10 +557,10 @@ The three-lane derivative ``pauridia_spc3``
 ``pauridia_spc3`` is the same design at three lanes, for receivers that must
 cancel six spurs in each band. It is a cell of its own, so both products can
 stand in one library, and it is handed over as one database, built and signed
-off on the kit update from synthesis on. The figures below come from run t2,
-the sign-off of the derivative's database, and run t2-k, the same database on
-the kit's own cell Liberty; runs v3 and c3 are its views and their reports. The
-release 3.0 record lists them.
+off on the kit update from synthesis on. The figures below come from run r14
+as well: the sign-off of the derivative's database (SIGNOFF PASS, 29 checks),
+the same database on the kit's own cell Liberty, its own checks, its views and
+their reports.
 
 ==============================  ==============================================================
 Item                            ``pauridia_spc3``
@@ -550,35 +589,36 @@ The derivative is timed as the two-lane databases are, flat at three corners
 and two modes with 5% OCV and the specified uncertainty, on the layout
 platform's cell Liberty (revision 0.1.3) and again on the kit's own (revision
 0.1.4). Its setup margin at sign-off is 0.10 ns at the slow corner, since no
-later kit update is planned.
+later kit update is planned, and it holds on both revisions.
 
 =================================  ==================  ==================
-Figure                             0.1.3 (run t2)      0.1.4 (run t2-k)
+Figure                             0.1.3               0.1.4
 =================================  ==================  ==================
-Setup, slow corner                 +0.193 ns           +0.146 ns
-Setup, typical corner              +2.392 ns           +2.391 ns
-Setup, fast corner                 +2.890 ns           +2.850 ns
-Setup, shift mode, slow corner     +27.481 ns          +27.442 ns
-Hold, slow corner                  +0.189 ns           +0.169 ns
-Hold, typical corner               +0.109 ns           +0.094 ns
-Hold, fast corner                  +0.059 ns           +0.047 ns
+Setup, slow corner                 +0.436 ns           +0.190 ns
+Setup, typical corner              +2.598 ns           +2.595 ns
+Setup, fast corner                 +2.910 ns           +2.867 ns
+Setup, shift mode, slow corner     +27.136 ns          +27.026 ns
+Hold, slow corner                  +0.227 ns           +0.196 ns
+Hold, typical corner               +0.130 ns           +0.108 ns
+Hold, fast corner                  +0.064 ns           +0.030 ns
 Port budgets, slew, capacitance    met                 met
-Clock skew at the registers        0.203 ns            0.202 ns
-Power at the workload              82.73 mW            84.39 mW
-Internal, switching, leakage       54.78, 27.93,       54.77, 29.60,
+Clock skew at the registers        0.211 ns            0.211 ns
+Power at the workload              84.33 mW            85.99 mW
+Internal, switching, leakage       55.89, 28.42,       55.89, 30.07,
                                    0.023 mW            0.023 mW
-Clock network                      12.16 mW            12.38 mW
-SRAMs                              11.88 mW            11.88 mW
+Clock network                      13.26 mW            13.48 mW
+SRAMs                              11.89 mW            11.89 mW
 =================================  ==================  ==================
 
 The workload is the three-lane ``workload`` bench (12 spurs, 151.4 us, typical
 corner, activity without cell delays). The worst setup path at the slow corner
-is the capture buffer's SRAM read into its read data register on revision
-0.1.3, and the predictor's selection count into a pending set's frequency
-register on revision 0.1.4. The worst hold ends are the write data pins of the
-lanes' sine and cosine SRAMs. The static drop with ideal supplies at the
-TopMetal2 pins is 0.080% (0.96 mV) on ``VDD`` and 0.053% on ``VSS``, against
-the 3% limit.
+runs from the frame counter's alignment flag into the RLS engine
+(``u_rls.k_q``, 29 cells deep) on both revisions. The worst hold ends are the
+write data pins of lane 1's sine and cosine SRAM and of the L1 look-ahead SRAM
+on revision 0.1.3, and the sample, retune and scan inputs on revision 0.1.4.
+The static drop with ideal supplies at the TopMetal2 pins is 0.081% (0.98 mV)
+on ``VDD`` and 0.058% on ``VSS``, against the 3% limit, and the worst grid
+segment carries 17.1% of the DC current limit (Metal1 of ``VSS``).
 
 Clock insertion of the derivative, rising edge, late arrivals with each
 corner's plain functional SDC (``make PRODUCT=pauridia_spc3 clock-insertion``):
@@ -586,19 +626,20 @@ corner's plain functional SDC (``make PRODUCT=pauridia_spc3 clock-insertion``):
 ================  ===============  =======================
 Clock, sinks      Corner           Mean (min to max), ns
 ================  ===============  =======================
-``clk_dsp``,      slow_1p08V_125C  2.364 (2.253 to 2.466)
-12,697 registers  typ_1p20V_25C    1.519 (1.443 to 1.586)
-                  fast_1p32V_m40C  1.031 (0.978 to 1.087)
-``clk_dsp``,      slow_1p08V_125C  1.512 (1.276 to 1.712)
-7 SRAMs           typ_1p20V_25C    0.984 (0.837 to 1.110)
-                  fast_1p32V_m40C  0.686 (0.589 to 0.767)
-``pclk``,         slow_1p08V_125C  0.594 (0.589 to 0.602)
-97 registers      typ_1p20V_25C    0.378 (0.373 to 0.383)
-                  fast_1p32V_m40C  0.255 (0.250 to 0.258)
+``clk_dsp``,      slow_1p08V_125C  2.496 (2.359 to 2.580)
+12,696 registers  typ_1p20V_25C    1.613 (1.514 to 1.669)
+                  fast_1p32V_m40C  1.092 (1.021 to 1.138)
+``clk_dsp``,      slow_1p08V_125C  1.538 (1.323 to 1.742)
+7 SRAMs           typ_1p20V_25C    1.001 (0.861 to 1.137)
+                  fast_1p32V_m40C  0.688 (0.600 to 0.787)
+``pclk``,         slow_1p08V_125C  0.604 (0.601 to 0.610)
+96 registers      typ_1p20V_25C    0.382 (0.379 to 0.386)
+                  fast_1p32V_m40C  0.255 (0.251 to 0.260)
 ================  ===============  =======================
 
-The worst clock-path transition is 0.250 ns at the slow corner, against the
-0.30 ns limit (clock-slew check at every corner and mode).
+The worst clock-path transition is 0.255 ns at the slow corner, against the
+0.30 ns limit (clock-slew check over 18,107 clock-network pins at every corner
+and mode).
 
 Supply pins of the derivative
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -610,7 +651,7 @@ straps at y = 82.34 + 100k um (k = 0 to 12) and 14 ``VSS`` straps at
 y = 32.34 + 100k um (k = 0 to 13), lower edges. Join them as for the two-lane
 block (Supply pins and routing over the block). The abstract obstructs
 Metal1 to Metal5 whole and TopMetal1 where the layout draws, grown by its
-spacing (474 rectangles, 19.4% of the outline), and nothing on TopMetal2
+spacing (250 rectangles, 16.98% of the outline), and nothing on TopMetal2
 beyond the supply pins.
 
 What differs from the two-lane block
@@ -620,12 +661,19 @@ What differs from the two-lane block
   ``ID`` and the width of the lane enable field, as above.
 - The derivative is built on the kit update from synthesis on, with one
   database and no ECO, so there is no ``base`` on the kit as shipped.
-- Power at the workload is about 45% higher (82.73 against 56.87 mW on the
+- Power at the workload is about 46% higher (84.33 against 57.66 mW on the
   two-lane base), from the third lane and twelve RLS updates a block.
-- The scan chains are the same eight, chain 0 on ``pclk``, and hold 12,794
-  flops (97 on ``pclk``). Spare groups, reset and scan-enable trees are built
-  as for the two-lane block.
+- The scan chains are the same eight, chain 0 on ``pclk``, and hold 12,792
+  flops (96 on ``pclk``, 158 spare flops among them). Chains 1 and 4 hold
+  1,813 flops and chains 2, 3, 5, 6 and 7 hold 1,814, so a full load takes
+  1,814 shift cycles. ``scan_en`` reaches its 13,020 pins within 3.477 ns of
+  the port at the slow corner, so the 10 ns rule of the two-lane block (Scan)
+  holds.
+- The 124 spare groups (1,677 cells, 155 spare flops on ``clk_dsp`` and 3 on
+  ``pclk``) are built as for the two-lane block, and every register has one
+  within 167.9 um.
 
 The view set lies under ``build/spc3/views/spc3`` with the file names of the
 two-lane set, ``pauridia_spc3`` in place of ``pauridia_spc``, and loads back
-as the two-lane sets do (18 of 18 checks, run v3).
+as the two-lane sets do (18 of 18 checks). Its models lie within 2 ps of the
+routed database in the 60 rows of the model comparison.

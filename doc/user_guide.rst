@@ -198,7 +198,9 @@ and the machine's memory in use over the whole run, under
 it. Run r12, the clean-checkout run of release 3.0.1, took 129 minutes (7,753
 s) alone on the machine, with at most 27.05 GiB in use, when the derivative's
 and the ``base`` sign-off runs ran side by side. Its build took 21 GB of disk.
-The release 3.0.1 record gives the peak of every part.
+The release 3.0.1 record gives the peak of every part. Release 3.1's run r14
+took 84 minutes beside CI and another DRC run, and its largest part peaked at
+18.7 GiB.
 
 ``make layout-sums`` holds the two-lane netlist, routed DEFs and GDS digests to
 release 3.1's sums (``runs/release_3.1.sums``), and with
@@ -294,16 +296,15 @@ verdict and record. Build these commits for the layouts that the chip takes:
 ==========================================  ==========  =========
 Layout                                      Commit      Release
 ==========================================  ==========  =========
-The derivative ``pauridia_spc3``            ceb0717     3.0
-Two-lane block, next mask set               d1900fb     2.0.1
+The derivative ``pauridia_spc3``            500ae9b     3.1
+Two-lane block, next mask set               500ae9b     3.1
 Current mask set (1.2 base, 1.3 metal)      0b78b9b     1.3
 First mask set                              3a3e4bf     1.0.1
 ==========================================  ==========  =========
 
-Commit ceb0717 also rebuilds the two-lane block's next mask set, with the
-layout of d1900fb byte for byte. The newest release is 3.0.1, commit 59b0715,
-which rebuilds both products' layouts byte for byte (run r12) and changes only
-how they are tested, signed off and described.
+The newest release is 3.1, commit 500ae9b. It mends three faults of the RTL
+and lays out both products again, so its layouts replace those of releases
+2.0.1 (d1900fb) and 3.0 (ceb0717), which hold the faults.
 
 Only the sign-off's verdict SIGNOFF PASS counts as signed off. Releases 1.0
 and 1.0.1 are signed off: both databases passed in runs r4 and r5, the ``make
@@ -311,5 +312,7 @@ signoff`` of a fresh clone at 2a66880 and at 3a3e4bf, and under the release
 bars in run rel1. Releases 1.1 to 1.3 end SIGNOFF OPEN (runs r6, r7 and r8) on
 every database, because the area and power goals of release 1.1 are missed.
 Releases 2.0 and 2.0.1 end SIGNOFF OPEN on both databases (runs r9 and r10)
-on the same goals. The derivative of release 3.0 is signed off (runs t2, r11 and r12, and rel4
-and rel5 under the release bars).
+on the same goals. Releases 3.0 to 3.1 end SIGNOFF OPEN on the two-lane databases (runs r11, r12
+and r14) on the same goals. The derivative is signed off in releases 3.0 and
+3.0.1 (runs t2, r11 and r12, and rel4 and rel5 under the release bars) and 3.1
+(run r14, and rel6 under the release bars).

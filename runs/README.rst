@@ -98,6 +98,23 @@ r12-e   59b0715     make signoff     +0.246      0           +0.064      0      
 r12-3   59b0715     make signoff     +0.193      0           +0.059      0         0       1,751,008    ``release_3.0.1.rst``, derivative, PASS
 rel5    59b0715     release PASS     +0.193      0           +0.059      0         0       1,751,008    ``release_3.0.1.rst``, derivative
 ci7     17c0da1     CI PASS          --          --          --          --        --      --           ``release_3.0.1.rst``, alone, 732 s, 7.3 GiB
+l1      ceafa1a     GDS, all three   --          --          --          --        --      --           ``release_3.1.rst``, sums of release 3.1
+o1      59b0715     GDS, base        --          --          --          --        --      --           release 3.0.1's base rebuilt with its sums
+s1      94c3da8     sign-off OPEN    +0.518      0           +0.058      0         0       1,246,250    ``--record`` on l1; area goal open
+s1-e    94c3da8     sign-off OPEN    +0.304      0           +0.064      0         0       1,246,400    ``--record`` on l1; area, power goals
+s1-3    94c3da8     sign-off PASS    +0.334      0           +0.064      0         0       1,781,300    ``--record`` on l1; derivative
+ci8     94c3da8     CI PASS          --          --          --          --        --      --           ``release_3.1.rst``, 699 s beside s1-e
+r13     8aafe6c     make signoff     --          --          --          --        --      --           stopped: derivative's spares on a tie net
+l2      9788821     GDS, all three   --          --          --          --        --      --           ``release_3.1.rst``, spare and clock gate fixes
+s2      9788821     sign-off checks  +0.495      0           +0.063      0         --      1,244,457    ``--record``, figure checks only, on l2
+s2-e    9788821     sign-off checks  +0.219      0           +0.060      0         --      1,244,577    ``--record``, figure checks only, on l2
+s2-3    9788821     sign-off checks  +0.436      0           +0.064      0         --      1,745,857    ``--record``, figure checks only, on l2
+ci9     500ae9b     CI PASS          --          --          --          --        --      --           ``release_3.1.rst``, 770 s beside r14
+r14     500ae9b     make signoff     +0.495      0           +0.063      0         0       1,244,457    ``release_3.1.rst``, fresh clone, OPEN, goals alone
+r14-e   500ae9b     make signoff     +0.219      0           +0.060      0         0       1,244,577    ``release_3.1.rst``, OPEN, goals alone
+r14-3   500ae9b     make signoff     +0.436      0           +0.064      0         0       1,745,857    ``release_3.1.rst``, derivative, PASS
+x1      500ae9b     extra DRC        --          --          --          --        --      0       --           kit's extra rules on l2's eco GDS, PASS
+rel6    500ae9b     release PASS     +0.436      0           +0.064      0         0       1,745,857    ``release_3.1.rst``, derivative
 ======  ==========  ===============  ==========  ==========  ==========  ========  ======  ===========  =====================================
 
 (+) One Metal1 spacing marker of the router's checker; the DRC deck did not

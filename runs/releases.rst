@@ -26,6 +26,12 @@ layout byte for byte beside it. Build commit ceb0717 (release 3.0) for the
 derivative; for the two-lane block's next mask set it gives the same layout as
 commit d1900fb.
 
+Release 3.1 mends three faults of the RTL of both products and is a new
+revision of every layer of both: the two-lane block's next mask set and the
+derivative's own mask set take it. Build commit 500ae9b (release 3.1) for
+either. Releases 2.0.1 and 3.0 hold the faults, so their layouts should not
+go to masks.
+
 Releases 1.3 and 1.0.1 must stay buildable. ``make signoff`` of a fresh clone
 of commit 0b78b9b rebuilds release 1.3, and of commit 3a3e4bf release 1.0.1.
 Release 2.0 takes the patched copy and its ``meco`` database out of the tree,
@@ -66,6 +72,14 @@ Release  Commit       What changed                            Mask set          
                       (732 s), ``make signoff`` within the                        derivative also
                       memory budget, a short README, the                          under the release
                       testbench of 3.0 locked                                     bars (rel5)
+3.1      500ae9b      Three RTL faults mended (a table        Two-lane: next;     Two-lane: SIGNOFF     ``release_3.1.rst``
+                      write lost to ``rst_dsp_n``, the        derivative: its     OPEN (run r14), area
+                      phase loop's drift, an APB request      own                 goal on both, power
+                      left high); both products laid out                          goal on the eco;
+                      again                                                       derivative: SIGNOFF
+                                                                                  PASS (r14), also
+                                                                                  under the release
+                                                                                  bars (rel6)
 =======  ===========  ======================================  ==================  ====================  ======================
 
 The runs named here are listed in ``README.rst`` beside this file. Release
@@ -169,3 +183,20 @@ the two-lane block's goals alone and SIGNOFF PASS on the derivative, and kept
 the machine's memory in use under 27.1 GiB. CI runs in four parts on pinned
 threads, the testbench of release 3.0 and the derivative's outline goal are
 locked, and the README is short.
+
+Release 3.1
+-----------
+
+Release 3.1 is the design of commit 500ae9b, and the commits after it change
+only documents, ``runs/`` and the wording of the pending rows. It changes the
+RTL of both products for three faults: a sine/cosine table write that had
+executed was lost to ``rst_dsp_n`` in the next two cycles, the phase loop
+walked every correction away, and a fall of ``rst_dsp_n`` near a ``pclk`` edge
+could leave the APB request high and hang the bus. Both products were laid out
+again from synthesis (run l2), and ``runs/release_3.1.sums`` and
+``runs/release_3.1_spc3.sums`` hold their netlists, DEFs and GDS digests. Run
+r14, the ``make signoff`` of a fresh clone of 500ae9b, rebuilt them with those
+sums, ended SIGNOFF OPEN on the two-lane block's goals alone (area missed by
+1.8% on both databases, power by 1.5% on the eco) and SIGNOFF PASS on the
+derivative, which run rel6 passed under the release bars too.
+
