@@ -115,6 +115,7 @@ r14-e   500ae9b     make signoff     +0.219      0           +0.060      0      
 r14-3   500ae9b     make signoff     +0.436      0           +0.064      0         0       1,745,857    ``release_3.1.rst``, derivative, PASS
 x1      500ae9b     extra DRC        --          --          --          --        --      0       --           kit's extra rules on l2's eco GDS, PASS
 rel6    500ae9b     release PASS     +0.436      0           +0.064      0         0       1,745,857    ``release_3.1.rst``, derivative
+ci10    ef327b3     CI PASS          --          --          --          --        --      --           ``release_3.1.rst``, alone, 646 s
 ======  ==========  ===============  ==========  ==========  ==========  ========  ======  ===========  =====================================
 
 (+) One Metal1 spacing marker of the router's checker; the DRC deck did not

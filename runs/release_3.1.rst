@@ -1,5 +1,5 @@
-Release 3.1: three RTL faults mended, the documents completed, both products laid out and signed off again; runs l1, s1, r13, l2, o1, s2, x1, ci8, ci9, r14 and rel6
-=====================================================================================================================================================================
+Release 3.1: three RTL faults mended, the documents completed, both products laid out and signed off again; runs l1, s1, r13, l2, o1, s2, x1, ci8, ci9, r14, rel6 and ci10
+==========================================================================================================================================================================
 
 Release 3.1 changes the RTL of both products for three faults, and nothing
 else in their function:
@@ -365,7 +365,9 @@ Run ci8, ``.ci/run`` on a fresh clone of commit 94c3da8 with an empty home
 folder, beside the sign-off run s1-e, passed in 699 s. Run ci9, on a fresh
 clone of commit 500ae9b beside the first 17 minutes of r14, passed in 770 s.
 Its parts ended at 603 s (``bench2``), 725 s (``bench3``), 542 s (``flows``)
-and 605 s (``copies``). The fault benches added one build of the release bench
+and 605 s (``copies``). Run ci10, ``.ci/run`` alone on a fresh clone of commit
+ef327b3 (this record but for these lines) with an empty home folder, passed in
+646 s; its parts ended at 536, 616, 531 and 524 s. The fault benches added one build of the release bench
 and two of the reset benches to each bench part, and three broken copies to
 ``copies`` and to ``bench3``.
 
