@@ -56,14 +56,14 @@ What the mended faults change at the ports
 A sine/cosine table write whose execution cycle (E1+2) has ended when
 ``rst_dsp_n`` falls has taken effect, and the entry keeps it through the reset.
 A transfer that meets a low ``rst_dsp_n`` ends with ``apb_pslverr`` and no
-longer hangs the bus, and within two ``pclk`` cycles of the edge that ends its
-setup phase or of the edge that raises ``apb_pready`` either outcome may occur
-(Pauridia-SPC interface, Requests that meet). The phase loop now locks at the
-reset value of ``RLS_CFG`` (0x00001405, unchanged), because step 11 scales the
-phase error by ``2^6`` and rounds it half up (Pauridia-SPC specification, RLS
-update). A ``pll_shift`` that firmware writes therefore gives the gain that a
-shift 6 smaller gave before. The benches of the three faults pass on release
-3.1's RTL at both lane counts (run r14).
+longer hangs the bus. A reset that falls within two ``pclk`` cycles before the
+edge that raises ``apb_pready`` may instead leave the transfer served normally,
+because it has then executed (Pauridia-SPC interface, Requests that meet). The
+phase loop now locks at the reset value of ``RLS_CFG`` (0x00001405, unchanged),
+because step 11 scales the phase error by ``2^6`` and rounds it half up
+(Pauridia-SPC specification, RLS update). A ``pll_shift`` that firmware writes
+therefore gives the gain that a shift 6 smaller gave before. The benches of the
+three faults pass on release 3.1's RTL at both lane counts (run r14).
 
 Timing and power
 ----------------

@@ -213,12 +213,13 @@ Transfer while ``rst_dsp_n`` is low    Completes with ``apb_pslverr`` in its thi
                                        any time from the ``pclk`` edge that ends its setup phase to the
                                        ``pclk`` edge that raises ``apb_pready``. A reset that ended
                                        before the first of these edges, or falls after the second,
-                                       leaves the transfer served normally. Within two ``pclk`` cycles
-                                       of either edge the outcome may be either. A write whose
-                                       execution cycle (E1+2) has ended when ``rst_dsp_n`` falls has
-                                       taken effect, completely, and the reset then clears the
-                                       register (a sine/cosine table entry keeps it). A write that the
-                                       reset meets earlier does not take effect
+                                       leaves the transfer served normally. A reset that falls within
+                                       two ``pclk`` cycles before the edge that raises ``apb_pready``
+                                       may instead leave the transfer served normally, because it has
+                                       then executed. A write whose execution cycle (E1+2) has ended
+                                       when ``rst_dsp_n`` falls has taken effect, completely, and the
+                                       reset then clears the register (a sine/cosine table entry keeps
+                                       it). A write that the reset meets earlier does not take effect
 ``presetn`` during a transfer          The transfer is abandoned; a write takes effect if and only if
                                        ``clk_dsp`` sampled its request, and then completely
 First access after either reset        Served normally, after ``presetn`` once a held ``COMMIT`` has

@@ -605,12 +605,13 @@ A transfer ends with ``apb_pslverr`` if ``rst_dsp_n`` is low at any time from th
 after the second, leaves the transfer served normally. The ``pclk`` state
 machine sees ``rst_dsp_n`` only through flops of its own clock (its reset
 synchronizer's output through one more flop, and the level through a two-flop
-synchronizer), so it sees a fall one or two ``pclk`` edges late, and within two
-``pclk`` cycles of either edge the outcome may be either. A write whose execution cycle (E1+2) has ended
-when ``rst_dsp_n`` falls has taken effect, completely, and the reset then clears
-the register. A write that the reset meets earlier does not take effect. The
-sine/cosine table is a memory that the reset does not clear, so a table write
-that has taken effect stays.
+synchronizer), so it sees a fall one or two ``pclk`` edges late. A reset that
+falls within two ``pclk`` cycles before the edge that raises ``apb_pready`` may
+instead leave the transfer served normally, because it has then executed. A
+write whose execution cycle (E1+2) has ended when ``rst_dsp_n`` falls has taken
+effect, completely, and the reset then clears the register. A write that the
+reset meets earlier does not take effect. The sine/cosine table is a memory
+that the reset does not clear, so a table write that has taken effect stays.
 
 Memories
 --------
