@@ -510,7 +510,7 @@ cells, also under the release bars. They were run on release 2.0's GDS of each
 two-lane database (runs d3 and d3-eco, ``make drc-extra VARIANT=base`` and
 ``VARIANT=eco``) and on release 3.0's ``pauridia_spc3`` (run dx3): 862 rules,
 main and extra, and no marker on any of them. On release 3.1's layouts they
-were run on the eco database, the one that the next mask set takes (run x1,
+were run on the eco database, the one that the next mask set takes (run d4-eco,
 ``make drc-extra VARIANT=eco``), and passed. They were not run on release 3.1's
 base or ``pauridia_spc3``. The SRAMs are black boxes there, and density was not
 part of it (see above).

@@ -113,9 +113,10 @@ ci9     500ae9b     CI PASS          --          --          --          --     
 r14     500ae9b     make signoff     +0.495      0           +0.063      0         0       1,244,457    ``release_3.1.rst``, fresh clone, OPEN, goals alone
 r14-e   500ae9b     make signoff     +0.219      0           +0.060      0         0       1,244,577    ``release_3.1.rst``, OPEN, goals alone
 r14-3   500ae9b     make signoff     +0.436      0           +0.064      0         0       1,745,857    ``release_3.1.rst``, derivative, PASS
-x1      500ae9b     extra DRC        --          --          --          --        --      0       --           kit's extra rules on l2's eco GDS, PASS
+d4-eco  500ae9b     extra DRC        --          --          --          --        0       --           kit's extra rules on l2's eco GDS, PASS
 rel6    500ae9b     release PASS     +0.436      0           +0.064      0         0       1,745,857    ``release_3.1.rst``, derivative
 ci10    ef327b3     CI PASS          --          --          --          --        --      --           ``release_3.1.rst``, alone, 646 s
+ci11    c0c1066     CI PASS          --          --          --          --        --      --           documents only after 3.1, alone, 625 s
 ======  ==========  ===============  ==========  ==========  ==========  ========  ======  ===========  =====================================
 
 (+) One Metal1 spacing marker of the router's checker; the DRC deck did not

@@ -1,5 +1,5 @@
-Release 3.1: three RTL faults mended, the documents completed, both products laid out and signed off again; runs l1, s1, r13, l2, o1, s2, x1, ci8, ci9, r14, rel6 and ci10
-==========================================================================================================================================================================
+Release 3.1: three RTL faults mended, the documents completed, both products laid out and signed off again; runs l1, s1, r13, l2, o1, s2, d4-eco, ci8, ci9, r14, rel6 and ci10
+==============================================================================================================================================================================
 
 Release 3.1 changes the RTL of both products for three faults, and nothing
 else in their function:
@@ -343,13 +343,13 @@ Barred cells, ECO kept         n/a                   0, 99.89%             0, n/
 =============================  ====================  ====================  ====================
 
 Run r14 took 5,052 s (84 minutes) with CI run ci9 beside it for its first 17
-minutes and the extra DRC run x1 throughout, so neither its time nor the
+minutes and the extra DRC run d4-eco throughout, so neither its time nor the
 machine's peak of 39.44 GiB in use is a measure of ``make signoff`` alone; the
 peak is over the budget of 38 GiB because of those runs. Its largest parts
 were the derivative's sign-off run (18.69 GiB, against 16.72 in run r12), the
 eco's (14.57 GiB) and the base's (12.89 GiB). Its build took 24 GB of disk.
 
-Run x1 is ``make drc-extra VARIANT=eco`` on l2's eco database, the kit's
+Run d4-eco is ``make drc-extra VARIANT=eco`` on l2's eco database, the kit's
 extra DRC rules on the mask set's GDS: it passed, in 2,595 s on three jobs. The
 density rules and the extra rules on the derivative were not run on release
 3.1's layouts.
